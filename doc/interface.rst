@@ -111,6 +111,10 @@ A command is accepted at a rising edge where ``dfin_cmd_valid`` and
 ``dfin_cmd_ready`` are both high. ``dfin_cmd_valid`` stays high and the
 command stays stable until it is accepted.
 
+The scheduler completes the commands of one channel in the order it accepts
+them, so a FETCH that follows a write to the same location returns the
+written data.
+
 Read beats return on ``dfin_rddata`` with ``dfin_rddata_valid`` high, one
 beat per accepted FETCH command, in command order, at any latency and with no
 back-pressure. A beat is never returned before its command is accepted.
@@ -362,8 +366,8 @@ taken as a whole reset, but the block is only specified for these.
 Reset           Minimum length      Reason
 ==============  ==================  ================================================================
 ``f_rst_n``     16 ``fclk`` cycles  Four synchronizer stages in fclk and in the slowest channel clock
-``m_rst_n``     16 cycles of        Both mux sides, their select synchronizers and the FIFO pointers
-                ``mclk_lo``
+``m_rst_n``     8 ``cfg_clk``       ``rate_lo`` on cfg_clk, both mux sides, their select
+                cycles (80 ns)      synchronizers and the FIFO pointers
 ``cfg_rst_n``   8 ``cfg_clk``       Four synchronizer stages in cfg_clk
                 cycles
 ==============  ==================  ================================================================
@@ -381,11 +385,12 @@ What a reset alone loses:
   are completed with their data; ACKed writes not yet issued are lost. Read
   beats owed for fetches accepted before the reset are discarded when they
   arrive, and the channel stays out of service (RETRY) until they have.
-- ``m_rst_n``: ACKed writes of that channel that were not yet issued to DFI.
-  The top invalidates the channel's FILLING and SPLITTING entries and every
-  entry with a pending line, clears the pending bits, restores the channel's
-  credits and answers RETRY for it until the channel is out of reset. The
-  channel's scheduler and PHY must be reset with ``m_rst_n``.
+- ``m_rst_n``: ACKed writes of that channel that the PHY had not completed.
+  The channel's scheduler and PHY must be reset with ``m_rst_n``, so a write
+  that they had accepted may be lost even though its new encoding is already
+  in the bank. The top therefore invalidates every entry of the channel,
+  clears its pending bits, restores its credits and answers RETRY for it
+  until the channel is out of reset.
 - ``cfg_rst_n``: an access in progress on the register port.
 
 7. Partition ports

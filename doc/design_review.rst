@@ -1,0 +1,245 @@
+..
+   ============================================================================
+   design_review.rst
+   Plan review findings, fixes and coverage
+   ============================================================================
+
+============================
+Woodstock-BDC Design Review
+============================
+
+1. Review Results
+=================
+
+Before design work, the plan was reviewed with only the requirements beside
+it.
+Each finding was shown with a concrete failing case, accepted, and fixed in
+the plan. Rows 1 to 14 come from that review. Rows 15 to 19 come from a
+second review, made after the floorplan and the reset design changed. Section
+numbers refer to the Woodstock-BDC Specification.
+
+A finding is high when it loses or corrupts data, deadlocks, or cannot be
+built, and medium when it fails a check or a target without losing data.
+The status is open until the covering test or run exists and passes.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 34 7 30 21 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - With ``dfin_cmd_ready`` held low, four ACKed writes occupy all four
+       entries of a channel's command FIFO. A read miss to the same channel now
+       has nowhere to put its FETCH. Since the pipeline cannot wait, either the
+       FETCH is dropped and its entry never leaves FILLING, or an ACKed write is
+       lost. WRITEBACK and SPLIT_END had no space set aside either.
+     - high
+     - No command is pushed without an entry reserved beforehand. S1 takes an
+       entry from the count of free entries less those already reserved, or answers
+       RETRY, and the split engine pushes only into entries it has reserved (5.2).
+     - Bench run splits (``dfin_cmd_ready`` low while writes and misses go to one
+       channel), FIFO overflow assertion, Murphi pipeline model
+     - open
+   * - 2
+     - A group whose 16 lines are all ZERO returns FILL_HEADER and nothing after
+       it, so no record closes the fill and the entry and the channel's fetch stay
+       busy for good. A header carrying another group's tag makes the L2 retry
+       after MISS without end, and a split group fetched again is filled from
+       format bytes that no longer apply.
+     - high
+     - FILL_HEADER tells how many FILL_LINE records follow and closes a fill that
+       has none. A foreign tag or a set split flag closes the fill with the entry
+       in BYPASS, and a foreign tag counts as a fill error (6, 7.1).
+     - Bench run splits (ZERO group, foreign tag, split header, each followed by
+       another miss on that channel), bench run registers, Murphi message model
+     - open
+   * - 3
+     - Writes parked by a split never produce an UPDATE, so they keep their
+       credits and pending bits. Four such writes leave the channel answering RETRY
+       to every write, and the BYPASS entry, still holding a pending line, is
+       never chosen as a victim again.
+     - high
+     - SPLIT_DONE reports how many parked writes were drained, and the top gives
+       back that many credits and clears the group's pending bits (8).
+     - Bench run splits (one and four parked writes, then four further writes to
+       the channel are ACKed), Murphi message model
+     - open
+   * - 4
+     - The pending bit clears as soon as the UPDATE reaches the arbiter. A read
+       accepted before the bank write happens then returns the old slot, perhaps
+       decoded with the new format code. Setting VALID on arrival of the last
+       FILL_LINE fails the same way.
+     - medium
+     - The format code, the pending bit and VALID are updated in the same cycle
+       as the bank write (6).
+     - Bench run splits (a read of the line in each cycle after the UPDATE
+       arrives, with hits to the same bank), Murphi pipeline model
+     - open
+   * - 5
+     - A split must read 16 slots, but a steady stream of hits to one bank leaves
+       that bank no idle cycle. The split stalls forever and its parked writes
+       keep the channel's credits.
+     - medium
+     - After 16 cycles of waiting, a split-engine read forces a bubble in
+       ``l2_req_ready``, as a waiting bank write does. WRITEBACK carries the raw
+       slot and the partition decodes it (6, 8).
+     - Bench run splits (a split under a steady same-bank hit stream, with a
+       progress assertion), Murphi pipeline model
+     - open
+   * - 6
+     - When ``f_rst_n`` alone is applied, the partitions keep sending FILL_LINE
+       and UPDATE records issued before it. These return credits that the reset
+       top never handed out, so the command FIFO later overflows, and they can
+       overwrite slots of a different group.
+     - high
+     - ``f_rst_n`` resets the partitions as well. ``m_rst_n`` resets the channel
+       logic and both FIFO ends, and the top clears that channel's entries,
+       pending bits and credits. No request is accepted while any domain behind
+       the L2 port is in reset (4.3, with rows 17 and 18).
+     - Bench run resets (each reset by itself in mid-traffic and all at once,
+       with a request in the first cycle after each), Murphi message model
+     - open
+   * - 7
+     - With ``cfg_rst_n`` resetting the rate select, a register-port reset in
+       ``func_lo`` moves every partition to ``mclk_hi`` in the middle of traffic,
+       outside the switch procedure, and DFI beats are lost.
+     - high
+     - Only ``m_rst_n`` resets ``rate_lo`` (4.3).
+     - Bench run resets (``cfg_rst_n`` by itself in ``func_lo`` under traffic)
+     - open
+   * - 8
+     - Holding the mux's gate enables at 1 by case analysis stops the clock in
+       the flow's timer, because an ASAP7 ICG with a constant enable propagates no
+       rising edge. No channel flop is then repaired, and the enable's gating
+       check, which must be timed in both functional modes, disappears.
+     - high
+     - The enables carry no constant. The source that is not selected is cut at
+       its gate output, or the selected one becomes a generated clock at the mux
+       output (4.2).
+     - ``signoff --early`` in CI at both levels, and the flow's timing report
+       listing channel flops and both gating checks in ``func_hi`` and
+       ``func_lo``
+     - open
+   * - 9
+     - ``scan_shift`` defines ``scan_clk`` alone, which leaves the flops inside
+       the clock mux unclocked, and the timer reports their endpoints as
+       unconstrained.
+     - medium
+     - Each source passes a test mux before the glitch-free mux, and
+       ``scan_mode`` selects the ``mclk_hi`` side (4.1).
+     - ``signoff --early`` in ``scan_shift``, scan shift simulation of every
+       chain
+     - open
+   * - 10
+     - A reset that arrives while a unit is idle, or from an arbitrary start
+       state, does not reach registers whose root gate is closed, so they keep
+       their old contents.
+     - medium
+     - Clock gates are held open during their domain's reset, and the minimum
+       reset lengths allow for the opening (4.3, 10).
+     - Four-state reset simulation, bench run resets on the netlist from a
+       random start
+     - open
+   * - 11
+     - With 58% in the partitions, 52% at the top and a 3:1 outline, the strip
+       for the top comes to about 38 um, less than the 42 um height of an upright
+       SRAM. Raising it to 46 um drops the top to about 45%.
+     - high
+     - The plan laid the SRAMs R90 in a single row. Row 15 replaces this with
+       upright mirrored pairs in a 46 um strip, where 2 um gaps between the
+       partitions restore 52% at the top (12.1).
+     - Floorplan check in CI, first top-level route of the strip
+     - open
+   * - 12
+     - Eight 5 mW SRAMs packed in one row give about 5 W/mm\ :sup:`2`. With
+       bumps at a 50 um pitch the static drop reaches about 3.6%, against a top
+       share of 2%.
+     - medium
+     - The limit is shared as 2.5% at the top and 0.5% in a partition, and bump
+       sites are modelled one by one. Row 15 removed the R90 row that spread the
+       SRAM current. Each bank again puts about 4.6 W/mm\ :sup:`2` into its
+       area, so bump sites are placed over both banks (13).
+     - Sign-off IR-drop check at both levels with the stated bump sites
+     - open
+   * - 13
+     - Upright SRAMs covered 86 um of the 94 um north edges of partitions 1 and
+       2, where about 1,200 pins could then be reached only on M5.
+     - medium
+     - The plan put a band of logic between the SRAMs and the partitions. After
+       row 15, a quarter to a half of each north edge lies under SRAMs, which
+       block only M1 to M4. Pins there use M5 from above, M3 pins face logic, and
+       partition 0 has 1,430 pin sites for its 1,206 pins (12.3).
+     - Pin-side check of the floorplan check in CI, top-level global route with
+       no overflow along the partition edges
+     - open
+   * - 14
+     - About 3,700 flops sit on the partition's fclk side, more than its two
+       chains of 1,500 flops can take.
+     - medium
+     - Chains may hold 2,000 flops, and the block keeps 32 chains (11).
+     - Scan shift simulation of every chain, scan check in CI
+     - open
+   * - 15
+     - The plan turned the SRAMs R90. A FinFET kit prints fins and gates in
+       one direction only, so a macro turned by 90 degrees cannot be made,
+       although its LEF allows it.
+     - high
+     - SRAMs stand upright (R0 and MY) in mirrored pairs facing shared
+       channels, in a 46 um strip. The channels between partitions narrow to
+       about 2 um, which keeps the top at 52% on a 374 x 140 um die (12).
+     - Floorplan check in CI (macro orientation), DRC at sign-off
+     - open
+   * - 16
+     - S1 reserves the last free command entry for an accepted write in the
+       same cycle as the split engine, counting on its own, takes it for a
+       WRITEBACK. Two pushes meet one entry, and the FIFO overflows or the
+       ACKed write is lost.
+     - high
+     - One free-entry count per channel serves S1 and the engine. The engine
+       reserves before its SRAM read, and S1 wins the last entry (5.2).
+     - Murphi pipeline model (two claims on the last entry in one cycle),
+       bench run splits (``dfin_cmd_ready`` held low during a split), FIFO
+       overflow assertion
+     - open
+   * - 17
+     - ``f_rst_n`` cleared the partition's record of DFI commands that the
+       scheduler still completes. The old fetch's header beat was taken as
+       the new fill's, write data went to the wrong write, and a D16 slot
+       stayed marked D8 when its WRITE_HEADER was dropped.
+     - high
+     - The DFI command and write-data queues and the owed-beat count are reset
+       by ``m_rst_n`` only. Owed beats are discarded after ``f_rst_n``, and the
+       channel stays out of service until they have. WRITE_SLOT and
+       WRITE_HEADER of one line enter the queue together. The scheduler is
+       reset with ``m_rst_n`` (4.3).
+     - Bench run resets (``f_rst_n`` with a fetch outstanding at the
+       scheduler, and in each cycle of a write's DFI issue), Murphi message
+       model
+     - open
+   * - 18
+     - ``m_rst_n`` dropped an UPDATE in flight after its WRITE_SLOT had
+       reached memory. The top cleared the pending bit but kept the entry
+       VALID, so a later read hit the old slot.
+     - high
+     - On a channel reset the top invalidates every entry of that channel,
+       not only FILLING and SPLITTING ones, because the scheduler reset may
+       also drop a write whose UPDATE already reached the bank (4.3).
+     - Bench run resets (``m_rst_n`` with an UPDATE in flight, then a read of
+       the line), Murphi message model
+     - open
+   * - 19
+     - Resets asserted asynchronously drove the synchronous-reset flops over
+       an untimed net. Part of a FIFO cleared a cycle before the rest, and
+       the FIFO showed a stale record for a cycle.
+     - high
+     - Each reset synchronizer is followed by two flops without asynchronous
+       clear, which drive every synchronous reset, so assertion is timed
+       (4.3).
+     - Bench run resets (minimum length, in each cycle of a transfer between
+       clocks), four-state reset simulation, sign-off crossing check
+     - open

@@ -1,0 +1,123 @@
+// ============================================================================
+// bdc_cmd_fifo.sv
+// Command FIFO, fclk to channel clock
+// ============================================================================
+
+// The storage is written on fclk and read on the channel clock. A word is
+// read only after its write pointer has crossed the two-stage synchronizer,
+// so the storage-to-reader paths are bounded by a maximum delay, not by a
+// clock relation.
+
+module bdc_cmd_fifo
+  import bdc_pkg::*;
+(
+  // fclk side
+  input  logic              wr_clk,
+  input  logic              wr_rst_n,
+  input  logic              test_enable,
+  input  logic              push,
+  input  logic [CMD_W-1:0]  push_data,
+  output logic [2:0]        space,
+
+  // channel side
+  input  logic              rd_clk,
+  input  logic              rd_rst_n,
+  output logic              rd_valid,
+  output logic [CMD_W-1:0]  rd_data,
+  input  logic              pop
+);
+
+  logic [2:0]       write_ptr;
+  logic [2:0]       write_gray;
+  logic [2:0]       write_ptr_next;
+  logic [2:0]       read_ptr;
+  logic [2:0]       read_gray;
+  logic [2:0]       read_ptr_next;
+  logic [2:0]       read_gray_at_wr;
+  logic [2:0]       read_ptr_at_wr;
+  logic [2:0]       write_gray_at_rd;
+  logic [CMD_W-1:0] storage [CMD_DEPTH];
+
+  // ---------------------------------------------------------------- write pointer
+  assign write_ptr_next = write_ptr + {2'b00, push};
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      write_ptr  <= '0;
+      write_gray <= '0;
+    end else begin
+      write_ptr  <= write_ptr_next;
+      write_gray <= write_ptr_next ^ (write_ptr_next >> 1);
+    end
+  end
+
+  // ---------------------------------------------------------------- storage words
+  for (genvar i = 0; i < CMD_DEPTH; i++) begin : g_word
+    logic word_clk;
+
+    bdc_clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      ((push & (write_ptr[1:0] == 2'(i))) | ~wr_rst_n),
+      .test_enable (test_enable),
+      .gclk        (word_clk)
+    );
+
+    logic [CMD_W-1:0] word;
+
+    always_ff @(posedge word_clk) begin
+      word <= push_data;
+    end
+
+    assign storage[i] = word;
+  end
+
+  // ---------------------------------------------------------------- free entries
+  bdc_sync #(.WIDTH(3)) u_read_sync (
+    .clk (wr_clk),
+    .d   (read_gray),
+    .q   (read_gray_at_wr)
+  );
+
+  assign read_ptr_at_wr[2] = read_gray_at_wr[2];
+  assign read_ptr_at_wr[1] = read_gray_at_wr[2] ^ read_gray_at_wr[1];
+  assign read_ptr_at_wr[0] = read_gray_at_wr[2] ^ read_gray_at_wr[1] ^ read_gray_at_wr[0];
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      space <= '0;
+    end else begin
+      space <= 3'd4 - (write_ptr_next - read_ptr_at_wr);
+    end
+  end
+
+  // ---------------------------------------------------------------- read side
+  bdc_sync #(.WIDTH(3)) u_write_sync (
+    .clk (rd_clk),
+    .d   (write_gray),
+    .q   (write_gray_at_rd)
+  );
+
+  assign read_ptr_next = read_ptr + {2'b00, pop};
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n) begin
+      read_ptr  <= '0;
+      read_gray <= '0;
+    end else begin
+      read_ptr  <= read_ptr_next;
+      read_gray <= read_ptr_next ^ (read_ptr_next >> 1);
+    end
+  end
+
+  assign rd_valid = (read_gray != write_gray_at_rd);
+  assign rd_data  = storage[read_ptr[1:0]];
+
+  // ---------------------------------------------------------------- checks
+  // The top reserves an entry before every push.
+  push_into_full: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
+    push |-> ((write_ptr - read_ptr_at_wr) != 3'd4));
+
+  pop_from_empty: assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1)
+    pop |-> rd_valid);
+
+endmodule

@@ -1,0 +1,80 @@
+// ============================================================================
+// bdc_dfi_read_path.sv
+// DFI read beat capture and stale beat discard
+// ============================================================================
+
+// This unit is reset by m_rst_n alone. The count of read beats owed by the
+// scheduler survives an f_rst_n, and while the channel logic is in reset it
+// is copied into the stale count. Beats are then discarded until the stale
+// count is zero, so no beat of a fetch from before the reset reaches the
+// fill parser after it.
+
+module bdc_dfi_read_path (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+  input  logic         channel_rst_n,
+
+  input  logic         dfi_rddata_valid,
+  input  logic [255:0] dfi_rddata,
+
+  input  logic         read_issued,
+  output logic         beat_valid,
+  output logic [255:0] beat_data,
+  output logic         stale_clear
+);
+
+  logic       capture_valid;
+  logic       capture_clk;
+  logic [4:0] owed;
+  logic [4:0] owed_next;
+  logic [4:0] stale;
+
+  // ---------------------------------------------------------------- south-edge capture
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= dfi_rddata_valid;
+    end
+  end
+
+  bdc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (dfi_rddata_valid | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    beat_data <= dfi_rddata;
+  end
+
+  // ---------------------------------------------------------------- owed and stale beats
+  assign owed_next = owed + {4'd0, read_issued} - {4'd0, capture_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed  <= '0;
+      stale <= '0;
+    end else begin
+      owed <= owed_next;
+      if (!channel_rst_n) begin
+        stale <= owed_next;
+      end else if (capture_valid && (stale != 5'd0)) begin
+        stale <= stale - 5'd1;
+      end
+    end
+  end
+
+  assign stale_clear = (stale == 5'd0);
+  assign beat_valid  = capture_valid & channel_rst_n & stale_clear;
+
+  // ---------------------------------------------------------------- checks
+  beat_not_owed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    capture_valid |-> (owed != 5'd0));
+
+  owed_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    read_issued |-> (owed != 5'd31));
+
+endmodule

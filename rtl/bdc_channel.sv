@@ -6,7 +6,7 @@
 module bdc_channel
   import bdc_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic                  fclk,
   input  logic                  f_rst_n,

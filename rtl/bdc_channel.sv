@@ -119,12 +119,11 @@ module bdc_channel
   logic datapath_clk;
   logic datapath_enable;
   logic fifo_valid;
-  logic command_valid;
   logic reencoder_busy;
   logic fill_busy;
   logic split_busy;
 
-  assign datapath_enable = fifo_valid | command_valid | reencoder_busy | fill_busy | split_busy;
+  assign datapath_enable = fifo_valid | reencoder_busy | fill_busy | split_busy;
 
   bdc_clock_gate u_root_gate (
     .clk         (cclk),
@@ -152,21 +151,15 @@ module bdc_channel
   );
 
   // ---------------------------------------------------------------- dispatcher
-  logic [CMD_W-1:0] command;
-  logic             fetch_start;
-  logic             write_valid;
-  logic             write_taken;
-  logic             split_end;
+  logic fetch_start;
+  logic write_valid;
+  logic write_taken;
+  logic split_end;
 
   bdc_dispatcher u_dispatcher (
-    .clk            (datapath_clk),
-    .rst_n          (channel_rst_n),
-    .test_enable    (scan_en),
     .fifo_valid     (fifo_valid),
-    .fifo_data      (fifo_data),
+    .fifo_kind      (fifo_data[CMD_KIND_LO +: 2]),
     .fifo_pop       (fifo_pop),
-    .command_valid  (command_valid),
-    .command        (command),
     .fetch_start    (fetch_start),
     .fill_busy      (fill_busy),
     .write_valid    (write_valid),
@@ -208,8 +201,8 @@ module bdc_channel
     .rst_n         (channel_rst_n),
     .test_enable   (scan_en),
     .start         (fetch_start),
-    .start_entry   (command[CMD_ENTRY_LO +: ENTRY_W]),
-    .start_tag     (command[CMD_TAG_LO +: TAG_W]),
+    .start_entry   (fifo_data[CMD_ENTRY_LO +: ENTRY_W]),
+    .start_tag     (fifo_data[CMD_TAG_LO +: TAG_W]),
     .busy          (fill_busy),
     .issue_request (fill_request),
     .issue_op      (fill_op),
@@ -242,15 +235,15 @@ module bdc_channel
     .rst_n         (channel_rst_n),
     .test_enable   (scan_en),
     .in_valid      (write_valid),
-    .in_writeback  (command[CMD_KIND_LO +: 2] == CMD_WRITEBACK),
-    .in_entry      (command[CMD_ENTRY_LO +: ENTRY_W]),
-    .in_line       (command[CMD_LINE_LO +: LINE_W]),
-    .in_tag        (command[CMD_TAG_LO +: TAG_W]),
-    .in_base       (command[CMD_BASE_LO +: 32]),
-    .in_format     (command[CMD_FORMAT_LO +: 2]),
-    .in_slot       (command[CMD_SLOT_LO +: SLOT_BITS]),
-    .in_mask       (command[CMD_MASK_LO +: MASK_BITS]),
-    .in_data       (command[CMD_DATA_LO +: LINE_BITS]),
+    .in_writeback  (fifo_data[CMD_KIND_LO +: 2] == CMD_WRITEBACK),
+    .in_entry      (fifo_data[CMD_ENTRY_LO +: ENTRY_W]),
+    .in_line       (fifo_data[CMD_LINE_LO +: LINE_W]),
+    .in_tag        (fifo_data[CMD_TAG_LO +: TAG_W]),
+    .in_base       (fifo_data[CMD_BASE_LO +: 32]),
+    .in_format     (fifo_data[CMD_FORMAT_LO +: 2]),
+    .in_slot       (fifo_data[CMD_SLOT_LO +: SLOT_BITS]),
+    .in_mask       (fifo_data[CMD_MASK_LO +: MASK_BITS]),
+    .in_data       (fifo_data[CMD_DATA_LO +: LINE_BITS]),
     .in_ready      (write_taken),
     .busy          (reencoder_busy),
     .out_valid     (result_valid),
@@ -295,7 +288,7 @@ module bdc_channel
     .insert_tag        (result_tag),
     .insert_data       (result_data),
     .split_end         (split_end),
-    .split_end_entry   (command[CMD_ENTRY_LO +: ENTRY_W]),
+    .split_end_entry   (fifo_data[CMD_ENTRY_LO +: ENTRY_W]),
     .busy              (split_busy),
     .request           (split_request),
     .request_dfi       (split_request_dfi),

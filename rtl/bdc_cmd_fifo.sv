@@ -30,6 +30,8 @@ module bdc_cmd_fifo
   logic [2:0]       write_ptr;
   logic [2:0]       write_gray;
   logic [2:0]       write_ptr_next;
+  logic [2:0]       write_ptr_ahead;
+  logic [2:0]       write_gray_ahead;
   logic [2:0]       read_ptr;
   logic [2:0]       read_gray;
   logic [2:0]       read_ptr_next;
@@ -39,15 +41,21 @@ module bdc_cmd_fifo
   logic [CMD_W-1:0] storage [CMD_DEPTH];
 
   // ---------------------------------------------------------------- write pointer
-  assign write_ptr_next = write_ptr + {2'b00, push};
+  // The next pointer and its Gray code are held in registers, so that the
+  // push port only selects them.
+  assign write_ptr_next = write_ptr_ahead + 3'd1;
 
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
-      write_ptr  <= '0;
-      write_gray <= '0;
-    end else begin
-      write_ptr  <= write_ptr_next;
-      write_gray <= write_ptr_next ^ (write_ptr_next >> 1);
+      write_ptr        <= '0;
+      write_gray       <= '0;
+      write_ptr_ahead  <= 3'd1;
+      write_gray_ahead <= 3'b001;
+    end else if (push) begin
+      write_ptr        <= write_ptr_ahead;
+      write_gray       <= write_gray_ahead;
+      write_ptr_ahead  <= write_ptr_next;
+      write_gray_ahead <= write_ptr_next ^ (write_ptr_next >> 1);
     end
   end
 
@@ -82,11 +90,20 @@ module bdc_cmd_fifo
   assign read_ptr_at_wr[1] = read_gray_at_wr[2] ^ read_gray_at_wr[1];
   assign read_ptr_at_wr[0] = read_gray_at_wr[2] ^ read_gray_at_wr[1] ^ read_gray_at_wr[0];
 
+  // Both outcomes of the push are counted ahead of it
+  logic [2:0] used;
+  logic [2:0] space_held;
+  logic [2:0] space_pushed;
+
+  assign used         = write_ptr - read_ptr_at_wr;
+  assign space_held   = 3'd4 - used;
+  assign space_pushed = 3'd3 - used;
+
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
       space <= '0;
     end else begin
-      space <= 3'd4 - (write_ptr_next - read_ptr_at_wr);
+      space <= push ? space_pushed : space_held;
     end
   end
 

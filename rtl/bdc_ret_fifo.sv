@@ -37,9 +37,10 @@ module bdc_ret_fifo
   logic [3:0]       write_ptr_next;
   logic [3:0]       reserved;
   logic [3:0]       reserved_next;
-  logic [3:0]       read_ptr;
   logic [3:0]       read_gray;
   logic [3:0]       read_ptr_next;
+  logic [3:0]       read_ptr_ahead;
+  logic [3:0]       read_gray_ahead;
   logic [3:0]       read_gray_at_wr;
   logic [3:0]       read_ptr_at_wr;
   logic [3:0]       write_gray_at_rd;
@@ -96,13 +97,25 @@ module bdc_ret_fifo
   // The free count is registered from this cycle's claims and the last
   // synchronized read pointer, so it can only be low by the entries that
   // the top has just freed.
-  assign used = write_ptr - read_ptr_at_wr;
+  // The claims are decided late in the cycle, so the count is formed for
+  // each number of new claims ahead of them. A reserved write takes its own
+  // reservation and claims nothing new.
+  logic [3:0] free_now;
+  logic [1:0] claims;
+
+  assign used     = write_ptr - read_ptr_at_wr;
+  assign free_now = 4'd8 - used - reserved;
+  assign claims   = {1'b0, write & ~write_reserved} + {1'b0, reserve};
 
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
       free <= '0;
     end else begin
-      free <= 4'd8 - (write_ptr_next - read_ptr_at_wr) - reserved_next;
+      case (claims)
+        2'd0:    free <= free_now;
+        2'd1:    free <= free_now - 4'd1;
+        default: free <= free_now - 4'd2;
+      endcase
     end
   end
 
@@ -113,20 +126,50 @@ module bdc_ret_fifo
     .q   (write_gray_at_rd)
   );
 
-  assign read_ptr_next = read_ptr + {3'b000, pop & rd_valid};
+  // ret_pop arrives late in the cycle. The next pointer, its Gray code and
+  // the next word select are held in registers, and the reset is applied to
+  // the held values, so that the pop only chooses between two registered
+  // values. rd_valid is low in reset, so no pop advances then.
+  logic [RET_DEPTH-1:0] read_select;
+  logic [RET_DEPTH-1:0] read_select_held;
+  logic [RET_DEPTH-1:0] read_select_ahead;
+  logic [3:0]           read_gray_held;
+  logic [3:0]           read_ptr_ahead_held;
+  logic [3:0]           read_gray_ahead_held;
+
+  assign read_ptr_next        = read_ptr_ahead + 4'd1;
+  assign read_select_ahead    = {read_select[RET_DEPTH-2:0], read_select[RET_DEPTH-1]};
+  assign read_select_held     = rd_rst_n ? read_select : RET_DEPTH'(1);
+  assign read_gray_held       = rd_rst_n ? read_gray : 4'b0000;
+  assign read_ptr_ahead_held  = rd_rst_n ? read_ptr_ahead : 4'd1;
+  assign read_gray_ahead_held = rd_rst_n ? read_gray_ahead : 4'b0001;
+
+  // Values for a pop, chosen before the pop is known
+  logic [RET_DEPTH-1:0] read_select_popped;
+  logic [3:0]           read_gray_popped;
+  logic [3:0]           read_ptr_ahead_popped;
+  logic [3:0]           read_gray_ahead_popped;
+
+  assign read_select_popped     = rd_valid ? read_select_ahead : read_select_held;
+  assign read_gray_popped       = rd_valid ? read_gray_ahead : read_gray_held;
+  assign read_ptr_ahead_popped  = rd_valid ? read_ptr_next : read_ptr_ahead_held;
+  assign read_gray_ahead_popped = rd_valid ? (read_ptr_next ^ (read_ptr_next >> 1)) : read_gray_ahead_held;
 
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n) begin
-      read_ptr  <= '0;
-      read_gray <= '0;
-    end else begin
-      read_ptr  <= read_ptr_next;
-      read_gray <= read_ptr_next ^ (read_ptr_next >> 1);
-    end
+    read_select     <= pop ? read_select_popped : read_select_held;
+    read_gray       <= pop ? read_gray_popped : read_gray_held;
+    read_ptr_ahead  <= pop ? read_ptr_ahead_popped : read_ptr_ahead_held;
+    read_gray_ahead <= pop ? read_gray_ahead_popped : read_gray_ahead_held;
   end
 
   assign rd_valid = (read_gray != write_gray_at_rd) & rd_port_rst_n & rd_rst_n;
-  assign rd_data  = storage[read_ptr[2:0]];
+
+  always_comb begin
+    rd_data = '0;
+    for (int i = 0; i < RET_DEPTH; i++) begin
+      rd_data = rd_data | (storage[i] & {RET_W{read_select[i]}});
+    end
+  end
 
   // ---------------------------------------------------------------- checks
   write_into_full: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)

@@ -376,9 +376,14 @@ that arrives while a split of another group waits for its WRITEBACK records is
 processed, not held.
 
 The re-encode lanes set the partition's size. Sixteen lanes of 32 bits take a
-line in one pass, and eight lanes are accepted at two passes a write. A lane is
-pipelined in two or three stages for 1.0 GHz at the slow corner, with no two
-additions in one stage.
+line in one pass, and eight lanes are accepted at two passes a write. The first
+synthesis gave 28,166 cells at 8 lanes and 30,325 at 16, so the partition is
+built with 8. The re-encoder works in three stages (delta select, merge,
+classify) with no two additions in one stage, and reads the command FIFO's head
+word in place, which stays stable until it is popped. The head is popped when
+the last pass enters the merge stage, so writes issue at most one every three
+channel cycles. The four write credits limit a channel's write rate before
+that does.
 
 7.2 FIFO depths
 ---------------

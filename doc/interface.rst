@@ -276,7 +276,9 @@ all 16 lines are ZERO.
 
 An ACKed write reads the line's old slot, and its channel merges the new
 bytes, encodes the line, issues WRITE_SLOT (none for ZERO) and WRITE_HEADER
-for the line's format byte, and returns the new slot. The line's format
+for the line's format byte, and returns the new slot. The two commands of a
+line enter the channel's DFI queue in one cycle, together with the return of
+the new slot, and only ``m_rst_n`` clears that queue. The line's format
 code, its pending bit and the slot change in the same cycle as the bank
 write, so a read accepted in any later cycle returns the new line.
 
@@ -316,7 +318,10 @@ Misses to two groups of one channel                         The second gets RETR
 Miss that needs the last command entry, split needs it too  The request wins; the split waits
 Write ACKed before a split of its group starts              Queued behind the split; memory receives
                                                             it after the old lines
-Writes to different groups of one channel                   Issued to DFI in ACK order
+Writes to different groups of one channel                   Issued to DFI in ACK order, except that
+                                                            writes queued by a split go out when the
+                                                            split ends, after later writes to other
+                                                            groups
 Responses                                                   In acceptance order, six cycles each
 Writes to different channels                                Order between channels is free
 ==========================================================  ============================================

@@ -696,8 +696,12 @@ module woodstock_bdc
   );
 
   // ---------------------------------------------------------------- channel partitions
-  // Chains are stitched after placement.
-  assign scan_out = '0;
+  // The top's own chains are stitched after placement.
+  assign scan_out[7:0] = '0;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_chain_out
+    assign scan_out[8 + 6*channel +: 6] = channel_scan_out[channel];
+  end
 
   bdc_channel u_ch0 (
     .fclk             (fclk_root),

@@ -1,0 +1,37 @@
+# ============================================================================
+# interfaces.sdc
+# Port budgets of the L2, DFI and register ports
+# ============================================================================
+
+# The sourcing file sets dfi_clock and dfi_period.
+
+# ---------------------------------------------------------------- L2 ports
+# 400 ps outside, for the adjacent L2 slice
+set l2_side    [at_mean_arrival fclk]
+set l2_inputs  [get_ports -filter "direction == input" l2_*]
+set l2_outputs [get_ports -filter "direction == output" l2_*]
+set_input_delay  {*}$l2_side -max 400 $l2_inputs
+set_input_delay  {*}$l2_side -min 0   $l2_inputs
+set_output_delay {*}$l2_side -max 400 $l2_outputs
+set_output_delay {*}$l2_side -min 0   $l2_outputs
+
+# ---------------------------------------------------------------- DFI ports
+# Half of the channel period outside, for the PHY across the beachfront
+set dfi_budget  [expr {0.5 * $dfi_period}]
+set dfi_side    [at_mean_arrival $dfi_clock]
+set dfi_inputs  [get_ports -filter "direction == input" dfi*]
+set dfi_outputs [get_ports -filter "direction == output" dfi*]
+set_input_delay  {*}$dfi_side -max $dfi_budget $dfi_inputs
+set_input_delay  {*}$dfi_side -min 0           $dfi_inputs
+set_output_delay {*}$dfi_side -max $dfi_budget $dfi_outputs
+set_output_delay {*}$dfi_side -min 0           $dfi_outputs
+
+# ---------------------------------------------------------------- register port
+# 5 ns outside, half of a cfg_clk period
+set cfg_side    [at_mean_arrival cfg_clk]
+set cfg_inputs  [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
+set_input_delay  {*}$cfg_side -max 5000 $cfg_inputs
+set_input_delay  {*}$cfg_side -min 0    $cfg_inputs
+set_output_delay {*}$cfg_side -max 5000 $cfg_outputs
+set_output_delay {*}$cfg_side -min 0    $cfg_outputs

@@ -1,0 +1,126 @@
+# ============================================================================
+# bdc_channel.toml
+# Sign-off configuration of the channel partition
+# ============================================================================
+
+include = "signoff/bdc_channel.limits.toml"
+design  = "designs/bdc_channel.json"
+
+[files]
+synth = "build/bdc_channel/1_synth.v"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func_hi"
+sdc  = ["constraints/bdc_channel/func_hi.sdc"]
+
+[[mode]]
+name = "func_lo"
+sdc  = ["constraints/bdc_channel/func_lo.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/bdc_channel/scan_shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+# The top's SRAM stands among the RTL around the partition in the bench
+[[macro]]
+name = "fakeram_256x64"
+
+# ---------------------------------------------------------------- port budgets
+# The partition's own budgets toward the top, derived in the constraints'
+# fclk interface file. The DFI ports keep the top's figures.
+[[timing.port]]
+name     = ["cmd_push", "cmd_data*"]
+modes    = ["func_hi", "func_lo"]
+input_ns = [0.0, 0.57]
+
+[[timing.port]]
+name     = ["ret_pop"]
+modes    = ["func_hi", "func_lo"]
+input_ns = [0.0, 0.74]
+
+[[timing.port]]
+name      = ["ret_valid", "ret_data*"]
+modes     = ["func_hi", "func_lo"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = ["cmd_space*", "ch_ready"]
+modes     = ["func_hi", "func_lo"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name       = ["dfi*"]
+modes      = ["func_hi", "func_lo"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+load_ff    = 10.0
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func_hi", "func_lo"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# In scan shift every port faces the tester
+[[timing.port]]
+name      = ["*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ---------------------------------------------------------------- crossings
+# The mux clears its mclk_lo enable straight from the raw channel reset, so
+# that the mux falls back to mclk_hi even while mclk_lo is stopped. The
+# enable's input is held low through the reset and for the select
+# synchronizer's two stages after it, so its release meets no change.
+[[crossing]]
+scheme = "other"
+from   = ["m_rst_n"]
+to     = ["u_clock_mux.lo_enable"]
+reason = "raw channel reset clears the mux's mclk_lo enable at once; the enable's input stays low through the release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["f_rst_n", "m_rst_n"]
+reason = "raw domain resets, released through bdc_reset_sync in fclk and the channel clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_fifo.write_*", "u_cmd_fifo.read_*", "u_ret_fifo.write_*", "u_ret_fifo.read_*"]
+reason = "Gray-coded FIFO pointers, two stages on the reading side; synthesis may take the top bit from the binary pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_fifo.g_word*"]
+reason = "command FIFO words, read only under the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ret_fifo.g_word*"]
+to     = ["ret_data"]
+reason = "return FIFO words leave the partition as ret_data; the top reads them only while ret_valid, which follows the synchronized write pointer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["rate_lo", "u_clock_mux.hi_enable", "u_clock_mux.lo_enable"]
+gated_by = ["scan_mode", "m_rst_n"]
+reason   = "clock mux select and each side's enable, synchronized into the other source's domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["channel_ready"]
+reason = "channel ready level, synchronized into fclk"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched after global placement; scan_en is low in functional operation"

@@ -1,0 +1,77 @@
+# ============================================================================
+# woodstock_bdc.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/woodstock_bdc.limits.toml"
+design  = "designs/woodstock_bdc.json"
+
+[files]
+synth = "build/woodstock_bdc/1_synth.v"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func_hi"
+sdc  = ["constraints/woodstock_bdc/func_hi.sdc"]
+
+[[mode]]
+name = "func_lo"
+sdc  = ["constraints/woodstock_bdc/func_lo.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/woodstock_bdc/scan_shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "bdc_channel"
+lef  = "build/woodstock_bdc/partition/bdc_channel.lef"
+gds  = "build/bdc_channel/6_final.gds"
+lib  = { slow = "build/woodstock_bdc/partition/bdc_channel_SS.lib", typical = "build/woodstock_bdc/partition/bdc_channel_TT.lib", fast = "build/woodstock_bdc/partition/bdc_channel_FF.lib" }
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "other"
+from   = ["f_rst_n", "m_rst_n"]
+to     = ["u_ch*.f_rst_n", "u_ch*.m_rst_n"]
+reason = "raw resets into the partitions, which release them through their own reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["f_rst_n", "m_rst_n", "cfg_rst_n"]
+reason = "raw domain resets, released through bdc_reset_sync in fclk and cfg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_toggle", "u_counters.ack_toggle"]
+reason = "register-port counter read, a toggle request and acknowledge between cfg_clk and fclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.request_index", "u_counters.read_data"]
+reason = "register-port counter index and data, held while the toggles are apart"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.fill_enable", "channel_up", "u_reset.u_fclk_reset.timed_stage2", "u_ch*.rate_lo_active"]
+reason = "fill enables into fclk, and channel, reset and clock rate status into cfg_clk for STATUS"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ch*.ret_data"]
+reason = "return FIFO words, which the partitions' timing views also tie to the channel clocks; the arbiter reads them only while ret_valid, which follows each partition's synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.rate_lo"]
+reason = "rate select, synchronized into each channel clock source inside every partition's clock mux"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched after global placement; scan_en is low in functional operation"

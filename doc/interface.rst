@@ -51,8 +51,10 @@ order. The response has no ready signal. ``l2_req_ready`` does not depend
 combinationally on ``l2_req_valid``.
 
 ``l2_req_ready`` is low while any domain behind the L2 port is in reset
-(``fclk`` logic, or any partition's fclk or channel logic), and for single
-cycles that the bank write arbiter or the split engine claims (section 4.3).
+(``fclk`` logic, or any partition's fclk or channel logic, including the time
+a partition spends discarding read beats owed from before an ``f_rst_n``),
+and for single cycles that the bank write arbiter or the split engine claims
+(section 4.3).
 It falls in the same cycle as an asserted ``f_rst_n`` or ``m_rst_n``.
 
 The status codes follow.
@@ -122,8 +124,9 @@ back-pressure. A beat is never returned before its command is accepted.
 For each write beat, in the order of accepted write commands, the scheduler
 raises ``dfin_wrdata_req`` for one cycle, at least one cycle after the
 command's acceptance. If ``dfin_wrdata_req`` is high at edge *k*, the
-partition drives ``dfin_wrdata_en`` high with the beat's data and mask at
-edge *k* + 2 (a fixed write-data latency of two channel-clock cycles).
+beat's ``dfin_wrdata_en``, data and mask are high and valid at edge *k* + 3
+and at no other edge (a fixed write-data latency of three channel-clock
+cycles, with every output registered).
 Requests may come on consecutive cycles.
 
 The header beat holds the base in bytes 0 to 3, one format byte per line in
@@ -201,7 +204,7 @@ Address   Name                Type  Fields
 0x01C     FILL_COUNT          RO    Fills completed (entry made VALID or BYPASS by a fill)
 0x020     WRITE_COUNT         RO    ACK responses
 0x024     SPLIT_COUNT         RO    Splits completed (SPLIT_DONE received)
-0x028     FILL_ERROR_COUNT    RO    Fills ended by a header whose tag does not match
+0x028     FILL_ERROR_COUNT    RO    Fills ended by a corrupt header (tag mismatch or code 3)
 ========  ==================  ====  =========================================================
 
 The counters run on ``fclk``, wrap at 2\ :sup:`32`, and are cleared by
@@ -270,7 +273,9 @@ ends (SPLIT_DONE). A line stays pending over the same span.
 A MISS sends FETCH to the channel, which reads the header and then one slot
 for each line that is not ZERO. A header whose tag differs from the
 request's group, or whose split flag is set, ends the fill with the entry in
-BYPASS, and the tag case is counted in FILL_ERROR_COUNT. Otherwise the entry
+BYPASS. A tag mismatch, or a format byte holding code 3, marks the header
+as corrupt and is counted in FILL_ERROR_COUNT; a split flag alone is not an
+error. Otherwise the entry
 becomes VALID when its last slot is written into the bank, or at once when
 all 16 lines are ZERO.
 
@@ -381,7 +386,10 @@ While the logic behind a port is in reset, the port accepts nothing:
 ``l2_req_ready`` is low, ``dfin_cmd_valid`` and ``dfin_wrdata_en`` are low,
 read beats are discarded and ``cfg_ack`` stays low. Each domain leaves reset
 within eight cycles of its slowest clock after the reset is released, and
-the first access after that is served.
+the first access after that is served. After an ``f_rst_n`` a partition
+that still owes read beats stays in reset until the last of them has
+arrived, so ``l2_req_ready`` rises within eight cycles of the slowest clock
+after the later of the release and that beat.
 
 What a reset alone loses:
 
@@ -389,7 +397,7 @@ What a reset alone loses:
   Writes whose WRITE_SLOT or WRITE_HEADER has been accepted by the scheduler
   are completed with their data; ACKed writes not yet issued are lost. Read
   beats owed for fetches accepted before the reset are discarded when they
-  arrive, and the channel stays out of service (RETRY) until they have.
+  arrive, and the block stays in reset until they have.
 - ``m_rst_n``: ACKed writes of that channel that the PHY had not completed.
   The channel's scheduler and PHY must be reset with ``m_rst_n``, so a write
   that they had accepted may be lost even though its new encoding is already

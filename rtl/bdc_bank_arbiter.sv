@@ -42,42 +42,45 @@ module bdc_bank_arbiter
 
   localparam int WAIT_LIMIT = 16;
 
-  logic [CHANNELS-1:0][2:0]     head_kind;
-  logic [CHANNELS-1:0]          head_ok;
-  logic [CHANNELS-1:0]          head_bank_record;
-  logic [CHANNELS-1:0]          head_bank;
-  logic [1:0][CHANNELS-1:0]     bank_request;
-  logic [1:0][CHANNELS-1:0]     bank_grant;
-  logic [1:0][1:0]              bank_pointer;
-  logic [1:0]                   stage_valid;
-  logic [1:0]                   stage_free;
-  logic [1:0]                   stage_load;
-  logic [1:0][4:0]              stage_wait;
-  logic [1:0]                   starving;
-  logic [CHANNELS-1:0]          record_request;
-  logic [CHANNELS-1:0]          record_grant;
-  logic [1:0]                   record_pointer;
-  logic                         record_load;
-  logic                         record_q;
-  logic [2:0]                   claim_history;
-  logic                         record_clk;
+  logic [CHANNELS-1:0][2:0]               head_kind;
+  logic [CHANNELS-1:0]                    head_ok;
+  logic [CHANNELS-1:0]                    head_bank_record;
+  logic [CHANNELS-1:0]                    head_bank;
+  logic [1:0][CHANNELS-1:0]               bank_request;
+  logic [1:0][CHANNELS-1:0]               bank_pick;
+  logic [1:0][CHANNELS-1:0]               bank_grant;
+  logic [1:0][1:0]                        bank_pointer;
+  logic [1:0][CHANNELS-1:0]               stage_owner;
+  logic [1:0]                             stage_up;
+  logic [1:0]                             stage_free;
+  logic [1:0]                             stage_load;
+  logic [1:0][4:0]                        stage_wait;
+  logic [1:0]                             starving;
+  logic [CHANNELS-1:0]                    record_blocked;
+  logic [CHANNELS-1:0]                    record_request;
+  logic [CHANNELS-1:0]                    record_grant;
+  logic [1:0]                             record_pointer;
+  logic                                   record_load;
+  logic                                   record_q;
+  logic [2:0]                             claim_history;
+  logic                                   record_clk;
 
-  // ---------------------------------------------------------------- round-robin pick
-  function automatic logic [CHANNELS-1:0] pick(input logic [CHANNELS-1:0] request,
-                                               input logic [1:0]          pointer);
-    logic [CHANNELS-1:0] grant;
-    logic                found;
-    logic [1:0]          index;
-    grant = '0;
-    found = 1'b0;
-    for (int i = 0; i < CHANNELS; i++) begin
-      index = pointer + 2'(i);
-      if (!found && request[index]) begin
-        grant[index] = 1'b1;
-        found        = 1'b1;
+  // ---------------------------------------------------------------- round-robin order
+  // The registered pointer is decoded into masks ahead of the requests: bit
+  // q of mask p is set when channel q comes before channel p. A grant then
+  // waits only for the requests, a few gates from the FIFO heads.
+  function automatic logic [CHANNELS-1:0][CHANNELS-1:0] order(input logic [1:0] pointer);
+    logic [CHANNELS-1:0][CHANNELS-1:0] ahead;
+    logic [1:0]                        rank_p;
+    logic [1:0]                        rank_q;
+    for (int p = 0; p < CHANNELS; p++) begin
+      for (int q = 0; q < CHANNELS; q++) begin
+        rank_p      = 2'(p) - pointer;
+        rank_q      = 2'(q) - pointer;
+        ahead[p][q] = rank_q < rank_p;
       end
     end
-    return grant;
+    return ahead;
   endfunction
 
   function automatic logic [1:0] after(input logic [CHANNELS-1:0] grant);
@@ -91,6 +94,15 @@ module bdc_bank_arbiter
     return next;
   endfunction
 
+  function automatic logic [CHANNELS-1:0] pick(input logic [CHANNELS-1:0]                 request,
+                                               input logic [CHANNELS-1:0][CHANNELS-1:0] ahead);
+    logic [CHANNELS-1:0] grant;
+    for (int p = 0; p < CHANNELS; p++) begin
+      grant[p] = request[p] & ~|(request & ahead[p]);
+    end
+    return grant;
+  endfunction
+
   // ---------------------------------------------------------------- FIFO heads
   // A ZERO line needs no bank, so its record takes the path without one
   for (genvar p = 0; p < CHANNELS; p++) begin : g_head
@@ -102,6 +114,8 @@ module bdc_bank_arbiter
   end
 
   // ---------------------------------------------------------------- bank staging
+  // stage_owner is one-hot on the staged record's channel and zero when the
+  // stage is empty.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic                 stage_clk;
     logic [1:0]           stage_channel;
@@ -111,29 +125,31 @@ module bdc_bank_arbiter
     logic                 stage_update;
     logic [SLOT_BITS-1:0] stage_slot;
 
-    assign write_valid[b] = stage_valid[b] & ~bank_busy[b] & channel_up[write_channel[b]];
-    assign stage_free[b]  = ~stage_valid[b] | write_valid[b] | ~channel_up[write_channel[b]];
+    assign stage_up[b]    = |(stage_owner[b] & channel_up);
+    assign write_valid[b] = stage_up[b] & ~bank_busy[b];
+    assign stage_free[b]  = ~(stage_up[b] & bank_busy[b]);
 
     for (genvar p = 0; p < CHANNELS; p++) begin : g_request
       assign bank_request[b][p] = head_ok[p] & head_bank_record[p] & (head_bank[p] == 1'(b));
     end
 
-    assign bank_grant[b] = stage_free[b] ? pick(bank_request[b], bank_pointer[b]) : '0;
+    assign bank_pick[b]  = pick(bank_request[b], order(bank_pointer[b]));
+    assign bank_grant[b] = bank_pick[b] & {CHANNELS{stage_free[b]}};
     assign stage_load[b] = |bank_grant[b];
     assign starving[b]   = (stage_wait[b] == 5'(WAIT_LIMIT));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        stage_valid[b]  <= 1'b0;
+        stage_owner[b]  <= '0;
         stage_wait[b]   <= '0;
         bank_pointer[b] <= '0;
       end else begin
         if (stage_load[b]) begin
-          stage_valid[b]  <= 1'b1;
+          stage_owner[b]  <= bank_grant[b];
           stage_wait[b]   <= '0;
           bank_pointer[b] <= after(bank_grant[b]);
         end else if (stage_free[b]) begin
-          stage_valid[b]  <= 1'b0;
+          stage_owner[b]  <= '0;
           stage_wait[b]   <= '0;
         end else if (!starving[b]) begin
           stage_wait[b]   <= stage_wait[b] + 5'd1;
@@ -148,9 +164,11 @@ module bdc_bank_arbiter
       .gclk        (stage_clk)
     );
 
+    // The data is chosen by the pick alone; the gate enable adds the stage
+    // state, so the select fan-out starts earlier.
     always_ff @(posedge stage_clk) begin
       for (int p = 0; p < CHANNELS; p++) begin
-        if (bank_grant[b][p]) begin
+        if (bank_pick[b][p]) begin
           stage_channel <= 2'(p);
           stage_entry   <= ret_data[p][RET_ENTRY_LO +: ENTRY_W];
           stage_line    <= ret_data[p][RET_LINE_LO +: LINE_W];
@@ -172,13 +190,13 @@ module bdc_bank_arbiter
   // ---------------------------------------------------------------- records without a bank
   // A channel's record waits while a bank record of the same channel is
   // staged, so that an UPDATE reaches its bank before a later SPLIT.
+  assign record_blocked = stage_owner[0] | stage_owner[1];
+
   for (genvar p = 0; p < CHANNELS; p++) begin : g_record
-    assign record_request[p] = head_ok[p] & ~head_bank_record[p]
-                               & ~(stage_valid[0] & (write_channel[0] == 2'(p)))
-                               & ~(stage_valid[1] & (write_channel[1] == 2'(p)));
+    assign record_request[p] = head_ok[p] & ~head_bank_record[p] & ~record_blocked[p];
   end
 
-  assign record_grant = pick(record_request, record_pointer);
+  assign record_grant = pick(record_request, order(record_pointer));
   assign record_load  = |record_grant;
 
   always_ff @(posedge clk) begin
@@ -216,7 +234,28 @@ module bdc_bank_arbiter
   assign record_valid = record_q & channel_up[record_channel];
 
   // ---------------------------------------------------------------- pops
-  assign ret_pop = bank_grant[0] | bank_grant[1] | record_grant;
+  // Each channel's pop is formed from the head's own class and whether a
+  // channel ahead of it requests the same resource, apart from the grants
+  // that steer the staging data. The grants fan out to every data bit, and
+  // the pop must not wait behind their buffers.
+  for (genvar p = 0; p < CHANNELS; p++) begin : g_pop
+    logic [1:0] bank_beaten;
+    logic       record_beaten;
+    logic       bank_won;
+    logic       record_won;
+
+    for (genvar b = 0; b < 2; b++) begin : g_beaten
+      assign bank_beaten[b] = |(bank_request[b] & order(bank_pointer[b])[p]);
+    end
+
+    assign record_beaten = |(record_request & order(record_pointer)[p]);
+    assign bank_won      = head_bank[p] ? (stage_free[1] & ~bank_beaten[1]) : (stage_free[0] & ~bank_beaten[0]);
+    assign record_won    = ~record_blocked[p] & ~record_beaten;
+    assign ret_pop[p]    = head_ok[p] & (head_bank_record[p] ? bank_won : record_won);
+  end
+
+  pop_matches_grants: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ret_pop == (bank_grant[0] | bank_grant[1] | record_grant));
 
   // ---------------------------------------------------------------- ready bubbles
   // A bubble frees both banks three cycles after its claim, so no new claim

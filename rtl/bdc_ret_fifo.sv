@@ -38,9 +38,6 @@ module bdc_ret_fifo
   logic [3:0]       reserved;
   logic [3:0]       reserved_next;
   logic [3:0]       read_gray;
-  logic [3:0]       read_ptr_next;
-  logic [3:0]       read_ptr_ahead;
-  logic [3:0]       read_gray_ahead;
   logic [3:0]       read_gray_at_wr;
   logic [3:0]       read_ptr_at_wr;
   logic [3:0]       write_gray_at_rd;
@@ -126,50 +123,81 @@ module bdc_ret_fifo
     .q   (write_gray_at_rd)
   );
 
-  // ret_pop arrives late in the cycle. The next pointer, its Gray code and
-  // the next word select are held in registers, and the reset is applied to
-  // the held values, so that the pop only chooses between two registered
-  // values. rd_valid is low in reset, so no pop advances then.
-  logic [RET_DEPTH-1:0] read_select;
-  logic [RET_DEPTH-1:0] read_select_held;
-  logic [RET_DEPTH-1:0] read_select_ahead;
-  logic [3:0]           read_gray_held;
-  logic [3:0]           read_ptr_ahead_held;
-  logic [3:0]           read_gray_ahead_held;
+  // The head record is moved from the storage into an output register, so
+  // that rd_valid and rd_data leave flops. The register is refilled when it
+  // is empty or being popped, and each refill advances the read pointer.
+  logic             head_valid;
+  logic [RET_W-1:0] head_data;
+  logic             stored;
+  logic [3:0]       read_ptr;
+  logic [3:0]       read_ptr_next;
+  logic [3:0]       read_gray_next;
 
-  assign read_ptr_next        = read_ptr_ahead + 4'd1;
-  assign read_select_ahead    = {read_select[RET_DEPTH-2:0], read_select[RET_DEPTH-1]};
-  assign read_select_held     = rd_rst_n ? read_select : RET_DEPTH'(1);
-  assign read_gray_held       = rd_rst_n ? read_gray : 4'b0000;
-  assign read_ptr_ahead_held  = rd_rst_n ? read_ptr_ahead : 4'd1;
-  assign read_gray_ahead_held = rd_rst_n ? read_gray_ahead : 4'b0001;
+  for (genvar b = 0; b < 4; b++) begin : g_read_ptr
+    assign read_ptr[b] = ^read_gray[3:b];
+  end
 
-  // Values for a pop, chosen before the pop is known
-  logic [RET_DEPTH-1:0] read_select_popped;
-  logic [3:0]           read_gray_popped;
-  logic [3:0]           read_ptr_ahead_popped;
-  logic [3:0]           read_gray_ahead_popped;
+  assign stored         = read_gray != write_gray_at_rd;
+  assign read_ptr_next  = read_ptr + 4'd1;
+  assign read_gray_next = read_ptr_next ^ (read_ptr_next >> 1);
 
-  assign read_select_popped     = rd_valid ? read_select_ahead : read_select_held;
-  assign read_gray_popped       = rd_valid ? read_gray_ahead : read_gray_held;
-  assign read_ptr_ahead_popped  = rd_valid ? read_ptr_next : read_ptr_ahead_held;
-  assign read_gray_ahead_popped = rd_valid ? (read_ptr_next ^ (read_ptr_next >> 1)) : read_gray_ahead_held;
+  // pop arrives late in the cycle and steers only the Gray pointer, the
+  // valid bit and the output register's gate. Each takes one of two values
+  // formed ahead of the pop, with the reset already applied, so that the
+  // pop passes a single multiplexer.
+  logic       load_idle;
+  logic       load_popped;
+  logic [3:0] read_gray_idle;
+  logic [3:0] read_gray_popped;
+  logic       head_valid_idle;
+  logic       head_valid_popped;
+  logic       head_enable_idle;
+  logic       head_enable_popped;
+
+  assign load_idle          = stored & ~head_valid;
+  assign load_popped        = stored;
+  assign read_gray_idle     = !rd_rst_n ? 4'b0000 : (load_idle ? read_gray_next : read_gray);
+  assign read_gray_popped   = !rd_rst_n ? 4'b0000 : (load_popped ? read_gray_next : read_gray);
+  assign head_valid_idle    = rd_rst_n & (head_valid | stored);
+  assign head_valid_popped  = rd_rst_n & stored;
+  assign head_enable_idle   = load_idle | ~rd_rst_n;
+  assign head_enable_popped = load_popped | ~rd_rst_n;
 
   always_ff @(posedge rd_clk) begin
-    read_select     <= pop ? read_select_popped : read_select_held;
-    read_gray       <= pop ? read_gray_popped : read_gray_held;
-    read_ptr_ahead  <= pop ? read_ptr_ahead_popped : read_ptr_ahead_held;
-    read_gray_ahead <= pop ? read_gray_ahead_popped : read_gray_ahead_held;
+    read_gray  <= pop ? read_gray_popped : read_gray_idle;
+    head_valid <= pop ? head_valid_popped : head_valid_idle;
   end
 
-  assign rd_valid = (read_gray != write_gray_at_rd) & rd_port_rst_n & rd_rst_n;
+  // ---------------------------------------------------------------- output register
+  // The word select is decoded from the pointer, off the pop's path
+  logic [RET_DEPTH-1:0] read_select;
+  logic [RET_W-1:0]     stored_word;
+  logic                 head_clk;
+
+  for (genvar i = 0; i < RET_DEPTH; i++) begin : g_select
+    assign read_select[i] = read_ptr[2:0] == 3'(i);
+  end
 
   always_comb begin
-    rd_data = '0;
+    stored_word = '0;
     for (int i = 0; i < RET_DEPTH; i++) begin
-      rd_data = rd_data | (storage[i] & {RET_W{read_select[i]}});
+      stored_word = stored_word | (storage[i] & {RET_W{read_select[i]}});
     end
   end
+
+  bdc_clock_gate u_head_gate (
+    .clk         (rd_clk),
+    .enable      (pop ? head_enable_popped : head_enable_idle),
+    .test_enable (test_enable),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= stored_word;
+  end
+
+  assign rd_valid = head_valid & rd_port_rst_n;
+  assign rd_data  = head_data;
 
   // ---------------------------------------------------------------- checks
   write_into_full: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
@@ -180,5 +208,8 @@ module bdc_ret_fifo
 
   reserved_write_unclaimed: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
     (write & write_reserved) |-> (reserved != 4'd0));
+
+  pop_without_head: assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1)
+    pop |-> rd_valid);
 
 endmodule

@@ -1,0 +1,64 @@
+# ============================================================================
+# bench.mk
+# Top-level testbench: sign-off bench check and quick local runs
+# ============================================================================
+
+BENCH_DESIGN   := designs/woodstock_bdc.json
+BENCH_OUT      := $(BUILD)/tb/local
+BENCH_TEST     ?= random
+BENCH_SEED     ?= 1
+BENCH_ARGS     ?=
+BENCH_JOBS     ?= 4
+VERILATOR      ?= verilator
+
+BENCH_RTL      := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['files']))")
+BENCH_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
+BENCH_CELLS    := $(wildcard tb/cells/*.sv)
+BENCH_RUNS     := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
+
+# Same Verilator options as the sign-off bench build
+BENCH_VFLAGS   := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+                  --output-groups 4 --output-split-cfuncs 1000
+
+.PHONY: bench bench-trace bench-build bench-quick bench-all bench-model
+
+# ---------------------------------------------------------------- sign-off
+bench:
+	signoff run signoff/woodstock_bdc.toml --only design,bench --out $(BUILD)/signoff-bench
+
+# The sign-off runs' traces against the reference model
+bench-trace:
+	$(PYTHON) tests/check_trace.py $(BUILD)/signoff-bench/bench/run.*.log
+
+# ---------------------------------------------------------------- local runs
+$(BENCH_OUT)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_CELLS) $(BENCH_DESIGN)
+	mkdir -p $(BENCH_OUT)
+	$(VERILATOR) $(BENCH_VFLAGS) --cc --main --exe --top-module woodstock_bdc_tb -o bench \
+	  --Mdir $(BENCH_OUT)/obj $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_OUT)/verilate.log 2>&1
+	$(MAKE) -s -C $(BENCH_OUT)/obj -f Vwoodstock_bdc_tb.mk -j $(BENCH_JOBS) > $(BENCH_OUT)/make.log 2>&1
+
+bench-build: $(BENCH_OUT)/obj/bench
+
+# One run, then its trace against the reference model
+bench-quick: $(BENCH_OUT)/obj/bench
+	$(BENCH_OUT)/obj/bench +test=$(BENCH_TEST) +seed=$(BENCH_SEED) $(BENCH_ARGS) +period_ns=1.0 \
+	  > $(BENCH_OUT)/$(BENCH_TEST).log 2>&1 || true
+	@last=$$(grep -v '^- ' $(BENCH_OUT)/$(BENCH_TEST).log | tail -n 1); echo "$(BENCH_TEST): $$last"; \
+	  $(PYTHON) tests/check_trace.py $(BENCH_OUT)/$(BENCH_TEST).log; \
+	  [ "$$last" = "BENCH PASS" ]
+
+# Every run of the design file, timed
+bench-all: $(BENCH_OUT)/obj/bench
+	@failed=0; start=$$(date +%s); \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_OUT)/run.$$(echo $$run | tr -d +).log; \
+	  $(BENCH_OUT)/obj/bench $$(echo $$run | tr ',' ' ') $(BENCH_ARGS) +period_ns=1.0 > $$log 2>&1 || true; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); echo "$$run: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	  $(PYTHON) tests/check_trace.py $$log || failed=1; \
+	done; \
+	echo "wall time $$(( $$(date +%s) - start )) s"; exit $$failed
+
+bench-model:
+	$(PYTHON) tests/check_trace.py --self-test

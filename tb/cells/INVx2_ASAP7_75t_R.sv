@@ -1,0 +1,13 @@
+// ============================================================================
+// INVx2_ASAP7_75t_R.sv
+// Behavioural inverter cell for local bench runs
+// ============================================================================
+
+module INVx2_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule

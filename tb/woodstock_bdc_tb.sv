@@ -1,0 +1,1075 @@
+// ============================================================================
+// woodstock_bdc_tb.sv
+// Top-level testbench of Woodstock-BDC
+// ============================================================================
+
+module woodstock_bdc_tb;
+
+  import bdc_tb_pkg::*;
+
+  // ---------------------------------------------------------------- clocks
+  localparam real MCLK_HI_NS  = 1.0;
+  localparam real MCLK_LO_NS  = 1.666;
+  localparam real CFG_CLK_NS  = 10.0;
+  localparam real SCAN_CLK_NS = 10.0;
+
+  real fclk_ns = 1.0;
+
+  logic fclk     = 1'b0;
+  logic mclk_hi  = 1'b0;
+  logic mclk_lo  = 1'b0;
+  logic cfg_clk  = 1'b0;
+  logic scan_clk = 1'b0;
+  logic sched_clk;
+
+  logic f_rst_n   = 1'b0;
+  logic m_rst_n   = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  // ---------------------------------------------------------------- ports
+  logic         l2_req_valid;
+  logic         l2_req_ready;
+  logic         l2_req_write;
+  logic [7:0]   l2_req_id;
+  logic [39:0]  l2_req_addr;
+  logic [511:0] l2_req_wdata;
+  logic [63:0]  l2_req_wmask;
+  logic         l2_rsp_valid;
+  logic [2:0]   l2_rsp_status;
+  logic [7:0]   l2_rsp_id;
+  logic [511:0] l2_rsp_data;
+
+  logic         dfi_cmd_valid     [4];
+  logic         dfi_cmd_ready     [4];
+  logic [2:0]   dfi_cmd_op        [4];
+  logic [33:0]  dfi_cmd_addr      [4];
+  logic         dfi_rddata_valid  [4];
+  logic [255:0] dfi_rddata        [4];
+  logic         dfi_wrdata_req    [4];
+  logic         dfi_wrdata_en     [4];
+  logic [255:0] dfi_wrdata        [4];
+  logic [31:0]  dfi_wrdata_mask   [4];
+
+  logic         cfg_req;
+  logic         cfg_write;
+  logic [11:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+
+  logic [31:0]  scan_out;
+
+  assign sched_clk = rate_lo ? mclk_lo : mclk_hi;
+
+  // ---------------------------------------------------------------- design
+  woodstock_bdc dut (
+    .fclk              (fclk),
+    .mclk_hi           (mclk_hi),
+    .mclk_lo           (mclk_lo),
+    .cfg_clk           (cfg_clk),
+    .scan_clk          (scan_clk),
+    .f_rst_n           (f_rst_n),
+    .m_rst_n           (m_rst_n),
+    .cfg_rst_n         (cfg_rst_n),
+    .scan_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (32'd0),
+    .scan_out          (scan_out),
+    .l2_req_valid      (l2_req_valid),
+    .l2_req_ready      (l2_req_ready),
+    .l2_req_write      (l2_req_write),
+    .l2_req_id         (l2_req_id),
+    .l2_req_addr       (l2_req_addr),
+    .l2_req_wdata      (l2_req_wdata),
+    .l2_req_wmask      (l2_req_wmask),
+    .l2_rsp_valid      (l2_rsp_valid),
+    .l2_rsp_status     (l2_rsp_status),
+    .l2_rsp_id         (l2_rsp_id),
+    .l2_rsp_data       (l2_rsp_data),
+    .dfi0_cmd_valid    (dfi_cmd_valid[0]),
+    .dfi0_cmd_ready    (dfi_cmd_ready[0]),
+    .dfi0_cmd_op       (dfi_cmd_op[0]),
+    .dfi0_cmd_addr     (dfi_cmd_addr[0]),
+    .dfi0_rddata_valid (dfi_rddata_valid[0]),
+    .dfi0_rddata       (dfi_rddata[0]),
+    .dfi0_wrdata_req   (dfi_wrdata_req[0]),
+    .dfi0_wrdata_en    (dfi_wrdata_en[0]),
+    .dfi0_wrdata       (dfi_wrdata[0]),
+    .dfi0_wrdata_mask  (dfi_wrdata_mask[0]),
+    .dfi1_cmd_valid    (dfi_cmd_valid[1]),
+    .dfi1_cmd_ready    (dfi_cmd_ready[1]),
+    .dfi1_cmd_op       (dfi_cmd_op[1]),
+    .dfi1_cmd_addr     (dfi_cmd_addr[1]),
+    .dfi1_rddata_valid (dfi_rddata_valid[1]),
+    .dfi1_rddata       (dfi_rddata[1]),
+    .dfi1_wrdata_req   (dfi_wrdata_req[1]),
+    .dfi1_wrdata_en    (dfi_wrdata_en[1]),
+    .dfi1_wrdata       (dfi_wrdata[1]),
+    .dfi1_wrdata_mask  (dfi_wrdata_mask[1]),
+    .dfi2_cmd_valid    (dfi_cmd_valid[2]),
+    .dfi2_cmd_ready    (dfi_cmd_ready[2]),
+    .dfi2_cmd_op       (dfi_cmd_op[2]),
+    .dfi2_cmd_addr     (dfi_cmd_addr[2]),
+    .dfi2_rddata_valid (dfi_rddata_valid[2]),
+    .dfi2_rddata       (dfi_rddata[2]),
+    .dfi2_wrdata_req   (dfi_wrdata_req[2]),
+    .dfi2_wrdata_en    (dfi_wrdata_en[2]),
+    .dfi2_wrdata       (dfi_wrdata[2]),
+    .dfi2_wrdata_mask  (dfi_wrdata_mask[2]),
+    .dfi3_cmd_valid    (dfi_cmd_valid[3]),
+    .dfi3_cmd_ready    (dfi_cmd_ready[3]),
+    .dfi3_cmd_op       (dfi_cmd_op[3]),
+    .dfi3_cmd_addr     (dfi_cmd_addr[3]),
+    .dfi3_rddata_valid (dfi_rddata_valid[3]),
+    .dfi3_rddata       (dfi_rddata[3]),
+    .dfi3_wrdata_req   (dfi_wrdata_req[3]),
+    .dfi3_wrdata_en    (dfi_wrdata_en[3]),
+    .dfi3_wrdata       (dfi_wrdata[3]),
+    .dfi3_wrdata_mask  (dfi_wrdata_mask[3]),
+    .cfg_req           (cfg_req),
+    .cfg_write         (cfg_write),
+    .cfg_addr          (cfg_addr),
+    .cfg_wdata         (cfg_wdata),
+    .cfg_ack           (cfg_ack),
+    .cfg_rdata         (cfg_rdata)
+  );
+
+  // ---------------------------------------------------------------- bench units
+  bdc_tb_l2_driver u_driver (
+    .fclk         (fclk),
+    .l2_req_valid (l2_req_valid),
+    .l2_req_ready (l2_req_ready),
+    .l2_req_write (l2_req_write),
+    .l2_req_id    (l2_req_id),
+    .l2_req_addr  (l2_req_addr),
+    .l2_req_wdata (l2_req_wdata),
+    .l2_req_wmask (l2_req_wmask)
+  );
+
+  bdc_tb_scoreboard u_scoreboard (
+    .fclk          (fclk),
+    .f_rst_n       (f_rst_n),
+    .m_rst_n       (m_rst_n),
+    .l2_req_ready  (l2_req_ready),
+    .l2_rsp_valid  (l2_rsp_valid),
+    .l2_rsp_status (l2_rsp_status),
+    .l2_rsp_id     (l2_rsp_id),
+    .l2_rsp_data   (l2_rsp_data)
+  );
+
+  bdc_tb_cfg_host u_cfg (
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .cfg_req   (cfg_req),
+    .cfg_write (cfg_write),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata)
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    bdc_tb_scheduler #(
+      .CHANNEL (c)
+    ) u_scheduler (
+      .clk          (sched_clk),
+      .m_rst_n      (m_rst_n),
+      .cmd_valid    (dfi_cmd_valid[c]),
+      .cmd_ready    (dfi_cmd_ready[c]),
+      .cmd_op       (dfi_cmd_op[c]),
+      .cmd_addr     (dfi_cmd_addr[c]),
+      .rddata_valid (dfi_rddata_valid[c]),
+      .rddata       (dfi_rddata[c]),
+      .wrdata_req   (dfi_wrdata_req[c]),
+      .wrdata_en    (dfi_wrdata_en[c]),
+      .wrdata       (dfi_wrdata[c]),
+      .wrdata_mask  (dfi_wrdata_mask[c])
+    );
+  end
+
+  // ---------------------------------------------------------------- clock generation
+  // Phases are drawn from the seed, so the clocks stay asynchronous to each other
+  real phase_f;
+  real phase_hi;
+  real phase_lo;
+  real phase_cfg;
+  bit  phases_drawn = 1'b0;
+
+  initial begin
+    wait (phases_drawn);
+    #(phase_f - $realtime);
+    forever #(fclk_ns / 2.0) fclk = ~fclk;
+  end
+
+  initial begin
+    wait (phases_drawn);
+    #(phase_hi - $realtime);
+    forever #(MCLK_HI_NS / 2.0) mclk_hi = ~mclk_hi;
+  end
+
+  initial begin
+    wait (phases_drawn);
+    #(phase_lo - $realtime);
+    forever #(MCLK_LO_NS / 2.0) mclk_lo = ~mclk_lo;
+  end
+
+  initial begin
+    wait (phases_drawn);
+    #(phase_cfg - $realtime);
+    forever #(CFG_CLK_NS / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  initial begin
+    #(0.123);
+    forever #(SCAN_CLK_NS / 2.0) scan_clk = ~scan_clk;
+  end
+
+  // ---------------------------------------------------------------- reset bookkeeping
+  bit  started;
+  real last_f_assert = -1.0;
+  real last_m_assert = -1.0;
+
+  always @(negedge f_rst_n) begin
+    if (started) begin
+      last_f_assert = $realtime;
+      if (trace_on) $display("T %0d RESET f", fclk_cycle);
+      reset_bookkeeping(1'b1, 1'b0);
+      purge_writes();
+    end
+  end
+
+  always @(negedge m_rst_n) begin
+    if (started) begin
+      last_m_assert = $realtime;
+      rate_lo       = 1'b0;
+      if (trace_on) $display("T %0d RESET m", fclk_cycle);
+      reset_bookkeeping(1'b0, 1'b1);
+      purge_writes();
+    end
+  end
+
+  always @(negedge cfg_rst_n) begin
+    if (started) begin
+      fill_enable         = 4'hF;
+      fill_enable_changed = $realtime;
+      if (trace_on) $display("T %0d RESET cfg", fclk_cycle);
+    end
+  end
+
+  // Writes not yet ACKed are withdrawn at a reset, so none lands on a line
+  // whose value the bench has to take from memory first
+  function automatic void purge_writes();
+    int index;
+    index = 0;
+    while (index < op_queue.size()) begin
+      if (op_queue[index].write) op_queue.delete(index);
+      else                       index++;
+    end
+    index = 0;
+    while (index < replay_queue.size()) begin
+      if (replay_queue[index].write) begin
+        replay_queue.delete(index);
+        replay_cycle.delete(index);
+      end else begin
+        index++;
+      end
+    end
+    u_driver.drop_held_write();
+  endfunction
+
+  // ---------------------------------------------------------------- helpers
+  task automatic fcycles(int count);
+    repeat (count) @(negedge fclk);
+  endtask
+
+  function automatic real f_min_ns();
+    return 16.0 * fclk_ns;
+  endfunction
+
+  function automatic real m_min_ns();
+    return 16.0 * MCLK_LO_NS;
+  endfunction
+
+  function automatic real cfg_min_ns();
+    return 8.0 * CFG_CLK_NS;
+  endfunction
+
+  function automatic bit channels_quiet();
+    for (int c = 0; c < 4; c++) if (sched_busy[c] != 0 || sched_command[c]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Waits until every request is answered and every write is in memory
+  task automatic drain(string what, int limit = 40000);
+    int quiet_cycles;
+    int waited;
+    quiet_cycles = 0;
+    waited       = 0;
+    while (quiet_cycles < 40) begin
+      @(negedge fclk);
+      waited++;
+      if (requests_idle() && writes_idle() && channels_quiet()) quiet_cycles++;
+      else                                                      quiet_cycles = 0;
+      if (waited > limit) begin
+        fail($sformatf("%s: traffic did not drain in %0d cycles (%0d queued, %0d replaying, %0d in flight, busy %0d %0d %0d %0d)",
+                       what, limit, op_queue.size(), replay_queue.size(), inflight.size(),
+                       sched_busy[0], sched_busy[1], sched_busy[2], sched_busy[3]));
+        abort();
+      end
+    end
+  endtask
+
+  task automatic settle(string what, bit strict);
+    drain(what);
+    if (uncertain.size() > 0) resync(strict);
+  endtask
+
+  task automatic abort();
+    $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // A write whose merged line fits the base, unless overflow is asked for
+
+  task automatic fill_groups(tag_t tags[$]);
+    foreach (tags[g]) for (int i = 0; i < 16; i++) void'(push_read(line_addr(tags[g], i)));
+    drain("fill");
+  endtask
+
+  task automatic set_fill_enable(bit [3:0] value);
+    u_cfg.write_reg(REG_CONTROL, {24'd0, value, 3'd0, rate_lo});
+    fill_enable         = value;
+    fill_enable_changed = $realtime;
+    if (trace_on) $display("T %0d FILLEN %01h", fclk_cycle, value);
+    fcycles(250);
+  endtask
+
+  task automatic set_scheduler(int channel, int ready, int lat_low, int lat_high, int wrreq);
+    ready_pct[channel]   = ready;
+    latency_min[channel] = lat_low;
+    latency_max[channel] = lat_high;
+    wrreq_pct[channel]   = wrreq;
+  endtask
+
+  task automatic random_schedulers();
+    for (int c = 0; c < 4; c++) set_scheduler(c, rrange(25, 100), rrange(1, 4), rrange(4, 30), rrange(30, 100));
+  endtask
+
+  // Random reads and writes over the given groups
+  task automatic random_traffic(tag_t tags[$], int count, int write_pct, int overflow_per_mille);
+    for (int n = 0; n < count; n++) begin
+      tag_t tag;
+      int   line;
+      tag  = tags[rnd(tags.size())];
+      line = rnd(16);
+      if (chance(write_pct) && !groups[tag].split && !groups[tag].bad)
+        void'(random_write(tag, line, rnd(1000) < overflow_per_mille));
+      else
+        void'(push_read(line_addr(tag, line)));
+      if (op_queue.size() > 24) @(negedge fclk);
+      while (op_queue.size() > 48) @(negedge fclk);
+    end
+  endtask
+
+  task automatic wait_accepted(int unsigned serial, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!accepted_cycle.exists(serial)) begin
+      @(negedge fclk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("request %0d not accepted in %0d cycles", serial, limit));
+        abort();
+      end
+    end
+  endtask
+
+  task automatic expect_first(int unsigned serial, bit [2:0] status, string what);
+    if (!first_status.exists(serial))       fail($sformatf("%s: no response", what));
+    else if (first_status[serial] != status) fail($sformatf("%s: first response %0d, expected %0d", what, first_status[serial], status));
+  endtask
+
+  task automatic expect_last(int unsigned serial, bit [2:0] status, string what);
+    if (!last_status.exists(serial))       fail($sformatf("%s: no response", what));
+    else if (last_status[serial] != status) fail($sformatf("%s: final response %0d, expected %0d", what, last_status[serial], status));
+  endtask
+
+  // ---------------------------------------------------------------- resets
+  // Asserts the chosen resets together, holds each for its length and
+  // releases them in a random order
+  task automatic pulse_resets(bit do_f, bit do_m, bit do_cfg, real f_len, real m_len, real cfg_len);
+    real start;
+    real f_end;
+    real m_end;
+    real cfg_end;
+    real release_at;
+
+    // asserted just after an fclk edge, so that no handshake sampled
+    // before the assertion completes at the next edge
+    @(posedge fclk);
+    #(clear_of_edges($realtime + 0.1 + 0.1 * rnd(3)) - $realtime);
+    start = $realtime;
+    if (do_f)   f_rst_n   = 1'b0;
+    if (do_m)   m_rst_n   = 1'b0;
+    if (do_cfg) cfg_rst_n = 1'b0;
+    f_end   = clear_of_edges(start + (do_f ? f_len : 0.0));
+    m_end   = clear_of_edges(start + (do_m ? m_len : 0.0));
+    cfg_end = clear_of_edges(start + (do_cfg ? cfg_len : 0.0));
+    while ((do_f && !f_rst_n) || (do_m && !m_rst_n) || (do_cfg && !cfg_rst_n)) begin
+      release_at = 1.0e9;
+      if (do_f && !f_rst_n && f_end < release_at)       release_at = f_end;
+      if (do_m && !m_rst_n && m_end < release_at)       release_at = m_end;
+      if (do_cfg && !cfg_rst_n && cfg_end < release_at) release_at = cfg_end;
+      if (release_at > $realtime) #(release_at - $realtime);
+
+      // delays round to the 1 ps precision, so compare with half of it
+      if (do_f && !f_rst_n && f_end <= $realtime + 0.0005)       f_rst_n = 1'b1;
+      if (do_m && !m_rst_n && m_end <= $realtime + 0.0005)       m_rst_n = 1'b1;
+      if (do_cfg && !cfg_rst_n && cfg_end <= $realtime + 0.0005) cfg_rst_n = 1'b1;
+    end
+  endtask
+
+  // An asynchronous reset that falls on a clock edge has no defined order
+  // in a zero-delay simulation, so assertions keep 20 ps from every edge
+  function automatic bit near_edge(real when, real phase, real half);
+    real offset;
+    offset = when - phase;
+    offset = offset - half * $floor(offset / half);
+    return offset < 0.02 || half - offset < 0.02;
+  endfunction
+
+  function automatic real clear_of_edges(real when);
+    while (near_edge(when, phase_f, fclk_ns / 2.0) || near_edge(when, phase_hi, MCLK_HI_NS / 2.0)
+           || near_edge(when, phase_lo, MCLK_LO_NS / 2.0) || near_edge(when, phase_cfg, CFG_CLK_NS / 2.0))
+      when = when + 0.013;
+    return when;
+  endfunction
+
+  // The block must leave reset within eight cycles of its slowest clock
+  task automatic expect_ready_after_reset(string what);
+    real   released;
+    real   bound;
+    string owed;
+    released = $realtime;
+    owed     = $sformatf("DFI beats owed at release %0d %0d %0d %0d", sched_busy[0], sched_busy[1], sched_busy[2], sched_busy[3]);
+    bound    = 8.0 * MCLK_LO_NS + 3.0 * fclk_ns;
+    while (!l2_req_ready && $realtime - released < 400.0) @(negedge fclk);
+    if ($realtime - released > bound)
+      fail($sformatf("%s: l2_req_ready rose %0.1f ns after the reset was released, later than eight mclk_lo cycles (%s)",
+                     what, $realtime - released, owed));
+  endtask
+
+  task automatic expect_cfg_after_reset();
+    bit [31:0] value;
+    u_cfg.access(1'b0, REG_ID, '0, value, 8 + 14);
+    if (value != ID_VALUE) fail($sformatf("first register access after cfg_rst_n read ID %08h", value));
+  endtask
+
+  // ---------------------------------------------------------------- rate switch
+  task automatic rate_switch(bit to_lo);
+    int        polls;
+    int        waited;
+    bit [31:0] status;
+    quiet  = 1'b1;
+    waited = 0;
+    while (sched_busy[0] + sched_busy[1] + sched_busy[2] + sched_busy[3] != 0) begin
+      @(negedge fclk);
+      waited++;
+      if (waited > 4000) begin
+        fail("rate switch: outstanding DFI beats did not complete");
+        abort();
+      end
+    end
+    u_cfg.write_reg(REG_CONTROL, {24'd0, fill_enable, 3'd0, to_lo});
+    polls = 0;
+    do begin
+      u_cfg.read_reg(REG_STATUS, status);
+      polls++;
+      if (polls > 60) begin
+        fail($sformatf("rate switch to %s: STATUS reads %08h", to_lo ? "mclk_lo" : "mclk_hi", status));
+        abort();
+      end
+    end while (status[3:0] != {4{to_lo}});
+    rate_lo = to_lo;
+    if (trace_on) $display("T %0d RATE %0d", fclk_cycle, to_lo);
+    fcycles(4);
+    quiet = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------- counters
+  task automatic check_counters();
+    bit [31:0] value;
+    fcycles(200);
+    u_cfg.expect_reg(REG_ID,      ID_VALUE,    "ID");
+    u_cfg.expect_reg(REG_HITS,    count_hit,   "HIT_COUNT");
+    u_cfg.expect_reg(REG_MISSES,  count_miss,  "MISS_COUNT");
+    u_cfg.expect_reg(REG_RETRIES, count_retry, "RETRY_COUNT");
+    u_cfg.expect_reg(REG_WRITES,  count_ack,   "WRITE_COUNT");
+    if (last_m_assert <= last_f_assert) begin
+      u_cfg.expect_reg(REG_FILLS,       count_fill,       "FILL_COUNT");
+      u_cfg.expect_reg(REG_SPLITS,      count_split,      "SPLIT_COUNT");
+      u_cfg.expect_reg(REG_FILL_ERRORS, count_fill_error, "FILL_ERROR_COUNT");
+    end
+    u_cfg.read_reg(REG_CONTROL, value);
+    if (value[7:4] != fill_enable || value[0] != rate_lo) fail($sformatf("CONTROL reads %08h", value));
+    u_cfg.read_reg(REG_STATUS, value);
+    if (value[8:0] != {5'd0, {4{rate_lo}}}) fail($sformatf("STATUS reads %08h", value));
+    $display("counters: %0d hits, %0d misses, %0d retries, %0d writes, %0d bypasses, %0d fills, %0d splits, %0d fill errors",
+             count_hit, count_miss, count_retry, count_ack, count_bypass, count_fill, count_split, count_fill_error);
+  endtask
+
+  task automatic finish_run();
+    settle("end of run", 1'b1);
+    check_memory();
+    check_counters();
+    print_final_image();
+    $display("FIGURE cycles %0d", fclk_cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else             $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // ================================================================ tests
+
+  // ---------------------------------------------------------------- workload
+  task automatic test_workload();
+    tag_t   resident[$];
+    tag_t   everything[$];
+    longint first;
+    longint last;
+    int     fewest;
+    int     index;
+
+    for (int c = 0; c < 4; c++) for (int g = 0; g < 6; g++) resident.push_back(add_group(c, 0));
+    for (int c = 0; c < 4; c++) for (int g = 0; g < 4; g++) everything.push_back(add_group(c, 0));
+    everything = {everything, resident};
+    print_image();
+    fill_groups(resident);
+
+    // sustained hits
+    hit_cycles.delete();
+    hit_phase = 1'b1;
+    for (int n = 0; n < 3000; n++) begin
+      tag_t tag;
+      tag = resident[rnd(resident.size())];
+      void'(push_read(line_addr(tag, rnd(16))));
+    end
+    while (op_queue.size() > 0 || inflight.size() > 0) @(negedge fclk);
+    hit_phase = 1'b0;
+    fewest = 0;
+    if (hit_cycles.size() < 1000) begin
+      fail($sformatf("hit phase returned only %0d HIT lines", hit_cycles.size()));
+    end else begin
+      first  = hit_cycles[0];
+      last   = hit_cycles[hit_cycles.size() - 1];
+      fewest = 1000;
+      index  = 0;
+      for (int low = 0; low < hit_cycles.size() && hit_cycles[low] + 999 <= last; low++) begin
+        while (index < hit_cycles.size() && hit_cycles[index] < hit_cycles[low] + 1000) index++;
+        if (index - low < fewest) fewest = index - low;
+      end
+    end
+    $display("FIGURE hit_lines_per_1000_cycles %0d", fewest);
+    if (fewest < 1000) fail($sformatf("sustained hits: %0d lines in the worst 1000-cycle window", fewest));
+
+    // full load on all four channels
+    for (int c = 0; c < 4; c++) set_scheduler(c, 95, 2, 12, 95);
+    $display("FIGURE full_load_start_ns %0.1f", $realtime);
+    random_traffic(everything, 3500, 40, 0);
+    while (op_queue.size() > 0) @(negedge fclk);
+    $display("FIGURE full_load_end_ns %0.1f", $realtime);
+    drain("full load");
+
+    // idle
+    quiet_inputs = 1'b1;
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    fcycles(2000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    quiet_inputs = 1'b0;
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------- random
+  task automatic test_random();
+    tag_t tags[$];
+    for (int c = 0; c < 4; c++) for (int g = 0; g < 4; g++) tags.push_back(add_group(c, 0));
+    tags.push_back(add_group(rnd(4), 3));
+    print_image();
+    for (int phase = 0; phase < 4; phase++) begin
+      random_schedulers();
+      issue_gap_pct    = rnd(40);
+      replay_delay_max = rrange(0, 12);
+      random_traffic(tags, 700, 50, 4);
+    end
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------- splits
+  task automatic test_splits();
+    tag_t        main_group [4];
+    tag_t        other_group[4];
+    tag_t        absent;
+    tag_t        zero_group;
+    tag_t        bad_group;
+    tag_t        split_group;
+    tag_t        tags[$];
+    int unsigned serial;
+    int unsigned probes[$];
+    real         stream_end;
+    bit          ended;
+
+    for (int c = 0; c < 4; c++) begin
+      main_group[c]  = add_group(c, 0);
+      other_group[c] = add_group(c, 0);
+      tags.push_back(main_group[c]);
+      tags.push_back(other_group[c]);
+    end
+    absent      = add_group(1, 0);
+    zero_group  = add_group(2, 3);
+    bad_group   = add_group(2, 2);
+    split_group = add_group(2, 1);
+    print_image();
+    fill_groups(tags);
+
+    // cmd_ready held low under writes and misses to one channel
+    hold_ready[1] = 1'b1;
+    for (int i = 0; i < 6; i++) void'(random_write(main_group[1], i, 1'b0));
+    void'(push_read(line_addr(absent, 3)));
+    for (int i = 0; i < 4; i++) void'(random_write(other_group[1], i, 1'b0));
+    fcycles(400);
+    begin
+      int retried;
+      retried = 0;
+      for (int unsigned s = serial_next - 11; s < serial_next; s++)
+        if (first_status.exists(s) && first_status[s] == ST_RETRY) retried++;
+      if (retried == 0) fail("no write or miss got RETRY while the channel's scheduler accepted nothing");
+    end
+    hold_ready[1] = 1'b0;
+    drain("held channel");
+
+    // fills that end at once, each followed by a new miss on the channel
+    serial = push_read(line_addr(zero_group, 5));
+    drain("all-ZERO group");
+    expect_last(serial, ST_HIT, "read of an all-ZERO group");
+    serial = push_read(line_addr(other_group[2], 7));
+    drain("miss after all-ZERO group");
+    serial = push_read(line_addr(bad_group, 1));
+    drain("group with a bad tag");
+    expect_last(serial, ST_BYPASS, "read of a group whose header tag does not match");
+    serial = push_read(line_addr(main_group[2], 9));
+    drain("miss after bad tag");
+    expect_last(serial, ST_HIT, "miss after a bad tag");
+    serial = push_read(line_addr(split_group, 2));
+    drain("split header");
+    expect_last(serial, ST_BYPASS, "read of a split group");
+    void'(push_read(line_addr(zero_group, 0)));
+    serial = push_read(line_addr(other_group[2], 12));
+    drain("miss after split header");
+    expect_last(serial, ST_HIT, "miss after a split header");
+    fill_groups(tags);
+
+    // splits with one and with four queued writes, then four more writes get ACK
+    void'(random_write(main_group[3], 3, 1'b1));
+    drain("split with one write");
+    probe_writes(other_group[3], "after a split with one queued write");
+    void'(random_write(main_group[0], 2, 1'b1));
+    for (int i = 5; i < 8; i++) void'(random_write(main_group[0], i, 1'b0));
+    drain("split with four writes");
+    probe_writes(other_group[0], "after a split with four queued writes");
+    fill_groups(tags);
+
+    // reads of a line in every cycle after its UPDATE, under same-bank hits
+    replay_delay_max = 0;
+    for (int round = 0; round < 4; round++) begin
+      tag_t tag;
+      int   line;
+      tag  = (round < 2) ? other_group[0] : other_group[1];
+      line = 2 * rnd(8);
+      void'(random_write(tag, line, 1'b0));
+      for (int n = 0; n < 300; n++) begin
+        if (round[0] && n[0]) void'(push_read(line_addr(tag, (line + 2 + 2 * rnd(7)) % 16)));
+        else                  void'(push_read(line_addr(tag, line)));
+      end
+      drain("reads after UPDATE");
+    end
+
+    // split under sustained same-bank hits
+    void'(random_write(main_group[1], 1, 1'b1));
+    probes.delete();
+    for (int n = 0; n < 1500; n++) begin
+      if (n % 50 == 25) probes.push_back(push_read(line_addr(main_group[1], 0)));
+      else              void'(push_read(line_addr(other_group[0], 2 * rnd(8))));
+    end
+    while (op_queue.size() > 0) @(negedge fclk);
+    stream_end = $realtime;
+    drain("split under hits");
+    ended = 1'b0;
+    foreach (probes[i]) if (last_status.exists(probes[i]) && last_status[probes[i]] == ST_BYPASS
+                            && last_status_time[probes[i]] < stream_end) ended = 1'b1;
+    if (!ended) fail("split did not finish under a sustained same-bank hit stream");
+    replay_delay_max = 6;
+    finish_run();
+  endtask
+
+  task automatic probe_writes(tag_t tag, string what);
+    int unsigned serials[4];
+    real         started_at;
+    started_at = $realtime;
+    for (int i = 0; i < 4; i++) serials[i] = random_write(tag, 12 + i, 1'b0);
+    drain(what);
+    for (int i = 0; i < 4; i++) begin
+      expect_last(serials[i], ST_ACK, what);
+      if (last_status_time.exists(serials[i]) && last_status_time[serials[i]] - started_at > 2000.0 * fclk_ns)
+        fail($sformatf("%s: write took %0.1f ns to be ACKed", what, last_status_time[serials[i]] - started_at));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- resets
+  task automatic background(tag_t tags[$], int count);
+    random_traffic(tags, count, 40, 0);
+  endtask
+
+  task automatic test_resets();
+    tag_t        tags[$];
+    tag_t        spare[4];
+    int unsigned serial;
+    int          channel;
+
+    for (int c = 0; c < 4; c++) for (int g = 0; g < 3; g++) tags.push_back(add_group(c, 0));
+    for (int c = 0; c < 4; c++) spare[c] = add_group(c, 0);
+    print_image();
+    random_schedulers();
+    fill_groups(tags);
+
+    // each reset alone in mid-traffic, then all together, at minimum length
+    for (int kind = 0; kind < 4; kind++) begin
+      if (kind == 2) begin
+        rate_switch(1'b1);
+        set_fill_enable(4'b1011);
+      end
+      background(tags, 150);
+      fcycles(rrange(5, 60));
+      serial = push_read(line_addr(tags[rnd(tags.size())], rnd(16)));
+      case (kind)
+        0: pulse_resets(1'b1, 1'b0, 1'b0, f_min_ns(), 0.0, 0.0);
+        1: pulse_resets(1'b0, 1'b1, 1'b0, 0.0, m_min_ns(), 0.0);
+        2: fork
+             pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, cfg_min_ns());
+             background(tags, 200);
+           join
+        default: pulse_resets(1'b1, 1'b1, 1'b1, f_min_ns(), m_min_ns(), cfg_min_ns());
+      endcase
+      if (kind != 2) expect_ready_after_reset($sformatf("reset case %0d", kind));
+      if (kind >= 2) expect_cfg_after_reset();
+      settle($sformatf("reset case %0d", kind), kind != 1 && kind != 3);
+      if (kind == 2) begin
+        bit [31:0] value;
+        u_cfg.read_reg(REG_CONTROL, value);
+        if (value[0] != 1'b1 || value[7:4] != 4'hF) fail($sformatf("CONTROL after cfg_rst_n reads %08h", value));
+        rate_switch(1'b0);
+      end
+      fill_groups(tags);
+    end
+
+    // first access right after each reset: a filled group, a clean channel
+    for (int kind = 0; kind < 2; kind++) begin
+      tag_t tag;
+      fill_groups(tags);
+      tag = tags[rnd(tags.size())];
+      fork
+        begin
+          if (kind == 0) pulse_resets(1'b1, 1'b0, 1'b0, f_min_ns(), 0.0, 0.0);
+          else           pulse_resets(1'b0, 1'b1, 1'b0, 0.0, m_min_ns(), 0.0);
+        end
+        begin
+          #(2.0);
+          serial = push_read(line_addr(tag, rnd(16)));
+        end
+      join
+      expect_ready_after_reset("first access");
+      settle("first access", kind == 0);
+      expect_first(serial, kind == 0 ? ST_MISS : ST_HIT, kind == 0 ? "first access after f_rst_n" : "first access after m_rst_n");
+    end
+
+    // a reset at each cycle offset of a write and of a fill crossing the clocks
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < 28; offset++) begin
+        tag_t        tag;
+        int unsigned write_serial;
+        int unsigned probe;
+        channel = rnd(4);
+        tag     = tags[channel * 3];
+        probe   = push_read(line_addr(tag, 0));
+        drain("group for the offset case");
+        write_serial = random_write(tag, rnd(16), 1'b0);
+        void'(push_read(line_addr(spare[(channel + 1) % 4], rnd(16))));
+        wait_accepted(write_serial);
+        while (fclk_cycle < accepted_cycle[write_serial] + offset) @(negedge fclk);
+        if (kind == 0) pulse_resets(1'b1, 1'b0, 1'b0, f_min_ns(), 0.0, 0.0);
+        else           pulse_resets(1'b0, 1'b1, 1'b0, 0.0, m_min_ns(), 0.0);
+        expect_ready_after_reset($sformatf("reset at offset %0d", offset));
+        settle($sformatf("reset at offset %0d", offset), kind == 0);
+      end
+    end
+
+    // a fetch owed by the scheduler when f_rst_n pulses
+    fill_groups(tags);
+    for (int round = 0; round < 3; round++) begin
+      int unsigned old_serial;
+      int unsigned new_serial;
+      tag_t        old_group;
+      tag_t        new_group;
+      channel = round;
+      set_scheduler(channel, 100, 60, 90, 100);
+      old_group = add_group(channel, 0);
+      new_group = add_group(channel, 0);
+      print_image_of('{old_group, new_group});
+      old_serial = push_read(line_addr(old_group, 0));
+      while (!(fill[channel].active && !fill[channel].header_back && fill[channel].tag == old_group)) @(negedge fclk);
+      fcycles(rrange(0, 20));
+      new_serial = push_read(line_addr(new_group, 1));
+      pulse_resets(1'b1, 1'b0, 1'b0, f_min_ns(), 0.0, 0.0);
+      set_scheduler(channel, 90, 1, 8, 90);
+      for (int i = 0; i < 16; i++) void'(push_read(line_addr(new_group, i)));
+      settle("fetch owed at f_rst_n", 1'b1);
+      expect_last(new_serial, ST_HIT, "new fill after f_rst_n");
+    end
+
+    // an UPDATE in flight when m_rst_n pulses
+    for (int offset = 0; offset < 8; offset++) begin
+      tag_t tag;
+      int   line;
+      fill_groups(tags);
+      tag  = tags[rnd(tags.size())];
+      line = rnd(16);
+      void'(random_write(tag, line, 1'b0));
+      drain_to_header(channel_of(tag));
+      fcycles(offset);
+      pulse_resets(1'b0, 1'b1, 1'b0, 0.0, m_min_ns(), 0.0);
+      for (int n = 0; n < 20; n++) void'(push_read(line_addr(tag, line)));
+      settle("UPDATE in flight at m_rst_n", 1'b0);
+    end
+
+    fill_groups(tags);
+    random_schedulers();
+    background(tags, 400);
+    finish_run();
+  endtask
+
+  // Waits until the channel has written every pending header beat
+  task automatic drain_to_header(int channel);
+    int waited;
+    waited = 0;
+    while (pending_writes[channel].size() > 0) begin
+      @(negedge fclk);
+      waited++;
+      if (waited > 5000) begin
+        fail("write never reached memory");
+        abort();
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- rate
+  task automatic test_rate();
+    tag_t tags[$];
+    tag_t hot;
+    for (int c = 0; c < 4; c++) for (int g = 0; g < 3; g++) tags.push_back(add_group(c, 0));
+    hot = tags[0];
+    print_image();
+    fill_groups(tags[0:0]);
+
+    for (int direction = 1; direction >= 0; direction--) begin
+      tag_t fresh[$];
+      for (int c = 0; c < 4; c++) fresh.push_back(add_group(c, 0));
+      print_image_of(fresh);
+      for (int c = 0; c < 4; c++) set_scheduler(c, 100, 1, 3, 100);
+      foreach (fresh[i]) for (int line = 0; line < 16; line++) void'(push_read(line_addr(fresh[i], line)));
+      for (int n = 0; n < 2000; n++) void'(push_read(line_addr(hot, 2 * rnd(8))));
+      while (!(fill[0].back != 0 && fill[1].back != 0 && fill[2].back != 0 && fill[3].back != 0)) @(negedge fclk);
+      rate_switch(direction[0]);
+      drain("fills across the rate switch");
+      foreach (fresh[i]) tags.push_back(fresh[i]);
+      random_schedulers();
+      random_traffic(tags, 600, 40, 0);
+      drain("traffic after the rate switch");
+    end
+    finish_run();
+  endtask
+
+  function automatic void print_image_of(tag_t tags[$]);
+    if (!trace_on) return;
+    foreach (tags[g]) begin
+      $display("IMG %08h H %064h", tags[g], mem_header[tags[g]]);
+      for (int i = 0; i < 16; i++) $display("IMG %08h S %0d %064h", tags[g], i, mem_slot[{tags[g], 4'(i)}]);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- fill errors and registers
+  task automatic test_registers();
+    tag_t        tags[$];
+    tag_t        bad[$];
+    tag_t        absent[4];
+    int unsigned serial;
+    bit [31:0]   value;
+
+    for (int c = 0; c < 4; c++) for (int g = 0; g < 2; g++) tags.push_back(add_group(c, 0));
+    bad.push_back(add_group(0, 2));
+    bad.push_back(add_group(3, 2));
+    bad.push_back(add_group(1, 1));
+    for (int c = 0; c < 4; c++) absent[c] = add_group(c, 0);
+    print_image();
+
+    // identity, read-only and unmapped addresses
+    u_cfg.expect_reg(REG_ID, ID_VALUE, "ID");
+    u_cfg.write_reg(REG_ID, 32'hFFFF_FFFF);
+    u_cfg.expect_reg(REG_ID, ID_VALUE, "ID after a write");
+    u_cfg.expect_reg(12'h00C, 32'd0, "unmapped 00C");
+    u_cfg.write_reg(12'h02C, 32'h1234_5678);
+    u_cfg.expect_reg(12'h02C, 32'd0, "unmapped 02C");
+    u_cfg.expect_reg(12'hFFC, 32'd0, "unmapped FFC");
+    u_cfg.expect_reg(12'h013, 32'd0, "HIT_COUNT through an unaligned address");
+    u_cfg.read_reg(REG_CONTROL, value);
+    if (value[7:4] != 4'hF || value[0] != 1'b0) fail($sformatf("CONTROL after reset reads %08h", value));
+    u_cfg.expect_reg(REG_STATUS, 32'd0, "STATUS after reset");
+    u_cfg.write_reg(REG_HITS, 32'h0000_0055);
+    u_cfg.expect_reg(REG_HITS, 32'd0, "HIT_COUNT after a write");
+
+    // fill errors, split headers and ordinary fills
+    fill_groups(tags);
+    foreach (bad[i]) begin
+      serial = push_read(line_addr(bad[i], rnd(16)));
+      drain("bad header");
+      expect_last(serial, ST_BYPASS, "group with a bad header");
+    end
+    for (int n = 0; n < 40; n++) void'(random_write(tags[rnd(tags.size())], rnd(16), 1'b0));
+    void'(random_write(tags[3], 6, 1'b1));
+    drain("writes");
+    check_counters();
+
+    // fills disabled on channels 0 and 2
+    set_fill_enable(4'b1010);
+    u_cfg.read_reg(REG_CONTROL, value);
+    if (value[7:4] != 4'b1010) fail($sformatf("CONTROL reads %08h after writing fill_enable 1010", value));
+    for (int c = 0; c < 4; c++) begin
+      int unsigned present;
+      serial  = push_read(line_addr(absent[c], 4));
+      present = push_read(line_addr(tags[2 * c], 4));
+      drain("fills disabled");
+      expect_first(serial, c[0] ? ST_MISS : ST_BYPASS, $sformatf("absent group on channel %0d", c));
+      expect_last(present, ST_HIT, $sformatf("present group on channel %0d", c));
+    end
+    foreach (bad[i]) begin
+      serial = push_read(line_addr(bad[i], rnd(16)));
+      drain("bad header with fills disabled");
+    end
+    set_fill_enable(4'hF);
+    for (int c = 0; c < 4; c += 2) begin
+      serial = push_read(line_addr(absent[c], 5));
+      drain("fills enabled again");
+      expect_last(serial, ST_HIT, "absent group after fills are enabled");
+    end
+    check_counters();
+
+    // STATUS and counters while a reset is held
+    fork
+      begin
+        @(posedge fclk);
+        #(clear_of_edges($realtime + 0.3) - $realtime);
+        m_rst_n = 1'b0;
+        #(400.0);
+        m_rst_n = 1'b1;
+      end
+      begin
+        #(50.0);
+        u_cfg.read_reg(REG_STATUS, value);
+        if (value[7:4] != 4'hF || value[8]) fail($sformatf("STATUS during m_rst_n reads %08h", value));
+      end
+    join
+    settle("m_rst_n held", 1'b0);
+    fork
+      begin
+        @(posedge fclk);
+        #(clear_of_edges($realtime + 0.3) - $realtime);
+        f_rst_n = 1'b0;
+        #(400.0);
+        f_rst_n = 1'b1;
+      end
+      begin
+        #(50.0);
+        u_cfg.read_reg(REG_STATUS, value);
+        if (!value[8]) fail($sformatf("STATUS during f_rst_n reads %08h", value));
+        u_cfg.expect_reg(REG_HITS, 32'd0, "HIT_COUNT during f_rst_n");
+      end
+    join
+    settle("f_rst_n held", 1'b1);
+    fill_groups(tags);
+    finish_run();
+  endtask
+
+  // ================================================================ run control
+  string       test_name;
+  int unsigned seed;
+  real         limit_us;
+
+  initial begin
+    init_state();
+    started       = 1'b0;
+    last_f_assert = -1.0;
+    last_m_assert = -1.0;
+    if (!$value$plusargs("period_ns=%f", fclk_ns)) fclk_ns = 1.0;
+    if (!$value$plusargs("test=%s", test_name))    test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))         seed = 1;
+    if ($test$plusargs("notrace"))                 trace_on = 1'b0;
+    if ($test$plusargs("debug_dfi"))               debug_dfi = 1'b1;
+    if ($test$plusargs("quiet_reset"))             quiet_reset = 1'b1;
+    if (!$value$plusargs("wrdata_latency=%d", wrdata_latency)) wrdata_latency = 2;
+    rng_seed(seed);
+    phase_f   = 0.05 + 0.01 * rnd(90);
+    phase_hi  = 0.05 + 0.01 * rnd(90);
+    phase_lo  = 0.05 + 0.01 * rnd(150);
+    phase_cfg = 0.05 + 0.1 * rnd(90);
+    phases_drawn = 1'b1;
+    $display("TRACE test %s seed %0d fclk %0.3f ns", test_name, seed, fclk_ns);
+
+    // power-on reset with the other inputs at random; outputs are judged
+    // only once the reset has acted, since a random start leaves them free
+    f_rst_n   = 1'b0;
+    m_rst_n   = 1'b0;
+    cfg_rst_n = 1'b0;
+    #(f_min_ns() + 0.1 * rnd(200));
+    f_rst_n = 1'b1;
+    #(0.1 * rnd(100));
+    m_rst_n = 1'b1;
+    #(cfg_min_ns() + 0.1 * rnd(100));
+    cfg_rst_n  = 1'b1;
+    powered_on = 1'b1;
+    expect_ready_after_reset("power-on reset");
+    started = 1'b1;
+    fcycles(10);
+
+    case (test_name)
+      "workload":  test_workload();
+      "random":    test_random();
+      "splits":    test_splits();
+      "resets":    test_resets();
+      "rate":      test_rate();
+      "registers": test_registers();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        abort();
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------- watchdog
+  initial begin
+    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 400.0;
+    #(limit_us * 1000.0);
+    $display("ERROR watchdog: run still going after %0.1f us (%0d queued, %0d replaying, %0d in flight)",
+             limit_us, op_queue.size(), replay_queue.size(), inflight.size());
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

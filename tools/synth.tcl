@@ -26,6 +26,11 @@ source [file join [file dirname [info script]] .. flow common kit.tcl]
 # ---------------------------------------------------------------- libraries
 # Slow corner only; every threshold is read, so the mapper mixes them.
 read_liberty {*}[kit::liberty SS]
+
+# Macro and hardened-block views come after the kit's, which set the units.
+if {[info exists ::env(SYNTH_MACRO_LIBS)] && $::env(SYNTH_MACRO_LIBS) ne ""} {
+  read_liberty {*}$::env(SYNTH_MACRO_LIBS)
+}
 read_lef {*}[concat [kit::tech_lef] [kit::cell_lefs]]
 set_dont_use [kit::dont_use]
 set_thread_count $::env(SYNTH_THREADS)
@@ -52,6 +57,11 @@ foreach folder $includes {
 }
 foreach folder $library_dirs {
   lappend read_options -library_dir $folder
+}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+  foreach module $::env(SYNTH_BLACKBOX) {
+    lappend read_options -blackbox $module
+  }
 }
 read_rtl {*}$read_options {*}$::env(SYNTH_SOURCES)
 link_design $top

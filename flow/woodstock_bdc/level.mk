@@ -1,0 +1,151 @@
+# ============================================================================
+# level.mk
+# Make targets of the top-level flow
+# ============================================================================
+
+# Stages are redone when the checksum of their inputs changes, not their
+# dates. The partition's LEF comes from its floorplan and its Liberty from
+# its placed database, so the top can go ahead of the partition's later
+# stages.
+
+TOP_LEVEL      := woodstock_bdc
+TOP_DIR        := $(BUILD)/$(TOP_LEVEL)
+TOP_FLOW       := flow/$(TOP_LEVEL)
+TOP_SDC_DIR    := constraints/$(TOP_LEVEL)
+TOP_FLOW_SDC   ?= $(TOP_SDC_DIR)/flow.sdc
+TOP_MODES      := func_hi func_lo
+TOP_RTL_TOP    := rtl/bdc_pkg.sv rtl/$(TOP_LEVEL).sv
+TOP_RTL_ALL     = $(sort $(wildcard rtl/*.sv))
+TOP_KIT        := $(FLOW_HOME)/platforms/asap7
+TOP_SRAM_LIB   := $(TOP_KIT)/lib/NLDM/fakeram_256x64.lib
+TOP_PART_DIR   := $(TOP_DIR)/partition
+TOP_PART_LEF   := $(TOP_PART_DIR)/bdc_channel.lef
+TOP_PART_LIB   := $(TOP_PART_DIR)/bdc_channel_SS.lib
+TOP_PART_LIBS  := $(foreach corner,SS TT FF,$(TOP_PART_DIR)/bdc_channel_$(corner).lib)
+TOP_COMMON_TCL := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl
+TOP_SETUP      := $(TOP_FLOW)/setup.tcl $(TOP_COMMON_TCL) $(wildcard $(TOP_SDC_DIR)/*.sdc) \
+                  $(TOP_PART_LEF) $(TOP_PART_LIB)
+OPENROAD       ?= openroad
+
+# Inputs of every layout stage
+TOP_ENV = TOP_SDC=$(TOP_FLOW_SDC) TOP_NETLIST=$(TOP_DIR)/1_synth.v \
+          PARTITION_LEF=$(TOP_PART_LEF) PARTITION_LIB=$(TOP_PART_LIB)
+
+# ---------------------------------------------------------------- content stamps
+# $(call top_stamp,FILES,TEXT) writes the checksums of FILES and TEXT to the
+# target and touches it only when they differ from what it holds.
+define top_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: TOP_FORCE
+TOP_FORCE:
+
+$(TOP_DIR)/synth.sum: $(TOP_PART_LIB) TOP_FORCE
+	$(call top_stamp,$(TOP_RTL_ALL) $(wildcard $(TOP_SDC_DIR)/*.sdc) tools/synth.tcl flow/common/kit.tcl $(TOP_PART_LIB),$(TOOL_VERSIONS))
+
+$(TOP_PART_DIR)/lef.sum: $(BUILD)/bdc_channel/2_floorplan.odb TOP_FORCE
+	$(call top_stamp,$(BUILD)/bdc_channel/2_floorplan.odb $(TOP_FLOW)/partition_abstract.tcl,$(TOOL_VERSIONS))
+
+$(TOP_PART_DIR)/lib.sum: $(BUILD)/bdc_channel/3_place.odb TOP_FORCE
+	$(call top_stamp,$(BUILD)/bdc_channel/3_place.odb $(wildcard constraints/bdc_channel/*.sdc) $(TOP_FLOW)/partition_abstract.tcl,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/floorplan.sum: $(TOP_DIR)/1_synth.v $(TOP_PART_LEF) $(TOP_PART_LIB) TOP_FORCE
+	$(call top_stamp,$(TOP_DIR)/1_synth.v $(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/pdn.sum: $(TOP_DIR)/2_floorplan.odb TOP_FORCE
+	$(call top_stamp,$(TOP_DIR)/2_floorplan.odb $(TOP_SETUP) $(TOP_FLOW)/pdn.tcl,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/place.sum: $(TOP_DIR)/3_pdn.odb TOP_FORCE
+	$(call top_stamp,$(TOP_DIR)/3_pdn.odb $(TOP_SETUP) $(TOP_FLOW)/place.tcl,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/report.sum: $(TOP_DIR)/4_place.odb TOP_FORCE
+	$(call top_stamp,$(TOP_DIR)/4_place.odb $(TOP_SETUP) $(TOP_FLOW)/report_mode.tcl,$(TOOL_VERSIONS))
+
+# ---------------------------------------------------------------- partition views
+$(TOP_PART_LEF): $(TOP_PART_DIR)/lef.sum
+	ABSTRACT_DB=$(BUILD)/bdc_channel/2_floorplan.odb ABSTRACT_LEF=$@ \
+	  $(PNR_RUN) -log $(TOP_PART_DIR)/lef.log $(TOP_FLOW)/partition_abstract.tcl > /dev/null \
+	  || { tail -20 $(TOP_PART_DIR)/lef.log; exit 1; }
+
+# One session a corner, so that each view has its own corner's delays
+$(TOP_PART_DIR)/bdc_channel_%.lib: $(TOP_PART_DIR)/lib.sum
+	ABSTRACT_DB=$(BUILD)/bdc_channel/3_place.odb ABSTRACT_LIB=$@ ABSTRACT_CORNER=$* \
+	ABSTRACT_SDC=constraints/bdc_channel/flow.sdc \
+	  $(PNR_RUN) -log $(TOP_PART_DIR)/lib_$*.log $(TOP_FLOW)/partition_abstract.tcl > /dev/null \
+	  || { tail -20 $(TOP_PART_DIR)/lib_$*.log; exit 1; }
+
+# ---------------------------------------------------------------- synthesis
+# The partition is a box with its own Liberty view; the SRAM view is read
+# after the kit's, because the first file read sets the time unit.
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.sum
+	@mkdir -p $(TOP_DIR)
+	SYNTH_TOP=$(TOP_LEVEL) SYNTH_SOURCES="$(TOP_RTL_TOP)" SYNTH_LIBRARY_DIR=rtl \
+	SYNTH_MACRO_LIBS="$(TOP_SRAM_LIB) $(TOP_PART_LIB)" SYNTH_BLACKBOX=bdc_channel \
+	SYNTH_SDC=$(TOP_FLOW_SDC) SYNTH_OUT_DIR=$(TOP_DIR) SYNTH_THREADS=$(THREADS) \
+	  $(SYNTH_RUN) > $(TOP_DIR)/1_synth.log 2>&1 || { tail -20 $(TOP_DIR)/1_synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(TOP_DIR)/1_synth.log
+
+# ---------------------------------------------------------------- layout stages
+# A constraint that names nothing is only a warning in the router's reader;
+# here it fails the stage.
+TOP_UNMATCHED := STA-036[3-7]|STA-0471
+
+define top_stage
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/$(1).log $(TOP_FLOW)/$(2).tcl > /dev/null \
+	  || { tail -20 $(TOP_DIR)/$(1).log; rm -f $@; exit 1; }
+	@if grep -E "$(TOP_UNMATCHED)" $(TOP_DIR)/$(1).log; then \
+	  echo "$(2): the constraints name objects that do not exist"; rm -f $@; exit 1; fi
+endef
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sum
+	$(call top_stage,2_floorplan,floorplan)
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/pdn.sum
+	$(call top_stage,3_pdn,pdn)
+
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/place.sum
+	$(call top_stage,4_place,place)
+
+# Timing of each functional mode at the slow corner, one session a mode
+$(TOP_DIR)/reports/timing.done: $(TOP_DIR)/report.sum
+	@for mode in $(TOP_MODES); do \
+	  $(TOP_ENV) REPORT_STAGE=4_place REPORT_MODE=$$mode REPORT_SDC=$(TOP_SDC_DIR)/$$mode.sdc \
+	    $(PNR_RUN) -log $(TOP_DIR)/5_report_$$mode.log $(TOP_FLOW)/report_mode.tcl > /dev/null \
+	    || { tail -20 $(TOP_DIR)/5_report_$$mode.log; exit 1; }; \
+	  if grep -E "$(TOP_UNMATCHED)" $(TOP_DIR)/5_report_$$mode.log; then \
+	    echo "timing: $$mode.sdc names objects that do not exist"; exit 1; fi; \
+	done
+	@cat $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/4_place_$(mode)_summary.txt)
+	@touch $@
+
+# Pin access and a global route of the placed top; nothing is saved
+$(TOP_DIR)/route_trial.done: $(TOP_DIR)/4_place.odb
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/5_route_trial.log $(TOP_FLOW)/route_trial.tcl > /dev/null \
+	  || { tail -20 $(TOP_DIR)/5_route_trial.log; exit 1; }
+	@touch $@
+
+# Picture of the placed top, drawn by OpenROAD from the DEF. At 0.25 um a
+# pixel the standard cells are still drawn.
+TOP_IMAGE := runs/woodstock_bdc_place.png
+
+$(TOP_IMAGE): $(TOP_DIR)/4_place.odb $(TOP_FLOW)/image.tcl
+	QT_QPA_PLATFORM=offscreen PARTITION_LEF=$(TOP_PART_LEF) IMAGE_DEF=$(TOP_DIR)/4_place.def \
+	IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
+	  $(OPENROAD) -exit -no_init -no_splash $(TOP_FLOW)/image.tcl > $(TOP_DIR)/image.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/image.log; exit 1; }
+
+# ---------------------------------------------------------------- targets
+.PHONY: woodstock_bdc-views woodstock_bdc-synth woodstock_bdc-floorplan woodstock_bdc-pdn \
+        woodstock_bdc-place woodstock_bdc-timing woodstock_bdc-route-trial woodstock_bdc-image
+
+woodstock_bdc-views: $(TOP_PART_LEF) $(TOP_PART_LIBS)
+woodstock_bdc-synth: $(TOP_DIR)/1_synth.v
+woodstock_bdc-floorplan: $(TOP_DIR)/2_floorplan.odb
+woodstock_bdc-pdn: $(TOP_DIR)/3_pdn.odb
+woodstock_bdc-place: $(TOP_DIR)/4_place.odb
+woodstock_bdc-timing: $(TOP_DIR)/reports/timing.done
+woodstock_bdc-route-trial: $(TOP_DIR)/route_trial.done
+woodstock_bdc-image: $(TOP_IMAGE)

@@ -1,0 +1,49 @@
+# ============================================================================
+# place.tcl
+# Top global placement, repair and legalization
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_root flow common scan.tcl]
+
+# ---------------------------------------------------------------- database
+flow_load $build_dir 3_pdn
+read_sdc $::env(TOP_SDC)
+source [file join $kit::platform setRC.tcl]
+
+# The platform's clock wire value (51 ohm/um) stands for thin layers; the tree
+# will run on M5 and above.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ---------------------------------------------------------------- global placement
+global_placement -timing_driven -density 0.62
+
+# ---------------------------------------------------------------- scan chains
+# The top's eight chains, stitched by location: 0 to 6 on fclk, 7 on
+# cfg_clk. Chains 8 to 31 lie inside the partitions. No chain ends on a
+# synchronizer's first stage.
+set scan_chains {{fclk* 0 7} {cfg_clk* 7 1}}
+scan_stitch $scan_chains scan_in scan_out 2000 5.4 {*stage1*} \
+  [file join $build_dir scan_chains.txt]
+
+# ---------------------------------------------------------------- electrical repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+flow_report_timing $report_dir 4_place_design [lindex $corners 0]
+
+# ---------------------------------------------------------------- setup repair
+# Setup is repaired on placed wires with ideal clocks, so that the paths that
+# remain are those that the logic or the floorplan sets.
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- results
+estimate_parasitics -placement
+flow_report_design $report_dir 4_place
+flow_report_timing $report_dir 4_place_flow [lindex $corners 0]
+flow_save $build_dir 4_place

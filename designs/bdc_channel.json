@@ -34,6 +34,12 @@
   "bench": {
     "top": "woodstock_bdc_tb",
     "files": [
+      "tb/bdc_tb_pkg.sv",
+      "tb/bdc_tb_scheduler.sv",
+      "tb/bdc_tb_l2_driver.sv",
+      "tb/bdc_tb_scoreboard.sv",
+      "tb/bdc_tb_cfg_host.sv",
+      "tb/woodstock_bdc_tb.sv",
       "rtl/bdc_bank.sv",
       "rtl/bdc_bank_arbiter.sv",
       "rtl/bdc_base_file.sv",
@@ -50,13 +56,7 @@
       "rtl/bdc_split_engine.sv",
       "rtl/bdc_sram.sv",
       "rtl/bdc_top_reset.sv",
-      "rtl/woodstock_bdc.sv",
-      "tb/bdc_tb_pkg.sv",
-      "tb/bdc_tb_scheduler.sv",
-      "tb/bdc_tb_l2_driver.sv",
-      "tb/bdc_tb_scoreboard.sv",
-      "tb/bdc_tb_cfg_host.sv",
-      "tb/woodstock_bdc_tb.sv"
+      "rtl/woodstock_bdc.sv"
     ],
     "inc": [],
     "data": [],

@@ -273,9 +273,10 @@ ends (SPLIT_DONE). A line stays pending over the same span.
 A MISS sends FETCH to the channel, which reads the header and then one slot
 for each line that is not ZERO. A header whose tag differs from the
 request's group, or whose split flag is set, ends the fill with the entry in
-BYPASS. A tag mismatch, or a format byte holding code 3, marks the header
-as corrupt and is counted in FILL_ERROR_COUNT; a split flag alone is not an
-error. Otherwise the entry
+BYPASS. A format byte holding code 3 also ends the fill with the entry in
+BYPASS, before any slot is fetched. A tag mismatch or a code 3 marks the
+header as corrupt and is counted in FILL_ERROR_COUNT; a split flag alone is
+not an error. Otherwise the entry
 becomes VALID when its last slot is written into the bank, or at once when
 all 16 lines are ZERO.
 
@@ -385,7 +386,8 @@ Reset           Minimum length      Reason
 While the logic behind a port is in reset, the port accepts nothing:
 ``l2_req_ready`` is low, ``dfin_cmd_valid`` and ``dfin_wrdata_en`` are low,
 read beats are discarded and ``cfg_ack`` stays low. Each domain leaves reset
-within eight cycles of its slowest clock after the reset is released, and
+within eight cycles of its slowest clock (``mclk_lo`` for a partition, in
+either rate) after the reset is released, and
 the first access after that is served. After an ``f_rst_n`` a partition
 that still owes read beats stays in reset until the last of them has
 arrived, so ``l2_req_ready`` rises within eight cycles of the slowest clock

@@ -133,7 +133,9 @@ class Group:
 
     @property
     def bad(self):
-        return header_fields(self.header)[2] != self.tag
+        """A corrupt header: a foreign tag or a format byte of code 3."""
+        _, formats, tag, _ = header_fields(self.header)
+        return tag != self.tag or OVERFLOW in formats
 
     def decode(self, line):
         if self.split:
@@ -152,6 +154,27 @@ class Model:
         self.split_started = set()
         self.fill_enable = 0xF
         self.uncertain = set()
+        self.reset_cycle = None
+        self.absent = set()
+
+    def reset(self, cycle):
+        """A fabric or channel reset invalidates every entry."""
+        self.reset_cycle = cycle
+        self.absent = set(self.groups)
+
+    def respond(self, status, write, addr, accepted):
+        """Reasons that a response breaks the reset rules, empty when legal.
+
+        After a reset, a request accepted later must not HIT or ACK a group
+        that no MISS accepted after the reset has fetched again."""
+        if self.reset_cycle is None or accepted <= self.reset_cycle:
+            return []
+        tag, _, _ = split_address(addr)
+        if status == MISS:
+            self.absent.discard(tag)
+        elif status in (HIT, ACK) and tag in self.absent:
+            return [f"{status} on group {tag:08x} before a MISS after the reset fetched it again"]
+        return []
 
     def add_group(self, group):
         self.groups[group.tag] = group

@@ -20,7 +20,7 @@ package bdc_pkg;
   localparam int CMD_DEPTH      = 4;
   localparam int RET_DEPTH      = 8;
   localparam int DFI_ADDR_W     = 34;
-  localparam int WRDATA_LATENCY = 2;
+  localparam int WRDATA_LATENCY = 3;
 
   // ---------------------------------------------------------------- line formats
   localparam logic [1:0] FMT_ZERO = 2'd0;

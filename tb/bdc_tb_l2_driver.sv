@@ -47,8 +47,10 @@ module bdc_tb_l2_driver (
     return 1'b0;
   endfunction
 
+  // A held request is not yet accepted, since acceptance is taken at the
+  // falling edge and resets are asserted after a rising one
   function automatic void drop_held_write();
-    if (holding && current.write && !l2_req_ready) holding = 1'b0;
+    if (holding && current.write) holding = 1'b0;
   endfunction
 
   always @(negedge fclk) begin

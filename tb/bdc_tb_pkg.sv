@@ -41,14 +41,13 @@ package bdc_tb_pkg;
   localparam bit [31:0] ID_VALUE        = 32'h0BDC0100;
 
   localparam int RESPONSE_LATENCY = 6;
+  localparam int WRDATA_LATENCY   = 3;
 
   // ---------------------------------------------------------------- run state
   int unsigned errors;
   int unsigned error_limit = 10;
   bit          trace_on    = 1'b1;
   bit          debug_dfi;
-  int          wrdata_latency = 2;
-  bit          quiet_reset;
   bit          powered_on;
 
   function automatic void fail(string message);
@@ -210,6 +209,11 @@ package bdc_tb_pkg;
     return header[192];
   endfunction
 
+  function automatic bit header_code3(bit [255:0] header);
+    for (int i = 0; i < 16; i++) if (header[32 + 8*i +: 2] == FMT_OVER) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic tag_t header_tag(bit [255:0] header);
     return header[189:160];
   endfunction
@@ -230,6 +234,7 @@ package bdc_tb_pkg;
     bit          split;
     bit          filled;
     real         filled_time;
+    bit  [255:0] header;
   } group_t;
 
   group_t groups [tag_t];
@@ -241,6 +246,14 @@ package bdc_tb_pkg;
   function automatic bit [39:0] line_addr(tag_t tag, int line);
     return {tag, 4'(line), 6'd0};
   endfunction
+
+  // Kinds of group image
+  localparam int GROUP_PLAIN       = 0;
+  localparam int GROUP_SPLIT       = 1;
+  localparam int GROUP_FOREIGN     = 2;
+  localparam int GROUP_ZERO        = 3;
+  localparam int GROUP_SPLIT_CODE3 = 4;
+  localparam int GROUP_CODE3       = 5;
 
   // One group's image: random lines in the given mix of formats
   function automatic void make_group(tag_t tag, int kind, int zero_pct, int d8_pct);
@@ -276,6 +289,10 @@ package bdc_tb_pkg;
   // Per-channel activity that the drain waits for
   int unsigned sched_busy   [4];
   bit          sched_command[4];
+
+  // Read beats the scheduler still owes, and when it drove the last one
+  int unsigned sched_owed   [4];
+  real         last_beat_ns [4];
 
   // ---------------------------------------------------------------- expected DFI writes
   typedef struct {
@@ -461,7 +478,6 @@ package bdc_tb_pkg;
   function automatic void init_state();
     errors              = 0;
     debug_dfi           = 1'b0;
-    quiet_reset         = 1'b0;
     powered_on          = 1'b0;
     rate_lo             = 1'b0;
     fill_enable         = 4'hF;
@@ -475,7 +491,6 @@ package bdc_tb_pkg;
     issue_gap_pct       = 0;
     replay_delay_max    = 6;
     max_tries           = 3000;
-    wrdata_latency      = 2;
     fill_next_id        = 1;
     count_hit           = 0;
     count_miss          = 0;
@@ -493,6 +508,8 @@ package bdc_tb_pkg;
       hold_ready[c]    = 1'b0;
       sched_busy[c]    = 0;
       sched_command[c] = 1'b0;
+      sched_owed[c]    = 0;
+      last_beat_ns[c]  = -1.0e6;
       miss_number[c]   = 0;
       stale_ok[c]      = 1'b0;
       fill[c]          = '{default: 0};
@@ -527,8 +544,8 @@ package bdc_tb_pkg;
       endcase
       group.tag         = tag;
       group.base        = base;
-      group.bad         = (kind == 2);
-      group.split       = (kind == 1);
+      group.bad         = (kind == GROUP_FOREIGN || kind == GROUP_SPLIT_CODE3 || kind == GROUP_CODE3);
+      group.split       = (kind == GROUP_SPLIT || kind == GROUP_SPLIT_CODE3);
       group.filled      = 1'b0;
       group.filled_time = 0.0;
       formats           = '0;
@@ -540,9 +557,9 @@ package bdc_tb_pkg;
         key  = {tag, 4'(i)};
         pick = rnd(100);
         value = '0;
-        if (kind == 3) begin
+        if (kind == GROUP_ZERO) begin
           value = '0;
-        end else if (kind == 1) begin
+        end else if (group.split) begin
           value = rnd_line();
         end else if (pick >= zero_pct) begin
           for (int w = 0; w < 16; w++) begin
@@ -555,7 +572,7 @@ package bdc_tb_pkg;
         view[key]     = value;
         mem_line[key] = rnd_line();
         filler = rnd_line();
-        if (kind == 1) begin
+        if (group.split) begin
           mem_line[key] = value;
           mem_slot[key] = filler[255:0];
         end else begin
@@ -566,8 +583,16 @@ package bdc_tb_pkg;
           if (format == FMT_D8) mem_slot[key][255:128] = filler[127:0];
         end
       end
-      mem_header[tag] = make_header(kind == 2 ? tag ^ 30'h0000_0400 : tag, base,
-                                    kind == 1 ? rnd32() : formats, kind == 1);
+
+      // A split group keeps stale format bytes of codes 0 to 2; a code 3
+      // anywhere in the header marks it corrupt, split flag or not
+      if (group.split) begin
+        formats = rnd32();
+        for (int i = 0; i < 16; i++) if (formats[2*i +: 2] == FMT_OVER) formats[2*i +: 2] = FMT_D16;
+      end
+      if (kind == GROUP_SPLIT_CODE3 || kind == GROUP_CODE3) formats[2*rnd(16) +: 2] = FMT_OVER;
+      mem_header[tag] = make_header(kind == GROUP_FOREIGN ? tag ^ 30'h0000_0400 : tag, base, formats, group.split);
+      group.header    = mem_header[tag];
       groups[tag] = group;
       group_list.push_back(tag);
     endfunction
@@ -738,8 +763,6 @@ package bdc_tb_pkg;
       for (int c = 0; c < 4; c++) begin
         foreach (pending_writes[c][i]) add_candidate(pending_writes[c][i]);
         foreach (split_writes[c][i])   add_candidate(split_writes[c][i]);
-        foreach (split_queue[c][i])    groups[split_queue[c][i].tag].filled = 1'b0;
-        foreach (pending_writes[c][i]) groups[pending_writes[c][i].tag].filled = 1'b0;
         miss_tags[c].delete();
         miss_times[c].delete();
         fetch_tags[c].delete();
@@ -756,8 +779,10 @@ package bdc_tb_pkg;
           foreach (split_queue[c][i])    split_queue[c][i].optional    = 1'b1;
         end
       end
+
+      // Either reset invalidates every entry, so every group is fetched again
+      foreach (groups[t]) groups[t].filled = 1'b0;
       if (fabric) begin
-        foreach (groups[t]) groups[t].filled = 1'b0;
         for (int c = 0; c < 4; c++) stale_ok[c] = 1'b1;
         count_hit        = 0;
         count_miss       = 0;
@@ -837,7 +862,7 @@ package bdc_tb_pkg;
         tag_t tag;
         tag = group_list[g];
         if (groups[tag].bad) begin
-          if (header_tag(mem_header[tag]) == tag) fail($sformatf("group %08h: header with a bad tag was rewritten", tag));
+          if (mem_header[tag] != groups[tag].header) fail($sformatf("group %08h: corrupt header was rewritten", tag));
         end else begin
           if (header_split(mem_header[tag]) != groups[tag].split)
             fail($sformatf("group %08h: split flag in memory is %0d, expected %0d", tag,

@@ -353,8 +353,8 @@ module bdc_tb_scheduler #(
       bit [255:0] header;
       header = mem_header[beat.tag];
       fill[CHANNEL].header_back = 1'b1;
-      if (header_tag(header) != beat.tag || header_split(header)) begin
-        fill[CHANNEL].error = header_tag(header) != beat.tag;
+      if (header_tag(header) != beat.tag || header_split(header) || header_code3(header)) begin
+        fill[CHANNEL].error = header_tag(header) != beat.tag || header_code3(header);
         fill[CHANNEL].done  = 1'b1;
       end else begin
         for (int i = 0; i < 16; i++) fill[CHANNEL].wanted[i] = header_format(header, i) != FMT_ZERO;
@@ -393,11 +393,12 @@ module bdc_tb_scheduler #(
       last_valid   = 1'b0;
       noise        = rnd_line();
       cmd_ready    = chance(50);
-      rddata_valid = !quiet_reset && chance(30);
+      rddata_valid = chance(30);
       rddata       = noise[255:0];
       wrdata_req   = 1'b0;
       sched_busy[CHANNEL]    = 0;
       sched_command[CHANNEL] = 0;
+      sched_owed[CHANNEL]    = 0;
     end else begin
       // drive for edge m
       ready_now = !hold_ready[CHANNEL] && !quiet && chance(ready_pct[CHANNEL]);
@@ -408,6 +409,7 @@ module bdc_tb_scheduler #(
         beat = beats.pop_front();
         rddata_valid = 1'b1;
         rddata       = beat.header ? mem_header[beat.tag] : (mem_slot.exists({beat.tag, beat.line}) ? mem_slot[{beat.tag, beat.line}] : '0);
+        last_beat_ns[CHANNEL] = $realtime;
         beat_returned(beat);
       end else begin
         noise = rnd_line();
@@ -422,12 +424,12 @@ module bdc_tb_scheduler #(
       if (debug_dfi) $display("D %0.3f ch%0d req %0d en %0d hist %0d%0d%0d valid %0d ready %0d rd %0d", $realtime, CHANNEL,
                               req_now, wrdata_en, req_history[2], req_history[1], req_history[0], cmd_valid, ready_now, rddata_valid);
 
-      // edge m: write data due from the request two edges back
-      if (wrdata_en != req_history[wrdata_latency - 1]) begin
-        if (req_history[wrdata_latency - 1]) fail($sformatf("channel %0d: no wrdata_en %0d cycles after wrdata_req", CHANNEL, wrdata_latency));
-        else                                 fail($sformatf("channel %0d: wrdata_en without a wrdata_req %0d cycles before", CHANNEL, wrdata_latency));
+      // edge m: write data due from the request three edges back
+      if (wrdata_en != req_history[WRDATA_LATENCY - 1]) begin
+        if (req_history[WRDATA_LATENCY - 1]) fail($sformatf("channel %0d: no wrdata_en %0d cycles after wrdata_req", CHANNEL, WRDATA_LATENCY));
+        else                                 fail($sformatf("channel %0d: wrdata_en without a wrdata_req %0d cycles before", CHANNEL, WRDATA_LATENCY));
       end
-      if (req_history[wrdata_latency - 1] && req_expected[wrdata_latency - 1] && requested.size() > 0)
+      if (req_history[WRDATA_LATENCY - 1] && req_expected[WRDATA_LATENCY - 1] && requested.size() > 0)
         capture(requested.pop_front(), wrdata, wrdata_mask);
       for (int i = 3; i > 0; i--) begin
         req_history[i]  = req_history[i - 1];
@@ -447,6 +449,7 @@ module bdc_tb_scheduler #(
 
       sched_busy[CHANNEL]    = beats.size() + wbeats.size() + requested.size();
       sched_command[CHANNEL] = cmd_valid;
+      sched_owed[CHANNEL]    = beats.size();
     end
   end
 

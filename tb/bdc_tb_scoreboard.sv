@@ -40,7 +40,10 @@ module bdc_tb_scoreboard (
     return 1'b0;
   endfunction
 
-  function automatic void replay(op_t op);
+  // A write answered after a reset is withdrawn like the queued ones, so
+  // that none lands on a line not yet resynchronized
+  function automatic void replay(op_t op, bit affected);
+    if (affected && op.write) return;
     op.tries++;
     if (op.tries > max_tries) begin
       fail($sformatf("request %0d to %010h never served after %0d tries", op.serial, op.addr, op.tries));
@@ -127,11 +130,11 @@ module bdc_tb_scoreboard (
           miss_times[channel].push_back(entry.time_ns);
           pair_fetch(channel);
         end
-        replay(entry.op);
+        replay(entry.op, affected);
       end
       ST_RETRY: begin
         count_retry++;
-        replay(entry.op);
+        replay(entry.op, affected);
       end
       ST_BYPASS: begin
         count_bypass++;

@@ -287,7 +287,7 @@ module woodstock_bdc_tb;
   endfunction
 
   function automatic real m_min_ns();
-    return 16.0 * MCLK_LO_NS;
+    return 8.0 * CFG_CLK_NS;
   endfunction
 
   function automatic real cfg_min_ns();
@@ -446,17 +446,38 @@ module woodstock_bdc_tb;
   endfunction
 
   // The block must leave reset within eight cycles of its slowest clock
+  // after the later of the release and the last read beat owed from before
+  // it. Ready must stay low while any of those beats is still owed. A beat
+  // counts from the channel edge after the scheduler drives it.
   task automatic expect_ready_after_reset(string what);
     real   released;
+    real   last_beat;
+    real   arrived;
+    real   start;
     real   bound;
     string owed;
-    released = $realtime;
-    owed     = $sformatf("DFI beats owed at release %0d %0d %0d %0d", sched_busy[0], sched_busy[1], sched_busy[2], sched_busy[3]);
-    bound    = 8.0 * MCLK_LO_NS + 3.0 * fclk_ns;
-    while (!l2_req_ready && $realtime - released < 400.0) @(negedge fclk);
-    if ($realtime - released > bound)
-      fail($sformatf("%s: l2_req_ready rose %0.1f ns after the reset was released, later than eight mclk_lo cycles (%s)",
-                     what, $realtime - released, owed));
+    released  = $realtime;
+    last_beat = -1.0e6;
+    owed      = $sformatf("read beats owed at release %0d %0d %0d %0d", sched_owed[0], sched_owed[1], sched_owed[2], sched_owed[3]);
+    while (!l2_req_ready && $realtime - released < 2000.0) begin
+      @(negedge fclk);
+      for (int c = 0; c < 4; c++) begin
+        if (last_beat_ns[c] > released - 0.5 * MCLK_LO_NS && last_beat_ns[c] > last_beat) last_beat = last_beat_ns[c];
+      end
+    end
+    if (l2_req_ready) begin
+      for (int c = 0; c < 4; c++) begin
+        if (sched_owed[c] != 0)
+          fail($sformatf("%s: l2_req_ready rose while channel %0d still owed %0d read beats from before the reset",
+                         what, c, sched_owed[c]));
+      end
+    end
+    arrived = last_beat + 0.5 * (rate_lo ? MCLK_LO_NS : MCLK_HI_NS);
+    start   = (arrived > released) ? arrived : released;
+    bound   = 8.0 * MCLK_LO_NS + 3.0 * fclk_ns;
+    if ($realtime - start > bound)
+      fail($sformatf("%s: l2_req_ready rose %0.1f ns after the reset was released and %0.1f ns after the last owed read beat, later than eight mclk_lo cycles (%s)",
+                     what, $realtime - released, $realtime - start, owed));
   endtask
 
   task automatic expect_cfg_after_reset();
@@ -771,7 +792,8 @@ module woodstock_bdc_tb;
       fill_groups(tags);
     end
 
-    // first access right after each reset: a filled group, a clean channel
+    // first access right after each reset to a filled group, which either
+    // reset invalidates
     for (int kind = 0; kind < 2; kind++) begin
       tag_t tag;
       fill_groups(tags);
@@ -788,7 +810,7 @@ module woodstock_bdc_tb;
       join
       expect_ready_after_reset("first access");
       settle("first access", kind == 0);
-      expect_first(serial, kind == 0 ? ST_MISS : ST_HIT, kind == 0 ? "first access after f_rst_n" : "first access after m_rst_n");
+      expect_first(serial, ST_MISS, kind == 0 ? "first access after f_rst_n" : "first access after m_rst_n");
     end
 
     // a reset at each cycle offset of a write and of a fill crossing the clocks
@@ -914,9 +936,11 @@ module woodstock_bdc_tb;
     bit [31:0]   value;
 
     for (int c = 0; c < 4; c++) for (int g = 0; g < 2; g++) tags.push_back(add_group(c, 0));
-    bad.push_back(add_group(0, 2));
-    bad.push_back(add_group(3, 2));
-    bad.push_back(add_group(1, 1));
+    bad.push_back(add_group(0, GROUP_FOREIGN));
+    bad.push_back(add_group(3, GROUP_FOREIGN));
+    bad.push_back(add_group(1, GROUP_SPLIT));
+    bad.push_back(add_group(2, GROUP_CODE3));
+    bad.push_back(add_group(1, GROUP_SPLIT_CODE3));
     for (int c = 0; c < 4; c++) absent[c] = add_group(c, 0);
     print_image();
 
@@ -935,7 +959,7 @@ module woodstock_bdc_tb;
     u_cfg.write_reg(REG_HITS, 32'h0000_0055);
     u_cfg.expect_reg(REG_HITS, 32'd0, "HIT_COUNT after a write");
 
-    // fill errors, split headers and ordinary fills
+    // fill errors (foreign tag, code 3), split headers and ordinary fills
     fill_groups(tags);
     foreach (bad[i]) begin
       serial = push_read(line_addr(bad[i], rnd(16)));
@@ -951,13 +975,17 @@ module woodstock_bdc_tb;
     set_fill_enable(4'b1010);
     u_cfg.read_reg(REG_CONTROL, value);
     if (value[7:4] != 4'b1010) fail($sformatf("CONTROL reads %08h after writing fill_enable 1010", value));
+    // A random write queued behind another to its line can still overflow
+    // and split the group, so the present group is one that did not split
     for (int c = 0; c < 4; c++) begin
       int unsigned present;
-      serial  = push_read(line_addr(absent[c], 4));
-      present = push_read(line_addr(tags[2 * c], 4));
+      tag_t        resident;
+      resident = groups[tags[2 * c]].split ? tags[2 * c + 1] : tags[2 * c];
+      serial   = push_read(line_addr(absent[c], 4));
+      present  = push_read(line_addr(resident, 4));
       drain("fills disabled");
       expect_first(serial, c[0] ? ST_MISS : ST_BYPASS, $sformatf("absent group on channel %0d", c));
-      expect_last(present, ST_HIT, $sformatf("present group on channel %0d", c));
+      expect_last(present, groups[resident].split ? ST_BYPASS : ST_HIT, $sformatf("present group on channel %0d", c));
     end
     foreach (bad[i]) begin
       serial = push_read(line_addr(bad[i], rnd(16)));
@@ -1022,8 +1050,6 @@ module woodstock_bdc_tb;
     if (!$value$plusargs("seed=%d", seed))         seed = 1;
     if ($test$plusargs("notrace"))                 trace_on = 1'b0;
     if ($test$plusargs("debug_dfi"))               debug_dfi = 1'b1;
-    if ($test$plusargs("quiet_reset"))             quiet_reset = 1'b1;
-    if (!$value$plusargs("wrdata_latency=%d", wrdata_latency)) wrdata_latency = 2;
     rng_seed(seed);
     phase_f   = 0.05 + 0.01 * rnd(90);
     phase_hi  = 0.05 + 0.01 * rnd(90);
@@ -1039,7 +1065,7 @@ module woodstock_bdc_tb;
     cfg_rst_n = 1'b0;
     #(f_min_ns() + 0.1 * rnd(200));
     f_rst_n = 1'b1;
-    #(0.1 * rnd(100));
+    #(m_min_ns() + 0.1 * rnd(100));
     m_rst_n = 1'b1;
     #(cfg_min_ns() + 0.1 * rnd(100));
     cfg_rst_n  = 1'b1;

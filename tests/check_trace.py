@@ -88,6 +88,7 @@ def check(lines):
             if status == bm.MISS and not (model.fill_enable >> channel) & 1 \
                     and cycle - fill_enable_changed >= FILL_ENABLE_WINDOW:
                 reasons.append("MISS on a channel whose fills are disabled")
+            reasons += model.respond(status, write, addr, accepted)
             problems.extend(f"{where}: {reason}" for reason in reasons)
             if status == bm.HIT and (tag, line) not in model.uncertain:
                 expected = bm.line_hash(model.read(addr))
@@ -113,6 +114,8 @@ def check(lines):
         elif kind == "RESET" and fields[3] == "cfg":
             model.fill_enable = 0xF
             fill_enable_changed = cycle
+        elif kind == "RESET":
+            model.reset(cycle)
 
     if not final:
         problems.append("trace holds no final memory image")
@@ -166,10 +169,11 @@ def self_test():
         "final slot": lambda text: text[:-1] + ("0" if text[-1] != "0" else "1") if text.startswith("FIN") and " S 3 " in text else text,
         "status": lambda text: text.replace(" ACK", " BYPASS") if " RSP " in text else text,
         "latency": lambda text: text.replace("T 106 RSP", "T 107 RSP"),
+        "reset": lambda text: "T 105 RESET m\n" + text if text.startswith("T 110 REQ") else text,
     }
     failed = 0
     for name, corrupt in corruptions.items():
-        problems, _ = check([corrupt(text) for text in clean])
+        problems, _ = check("\n".join(corrupt(text) for text in clean).splitlines())
         if problems:
             print(f"self-test: corrupted {name} is caught: {problems[0]}")
         else:

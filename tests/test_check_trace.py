@@ -36,3 +36,26 @@ def test_self_test_exit_status():
     result = subprocess.run([sys.executable, os.path.join(HERE, "check_trace.py"), "--self-test"],
                             capture_output=True, text=True)
     assert result.returncode == 0, result.stdout
+
+
+def test_code3_header_is_corrupt():
+    tag = 0x55
+    formats = [check_trace.bm.D8] * 16
+    assert not check_trace.bm.Group(tag, check_trace.bm.make_header(tag, 7, formats, 0)).bad
+    formats[9] = check_trace.bm.OVERFLOW
+    assert check_trace.bm.Group(tag, check_trace.bm.make_header(tag, 7, formats, 0)).bad
+    assert check_trace.bm.Group(tag, check_trace.bm.make_header(tag, 7, formats, 1)).bad
+
+
+def test_hit_after_reset_needs_a_new_fetch():
+    lines = check_trace.synthetic_trace()
+    first_read = next(i for i, line in enumerate(lines) if line.startswith("T 110 REQ"))
+    early = lines[:first_read] + ["T 105 RESET m"] + lines[first_read:]
+    problems, _ = check_trace.check(early)
+    assert any("before a MISS after the reset" in problem for problem in problems)
+
+    addr = int(lines[first_read].split()[5], 16)
+    refetched = lines[:first_read] + ["T 105 RESET f", f"T 107 REQ 07 R {addr:010x}", "T 113 RSP 07 107 MISS"] \
+        + lines[first_read:]
+    problems, _ = check_trace.check(refetched)
+    assert problems == []

@@ -8,6 +8,7 @@ module bdc_bank_arbiter
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            raw_rst_n,
   input  logic                            test_enable,
   input  logic [CHANNELS-1:0]             channel_up,
 
@@ -254,7 +255,9 @@ module bdc_bank_arbiter
     assign ret_pop[p]    = head_ok[p] & (head_bank_record[p] ? bank_won : record_won);
   end
 
-  pop_matches_grants: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The raw reset also gates the check, because the timed reset holds a
+  // random value until the raw one has reached it through the synchronizer.
+  pop_matches_grants: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     ret_pop == (bank_grant[0] | bank_grant[1] | record_grant));
 
   // ---------------------------------------------------------------- ready bubbles

@@ -9,8 +9,12 @@ module bdc_channel
   parameter int LANES = 8
 ) (
   input  logic                  fclk,
+  // The raw resets also gate the RTL checks, which lint takes for a
+  // synchronous use of an asynchronous reset.
+  // verilator lint_off SYNCASYNCNET
   input  logic                  f_rst_n,
   input  logic                  m_rst_n,
+  // verilator lint_on SYNCASYNCNET
 
   // top side, fclk
   input  logic                  cmd_push,
@@ -83,7 +87,9 @@ module bdc_channel
   );
 
   // ---------------------------------------------------------------- resets
+  // verilator lint_off SYNCASYNCNET
   logic both_rst_n;
+  // verilator lint_on SYNCASYNCNET
   logic fclk_port_rst_n;
   logic fclk_rst_n;
   logic channel_rst_n;
@@ -139,6 +145,7 @@ module bdc_channel
   bdc_cmd_fifo u_cmd_fifo (
     .wr_clk      (fclk),
     .wr_rst_n    (fclk_rst_n),
+    .raw_rst_n   (both_rst_n),
     .test_enable (scan_en),
     .push        (cmd_push),
     .push_data   (cmd_data),
@@ -178,6 +185,8 @@ module bdc_channel
   bdc_dfi_read_path u_dfi_read_path (
     .clk              (cclk),
     .rst_n            (dfi_rst_n),
+    .raw_rst_n        (m_rst_n),
+    .port_rst_n       (dfi_port_rst_n),
     .test_enable      (scan_en),
     .channel_rst_n    (channel_rst_n),
     .dfi_rddata_valid (dfi_rddata_valid),
@@ -199,6 +208,7 @@ module bdc_channel
   bdc_fill_parser u_fill_parser (
     .clk           (datapath_clk),
     .rst_n         (channel_rst_n),
+    .raw_rst_n     (both_rst_n),
     .test_enable   (scan_en),
     .start         (fetch_start),
     .start_entry   (fifo_data[CMD_ENTRY_LO +: ENTRY_W]),
@@ -233,6 +243,7 @@ module bdc_channel
   ) u_reencoder (
     .clk           (datapath_clk),
     .rst_n         (channel_rst_n),
+    .raw_rst_n     (both_rst_n),
     .test_enable   (scan_en),
     .in_valid      (write_valid),
     .in_writeback  (fifo_data[CMD_KIND_LO +: 2] == CMD_WRITEBACK),
@@ -277,6 +288,7 @@ module bdc_channel
   bdc_split_queue u_split_queue (
     .clk               (datapath_clk),
     .rst_n             (channel_rst_n),
+    .raw_rst_n         (both_rst_n),
     .test_enable       (scan_en),
     .query_entry       (result_entry),
     .held              (held),
@@ -372,6 +384,7 @@ module bdc_channel
   bdc_dfi_cmd_queue u_dfi_cmd_queue (
     .clk           (cclk),
     .rst_n         (dfi_rst_n),
+    .raw_rst_n     (m_rst_n),
     .port_rst_n    (dfi_port_rst_n),
     .test_enable   (scan_en),
     .push_count    (cmd_count),
@@ -389,6 +402,7 @@ module bdc_channel
   bdc_dfi_write_data u_dfi_write_data (
     .clk             (cclk),
     .rst_n           (dfi_rst_n),
+    .raw_rst_n       (m_rst_n),
     .port_rst_n      (dfi_port_rst_n),
     .test_enable     (scan_en),
     .push_count      (beat_count),
@@ -406,6 +420,7 @@ module bdc_channel
     .wr_clk         (cclk),
     .store_clk      (datapath_clk),
     .wr_rst_n       (channel_rst_n),
+    .raw_rst_n      (both_rst_n),
     .test_enable    (scan_en),
     .reserve        (ret_reserve),
     .write          (ret_write),

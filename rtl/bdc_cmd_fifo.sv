@@ -14,6 +14,7 @@ module bdc_cmd_fifo
   // fclk side
   input  logic              wr_clk,
   input  logic              wr_rst_n,
+  input  logic              raw_rst_n,
   input  logic              test_enable,
   input  logic              push,
   input  logic [CMD_W-1:0]  push_data,
@@ -130,11 +131,13 @@ module bdc_cmd_fifo
   assign rd_data  = storage[read_ptr[1:0]];
 
   // ---------------------------------------------------------------- checks
+  // The raw reset also gates the checks, because the timed reset holds a
+  // random value until the raw one has reached it through the synchronizer.
   // The top reserves an entry before every push.
-  push_into_full: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
+  push_into_full: assert property (@(posedge wr_clk) disable iff ((raw_rst_n & wr_rst_n) !== 1'b1)
     push |-> ((write_ptr - read_ptr_at_wr) != 3'd4));
 
-  pop_from_empty: assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1)
+  pop_from_empty: assert property (@(posedge rd_clk) disable iff ((raw_rst_n & rd_rst_n) !== 1'b1)
     pop |-> rd_valid);
 
 endmodule

@@ -70,7 +70,9 @@ module bdc_cmd_reserve
       end else begin
         engine_grant = free_ok[engine_channel];
       end
-      engine_take[engine_channel] = engine_grant;
+      for (int c = 0; c < CHANNELS; c++) begin
+        engine_take[c] = engine_grant & (engine_channel == 2'(c));
+      end
     end
   end
 

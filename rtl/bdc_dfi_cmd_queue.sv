@@ -12,6 +12,7 @@ module bdc_dfi_cmd_queue
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  raw_rst_n,
   input  logic                  port_rst_n,
   input  logic                  test_enable,
 
@@ -102,7 +103,9 @@ module bdc_dfi_cmd_queue
   assign dfi_cmd_valid = port_valid & port_rst_n;
 
   // ---------------------------------------------------------------- checks
-  push_into_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The raw reset also gates the checks, because the timed reset holds a
+  // random value until the raw one has reached it through the synchronizer.
+  push_into_full: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     ({1'b0, push_count} <= free));
 
 endmodule

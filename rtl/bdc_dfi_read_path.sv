@@ -7,11 +7,14 @@
 // scheduler survives an f_rst_n, and while the channel logic is in reset it
 // is copied into the stale count. Beats are then discarded until the stale
 // count is zero, so no beat of a fetch from before the reset reaches the
-// fill parser after it.
+// fill parser after it. Beats that arrive once m_rst_n is asserted are
+// dropped at capture, since the scheduler is reset with it and owes none.
 
 module bdc_dfi_read_path (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         raw_rst_n,
+  input  logic         port_rst_n,
   input  logic         test_enable,
   input  logic         channel_rst_n,
 
@@ -35,7 +38,7 @@ module bdc_dfi_read_path (
     if (!rst_n) begin
       capture_valid <= 1'b0;
     end else begin
-      capture_valid <= dfi_rddata_valid;
+      capture_valid <= dfi_rddata_valid & port_rst_n;
     end
   end
 
@@ -71,10 +74,12 @@ module bdc_dfi_read_path (
   assign beat_valid  = capture_valid & channel_rst_n & stale_clear;
 
   // ---------------------------------------------------------------- checks
-  beat_not_owed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The raw reset also gates the checks, because the timed reset holds a
+  // random value until the raw one has reached it through the synchronizer.
+  beat_not_owed: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     capture_valid |-> (owed != 5'd0));
 
-  owed_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  owed_overflow: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     read_issued |-> (owed != 5'd31));
 
 endmodule

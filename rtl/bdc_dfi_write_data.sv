@@ -1,11 +1,12 @@
 // ============================================================================
 // bdc_dfi_write_data.sv
-// Write beat queue with fixed two-cycle latency
+// Write beat queue with fixed three-cycle latency
 // ============================================================================
 
 module bdc_dfi_write_data (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         raw_rst_n,
   input  logic         port_rst_n,
   input  logic         test_enable,
 
@@ -58,7 +59,8 @@ module bdc_dfi_write_data (
   end
 
   // ---------------------------------------------------------------- request pipeline
-  // A request sampled at edge k drives the beat from edge k + 2.
+  // A request sampled at edge k drives the beat from edge k + 2, so the
+  // scheduler samples it at edge k + 3.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_1 <= 1'b0;
@@ -108,10 +110,12 @@ module bdc_dfi_write_data (
   assign dfi_wrdata_en = beat_out & port_rst_n;
 
   // ---------------------------------------------------------------- checks
-  push_into_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The raw reset also gates the checks, because the timed reset holds a
+  // random value until the raw one has reached it through the synchronizer.
+  push_into_full: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     ({1'b0, push_count} <= free));
 
-  request_without_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  request_without_beat: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     request_2 |-> (count != 3'd0));
 
 endmodule

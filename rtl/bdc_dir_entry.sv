@@ -61,11 +61,20 @@ module bdc_dir_entry
   logic               pending_clk;
 
   // ---------------------------------------------------------------- lookup
-  assign any_pending  = |pending;
-  assign match        = (state != DIR_INVALID) & (tag == lookup_tag);
-  assign line_format  = formats[2*lookup_line +: 2];
-  assign line_pending = pending[lookup_line];
-  assign eligible     = ((state == DIR_INVALID) | (state == DIR_VALID) | (state == DIR_BYPASS)) & ~any_pending;
+  assign any_pending = |pending;
+  assign match       = (state != DIR_INVALID) & (tag == lookup_tag);
+  assign eligible    = ((state == DIR_INVALID) | (state == DIR_VALID) | (state == DIR_BYPASS)) & ~any_pending;
+
+  always_comb begin
+    line_format  = '0;
+    line_pending = 1'b0;
+    for (int i = 0; i < LINES; i++) begin
+      if (lookup_line == LINE_W'(i)) begin
+        line_format  = formats[2*i +: 2];
+        line_pending = pending[i];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------- channel cleanup
   // Every entry of a channel in reset goes, because the scheduler is reset
@@ -116,9 +125,11 @@ module bdc_dir_entry
       formats_next = command_format_bits;
     end
     for (int p = 2; p >= 0; p--) begin
-      if (write_hit[p]) begin
-        formats_next[2*write_line[p] +: 2] = write_format[p];
-        format_write[write_line[p]]        = 1'b1;
+      for (int i = 0; i < LINES; i++) begin
+        if (write_hit[p] && (write_line[p] == LINE_W'(i))) begin
+          formats_next[2*i +: 2] = write_format[p];
+          format_write[i]        = 1'b1;
+        end
       end
     end
   end
@@ -137,14 +148,16 @@ module bdc_dir_entry
   // ---------------------------------------------------------------- pending
   always_comb begin
     pending_clear = '0;
-    for (int p = 0; p < 3; p++) begin
-      if (write_hit[p] && write_clear[p]) begin
-        pending_clear[write_line[p]] = 1'b1;
+    pending_add   = '0;
+    for (int i = 0; i < LINES; i++) begin
+      for (int p = 0; p < 3; p++) begin
+        if (write_hit[p] && write_clear[p] && (write_line[p] == LINE_W'(i))) begin
+          pending_clear[i] = 1'b1;
+        end
       end
+      pending_add[i] = pending_set & (lookup_line == LINE_W'(i));
     end
   end
-
-  assign pending_add = pending_set ? (LINES'(1) << lookup_line) : '0;
 
   always_comb begin
     if (kill || (command_hit && command_clear)) begin

@@ -110,6 +110,14 @@ module bdc_directory
   // ---------------------------------------------------------------- split engine read
   assign engine_tag     = tag[engine_entry];
   assign engine_formats = formats[engine_entry];
-  assign engine_format  = engine_formats[2*engine_line +: 2];
+
+  always_comb begin
+    engine_format = '0;
+    for (int i = 0; i < LINES; i++) begin
+      if (engine_line == LINE_W'(i)) begin
+        engine_format = engine_formats[2*i +: 2];
+      end
+    end
+  end
 
 endmodule

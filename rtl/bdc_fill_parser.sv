@@ -12,6 +12,7 @@ module bdc_fill_parser
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  raw_rst_n,
   input  logic                  test_enable,
 
   input  logic                  start,
@@ -132,11 +133,13 @@ module bdc_fill_parser
       issue_pending_next = header_bypass ? '0 : present;
       beat_pending_next  = header_bypass ? '0 : present;
     end
-    if (issue_grant && header_done) begin
-      issue_pending_next[issue_line] = 1'b0;
-    end
-    if (line_beat) begin
-      beat_pending_next[beat_line] = 1'b0;
+    for (int i = 0; i < LINES; i++) begin
+      if (issue_grant && header_done && (issue_line == LINE_W'(i))) begin
+        issue_pending_next[i] = 1'b0;
+      end
+      if (line_beat && (beat_line == LINE_W'(i))) begin
+        beat_pending_next[i] = 1'b0;
+      end
     end
   end
 
@@ -180,15 +183,28 @@ module bdc_fill_parser
     header_payload[HDR_ERROR_BIT]                = tag_mismatch | bad_format;
   end
 
+  logic [1:0] beat_format;
+
+  always_comb begin
+    beat_format = '0;
+    for (int i = 0; i < LINES; i++) begin
+      if (beat_line == LINE_W'(i)) begin
+        beat_format = formats[2*i +: 2];
+      end
+    end
+  end
+
   assign ret_write = header_beat | line_beat;
-  assign ret_data  = header_done ? {beat_data, formats[2*beat_line +: 2], beat_line, entry, RET_FILL_LINE}
+  assign ret_data  = header_done ? {beat_data, beat_format, beat_line, entry, RET_FILL_LINE}
                                  : {header_payload, 2'b00, 4'd0, entry, RET_FILL_HEADER};
 
   // ---------------------------------------------------------------- checks
-  unexpected_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The raw reset also gates the checks, because the timed reset holds a
+  // random value until the raw one has reached it through the synchronizer.
+  unexpected_beat: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     beat_valid |-> (busy & header_issued & (~header_done | (beat_pending != '0))));
 
-  start_while_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  start_while_busy: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     start |-> ~busy);
 
 endmodule

@@ -23,6 +23,7 @@ module bdc_reencoder
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  raw_rst_n,
   input  logic                  test_enable,
 
   input  logic                  in_valid,
@@ -330,8 +331,10 @@ module bdc_reencoder
   assign out_valid = s2_valid;
 
   // ---------------------------------------------------------------- checks
+  // The raw reset also gates the checks, because the timed reset holds a
+  // random value until the raw one has reached it through the synchronizer.
   // The head word must not change while its passes are being selected.
-  head_withdrawn: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  head_withdrawn: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     ((capture_pass != '0) | captured_all) |-> in_valid);
 
 endmodule

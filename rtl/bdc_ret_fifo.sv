@@ -16,6 +16,7 @@ module bdc_ret_fifo
   input  logic              wr_clk,
   input  logic              store_clk,
   input  logic              wr_rst_n,
+  input  logic              raw_rst_n,
   input  logic              test_enable,
   input  logic              reserve,
   input  logic              write,
@@ -200,16 +201,18 @@ module bdc_ret_fifo
   assign rd_data  = head_data;
 
   // ---------------------------------------------------------------- checks
-  write_into_full: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
+  // The raw reset also gates the checks, because the timed reset holds a
+  // random value until the raw one has reached it through the synchronizer.
+  write_into_full: assert property (@(posedge wr_clk) disable iff ((raw_rst_n & wr_rst_n) !== 1'b1)
     write |-> (used != 4'd8));
 
-  reserve_without_space: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
+  reserve_without_space: assert property (@(posedge wr_clk) disable iff ((raw_rst_n & wr_rst_n) !== 1'b1)
     reserve |-> (free != 4'd0));
 
-  reserved_write_unclaimed: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
+  reserved_write_unclaimed: assert property (@(posedge wr_clk) disable iff ((raw_rst_n & wr_rst_n) !== 1'b1)
     (write & write_reserved) |-> (reserved != 4'd0));
 
-  pop_without_head: assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1)
+  pop_without_head: assert property (@(posedge rd_clk) disable iff ((raw_rst_n & rd_rst_n) !== 1'b1)
     pop |-> rd_valid);
 
 endmodule

@@ -14,6 +14,7 @@ module bdc_split_queue
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  raw_rst_n,
   input  logic                  test_enable,
 
   // group lookup
@@ -179,9 +180,15 @@ module bdc_split_queue
       end
     end else begin
       if (insert) begin
-        slot_valid[free_slot] <= 1'b1;
-        order[count[1:0]]     <= free_slot;
-        count                 <= count + 3'd1;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (free_slot == 2'(s)) begin
+            slot_valid[s] <= 1'b1;
+          end
+          if (count[1:0] == 2'(s)) begin
+            order[s] <= free_slot;
+          end
+        end
+        count <= count + 3'd1;
       end
       if (insert && insert_start) begin
         active       <= 1'b1;
@@ -200,7 +207,11 @@ module bdc_split_queue
           if (!drain_found) begin
             state <= ST_HEADER;
           end else if (grant) begin
-            slot_valid[drain_slot] <= 1'b0;
+            for (int s = 0; s < SLOTS; s++) begin
+              if (drain_slot == 2'(s)) begin
+                slot_valid[s] <= 1'b0;
+              end
+            end
             for (int p = 0; p < SLOTS - 1; p++) begin
               if (p >= 32'(drain_position)) begin
                 order[p] <= order[p + 1];
@@ -233,17 +244,20 @@ module bdc_split_queue
   assign busy = (state != ST_IDLE);
 
   // ---------------------------------------------------------------- checks
+  // The raw reset also gates the checks, because the timed reset holds a
+  // random value until the raw one has reached it through the synchronizer.
+
   // Every queued line holds one of the channel's write credits.
-  insert_into_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  insert_into_full: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     insert |-> (count != 3'(SLOTS)));
 
-  insert_during_drain: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  insert_during_drain: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     insert |-> (state == ST_IDLE));
 
-  split_end_of_other_group: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  split_end_of_other_group: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     split_end |-> (active & (split_end_entry == active_entry)));
 
-  split_end_while_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  split_end_while_busy: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     split_end |-> (state == ST_IDLE));
 
 endmodule

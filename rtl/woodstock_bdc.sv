@@ -83,8 +83,12 @@ module woodstock_bdc
   input  logic                  mclk_lo,
   input  logic                  cfg_clk,
   input  logic                  scan_clk,
+  // The raw resets also gate the RTL checks, which lint takes for a
+  // synchronous use of an asynchronous reset.
+  // verilator lint_off SYNCASYNCNET
   input  logic                  f_rst_n,
   input  logic                  m_rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic                  cfg_rst_n,
 
   // Scan
@@ -568,6 +572,7 @@ module woodstock_bdc
   bdc_bank_arbiter u_arbiter (
     .clk             (fclk_root),
     .rst_n           (fclk_rst_n),
+    .raw_rst_n       (f_rst_n),
     .test_enable     (scan_en),
     .channel_up      (channel_up),
     .ret_valid       (ret_valid),
@@ -638,10 +643,12 @@ module woodstock_bdc
     fill_lines    = '0;
     update_return = '0;
     for (int p = 0; p < 3; p++) begin
-      if (line_write_valid[p] && line_write_clear[p]) begin
-        update_return[line_write_channel[p]] = update_return[line_write_channel[p]] + 2'd1;
-      end else if (line_write_valid[p]) begin
-        fill_lines[line_write_channel[p]] = fill_lines[line_write_channel[p]] + 2'd1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (line_write_valid[p] && line_write_clear[p] && (line_write_channel[p] == 2'(c))) begin
+          update_return[c] = update_return[c] + 2'd1;
+        end else if (line_write_valid[p] && (line_write_channel[p] == 2'(c))) begin
+          fill_lines[c] = fill_lines[c] + 2'd1;
+        end
       end
     end
   end

@@ -1,0 +1,47 @@
+# ============================================================================
+# Makefile
+# Build, check and sign-off targets of Woodstock-BDC
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+BUILD       := build
+PYTHON      ?= python3
+THREADS     ?= 8
+
+.PHONY: all test help
+all: test
+
+help:
+	@echo "make test       CI suite: lock, design, bench, mutants, placed partition, equivalence, early sign-off, floorplan check"
+	@echo "make model      Murphi protocol models (outside CI)"
+	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
+
+# ---------------------------------------------------------------- fragments
+include tools/tools.mk
+include tb/bench.mk
+include model/model.mk
+include constraints/constraints.mk
+include flow/bdc_channel/level.mk
+include flow/woodstock_bdc/level.mk
+
+# ---------------------------------------------------------------- CI suite
+CI_OUT := $(BUILD)/ci
+
+.PHONY: test test-function test-python function-woodstock_bdc function-bdc_channel
+
+# Lock, design, bench and mutants at each level; a verdict of OPEN (every
+# failure listed as pending) exits 0, FAIL exits 1.
+function-woodstock_bdc:
+	signoff run signoff/woodstock_bdc.toml --only lock,design,bench,mutants --out $(CI_OUT)/woodstock_bdc
+
+function-bdc_channel:
+	signoff run signoff/bdc_channel.toml --only lock,design,bench,mutants --out $(CI_OUT)/bdc_channel
+
+test-function: function-woodstock_bdc function-bdc_channel
+
+test-python:
+	$(PYTHON) -m pytest -q tests
+
+test: test-python test-function ci-place early
+	@echo "make test: every CI step passed"

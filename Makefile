@@ -19,6 +19,7 @@ help:
 
 # ---------------------------------------------------------------- fragments
 include tools/tools.mk
+include scripts/checks.mk
 include tb/bench.mk
 include model/model.mk
 include constraints/constraints.mk
@@ -28,7 +29,7 @@ include flow/woodstock_bdc/level.mk
 # ---------------------------------------------------------------- CI suite
 CI_OUT := $(BUILD)/ci
 
-.PHONY: test test-function test-python function-woodstock_bdc function-bdc_channel
+.PHONY: test test-own test-function test-python function-woodstock_bdc function-bdc_channel
 
 # Lock, design, bench and mutants at each level; a verdict of OPEN (every
 # failure listed as pending) exits 0, FAIL exits 1.
@@ -43,5 +44,10 @@ test-function: function-woodstock_bdc function-bdc_channel
 test-python:
 	$(PYTHON) -m pytest -q tests
 
-test: test-python test-function ci-place early
+# The project's own checks that need no routed layout, each with its bad
+# input, which must fail
+test-own: own-xcheck own-rate-switch own-scan own-xcheck-fault own-rate-switch-fault \
+          own-slvt-fault own-scan-fault
+
+test: test-python test-function ci-place early test-own
 	@echo "make test: every CI step passed"

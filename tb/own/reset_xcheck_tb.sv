@@ -16,7 +16,7 @@ module reset_xcheck_tb;
   localparam real CFG_CLK_NS  = 10.0;
   localparam real SCAN_CLK_NS = 10.0;
 
-  // Minimum reset lengths of the interface datasheet, section 6
+  // Minimum reset lengths, Woodstock-BDC Interface Datasheet, section 6
   localparam real F_RESET_NS   = 16.0 * FCLK_NS;
   localparam real M_RESET_NS   = 8.0 * CFG_CLK_NS;
   localparam real CFG_RESET_NS = 8.0 * CFG_CLK_NS;

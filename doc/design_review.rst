@@ -20,7 +20,8 @@ numbers refer to the Woodstock-BDC Specification.
 
 A finding is high when it loses or corrupts data, deadlocks, or cannot be
 built, and medium when it fails a check or a target without losing data.
-The status is open until the covering test or run exists and passes.
+The status is open until the covering test or run exists and passes; an open
+row names what is still missing.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -44,7 +45,7 @@ The status is open until the covering test or run exists and passes.
        RETRY, and the split engine pushes only into entries it has reserved (5.2).
      - Bench run splits (``dfin_cmd_ready`` low while writes and misses go to one
        channel), FIFO overflow assertion, Murphi pipeline model
-     - open
+     - closed
    * - 2
      - A group whose 16 lines are all ZERO returns FILL_HEADER and nothing after
        it, so no record closes the fill and the entry and the channel's fetch stay
@@ -57,7 +58,7 @@ The status is open until the covering test or run exists and passes.
        in BYPASS, and a foreign tag counts as a fill error (6, 7.1).
      - Bench run splits (ZERO group, foreign tag, split header, each followed by
        another miss on that channel), bench run registers, Murphi message model
-     - open
+     - closed
    * - 3
      - Writes parked by a split never produce an UPDATE, so they keep their
        credits and pending bits. Four such writes leave the channel answering RETRY
@@ -68,7 +69,7 @@ The status is open until the covering test or run exists and passes.
        back that many credits and clears the group's pending bits (8).
      - Bench run splits (one and four parked writes, then four further writes to
        the channel are ACKed), Murphi message model
-     - open
+     - closed
    * - 4
      - The pending bit clears as soon as the UPDATE reaches the arbiter. A read
        accepted before the bank write happens then returns the old slot, perhaps
@@ -79,7 +80,7 @@ The status is open until the covering test or run exists and passes.
        as the bank write (6).
      - Bench run splits (a read of the line in each cycle after the UPDATE
        arrives, with hits to the same bank), Murphi pipeline model
-     - open
+     - closed
    * - 5
      - A split must read 16 slots, but a steady stream of hits to one bank leaves
        that bank no idle cycle. The split stalls forever and its parked writes
@@ -90,7 +91,7 @@ The status is open until the covering test or run exists and passes.
        slot and the partition decodes it (6, 8).
      - Bench run splits (a split under a steady same-bank hit stream, with a
        progress assertion), Murphi pipeline model
-     - open
+     - closed
    * - 6
      - When ``f_rst_n`` alone is applied, the partitions keep sending FILL_LINE
        and UPDATE records issued before it. These return credits that the reset
@@ -103,7 +104,7 @@ The status is open until the covering test or run exists and passes.
        the L2 port is in reset (4.3, with rows 17 and 18).
      - Bench run resets (each reset by itself in mid-traffic and all at once,
        with a request in the first cycle after each), Murphi message model
-     - open
+     - closed
    * - 7
      - With ``cfg_rst_n`` resetting the rate select, a register-port reset in
        ``func_lo`` moves every partition to ``mclk_hi`` in the middle of traffic,
@@ -111,7 +112,7 @@ The status is open until the covering test or run exists and passes.
      - high
      - Only ``m_rst_n`` resets ``rate_lo`` (4.3).
      - Bench run resets (``cfg_rst_n`` by itself in ``func_lo`` under traffic)
-     - open
+     - closed
    * - 8
      - Holding the mux's gate enables at 1 by case analysis stops the clock in
        the flow's timer, because an ASAP7 ICG with a constant enable propagates no
@@ -124,7 +125,7 @@ The status is open until the covering test or run exists and passes.
      - ``signoff --early`` in CI at both levels, and the flow's timing report
        listing channel flops and both gating checks in ``func_hi`` and
        ``func_lo``
-     - open
+     - closed
    * - 9
      - ``scan_shift`` defines ``scan_clk`` alone, which leaves the flops inside
        the clock mux unclocked, and the timer reports their endpoints as
@@ -134,7 +135,7 @@ The status is open until the covering test or run exists and passes.
        ``scan_mode`` selects the ``mclk_hi`` side (4.1).
      - ``signoff --early`` in ``scan_shift``, scan shift simulation of every
        chain
-     - open
+     - closed
    * - 10
      - A reset that arrives while a unit is idle, or from an arbitrary start
        state, does not reach registers whose root gate is closed, so they keep
@@ -144,7 +145,7 @@ The status is open until the covering test or run exists and passes.
        reset lengths allow for the opening (4.3, 10).
      - Four-state reset simulation, bench run resets on the netlist from a
        random start
-     - open
+     - open: four-state run passes; netlist runs from a random start not yet run
    * - 11
      - With 58% in the partitions, 52% at the top and a 3:1 outline, the strip
        for the top comes to about 38 um, less than the 42 um height of an upright
@@ -154,7 +155,7 @@ The status is open until the covering test or run exists and passes.
        upright mirrored pairs in a 46 um strip, where 2 um gaps between the
        partitions restore 52% at the top (12.1).
      - Floorplan check in CI, first top-level route of the strip
-     - open
+     - open: the top's global route overflows (run record of the route trial)
    * - 12
      - Eight 5 mW SRAMs packed in one row give about 5 W/mm\ :sup:`2`. With
        bumps at a 50 um pitch the static drop reaches about 3.6%, against a top
@@ -165,7 +166,7 @@ The status is open until the covering test or run exists and passes.
        SRAM current. Each bank again puts about 4.6 W/mm\ :sup:`2` into its
        area, so bump sites are placed over both banks (13).
      - Sign-off IR-drop check at both levels with the stated bump sites
-     - open
+     - open: IR drop not yet run
    * - 13
      - Upright SRAMs covered 86 um of the 94 um north edges of partitions 1 and
        2, where about 1,200 pins could then be reached only on M5.
@@ -176,14 +177,14 @@ The status is open until the covering test or run exists and passes.
        partition 0 has 1,430 pin sites for its 1,206 pins (12.3).
      - Pin-side check of the floorplan check in CI, top-level global route with
        no overflow along the partition edges
-     - open
+     - open: the top's global route overflows in the band above the partitions
    * - 14
      - About 3,700 flops sit on the partition's fclk side, more than its two
        chains of 1,500 flops can take.
      - medium
      - Chains may hold 2,000 flops, and the block keeps 32 chains (11).
      - Scan shift simulation of every chain, scan check in CI
-     - open
+     - closed
    * - 15
      - The plan turned the SRAMs R90. A FinFET kit prints fins and gates in
        one direction only, so a macro turned by 90 degrees cannot be made,
@@ -193,7 +194,7 @@ The status is open until the covering test or run exists and passes.
        channels, in a 46 um strip. The channels between partitions narrow to
        about 2 um, which keeps the top at 52% on a 374 x 140 um die (12).
      - Floorplan check in CI (macro orientation), DRC at sign-off
-     - open
+     - open: DRC not yet run
    * - 16
      - S1 reserves the last free command entry for an accepted write in the
        same cycle as the split engine, counting on its own, takes it for a
@@ -205,7 +206,7 @@ The status is open until the covering test or run exists and passes.
      - Murphi pipeline model (two claims on the last entry in one cycle),
        bench run splits (``dfin_cmd_ready`` held low during a split), FIFO
        overflow assertion
-     - open
+     - closed
    * - 17
      - ``f_rst_n`` cleared the partition's record of DFI commands that the
        scheduler still completes. The old fetch's header beat was taken as
@@ -220,7 +221,7 @@ The status is open until the covering test or run exists and passes.
      - Bench run resets (``f_rst_n`` with a fetch outstanding at the
        scheduler, and in each cycle of a write's DFI issue), Murphi message
        model
-     - open
+     - closed
    * - 18
      - ``m_rst_n`` dropped an UPDATE in flight after its WRITE_SLOT had
        reached memory. The top cleared the pending bit but kept the entry
@@ -231,7 +232,7 @@ The status is open until the covering test or run exists and passes.
        also drop a write whose UPDATE already reached the bank (4.3).
      - Bench run resets (``m_rst_n`` with an UPDATE in flight, then a read of
        the line), Murphi message model
-     - open
+     - closed
    * - 19
      - Resets asserted asynchronously drove the synchronous-reset flops over
        an untimed net. Part of a FIFO cleared a cycle before the rest, and
@@ -242,4 +243,4 @@ The status is open until the covering test or run exists and passes.
        (4.3).
      - Bench run resets (minimum length, in each cycle of a transfer between
        clocks), four-state reset simulation, sign-off crossing check
-     - open
+     - open: bench and four-state runs pass; crossing check not yet run

@@ -11,13 +11,13 @@ link_design $level
 read_sdc $flow_sdc
 
 # ---------------------------------------------------------------- outline
-# Core from the first synthesis: 5,664 um2 of cells grow to 6,606 um2 once
-# every flop is its scan twin and the taps stand, and 6,606 / 0.58 gives
-# 11,390 um2, a square of 1,976 sites (0.054 um) by 395 rows (0.270 um).
-# The margin of 1.08 um all round keeps cells and straps clear of the pins
-# at the die edge.
-set core_width  106.704
-set core_height 106.650
+# Core from the synthesis of the revised RTL: 4,872 um2 of cells grow to
+# 5,739 um2 once every flop is its scan twin and the taps stand, and
+# 5,739 / 0.58 gives 9,895 um2, a square of 1,842 sites (0.054 um) by 368
+# rows (0.270 um). The margin of 1.08 um all round keeps cells and straps
+# clear of the pins at the die edge.
+set core_width  99.468
+set core_height 99.360
 set core_margin 1.080
 set die_width   [expr {$core_width  + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]

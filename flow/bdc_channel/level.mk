@@ -92,6 +92,121 @@ $(CH_DIR)/reports/timing.done: $(CH_DIR)/report.sum
 	if [ -n "$$failed" ]; then echo "timing: failed in$$failed"; exit 1; fi
 	@touch $@
 
+# ---------------------------------------------------------------- clock tree, route and finish
+# Each stage loads the database of the one before and saves its own (.odb
+# and .def). Global routing is a stage of its own, so that an idea can be
+# judged there before the detailed route is started.
+CH_VIEW_DIR   := $(CH_DIR)/views
+CH_VIEWS      := $(foreach corner,SS TT FF,$(CH_VIEW_DIR)/$(CH_LEVEL)_$(corner).lib) \
+                 $(CH_VIEW_DIR)/$(CH_LEVEL).lef $(CH_VIEW_DIR)/$(CH_LEVEL).v $(CH_VIEW_DIR)/$(CH_LEVEL).spef
+CH_SIGNOFF_MODES := func_hi func_lo scan_shift
+KLAYOUT       ?= klayout
+CH_KIT_GDS     = $(foreach vt,L R SL,$(CH_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(CH_DIR)/cts.sum: $(CH_DIR)/3_place.odb FORCE
+	$(call ch_stamp,$(CH_DIR)/3_place.odb $(CH_SETUP) $(CH_FLOW)/cts.tcl,$(TOOL_VERSIONS))
+
+$(CH_DIR)/grt.sum: $(CH_DIR)/4_cts.odb FORCE
+	$(call ch_stamp,$(CH_DIR)/4_cts.odb $(CH_SETUP) $(CH_FLOW)/grt.tcl $(CH_FLOW)/mode_repair.tcl,$(TOOL_VERSIONS))
+
+$(CH_DIR)/route.sum: $(CH_DIR)/5_grt.odb FORCE
+	$(call ch_stamp,$(CH_DIR)/5_grt.odb $(CH_SETUP) $(CH_FLOW)/route.tcl,$(TOOL_VERSIONS))
+
+$(CH_DIR)/finish.sum: $(CH_DIR)/5_route.odb FORCE
+	$(call ch_stamp,$(CH_DIR)/5_route.odb $(CH_SETUP) $(CH_FLOW)/finish.tcl,$(TOOL_VERSIONS))
+
+$(CH_DIR)/final_report.sum: $(CH_DIR)/6_final.odb FORCE
+	$(call ch_stamp,$(CH_DIR)/6_final.odb $(CH_DIR)/6_final.spef $(CH_SETUP) $(CH_FLOW)/report.tcl,$(TOOL_VERSIONS))
+
+$(CH_DIR)/gds.sum: $(CH_DIR)/6_final.odb FORCE
+	$(call ch_stamp,$(CH_DIR)/6_final.def scripts/def_to_gds.py $(CH_KIT)/KLayout/asap7.lyt,$(TOOL_VERSIONS))
+
+$(CH_DIR)/views.sum: $(CH_DIR)/6_final.odb FORCE
+	$(call ch_stamp,$(CH_DIR)/6_final.odb $(CH_DIR)/6_final.spef $(CH_SETUP) $(CH_FLOW)/views.tcl,$(TOOL_VERSIONS))
+
+# $(call ch_stage,LOG,SCRIPT) runs one layout stage and fails it on a
+# constraint that names nothing
+define ch_stage
+	BUILD=$(BUILD) FLOW_SDC=$(CH_FLOW_SDC) $(PNR_RUN) -log $(CH_DIR)/$(1).log $(CH_FLOW)/$(2).tcl > /dev/null \
+	  || { tail -20 $(CH_DIR)/$(1).log; rm -f $@; exit 1; }
+	@if grep -E "$(CH_UNMATCHED)" $(CH_DIR)/$(1).log; then \
+	  echo "$(2): the constraints name objects that do not exist"; rm -f $@; exit 1; fi
+endef
+
+$(CH_DIR)/4_cts.odb: $(CH_DIR)/cts.sum
+	$(call ch_stage,4_cts,cts)
+	@cat $(CH_DIR)/reports/4_cts_summary.txt $(CH_DIR)/reports/4_cts_hold_summary.txt
+
+# The global route under the flow constraints, then passes in the sign-off
+# modes on the same database: hold in scan shift, setup and hold in both
+# functional modes, and scan shift's hold once more for what those moved
+CH_MODE_PASSES := scan_shift:hold func_hi:setup,hold func_lo:setup,hold scan_shift:hold
+
+$(CH_DIR)/5_grt.odb: $(CH_DIR)/grt.sum
+	$(call ch_stage,5_grt,grt)
+	@cat $(CH_DIR)/reports/5_grt_summary.txt $(CH_DIR)/reports/5_grt_hold_summary.txt
+	@pass=0; for item in $(CH_MODE_PASSES); do \
+	  mode=$${item%%:*}; repair=$${item#*:}; pass=$$((pass + 1)); \
+	  BUILD=$(BUILD) FLOW_SDC=$(CH_FLOW_SDC) MODE=$$mode MODE_SDC=$(CH_SDC_DIR)/$$mode.sdc MODE_REPAIR="$${repair/,/ }" \
+	    $(PNR_RUN) -log $(CH_DIR)/5_grt_pass$${pass}_$$mode.log $(CH_FLOW)/mode_repair.tcl > /dev/null \
+	    || { tail -20 $(CH_DIR)/5_grt_pass$${pass}_$$mode.log; rm -f $@; exit 1; }; \
+	  cat $(CH_DIR)/reports/5_grt_$${mode}_summary.txt $(CH_DIR)/reports/5_grt_$${mode}_hold_summary.txt; \
+	done
+
+$(CH_DIR)/5_route.odb: $(CH_DIR)/route.sum
+	$(call ch_stage,5_route,route)
+	@grep "^route:" $(CH_DIR)/5_route.log
+
+$(CH_DIR)/6_final.odb: $(CH_DIR)/finish.sum
+	$(call ch_stage,6_final,finish)
+
+# Timing of every mode on the extracted final layout, setup at SS and hold
+# at FF, one session a mode
+$(CH_DIR)/reports/final_timing.done: $(CH_DIR)/final_report.sum
+	@rm -f $@; failed=""; \
+	for mode in $(CH_SIGNOFF_MODES); do \
+	  BUILD=$(BUILD) FLOW_SDC=$(CH_FLOW_SDC) FLOW_CORNERS="SS FF" MODE=$$mode MODE_SDC=$(CH_SDC_DIR)/$$mode.sdc \
+	  REPORT_STAGE=6_final REPORT_SPEF=$(CH_DIR)/6_final.spef \
+	    $(PNR_RUN) -log $(CH_DIR)/7_report_$$mode.log $(CH_FLOW)/report.tcl > /dev/null \
+	    || { grep -E "^Error" $(CH_DIR)/7_report_$$mode.log; failed="$$failed $$mode"; }; \
+	  if grep -E "$(CH_UNMATCHED)" $(CH_DIR)/7_report_$$mode.log; then \
+	    echo "timing: $$mode.sdc names objects that do not exist"; failed="$$failed $$mode"; fi; \
+	  cat $(CH_DIR)/reports/6_final_$${mode}_summary.txt $(CH_DIR)/reports/6_final_$${mode}_hold_summary.txt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "timing: failed in$$failed"; exit 1; fi
+	@touch $@
+
+# ---------------------------------------------------------------- GDS
+# KLayout streams the final DEF with the platform's layer map and merges
+# the cell layouts of the three thresholds.
+$(CH_DIR)/6_final.gds: $(CH_DIR)/gds.sum
+	$(KLAYOUT) -zz -rd def_file=$(CH_DIR)/6_final.def -rd top=$(CH_LEVEL) -rd out=$@ \
+	  -rd tech=$(CH_KIT)/KLayout/asap7.lyt -rd lefs="$(CH_LEFS)" -rd cells="$(CH_KIT_GDS)" \
+	  -r scripts/def_to_gds.py > $(CH_DIR)/6_gds.log 2>&1 || { tail -20 $(CH_DIR)/6_gds.log; rm -f $@; exit 1; }
+
+# ---------------------------------------------------------------- hand-off views
+# One session a corner for the Liberty views; the slow corner's also
+# writes the abstract, the netlist and the parasitics.
+$(CH_DIR)/views.done: $(CH_DIR)/views.sum
+	@rm -f $@
+	for corner in SS TT FF; do \
+	  BUILD=$(BUILD) FLOW_SDC=$(CH_FLOW_SDC) VIEW_CORNER=$$corner VIEW_DIR=$(CH_VIEW_DIR) \
+	    $(PNR_RUN) -log $(CH_DIR)/7_views_$$corner.log $(CH_FLOW)/views.tcl > /dev/null \
+	    || { tail -20 $(CH_DIR)/7_views_$$corner.log; exit 1; }; \
+	done
+	@ls $(CH_VIEWS) > /dev/null
+	@touch $@
+
+# ---------------------------------------------------------------- picture
+# Drawn by OpenROAD from the routed DEF, as the router draws no pictures
+CH_IMAGE := runs/bdc_channel_route.png
+OPENROAD ?= openroad
+
+$(CH_IMAGE): $(CH_DIR)/6_final.odb $(CH_FLOW)/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CH_DIR)/6_final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.2 \
+	  $(OPENROAD) -exit -no_init -no_splash $(CH_FLOW)/image.tcl > $(CH_DIR)/image.log 2>&1 \
+	  || { tail -20 $(CH_DIR)/image.log; exit 1; }
+
 # ---------------------------------------------------------------- equivalence
 $(CH_DIR)/equiv.pass: $(CH_DIR)/equiv.sum
 	EQ_THREADS=4 $(EQUIV_RUN) $(CH_DIR)/equiv $(CH_LEVEL) $(CH_DIR)/1_synth.v $(CH_DIR)/stages \
@@ -121,7 +236,9 @@ CH_FAULT_CASE := tests/cases/check_floorplan
 # ---------------------------------------------------------------- targets
 .PHONY: bdc_channel-synth bdc_channel-floorplan bdc_channel-place bdc_channel-timing \
         bdc_channel-equiv bdc_channel-equiv-placed bdc_channel-check-floorplan \
-        check-floorplan-fault ci-place
+        check-floorplan-fault ci-place bdc_channel-cts bdc_channel-grt bdc_channel-route \
+        bdc_channel-final bdc_channel-final-timing bdc_channel-gds bdc_channel-views \
+        bdc_channel-image bdc_channel-layout
 
 bdc_channel-synth: $(CH_DIR)/1_synth.v
 bdc_channel-floorplan: $(CH_DIR)/2_floorplan.odb
@@ -129,6 +246,17 @@ bdc_channel-place: $(CH_DIR)/3_place.odb
 bdc_channel-timing: $(CH_DIR)/reports/timing.done
 bdc_channel-equiv: $(CH_DIR)/equiv.pass
 bdc_channel-equiv-placed: $(CH_DIR)/equiv_placed.pass
+bdc_channel-cts: $(CH_DIR)/4_cts.odb
+bdc_channel-grt: $(CH_DIR)/5_grt.odb
+bdc_channel-route: $(CH_DIR)/5_route.odb
+bdc_channel-final: $(CH_DIR)/6_final.odb
+bdc_channel-final-timing: $(CH_DIR)/reports/final_timing.done
+bdc_channel-gds: $(CH_DIR)/6_final.gds
+bdc_channel-views: $(CH_DIR)/views.done
+bdc_channel-image: $(CH_IMAGE)
+
+# The partition from its netlist to GDS and the views for the top
+bdc_channel-layout: bdc_channel-final-timing bdc_channel-gds bdc_channel-views
 
 bdc_channel-check-floorplan: $(CH_DIR)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(CH_DIR)/2_floorplan.def \

@@ -25,6 +25,12 @@ scan_stitch $scan_chains scan_in scan_out $scan_max_length $scan_band \
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Synthesis leaves the fclk port paths (ret_pop to the read pointers,
+# read_select to ret_data) with under 40 ps, and a larger synthesis margin
+# did not shorten them. Placement repair gives every path a margin for the
+# skew of the clock tree and the routed wires still to come.
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 flow_check_supplies {VDD VSS}

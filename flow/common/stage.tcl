@@ -120,3 +120,105 @@ proc flow_check_supplies {nets} {
     check_power_grid -net $net
   }
 }
+
+# ---------------------------------------------------------------- hold report
+proc flow_report_hold {report_dir tag corner} {
+  set path [file join $report_dir ${tag}_hold.rpt]
+  report_checks -corner $corner -path_delay min -group_path_count 20 \
+    -format full_clock_expanded -fields {slew cap input_pins fanout} \
+    -digits 1 > $path
+  set wns [sta::worst_slack -min -corner $corner]
+  set tns [sta::total_negative_slack -min -corner $corner]
+  set summary [format "%-12s corner %-3s  hold WNS %8.1f ps  TNS %10.1f ps" $tag $corner $wns $tns]
+  puts "flow: $summary"
+  set channel [open [file join $report_dir ${tag}_hold_summary.txt] w]
+  puts $channel $summary
+  close $channel
+}
+
+# ---------------------------------------------------------------- clock reports
+# Latency (earliest early to latest late arrival at the register clock
+# pins, derates included) and skew between joined registers, for every
+# clock at every corner given.
+proc flow_report_clocks {report_dir tag corners} {
+  set path [file join $report_dir ${tag}_clocks.rpt]
+  set channel [open $path w]
+  foreach corner $corners {
+    puts $channel "==== corner $corner"
+    sta::redirect_string_begin
+    report_clock_latency -corner $corner -digits 1
+    report_clock_skew -setup -corner $corner -digits 1
+    report_clock_skew -hold -corner $corner -digits 1
+    puts $channel [sta::redirect_string_end]
+  }
+  close $channel
+  puts "flow: clock latency and skew in $path"
+}
+
+# ---------------------------------------------------------------- buffer trees
+# The largest fanout of the nets that a port reaches through buffers and
+# inverters alone, and how many such nets there are.
+proc flow_report_port_tree {port_name} {
+  set block [ord::get_db_block]
+  set net   [[$block findBTerm $port_name] getNet]
+  set nets  0
+  set widest 0
+  set depth 0
+  set level [list $net]
+  while {[llength $level] > 0} {
+    incr depth
+    set next {}
+    foreach net $level {
+      incr nets
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        incr loads
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set widest [expr {max($widest, $loads)}]
+    }
+    set level $next
+  }
+  puts [format "flow: %s reaches its loads over %d nets in %d levels, at most %d loads a net" \
+          $port_name $nets $depth $widest]
+  return $widest
+}
+
+# ---------------------------------------------------------------- row fill
+# Every row must be covered by cells from end to end once the fillers stand.
+proc flow_check_rows_filled {} {
+  set block [ord::get_db_block]
+  set covered [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict incr covered [$box yMin] [expr {[$box xMax] - [$box xMin]}]
+  }
+  set gaps 0
+  set rows 0
+  foreach row [$block getRows] {
+    incr rows
+    set box [$row getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set used  0
+    if {[dict exists $covered [$box yMin]]} {
+      set used [dict get $covered [$box yMin]]
+    }
+    if {$used != $width} {
+      incr gaps
+    }
+  }
+  if {$gaps > 0} {
+    error "flow: $gaps of $rows rows are not filled from end to end"
+  }
+  puts "flow: all $rows rows are filled"
+}

@@ -221,7 +221,9 @@ $(CH_DIR)/equiv_placed.pass: $(CH_DIR)/equiv_placed.sum
 	@touch $@
 
 # ---------------------------------------------------------------- floorplan check
-CH_CHECK_ARGS = --lef $(CH_LEFS) \
+# The SRAM abstract lets the check tell a macro's orientation.
+CH_CHECK_LEFS = $(CH_LEFS) $(CH_KIT)/lef/fakeram_256x64.lef
+CH_CHECK_ARGS = --lef $(CH_CHECK_LEFS) \
   --utilization 58 --tolerance 3 --placed-limit 72 \
   --core-margin 1.08 --pin-band 3.0 \
   --layers M1 M2 M3 M4 M5 --supply-layer M5 --north-layers M3 M5 \

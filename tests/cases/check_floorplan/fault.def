@@ -13,11 +13,12 @@ ROW ROW_0 asap7sc7p5t 540 1080 N DO 320 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 540 1350 FS DO 320 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 540 1620 N DO 320 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 540 1890 FS DO 320 BY 1 STEP 54 0 ;
-COMPONENTS 4 ;
+COMPONENTS 5 ;
     - data_q DFFHQNx1_ASAP7_75t_R + PLACED ( 1080 1080 ) N ;
     - u_logic NAND2x1_ASAP7_75t_SL + PLACED ( 2160 1350 ) FS ;
     - u_clock_mux.u_or OR2x2_ASAP7_75t_R + PLACED ( 2700 1620 ) N ;
     - u_stray INVx1_ASAP7_75t_SL + PLACED ( 200 1080 ) N ;
+    - u_turned_sram fakeram_256x64 + FIXED ( 4000 4000 ) E ;
 END COMPONENTS
 PINS 5 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER

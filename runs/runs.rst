@@ -1,0 +1,36 @@
+..
+   ============================================================================
+   runs.rst
+   Table of the runs that decided something
+   ============================================================================
+
+=========
+Run Table
+=========
+
+Each row is a run with its own record in this folder. Timing is at SS
+(0.63 V, 100 C) with 5% derates and the specification's uncertainty: ideal
+clocks up to placement, extracted wires after routing. Hold is at FF and is
+only judged once the clock tree exists. Overflow is the global router's
+total in tracks, DRC the router's own violation count (sign-off's DRC deck
+is listed separately when it has run). Area is the standard-cell area
+without macros, fill and taps.
+
+The runs follow, oldest first.
+
+=================================  =============  ==================  ========  =========  ========  ==========  ======  =========
+Record                             Level          Stage reached       WNS (ps)  TNS (ps)   Hold      Overflow    DRC     Area (um2)
+=================================  =============  ==================  ========  =========  ========  ==========  ======  =========
+lane_count                         bdc_channel    synthesis           --        --         --        --          --      4,858
+bdc_channel_first_place            bdc_channel    placement           +2.6      0          --        0 (trial)   --      6,573
+woodstock_bdc_first_place (1st)    woodstock_bdc  placement           -87.7     -585.3     --        --          --      7,270
+woodstock_bdc_route_trial          woodstock_bdc  global route trial  -17.4     --         --        347,235     --      --
+bdc_channel_replace                bdc_channel    placement           +26.9     0          --        --          --      --
+woodstock_bdc_first_place (2nd)    woodstock_bdc  placement           +10.3     0          --        315,073     --      7,183
+bdc_channel_route                  bdc_channel    GDS and views       -89.4     -12,707    +7.0      0           0       --
+=================================  =============  ==================  ========  =========  ========  ==========  ======  =========
+
+The second top-level placement ran on the partition's views of the
+revised RTL; its route trial row is the one at the 52% outline in the
+route trial record. The first top-level placement's -87.7 ps was the
+return loop through the bank write arbiter, which the RTL then cut.

@@ -102,7 +102,10 @@
       "+test=splits +seed=3",
       "+test=resets +seed=4",
       "+test=rate +seed=5",
-      "+test=registers +seed=6"
+      "+test=registers +seed=6",
+      "+test=victims +seed=7",
+      "+test=order +seed=8",
+      "+test=scan +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

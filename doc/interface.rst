@@ -178,7 +178,9 @@ Port               Dir    Width  Description
 =================  =====  =====  ==========================================================
 
 The five clocks are asynchronous to each other. ``scan_mode`` and
-``scan_en`` are low in functional operation. Chains 0 to 7 are the top's (0
+``scan_en`` are low in functional operation. With ``scan_mode`` high and
+``scan_en`` low (capture), the block works as in functional operation with
+every clock root on ``scan_clk`` and the rate select held at ``mclk_hi``. Chains 0 to 7 are the top's (0
 to 6 on ``fclk``, 7 on ``cfg_clk``) and chains 8 + 6\ *n* to 13 + 6\ *n*
 are partition *n*'s (the first two on ``fclk``, the other four on the
 channel clock).

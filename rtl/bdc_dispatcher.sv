@@ -4,10 +4,12 @@
 // ============================================================================
 
 // Commands leave the FIFO in order, and each unit reads the head word in
-// place until it pops it. A WRITE or WRITEBACK goes to the re-encoder
-// whatever split is running, so that no command waits for one that the top
-// sends later. SPLIT_END waits until the re-encoder is empty, so that every
-// earlier write of the group is queued before the drain.
+// place until it pops it. A WRITE or WRITEBACK goes to the re-encoder while
+// a split waits for its WRITEBACKs, so that no command waits for one that
+// the top sends later. It waits only while the split queue runs its own
+// drain sequence, which needs nothing from the top. SPLIT_END waits until
+// the re-encoder is empty, so that every earlier write of the group is
+// queued before the drain.
 
 module bdc_dispatcher
   import bdc_pkg::*;

@@ -758,11 +758,29 @@ package bdc_tb_pkg;
       if (trace_on) $display("T %0d UNCERTAIN %08h %0d", fclk_cycle, write.tag, write.line);
     endfunction
 
+    // A split that has not set its flag leaves memory with either the old
+    // lines or, once the flag is written, every line as the L2 sees it,
+    // queued lines whose WRITE_LINE has already gone out included
+    static function void add_split_candidates(tag_t tag);
+      for (int i = 0; i < 16; i++) begin
+        write_t write;
+        lkey_t  key;
+        key   = {tag, 4'(i)};
+        write = '{default: 0};
+        write.tag       = tag;
+        write.line      = 4'(i);
+        write.old_value = split_old.exists(key) ? split_old[key] : view[key];
+        write.value     = view[key];
+        add_candidate(write);
+      end
+    endfunction
+
     static function void reset_bookkeeping(bit fabric, bit channel_reset);
       reset_epoch++;
       for (int c = 0; c < 4; c++) begin
         foreach (pending_writes[c][i]) add_candidate(pending_writes[c][i]);
         foreach (split_writes[c][i])   add_candidate(split_writes[c][i]);
+        foreach (split_queue[c][i])    add_split_candidates(split_queue[c][i].tag);
         miss_tags[c].delete();
         miss_times[c].delete();
         fetch_tags[c].delete();

@@ -15,11 +15,14 @@ module woodstock_bdc_tb;
 
   real fclk_ns = 1.0;
 
-  logic fclk     = 1'b0;
-  logic mclk_hi  = 1'b0;
-  logic mclk_lo  = 1'b0;
-  logic cfg_clk  = 1'b0;
-  logic scan_clk = 1'b0;
+  logic fclk_pin    = 1'b0;
+  logic mclk_hi     = 1'b0;
+  logic mclk_lo     = 1'b0;
+  logic cfg_clk_pin = 1'b0;
+  logic scan_clk    = 1'b0;
+  logic scan_mode   = 1'b0;
+  logic fclk;
+  logic cfg_clk;
   logic sched_clk;
 
   logic f_rst_n   = 1'b0;
@@ -59,19 +62,23 @@ module woodstock_bdc_tb;
 
   logic [31:0]  scan_out;
 
-  assign sched_clk = rate_lo ? mclk_lo : mclk_hi;
+  // The bench's own fabric, register and scheduler clocks follow scan_clk
+  // in scan mode, as every clock root of the block does
+  assign fclk      = scan_mode ? scan_clk : fclk_pin;
+  assign cfg_clk   = scan_mode ? scan_clk : cfg_clk_pin;
+  assign sched_clk = scan_mode ? scan_clk : (rate_lo ? mclk_lo : mclk_hi);
 
   // ---------------------------------------------------------------- design
   woodstock_bdc dut (
-    .fclk              (fclk),
+    .fclk              (fclk_pin),
     .mclk_hi           (mclk_hi),
     .mclk_lo           (mclk_lo),
-    .cfg_clk           (cfg_clk),
+    .cfg_clk           (cfg_clk_pin),
     .scan_clk          (scan_clk),
     .f_rst_n           (f_rst_n),
     .m_rst_n           (m_rst_n),
     .cfg_rst_n         (cfg_rst_n),
-    .scan_mode         (1'b0),
+    .scan_mode         (scan_mode),
     .scan_en           (1'b0),
     .scan_in           (32'd0),
     .scan_out          (scan_out),
@@ -198,7 +205,7 @@ module woodstock_bdc_tb;
   initial begin
     wait (phases_drawn);
     #(phase_f - $realtime);
-    forever #(fclk_ns / 2.0) fclk = ~fclk;
+    forever #(fclk_ns / 2.0) fclk_pin = ~fclk_pin;
   end
 
   initial begin
@@ -216,7 +223,7 @@ module woodstock_bdc_tb;
   initial begin
     wait (phases_drawn);
     #(phase_cfg - $realtime);
-    forever #(CFG_CLK_NS / 2.0) cfg_clk = ~cfg_clk;
+    forever #(CFG_CLK_NS / 2.0) cfg_clk_pin = ~cfg_clk_pin;
   end
 
   initial begin
@@ -305,6 +312,9 @@ module woodstock_bdc_tb;
     int waited;
     quiet_cycles = 0;
     waited       = 0;
+
+    // a scan_clk cycle is ten fclk cycles long, so a hang shows sooner
+    if (scan_mode && limit > 4000) limit = 4000;
     while (quiet_cycles < 40) begin
       @(negedge fclk);
       waited++;
@@ -334,6 +344,12 @@ module woodstock_bdc_tb;
   task automatic fill_groups(tag_t tags[$]);
     foreach (tags[g]) for (int i = 0; i < 16; i++) void'(push_read(line_addr(tags[g], i)));
     drain("fill");
+  endtask
+
+  // One read a group, enough for its fill
+  task automatic fetch_groups(tag_t tags[$]);
+    foreach (tags[g]) void'(push_read(line_addr(tags[g], rnd(16))));
+    drain("fetch");
   endtask
 
   task automatic set_fill_enable(bit [3:0] value);
@@ -861,9 +877,9 @@ module woodstock_bdc_tb;
     for (int offset = 0; offset < 8; offset++) begin
       tag_t tag;
       int   line;
-      fill_groups(tags);
       tag  = tags[rnd(tags.size())];
       line = rnd(16);
+      fill_groups('{tag});
       void'(random_write(tag, line, 1'b0));
       drain_to_header(channel_of(tag));
       fcycles(offset);
@@ -919,6 +935,11 @@ module woodstock_bdc_tb;
     finish_run();
   endtask
 
+  function automatic void print_image_of_headers(tag_t tags[$]);
+    if (!trace_on) return;
+    foreach (tags[g]) $display("IMG %08h H %064h", tags[g], mem_header[tags[g]]);
+  endfunction
+
   function automatic void print_image_of(tag_t tags[$]);
     if (!trace_on) return;
     foreach (tags[g]) begin
@@ -958,6 +979,30 @@ module woodstock_bdc_tb;
     u_cfg.expect_reg(REG_STATUS, 32'd0, "STATUS after reset");
     u_cfg.write_reg(REG_HITS, 32'h0000_0055);
     u_cfg.expect_reg(REG_HITS, 32'd0, "HIT_COUNT after a write");
+
+    // a code 3 in each line's format byte on each channel ends the fill
+    // before any slot is fetched
+    begin
+      tag_t        code3[$];
+      int unsigned serials[$];
+      for (int line = 0; line < 16; line++) begin
+        for (int c = 0; c < 4; c++) begin
+          tag_t       tag;
+          bit [255:0] header;
+          tag    = add_group(c, GROUP_CODE3);
+          header = mem_header[tag];
+          for (int i = 0; i < 16; i++) if (header[32 + 8*i +: 2] == FMT_OVER) header[32 + 8*i +: 2] = FMT_D16;
+          header[32 + 8*line +: 2] = FMT_OVER;
+          mem_header[tag]    = header;
+          groups[tag].header = header;
+          code3.push_back(tag);
+        end
+      end
+      print_image_of_headers(code3);
+      foreach (code3[g]) serials.push_back(push_read(line_addr(code3[g], rnd(16))));
+      drain("code 3 in each line");
+      foreach (serials[g]) expect_last(serials[g], ST_BYPASS, $sformatf("code 3 in line %0d", g / 4));
+    end
 
     // fill errors (foreign tag, code 3), split headers and ordinary fills
     fill_groups(tags);
@@ -1035,6 +1080,258 @@ module woodstock_bdc_tb;
     finish_run();
   endtask
 
+  // ---------------------------------------------------------------- victims
+  // Every entry holds a group that is then split, so each entry must be a
+  // victim again once its SPLIT_DONE has cleared the lines left pending
+  task automatic test_victims();
+    tag_t        old_groups[$];
+    tag_t        new_groups[$];
+    int unsigned serials[$];
+
+    for (int g = 0; g < 8; g++) for (int c = 0; c < 4; c++) old_groups.push_back(add_group(c, 0));
+    for (int g = 0; g < 8; g++) for (int c = 0; c < 4; c++) new_groups.push_back(add_group(c, 0));
+    print_image();
+    fetch_groups(old_groups);
+
+    // a split in every entry, up to four waiting on each channel
+    foreach (old_groups[g]) void'(random_write(old_groups[g], rnd(16), 1'b1));
+    drain("a split in every entry");
+
+    // 32 misses, one channel's group after another, take the 32 entries
+    foreach (new_groups[g]) begin
+      serials.push_back(push_read(line_addr(new_groups[g], rnd(16))));
+      if (g % 4 == 3) drain("misses on new groups");
+    end
+    foreach (serials[g]) expect_first(serials[g], ST_MISS, $sformatf("first read of new group %0d", g));
+    serials.delete();
+    foreach (new_groups[g]) serials.push_back(push_read(line_addr(new_groups[g], rnd(16))));
+    drain("reads of the new groups");
+    foreach (serials[g]) expect_first(serials[g], ST_HIT, $sformatf("new group %0d after 32 misses", g));
+
+    // every split group has lost its entry, so it is fetched again
+    serials.delete();
+    foreach (old_groups[g]) begin
+      serials.push_back(push_read(line_addr(old_groups[g], rnd(16))));
+      if (g % 4 == 3) drain("reads of the split groups");
+    end
+    foreach (serials[g]) begin
+      expect_first(serials[g], ST_MISS, $sformatf("split group %0d after its entry was taken", g));
+      expect_last(serials[g], ST_BYPASS, $sformatf("split group %0d fetched again", g));
+    end
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------- split order
+  int unsigned queued_serials[4][4];
+
+  // Four distinct lines of one group in a random order, the first overflowing
+  task automatic queued_split(tag_t tag);
+    int lines[16];
+    for (int i = 0; i < 16; i++) lines[i] = i;
+    for (int i = 15; i > 0; i--) begin
+      int pick;
+      int held;
+      pick        = rnd(i + 1);
+      held        = lines[i];
+      lines[i]    = lines[pick];
+      lines[pick] = held;
+    end
+    for (int i = 0; i < 4; i++) queued_serials[channel_of(tag)][i] = random_write(tag, lines[i], i == 0);
+  endtask
+
+  // Every write of the four must have been ACKed, so that all of them queue
+  task automatic expect_queued(string what);
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 4; i++) begin
+        expect_first(queued_serials[c][i], ST_ACK, $sformatf("%s, channel %0d write %0d", what, c, i));
+      end
+    end
+  endtask
+
+  task automatic test_split_order();
+    tag_t        four  [4];
+    tag_t        first [4];
+    tag_t        second[4];
+    tag_t        other [4];
+    tag_t        tags[$];
+    int unsigned probe;
+
+    for (int c = 0; c < 4; c++) begin
+      four[c]   = add_group(c, 0);
+      first[c]  = add_group(c, 0);
+      second[c] = add_group(c, 0);
+      other[c]  = add_group(c, 0);
+      tags.push_back(four[c]);
+      tags.push_back(first[c]);
+      tags.push_back(second[c]);
+      tags.push_back(other[c]);
+    end
+    print_image();
+    fetch_groups(tags);
+
+    // four queued writes on every channel: the scheduler model takes the
+    // old lines first, then these in ACK order, then the split flag
+    for (int c = 0; c < 4; c++) queued_split(four[c]);
+    drain("split with four queued writes");
+    expect_queued("split with four queued writes");
+
+    // a second group overflows while the first one's split runs; its lines
+    // may only follow the first group's split flag
+    for (int c = 0; c < 4; c++) begin
+      int line;
+      line = rnd(15);
+      queued_serials[c][0] = random_write(first[c], line, 1'b1);
+      queued_serials[c][1] = random_write(first[c], line + 1, 1'b0);
+      queued_serials[c][2] = random_write(second[c], line, 1'b1);
+      queued_serials[c][3] = random_write(second[c], 15 - line, 1'b0);
+    end
+    for (int c = 0; c < 4; c++) void'(random_write(other[c], rnd(16), 1'b0));
+    drain("second split queued behind the first");
+    expect_queued("second split queued behind the first");
+    for (int c = 0; c < 4; c++) begin
+      probe = push_read(line_addr(first[c], rnd(16)));
+      drain("first split group");
+      expect_last(probe, ST_BYPASS, $sformatf("first split group of channel %0d", c));
+      probe = push_read(line_addr(second[c], rnd(16)));
+      drain("second split group");
+      expect_last(probe, ST_BYPASS, $sformatf("second split group of channel %0d", c));
+    end
+
+    // two groups overflow together and their queued writes interleave, so
+    // the running split's next line sits behind the waiting group's lines
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      int   owner[4];
+      tag_t pair[2][4];
+      tag_t fresh[$];
+      case (pattern)
+        0:       owner = '{0, 1, 0, 1};
+        1:       owner = '{0, 1, 1, 0};
+        default: owner = '{0, 1, 0, 0};
+      endcase
+      for (int c = 0; c < 4; c++) begin
+        pair[0][c] = add_group(c, 0);
+        pair[1][c] = add_group(c, 0);
+        fresh.push_back(pair[0][c]);
+        fresh.push_back(pair[1][c]);
+      end
+      print_image_of(fresh);
+      fetch_groups(fresh);
+      for (int c = 0; c < 4; c++) begin
+        for (int i = 0; i < 4; i++) begin
+          bit overflow;
+          overflow = (i == 0) || (i == 1);
+          queued_serials[c][i] = random_write(pair[owner[i]][c], 2 + 3 * i, overflow);
+        end
+      end
+      drain("interleaved splits");
+      expect_queued("interleaved splits");
+    end
+
+    // each reset while splits hold queued writes, then splits back to back
+    for (int kind = 0; kind < 2; kind++) begin
+      tag_t fresh[$];
+      tag_t pulsed[4];
+      tag_t after [4];
+      tag_t again [4];
+      int   waited;
+      for (int c = 0; c < 4; c++) begin
+        pulsed[c] = add_group(c, 0);
+        after[c]  = add_group(c, 0);
+        again[c]  = add_group(c, 0);
+        fresh.push_back(pulsed[c]);
+        fresh.push_back(after[c]);
+        fresh.push_back(again[c]);
+      end
+      print_image_of(fresh);
+      fetch_groups(fresh);
+      for (int c = 0; c < 4; c++) queued_split(pulsed[c]);
+      waited = 0;
+      while (!(split_queue[kind + 1].size() > 0 && split_queue[kind + 1][0].old_seen != 0)) begin
+        @(negedge fclk);
+        waited++;
+        if (waited > 5000) begin
+          fail("split never started before the reset");
+          abort();
+        end
+      end
+      fcycles(rrange(0, 12));
+      if (kind == 0) pulse_resets(1'b1, 1'b0, 1'b0, f_min_ns(), 0.0, 0.0);
+      else           pulse_resets(1'b0, 1'b1, 1'b0, 0.0, m_min_ns(), 0.0);
+      expect_ready_after_reset($sformatf("reset %0d during splits", kind));
+      settle($sformatf("reset %0d during splits", kind), kind == 0);
+      fetch_groups(fresh);
+      for (int c = 0; c < 4; c++) queued_split(after[c]);
+      drain("split after a reset");
+      expect_queued("split after a reset");
+      for (int c = 0; c < 4; c++) queued_split(again[c]);
+      drain("second split after a reset");
+      expect_queued("second split after a reset");
+    end
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------- scan mode
+  // With scan_mode high and scan_en low, every clock root takes scan_clk
+  // while fclk and both channel clocks keep running at their pins. The
+  // bench's units then run on scan_clk, so an edge of another clock that
+  // reaches the block's logic breaks the L2, DFI or register timing.
+  task automatic test_scan();
+    tag_t        tags[$];
+    bit   [31:0] value;
+    int          waited;
+
+    for (int c = 0; c < 4; c++) for (int g = 0; g < 2; g++) tags.push_back(add_group(c, 0));
+    print_image();
+
+    // enter scan mode under all three resets; the bench's clocks switch
+    // while scan_clk and fclk are both low
+    @(posedge fclk);
+    #(clear_of_edges($realtime + 0.3) - $realtime);
+    f_rst_n   = 1'b0;
+    m_rst_n   = 1'b0;
+    cfg_rst_n = 1'b0;
+    @(negedge scan_clk);
+    #(1.0);
+    while (fclk_pin) #(0.05);
+    scan_mode = 1'b1;
+    if (trace_on) $display("T %0d SCAN 1", fclk_cycle);
+    repeat (24) @(negedge scan_clk);
+    #(2.5);
+    f_rst_n   = 1'b1;
+    m_rst_n   = 1'b1;
+    cfg_rst_n = 1'b1;
+    waited = 0;
+    while (!l2_req_ready) begin
+      @(negedge fclk);
+      waited++;
+      if (waited > 10) begin
+        fail("scan mode: l2_req_ready did not rise within eight scan_clk cycles of the reset release");
+        abort();
+      end
+    end
+    expect_cfg_after_reset();
+
+    // fills, splits and random traffic at the scan_clk rate
+    for (int c = 0; c < 4; c++) set_scheduler(c, 80, 1, 6, 80);
+    fill_groups(tags);
+    for (int c = 0; c < 4; c++) void'(random_write(tags[2 * c], rnd(16), 1'b1));
+    random_traffic(tags, 200, 40, 0);
+    drain("traffic in scan mode");
+
+    // scan mode holds every channel on the mclk_hi side
+    u_cfg.write_reg(REG_CONTROL, {24'd0, fill_enable, 3'd0, 1'b1});
+    fcycles(20);
+    u_cfg.read_reg(REG_STATUS, value);
+    if (value[3:0] != 4'h0) fail($sformatf("scan mode with rate_lo set: STATUS reads %08h", value));
+    u_cfg.read_reg(REG_CONTROL, value);
+    if (value[0] != 1'b1) fail($sformatf("scan mode: CONTROL reads %08h after rate_lo was written", value));
+    random_schedulers();
+    random_traffic(tags, 100, 40, 0);
+    drain("traffic in scan mode with rate_lo set");
+    u_cfg.write_reg(REG_CONTROL, {24'd0, fill_enable, 3'd0, 1'b0});
+    finish_run();
+  endtask
+
   // ================================================================ run control
   string       test_name;
   int unsigned seed;
@@ -1042,6 +1339,7 @@ module woodstock_bdc_tb;
 
   initial begin
     init_state();
+    scan_mode     = 1'b0;
     started       = 1'b0;
     last_f_assert = -1.0;
     last_m_assert = -1.0;
@@ -1081,6 +1379,9 @@ module woodstock_bdc_tb;
       "resets":    test_resets();
       "rate":      test_rate();
       "registers": test_registers();
+      "victims":   test_victims();
+      "order":     test_split_order();
+      "scan":      test_scan();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         abort();

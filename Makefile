@@ -22,9 +22,9 @@ include tools/tools.mk
 include scripts/checks.mk
 include tb/bench.mk
 include model/model.mk
-include constraints/constraints.mk
 include flow/bdc_channel/level.mk
 include flow/woodstock_bdc/level.mk
+include constraints/constraints.mk
 
 # ---------------------------------------------------------------- CI suite
 CI_OUT := $(BUILD)/ci

@@ -16,5 +16,6 @@ early-bdc_channel: $(BUILD)/bdc_channel/3_place.odb
 	signoff run signoff/bdc_channel.toml --early $(BUILD)/bdc_channel/3_place.def \
 	  --out $(EARLY_OUT)/bdc_channel
 
-early-woodstock_bdc: $(BUILD)/woodstock_bdc/1_synth.v
+# The top's constraints are read with the partition's views of every corner
+early-woodstock_bdc: $(BUILD)/woodstock_bdc/1_synth.v $(TOP_PART_LEF) $(TOP_PART_LIBS)
 	signoff run signoff/woodstock_bdc.toml --early $< --out $(EARLY_OUT)/woodstock_bdc

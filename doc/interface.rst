@@ -416,27 +416,27 @@ What a reset alone loses:
 The partition ``bdc_channel`` is hardened once and placed four times. Its
 ports are the top's internal interface and are given here for integration.
 
-=========================  =====  =====  ========  =============================================
-Port                       Dir    Width  Clock     Description
-=========================  =====  =====  ========  =============================================
-``fclk``                   in     1                Fabric clock
-``f_rst_n``                in     1                Fabric reset, raw
-``m_rst_n``                in     1                Channel reset, raw
-``cmd_push``               in     1      fclk      Write one command record
-``cmd_data``               in     907    fclk      Command record (table 7.1)
-``cmd_space``              out    3      fclk      Free command entries seen from fclk, 0 to 4
-``ret_valid``              out    1      fclk      Return record at the FIFO head
-``ret_data``               out    270    fclk      Return record (table 7.2)
-``ret_pop``                in     1      fclk      Remove the head record
-``ch_ready``               out    1      fclk      Both sides out of reset, owed beats discarded
-``mclk_hi``, ``mclk_lo``   in     1                Channel clock sources
-``rate_lo``                in     1      async     Rate select from CONTROL
-``rate_lo_active``         out    1      async     The mux runs from ``mclk_lo``
-``dfi_*``                  --     --     channel   As section 2.2, without the channel digit
-``scan_clk``               in     1                Tester clock
-``scan_mode``, ``scan_en`` in     1                As at the top
-``scan_in``, ``scan_out``  --     6                Chains 0 and 1 on fclk, 2 to 5 on the channel
-=========================  =====  =====  ========  =============================================
+===========================  =====  =====  ========  =============================================
+Port                         Dir    Width  Clock     Description
+===========================  =====  =====  ========  =============================================
+``fclk``                     in     1                Fabric clock
+``f_rst_n``                  in     1                Fabric reset, raw
+``m_rst_n``                  in     1                Channel reset, raw
+``cmd_push``                 in     1      fclk      Write one command record
+``cmd_data``                 in     907    fclk      Command record (table 7.1)
+``cmd_space``                out    3      fclk      Free command entries seen from fclk, 0 to 4
+``ret_valid``                out    1      fclk      Return record at the FIFO head
+``ret_data``                 out    270    fclk      Return record (table 7.2)
+``ret_pop``                  in     1      fclk      Remove the head record
+``ch_ready``                 out    1      fclk      Both sides out of reset, owed beats discarded
+``mclk_hi``, ``mclk_lo``     in     1                Channel clock sources
+``rate_lo``                  in     1      async     Rate select from CONTROL
+``rate_lo_active``           out    1      async     The mux runs from ``mclk_lo``
+``dfi_*``                    --     --     channel   As section 2.2, without the channel digit
+``scan_clk``                 in     1                Tester clock
+``scan_mode``, ``scan_en``   in     1                As at the top
+``scan_in``, ``scan_out``    --     6                Chains 0 and 1 on fclk, 2 to 5 on the channel
+===========================  =====  =====  ========  =============================================
 
 7.1 Command record
 ------------------

@@ -8,6 +8,8 @@ design  = "designs/bdc_channel.json"
 
 [files]
 synth = "build/bdc_channel/1_synth.v"
+def   = "build/bdc_channel/6_final.def"
+gds   = "build/bdc_channel/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

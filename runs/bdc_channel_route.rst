@@ -27,12 +27,12 @@ them: hold repair then inserted 5,796 buffers, reached its limit, and left
 scan shift at -65 ps. The tree stage now delays the fclk root with
 buffers until its mean arrival meets the channel tree's (four BUFx4, 280
 against 292 ps), after which the hold buffers of the tree stage fell to
-4,330 and scan shift met hold.
+4,330 and scan shift missed hold only at the raw resets.
 
 The leaf gate of the return FIFO head takes its enable from ``ret_pop``
 and reached its clock 133 ps before its registers. Letting the tree
 builder copy leaf gates beside their registers and size them (172 copies)
-brought that to 79 ps and the channel tree from 316 to 294 ps.
+brought that to 81 ps and the channel tree from 316 to 294 ps.
 
 The final trees follow (SS, derates included, func_hi).
 
@@ -46,10 +46,21 @@ Channel clock, mux alone       85 to 101       --
 
 The tree builder reported 8 ps of skew for fclk and 14 ps for the channel
 tree before routing; the spreads above hold the 5% derates on both sides.
-Clock slew at the registers is at most 60 ps at SS. The fclk tree has 85
-buffers and 4 delay buffers, the channel tree 242 and the mux 11. scan_en
-reaches every scan flop and gate over 552 buffered nets in 13 levels, at
-most 44 loads a net.
+On the extracted final layout, one corner a session, the registers'
+clock arrivals are measured as follows (late arrivals, func_hi, gates and
+mux flops left out of the spread).
+
+=========  ====================  ====================  ====================
+Corner     fclk spread (ps)      Channel spread (ps)   Clock pin slew (ps)
+=========  ====================  ====================  ====================
+SS         7.9                   20.8                  60.8
+TT         8.3                   15.7                  44.9
+FF         9.3                   15.9                  37.4
+=========  ====================  ====================  ====================
+
+The fclk tree has 85 buffers and 4 delay buffers, the channel tree 242
+and the mux 11. scan_en reaches every scan flop and gate over 552
+buffered nets in 13 levels, at most 44 loads a net.
 
 2. Repair in each mode
 ======================
@@ -139,6 +150,8 @@ routing     PASS     6 of 6
 drc         PASS     3 of 3 (14,806 markers of rules that stock blocks
                      break, not judged)
 lvs         PASS     7 of 7
+power       PASS     6 of 6, 3.14 mW (clock 0.96 mW, leakage 0.06 mW)
+ir          PASS     2 of 2, 0.20% (1.4 mV) against 0.5%
 antenna     N/A      the kit has no antenna rules
 ==========  =======  ===================================================
 
@@ -152,9 +165,12 @@ The slack items that fail read as follows.
         to ret_valid; 268 of 609 endpoints miss, by 7.701 ns in all
 
 The same two fail in func_lo. Every hold, removal and gating check passes
-in all three modes at SS, TT and FF. The first routed run had also failed
-removal in scan shift at all three corners (-86 ps at SS), which the
-passes in each mode removed.
+in all three modes at SS, TT and FF. The clocks group had not ended
+55 minutes after the others, in three sessions that audit the
+constraints pin by pin, so its verdict is not recorded here; the clock
+figures of section 1 were measured by the flow. The first routed run had
+also failed removal in scan shift at all three corners (-86 ps at SS),
+which the passes in each mode removed.
 
 5. Open items
 =============
@@ -162,7 +178,10 @@ passes in each mode removed.
 The return port misses setup as described above. Either the head
 register loads through a plain enable instead of a clock gate, so that
 ``ret_pop`` meets a register's setup behind the clock mean, or the return
-budgets inside the partition grow (about 260 ps for ``ret_pop`` and 250 ps
-for ``ret_data`` with the scan shift hold as it stands). Hold buffers are
-about 7,700 of the 10,588 repair buffers, most of them on scan chain links
-and on ports held at 0 ps from the mean arrival.
+budgets inside the partition grow (about 210 ps for ``ret_pop`` and 220 ps
+for ``ret_data`` with the scan shift hold as it stands). Holding the
+outputs in scan shift against a budget that follows fclk, as the
+functional modes do, would take the two hold buffers off each
+``ret_data`` output. Hold buffers are about 7,700 of the 10,588 repair
+buffers, most of them on scan chain links and on ports held at 0 ps from
+the mean arrival.

@@ -28,6 +28,7 @@ woodstock_bdc_route_trial          woodstock_bdc  global route trial  -17.4     
 bdc_channel_replace                bdc_channel    placement           +26.9     0          --        --          --      --
 woodstock_bdc_first_place (2nd)    woodstock_bdc  placement           +10.3     0          --        315,073     --      7,183
 bdc_channel_route                  bdc_channel    GDS and views       -89.4     -12,707    +7.0      0           0       --
+woodstock_bdc_replace              woodstock_bdc  placement           +35.9     0          --        --          --      --
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
 The second top-level placement ran on the partition's views of the

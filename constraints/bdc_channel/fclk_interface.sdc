@@ -12,26 +12,29 @@
 #   Ports                Partition path                       Partition  Top
 #   cmd_push, cmd_data   write pointer increment and free       400 ps   570 ps
 #                        entry count, storage word enables
-#   ret_pop              2:1 choices of the Gray pointer, the   170 ps   800 ps
-#                        valid flop and the output gate enable
-#   ret_valid, ret_data  output register and the route to the   150 ps   820 ps
-#                        north edge
+#   ret_pop              2:1 choices of the Gray pointer, the   220 ps   750 ps
+#                        valid flop and the output gate enable,
+#                        whose clock is a subtree early
+#   ret_valid, ret_data  output register, the route to the      230 ps   740 ps
+#                        north edge, and the hold buffers that
+#                        scan shift's tester budget puts there
 #   cmd_space, ch_ready  register and route to the north edge   270 ps   700 ps
 #
 # ret_pop is decided by the top's bank write arbiter from ret_valid and
 # ret_data in the same cycle, so one path leaves the partition's output
 # register and returns to its read pointer. Both of its ends are partition
-# registers, so it needs no skew allowance. The top has 800 - 150 = 650 ps
+# registers, so it needs no skew allowance. The top has 750 - 230 = 520 ps
 # of it for the route to the arbiter, the arbiter's choice and the route
-# back.
+# back. The routed partition missed 170 and 150 ps by 38 and 67 ps, so the
+# partition's shares grew by 50 and 80 ps.
 
 # ---------------------------------------------------------------- inputs
 set top_side [at_mean_arrival fclk]
 set_input_delay {*}$top_side -max 570 [get_ports {cmd_push cmd_data*}]
-set_input_delay {*}$top_side -max 800 [get_ports ret_pop]
+set_input_delay {*}$top_side -max 750 [get_ports ret_pop]
 set_input_delay {*}$top_side -min 0   [get_ports {cmd_push cmd_data* ret_pop}]
 
 # ---------------------------------------------------------------- outputs
-set_output_delay {*}$top_side -max 820 [get_ports {ret_valid ret_data*}]
+set_output_delay {*}$top_side -max 740 [get_ports {ret_valid ret_data*}]
 set_output_delay {*}$top_side -max 700 [get_ports {cmd_space* ch_ready}]
 set_output_delay {*}$top_side -min 0   [get_ports {ret_valid ret_data* cmd_space* ch_ready}]

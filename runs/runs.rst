@@ -29,6 +29,7 @@ bdc_channel_replace                bdc_channel    placement           +26.9     
 woodstock_bdc_first_place (2nd)    woodstock_bdc  placement           +10.3     0          --        315,073     --      7,183
 bdc_channel_route                  bdc_channel    GDS and views       -89.4     -12,707    +7.0      0           0       --
 woodstock_bdc_replace              woodstock_bdc  placement           +35.9     0          --        --          --      --
+bdc_channel_budget                 bdc_channel    GDS and views       +0.1      0          +10.8     0           0       --
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
 The second top-level placement ran on the partition's views of the

@@ -51,3 +51,19 @@ test-own: own-xcheck own-rate-switch own-scan own-xcheck-fault own-rate-switch-f
 
 test: test-python test-function ci-place early test-own
 	@echo "make test: every CI step passed"
+
+# ---------------------------------------------------------------- sign-off
+# Every level from its sources as far as its flow goes today (the partition
+# to GDS, the top through placement), the project's own checks, then the
+# sign-off command on each level. Each level's verdict is printed; the
+# target fails if any level or own check fails.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: signoff
+signoff: bdc_channel-layout woodstock_bdc-timing
+	@status=0; \
+	$(MAKE) own-checks own-faults || status=1; \
+	for level in bdc_channel woodstock_bdc; do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	exit $$status

@@ -31,13 +31,13 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: test test-own test-function test-python function-woodstock_bdc function-bdc_channel
 
-# Lock, design, bench and mutants at each level; a verdict of OPEN (every
+# Lock, design, bench, mutants and coverage at each level; a verdict of OPEN (every
 # failure listed as pending) exits 0, FAIL exits 1.
 function-woodstock_bdc:
-	signoff run signoff/woodstock_bdc.toml --only lock,design,bench,mutants --out $(CI_OUT)/woodstock_bdc
+	signoff run signoff/woodstock_bdc.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/woodstock_bdc
 
 function-bdc_channel:
-	signoff run signoff/bdc_channel.toml --only lock,design,bench,mutants --out $(CI_OUT)/bdc_channel
+	signoff run signoff/bdc_channel.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bdc_channel
 
 test-function: function-woodstock_bdc function-bdc_channel
 

@@ -89,8 +89,8 @@ row names what is still missing.
      - After 16 cycles of waiting, a split-engine read forces a bubble in
        ``l2_req_ready``, as a waiting bank write does. WRITEBACK carries the raw
        slot and the partition decodes it (6, 8).
-     - Bench run splits (a split under a steady same-bank hit stream, with a
-       progress assertion), Murphi pipeline model
+     - Bench run order (four splits under a steady same-bank hit stream
+       that forces ready bubbles, each split ending), Murphi pipeline model
      - closed
    * - 6
      - When ``f_rst_n`` alone is applied, the partitions keep sending FILL_LINE

@@ -284,6 +284,23 @@ module woodstock_bdc_tb;
     u_driver.drop_held_write();
   endfunction
 
+  // ---------------------------------------------------------------- ready bubbles
+  // Outside reset, l2_req_ready falls only for single cycles that a waiting
+  // record or split read claims
+  bit          bubble_watch;
+  bit          ready_was_low;
+  int unsigned bubbles_seen;
+
+  always @(negedge fclk) begin
+    if (bubble_watch && f_rst_n && m_rst_n) begin
+      if (!l2_req_ready && ready_was_low) fail("l2_req_ready low for two cycles in a row outside reset");
+      if (!l2_req_ready && !ready_was_low) bubbles_seen++;
+      ready_was_low = !l2_req_ready;
+    end else begin
+      ready_was_low = 1'b0;
+    end
+  end
+
   // ---------------------------------------------------------------- helpers
   task automatic fcycles(int count);
     repeat (count) @(negedge fclk);
@@ -1267,8 +1284,94 @@ module woodstock_bdc_tb;
       drain("second split after a reset");
       expect_queued("second split after a reset");
     end
+    congested_splits();
     finish_run();
   endtask
+
+  // ---------------------------------------------------------------- splits under a congested return path
+  // Every request of the stream reads a stored line of bank 0, so the fill
+  // lines, the UPDATE and the split reads that need that bank only reach it
+  // through ready bubbles. The fills on channel 0 also keep its return FIFO
+  // full while its four splits end one after the other.
+  function automatic tag_t dense_group(int channel);
+    tag_t tag;
+    tag = new_tag(channel);
+    make_group(tag, GROUP_PLAIN, 0, 50);
+    return tag;
+  endfunction
+
+  task automatic congested_splits();
+    tag_t        hot;
+    tag_t        splitting[4];
+    tag_t        written;
+    tag_t        fresh[$];
+    tag_t        resident[$];
+    int unsigned split_probes[4];
+    int unsigned fresh_probes[$];
+    int unsigned update_probes[$];
+    int          written_line;
+    real         stream_end;
+
+    hot      = dense_group(3);
+    written  = dense_group(1);
+    resident = '{hot, written};
+    for (int g = 0; g < 4; g++) begin
+      splitting[g] = dense_group(0);
+      resident.push_back(splitting[g]);
+    end
+    for (int g = 0; g < 3; g++) fresh.push_back(dense_group(0));
+    print_image_of({resident, fresh});
+    fetch_groups(resident);
+
+    // A long read latency keeps each fill's return entries reserved
+    set_scheduler(0, 100, 50, 80, 100);
+
+    // four splits on channel 0, each queued behind the one before, so
+    // that every SPLIT_DONE is followed at once by the next group's SPLIT
+    for (int g = 0; g < 4; g++) queued_serials[0][g] = random_write(splitting[g], 2 * g, 1'b1);
+    written_line = 2 * rnd(8);
+    void'(random_write(written, written_line, 1'b0));
+
+    // the stream, with one probe of each group that waits for bank 0.
+    // Replays are spaced far apart, since every RETRY leaves the bank free
+    // for a cycle.
+    replay_delay_max = 400;
+    bubbles_seen     = 0;
+    bubble_watch     = 1'b1;
+    for (int n = 0; n < 3000; n++) begin
+      case (n)
+        0:       update_probes.push_back(push_read(line_addr(written, written_line)));
+        1, 2, 3: fresh_probes.push_back(push_read(line_addr(fresh[n - 1], 2 * rnd(8))));
+        default: void'(push_read(line_addr(hot, 2 * rnd(8))));
+      endcase
+    end
+    while (op_queue.size() > 0) @(negedge fclk);
+    if (split_queue[0].size() != 0) fail("splits did not set their split flags under the same-bank stream");
+    stream_end = $realtime + (replay_delay_max + 20) * fclk_ns;
+    drain("splits under a congested return path");
+    bubble_watch     = 1'b0;
+    replay_delay_max = 6;
+    for (int g = 0; g < 4; g++) split_probes[g] = push_read(line_addr(splitting[g], 1));
+    drain("split groups after the stream");
+
+    // every probe in the stream is answered within one replay delay of its end
+    for (int i = 0; i < 4; i++) expect_first(queued_serials[0][i], ST_ACK, $sformatf("congested splits, write %0d", i));
+    for (int g = 0; g < 4; g++) expect_last(split_probes[g], ST_BYPASS, $sformatf("group %0d split under the same-bank stream", g));
+    if (!served_before(update_probes, ST_HIT, stream_end))    fail("write did not reach its bank under the same-bank stream");
+    if (!served_before(fresh_probes, ST_HIT, stream_end))     fail("fills did not end under the same-bank stream");
+    if (bubbles_seen == 0) fail("no ready bubble while records waited for a bank under the same-bank stream");
+    $display("congested splits: %0d ready bubbles", bubbles_seen);
+    set_scheduler(0, 90, 1, 8, 80);
+  endtask
+
+  // True when every request was last answered with the status by the time
+  function automatic bit served_before(int unsigned serials[$], bit [2:0] status, real deadline);
+    foreach (serials[i]) begin
+      if (!(last_status.exists(serials[i]) && last_status[serials[i]] == status && last_status_time[serials[i]] < deadline))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   // ---------------------------------------------------------------- scan mode
   // With scan_mode high and scan_en low, every clock root takes scan_clk
@@ -1339,6 +1442,9 @@ module woodstock_bdc_tb;
 
   initial begin
     init_state();
+    bubble_watch  = 1'b0;
+    ready_was_low = 1'b0;
+    bubbles_seen  = 0;
     scan_mode     = 1'b0;
     started       = 1'b0;
     last_f_assert = -1.0;

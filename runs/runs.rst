@@ -30,6 +30,7 @@ woodstock_bdc_first_place (2nd)    woodstock_bdc  placement           +10.3     
 bdc_channel_route                  bdc_channel    GDS and views       -89.4     -12,707    +7.0      0           0       --
 woodstock_bdc_replace              woodstock_bdc  placement           +35.9     0          --        --          --      --
 bdc_channel_budget                 bdc_channel    GDS and views       +0.1      0          +10.8     0           0       --
+bdc_channel_signoff                bdc_channel    sign-off, partial   +0.1      0          +10.8     0           0       --
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
 The second top-level placement ran on the partition's views of the

@@ -104,10 +104,10 @@ from   = ["u_cmd_fifo.g_word*"]
 reason = "command FIFO words, read only under the synchronized write pointer"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from   = ["u_ret_fifo.g_word*"]
-to     = ["ret_data"]
-reason = "return FIFO words leave the partition as ret_data; the top reads them only while ret_valid, which follows the synchronized write pointer"
+to     = ["u_ret_fifo.head_data"]
+reason = "return FIFO words, loaded into the fclk head register only under the synchronized write pointer"
 
 [[crossing]]
 scheme   = "synchroniser"

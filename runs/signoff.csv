@@ -1,0 +1,20 @@
+name,figure,value
+bdc_channel,bench_cycles,19731
+bdc_channel,bench_full_load_end_ns,16863.4
+bdc_channel,bench_full_load_start_ns,4840.4
+bdc_channel,bench_hit_lines_per_1000_cycles,1000
+bdc_channel,bench_idle_end_ns,18986.4
+bdc_channel,bench_idle_start_ns,16986.4
+bdc_channel,cell_area_um2,6723.95
+bdc_channel,core_area_um2,9883.14
+bdc_channel,die_area_um2,10317.3
+bdc_channel,excepted_endpoints,3268
+bdc_channel,exceptions,8
+bdc_channel,hold_slack_ns,0.010809
+bdc_channel,max_delays_ns,1
+bdc_channel,period_ns,1
+bdc_channel,power_mw,3.26383
+bdc_channel,setup_slack_ns,0.000117
+bdc_channel,synth_cells,24644
+bdc_channel,timed_endpoints,71845
+bdc_channel,wire_length_um,254358

@@ -19,6 +19,7 @@ PNR_RUN       = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 SIM_RUN       = $(SIM_TOOL) sim
 EQUIV_RUN     = tools/eqcheck_run.sh
 EQUIV_FILES   = tools/eqcheck_run.sh tools/eqcheck_job.yaml
+ROUTE_CHECK   = tools/route_overflow.sh
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(PNR_TOOL) -version 2>&1 | head -1; \
                   $(EQUIV_TOOL) --version 2>&1 | head -1)
 
@@ -28,3 +29,12 @@ tool-versions:
 	@echo "$(PNR_TOOL):  $$($(PNR_TOOL) -version 2>&1 | head -1)"
 	@echo "$(SIM_TOOL):   $$($(SIM_TOOL) --version 2>&1 | head -1)"
 	@echo "$(EQUIV_TOOL): $$($(EQUIV_TOOL) --version 2>&1 | head -1)"
+
+# ---------------------------------------------------------------- hook faults
+# The overflow hook on a global route that ran short of tracks (an excerpt
+# of a route trial's log), which must fail
+.PHONY: route-check-fault
+route-check-fault:
+	@if $(ROUTE_CHECK) tools/cases/route_overflow_short.log; then \
+	  echo "$@: the overflow hook passed a route with edges short of tracks"; exit 1; fi
+	@echo "$@: the overflow hook fails on a route with edges short of tracks, as expected"

@@ -17,5 +17,5 @@ early-bdc_channel: $(BUILD)/bdc_channel/3_place.odb
 	  --out $(EARLY_OUT)/bdc_channel
 
 # The top's constraints are read with the partition's views of every corner
-early-woodstock_bdc: $(BUILD)/woodstock_bdc/1_synth.v $(TOP_PART_LEF) $(TOP_PART_LIBS)
-	signoff run signoff/woodstock_bdc.toml --early $< --out $(EARLY_OUT)/woodstock_bdc
+early-woodstock_bdc: $(BUILD)/woodstock_bdc/1_synth.v $(TOP_PART_LEF) $(TOP_PART_LIBS) $(TOP_PART_TIMES)
+	signoff run signoff/woodstock_bdc.toml -D views=$(TOP_VIEWS) --early $< --out $(EARLY_OUT)/woodstock_bdc

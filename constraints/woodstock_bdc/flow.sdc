@@ -23,16 +23,6 @@ set_clock_uncertainty -setup 50  [get_clocks mclk_lo]
 set_clock_uncertainty -setup 300 [get_clocks {cfg_clk scan_clk}]
 set_clock_uncertainty -hold  8   [all_clocks]
 
-# scan_mode selects scan_clk or the functional clocks at every test mux, so
-# the two never clock a register together
-set_clock_groups -physically_exclusive \
-  -group [get_clocks scan_clk] -group [get_clocks {fclk mclk_hi mclk_lo cfg_clk}]
-
-# The partitions' muxes select one channel clock source at a time, and no
-# top register is clocked by either
-set_clock_groups -physically_exclusive \
-  -group [get_clocks mclk_hi] -group [get_clocks mclk_lo]
-
 # ---------------------------------------------------------------- environment
 source [file join $here environment.sdc]
 source /opt/signoff/sdc.tcl
@@ -42,6 +32,18 @@ source /opt/signoff/sdc.tcl
 set dfi_clock  mclk_hi
 set dfi_period 1000
 source [file join $here interfaces.sdc]
+
+# ---------------------------------------------------------------- clock groups
+# scan_mode selects scan_clk or the functional clocks at every test mux, so
+# the two never clock a register together
+set_clock_groups -physically_exclusive \
+  -group [get_clocks scan_clk] -group [get_clocks {fclk mclk_hi* mclk_lo cfg_clk}]
+
+# The partitions' muxes select one channel clock source at a time, and no
+# top register is clocked by either; the PHY's virtual clocks go with
+# mclk_hi, which sets the DFI budgets here
+set_clock_groups -physically_exclusive \
+  -group [get_clocks mclk_hi*] -group [get_clocks mclk_lo]
 
 # ---------------------------------------------------------------- test ports
 set tester [at_mean_arrival scan_clk]

@@ -17,14 +17,9 @@ set_output_delay {*}$l2_side -min 0   $l2_outputs
 
 # ---------------------------------------------------------------- DFI ports
 # Half of the channel period outside, for the PHY across the beachfront
-set dfi_budget  [expr {0.5 * $dfi_period}]
-set dfi_side    [at_mean_arrival $dfi_clock]
-set dfi_inputs  [get_ports -filter "direction == input" dfi*]
-set dfi_outputs [get_ports -filter "direction == output" dfi*]
-set_input_delay  {*}$dfi_side -max $dfi_budget $dfi_inputs
-set_input_delay  {*}$dfi_side -min 0           $dfi_inputs
-set_output_delay {*}$dfi_side -max $dfi_budget $dfi_outputs
-set_output_delay {*}$dfi_side -min 0           $dfi_outputs
+set dfi_budget      [expr {0.5 * $dfi_period}]
+set dfi_uncertainty [expr {$dfi_clock eq "mclk_lo" ? 50 : 30}]
+source [file join [file dirname [info script]] dfi_ports.sdc]
 
 # ---------------------------------------------------------------- register port
 # 5 ns outside, half of a cfg_clk period

@@ -25,9 +25,28 @@ source [file join $here environment.sdc]
 source /opt/signoff/sdc.tcl
 
 # ---------------------------------------------------------------- ports
-# Every port faces the tester, 5 ns on each side of scan_clk
-set tester [at_mean_arrival scan_clk]
-set_input_delay  {*}$tester -max 5000 [all_inputs -no_clocks]
-set_input_delay  {*}$tester -min 0    [all_inputs -no_clocks]
-set_output_delay {*}$tester -max 5000 [all_outputs]
-set_output_delay {*}$tester -min 0    [all_outputs]
+# Every port faces the tester, 5 ns on each side of scan_clk. The DFI
+# ports count from the partitions' registers, the rest from the top's.
+set tester      [at_mean_arrival scan_clk]
+set top_inputs  {}
+set top_outputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match dfi* [get_full_name $port]]} {
+    lappend top_inputs $port
+  }
+}
+foreach port [all_outputs] {
+  if {![string match dfi* [get_full_name $port]]} {
+    lappend top_outputs $port
+  }
+}
+set_input_delay  {*}$tester -max 5000 $top_inputs
+set_input_delay  {*}$tester -min 0    $top_inputs
+set_output_delay {*}$tester -max 5000 $top_outputs
+set_output_delay {*}$tester -min 0    $top_outputs
+
+set dfi_clock       scan_clk
+set dfi_period      10000
+set dfi_budget      5000
+set dfi_uncertainty 300
+source [file join $here dfi_ports.sdc]

@@ -97,7 +97,8 @@ $(CH_DIR)/reports/timing.done: $(CH_DIR)/report.sum
 # and .def). Global routing is a stage of its own, so that an idea can be
 # judged there before the detailed route is started.
 CH_VIEW_DIR   := $(CH_DIR)/views
-CH_VIEWS      := $(foreach corner,SS TT FF,$(CH_VIEW_DIR)/$(CH_LEVEL)_$(corner).lib) \
+CH_VIEWS      := $(foreach corner,SS TT FF,$(CH_VIEW_DIR)/$(CH_LEVEL)_$(corner).lib \
+                   $(CH_VIEW_DIR)/$(CH_LEVEL)_$(corner)_insertion.tcl) \
                  $(CH_VIEW_DIR)/$(CH_LEVEL).lef $(CH_VIEW_DIR)/$(CH_LEVEL).v $(CH_VIEW_DIR)/$(CH_LEVEL).spef
 CH_SIGNOFF_MODES := func_hi func_lo scan_shift
 KLAYOUT       ?= klayout
@@ -122,7 +123,7 @@ $(CH_DIR)/gds.sum: $(CH_DIR)/6_final.odb FORCE
 	$(call ch_stamp,$(CH_DIR)/6_final.def scripts/def_to_gds.py $(CH_KIT)/KLayout/asap7.lyt,$(TOOL_VERSIONS))
 
 $(CH_DIR)/views.sum: $(CH_DIR)/6_final.odb FORCE
-	$(call ch_stamp,$(CH_DIR)/6_final.odb $(CH_DIR)/6_final.spef $(CH_SETUP) $(CH_FLOW)/views.tcl,$(TOOL_VERSIONS))
+	$(call ch_stamp,$(CH_DIR)/6_final.odb $(CH_DIR)/6_final.spef $(CH_SETUP) $(CH_FLOW)/views.tcl scripts/lef_pin_holes.py,$(TOOL_VERSIONS))
 
 # $(call ch_stage,LOG,SCRIPT) runs one layout stage and fails it on a
 # constraint that names nothing
@@ -186,7 +187,13 @@ $(CH_DIR)/6_final.gds: $(CH_DIR)/gds.sum
 
 # ---------------------------------------------------------------- hand-off views
 # One session a corner for the Liberty views; the slow corner's also
-# writes the abstract, the netlist and the parasitics.
+# writes the abstract, the netlist and the parasitics. The abstract blocks
+# every layer over the whole partition, so its obstructions are then
+# cleared over the south edge's pins, where the top draws its DFI ports
+# over them. The margin of 54 nm joins the holes of neighbouring pins and
+# keeps the ends of the ports clear of the obstruction; the north pins keep
+# theirs, since the router broke the spacing and end-of-line rules against
+# the edges of holes there (18,681 violations).
 $(CH_DIR)/views.done: $(CH_DIR)/views.sum
 	@rm -f $@
 	for corner in SS TT FF; do \
@@ -194,6 +201,9 @@ $(CH_DIR)/views.done: $(CH_DIR)/views.sum
 	    $(PNR_RUN) -log $(CH_DIR)/7_views_$$corner.log $(CH_FLOW)/views.tcl > /dev/null \
 	    || { tail -20 $(CH_DIR)/7_views_$$corner.log; exit 1; }; \
 	done
+	$(PYTHON) scripts/lef_pin_holes.py $(CH_VIEW_DIR)/$(CH_LEVEL).lef --out $(CH_VIEW_DIR)/$(CH_LEVEL).lef.holes \
+	  --layers M3 M5 --margin 0.054 --edge south
+	mv $(CH_VIEW_DIR)/$(CH_LEVEL).lef.holes $(CH_VIEW_DIR)/$(CH_LEVEL).lef
 	@ls $(CH_VIEWS) > /dev/null
 	@touch $@
 

@@ -43,6 +43,18 @@ read_spef [file join $build_dir 6_final.spef]
 write_timing_model -corner $view_corner -library_name ${level}_[string tolower $view_corner] \
   [file join $view_dir ${level}_${view_corner}.lib]
 
+# ---------------------------------------------------------------- insertion
+# The mean clock arrival at the registers of each clock, pin to flop, at
+# this corner. The top's constraints add it to the arrival at the
+# partitions' clock pins, where the PHY's tree is balanced with these
+# registers.
+set channel [open [file join $view_dir ${level}_${view_corner}_insertion.tcl] w]
+puts $channel "# ${level}_${view_corner}_insertion.tcl: mean clock arrival at the registers, in ps (written by views.tcl)"
+foreach clock {fclk mclk_hi mclk_lo} {
+  puts $channel [format "set partition_insertion(%s,%s) %.1f" $view_corner $clock [mean_clock_arrival $clock]]
+}
+close $channel
+
 # ---------------------------------------------------------------- abstract and netlist
 if {$view_corner eq $slow_corner} {
   write_abstract_lef -bloat_occupied_layers [file join $view_dir $level.lef]

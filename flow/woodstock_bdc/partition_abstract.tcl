@@ -34,4 +34,14 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
   source [file join $kit::platform setRC.tcl]
   estimate_parasitics -placement
   write_timing_model -corner $corner -library_name bdc_channel_$corner $::env(ABSTRACT_LIB)
+
+  # Before the tree the clocks inside are ideal, so the insertion that the
+  # top's constraints add to the clock pins is zero.
+  set path [file join [file dirname $::env(ABSTRACT_LIB)] bdc_channel_${corner}_insertion.tcl]
+  set channel [open $path w]
+  puts $channel "# bdc_channel_${corner}_insertion.tcl: mean clock arrival at the registers, in ps (written by partition_abstract.tcl)"
+  foreach clock {fclk mclk_hi mclk_lo} {
+    puts $channel [format "set partition_insertion(%s,%s) %.1f" $corner $clock [mean_clock_arrival $clock]]
+  }
+  close $channel
 }

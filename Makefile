@@ -20,6 +20,9 @@ help:
 # ---------------------------------------------------------------- fragments
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/top_utilization.mk
+include scripts/hier_timing.mk
+include scripts/idle_power.mk
 include tb/bench.mk
 include model/model.mk
 include flow/bdc_channel/level.mk
@@ -47,22 +50,25 @@ test-python:
 # The project's own checks that need no routed layout, each with its bad
 # input, which must fail
 test-own: own-xcheck own-rate-switch own-scan own-xcheck-fault own-rate-switch-fault \
-          own-slvt-fault own-scan-fault
+          own-slvt-fault own-scan-fault own-top-utilization-fault route-check-fault
 
-test: test-python test-function ci-place early test-own
+# The early sign-off of the top runs on the partition views made from its
+# placed database, since CI takes the partition only through placement.
+test: test-python test-function ci-place test-own
+	$(MAKE) early TOP_VIEWS=$(TOP_PART_DIR)
 	@echo "make test: every CI step passed"
 
 # ---------------------------------------------------------------- sign-off
-# Every level from its sources as far as its flow goes today (the partition
-# to GDS, the top through placement), the project's own checks, then the
-# sign-off command on each level. Each level's verdict is printed; the
-# target fails if any level or own check fails.
+# Every level from its sources to GDS, the project's own checks, then the
+# sign-off command on each level, the partition first, since the top's
+# check of its levels reads the partition's verdict. Each level's verdict
+# is printed; the target fails if any level or own check fails.
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff
-signoff: bdc_channel-layout woodstock_bdc-timing
+signoff: bdc_channel-layout woodstock_bdc-layout
 	@status=0; \
-	$(MAKE) own-checks own-faults || status=1; \
+	$(MAKE) -k own-checks own-faults || status=1; \
 	for level in bdc_channel woodstock_bdc; do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \

@@ -25,7 +25,7 @@ OWN_CH_DIR     := $(BUILD)/bdc_channel
 OWN_CH_CHAINS  := $(OWN_CH_DIR)/scan_chains.txt
 OWN_CH_PLACED  := $(OWN_CH_DIR)/3_place.v
 OWN_CH_FINAL   := $(OWN_CH_DIR)/6_final.v
-OWN_TOP_NETLIST ?= $(BUILD)/woodstock_bdc/1_synth.v
+OWN_TOP_NETLIST ?= $(BUILD)/woodstock_bdc/6_final.v
 
 OWN_RATE_BENCH := tb/own/rate_switch_pkg.sv tb/own/rate_switch_scheduler.sv \
                   tb/own/rate_switch_probe.sv tb/own/rate_switch_tb.sv
@@ -33,8 +33,11 @@ OWN_RATE_BENCH := tb/own/rate_switch_pkg.sv tb/own/rate_switch_scheduler.sv \
 .PHONY: own-checks own-faults own-xcheck own-xcheck-fault own-rate-switch own-rate-switch-netlist \
         own-rate-switch-fault own-slvt own-slvt-fault own-scan own-scan-final own-scan-fault
 
-own-checks: own-xcheck own-rate-switch own-rate-switch-netlist own-slvt own-scan own-scan-final
-own-faults: own-xcheck-fault own-rate-switch-fault own-slvt-fault own-scan-fault
+own-checks: own-xcheck own-rate-switch own-rate-switch-netlist own-slvt own-scan own-scan-final \
+            own-scan-top own-top-utilization own-top-utilization-final own-hier-timing \
+            own-idle-power
+own-faults: own-xcheck-fault own-rate-switch-fault own-slvt-fault own-scan-fault \
+            own-top-utilization-fault own-hier-timing-fault own-idle-power-fault
 
 # ---------------------------------------------------------------- helpers
 # $(call own_need,FILES) fails when an input is missing
@@ -104,9 +107,8 @@ own-xcheck-fault: $(OWN_CELLS)
 	$(call own_expect,$(OWN_XCHECK_CASE),$(OWN_DIR)/xcheck_fault/run.log,$$status)
 
 # ---------------------------------------------------------------- rate switch
-# RTL at several seeds, then the top's netlist around the partition's final
-# netlist. OWN_TOP_NETLIST is the top's latest netlist, its final one once
-# the top is routed.
+# RTL at several seeds, then the top's final netlist around the
+# partition's final netlist.
 OWN_RATE_CASE    := $(OWN_CASES)/rate_switch
 OWN_RATE_SED     := $(wildcard $(OWN_RATE_CASE)/*.sed)
 OWN_RATE_FILE    := rtl/$(basename $(notdir $(OWN_RATE_SED))).sv
@@ -181,12 +183,11 @@ own-scan-fault: $(OWN_CELLS) $(OWN_SCAN_ARGS)
 	$(call own_expect,$(OWN_SCAN_CASE),$(OWN_DIR)/scan/broken.log,$$status)
 
 # The top level: its own chains 0 to 7 from its record, and chain k of
-# partition n as chain 8 + 6n + k. It needs the top's placed netlist with
-# the partitions' final netlists, and runs about four minutes, so it stands
-# outside own-checks.
+# partition n as chain 8 + 6n + k, on the top's final netlist with the
+# partitions' final netlists. It runs about four minutes.
 OWN_TOP_DIR          := $(BUILD)/woodstock_bdc
 OWN_TOP_CHAINS       := $(OWN_TOP_DIR)/scan_chains.txt
-OWN_TOP_SCAN_NETLIST ?= $(OWN_TOP_DIR)/4_place.v
+OWN_TOP_SCAN_NETLIST ?= $(OWN_TOP_DIR)/6_final.v
 OWN_TOP_SCAN_ARGS    := $(OWN_DIR)/scan_top/chains.f
 
 $(OWN_TOP_SCAN_ARGS): $(OWN_TOP_CHAINS) $(OWN_CH_CHAINS)

@@ -6,6 +6,10 @@
 include = "signoff/bdc_channel.limits.toml"
 design  = "designs/bdc_channel.json"
 
+# The timing audits are single sessions that ran past the default time-out
+# on a machine shared with the layout flow
+patience = 3
+
 [files]
 synth = "build/bdc_channel/1_synth.v"
 def   = "build/bdc_channel/6_final.def"

@@ -3,24 +3,38 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/woodstock_bdc.limits.toml"
+include = ["signoff/woodstock_bdc.limits.toml", "signoff/woodstock_bdc.supply.toml"]
 design  = "designs/woodstock_bdc.json"
+
+# The timing audits are single sessions that ran past the default time-out
+# on a machine shared with the layout flow
+patience = 3
+
+# The partition's final views; the early check in CI names the views made
+# from its placed database instead (-D views=build/woodstock_bdc/partition).
+[vars]
+views = "build/bdc_channel/views"
 
 [files]
 synth = "build/woodstock_bdc/1_synth.v"
+def   = "build/woodstock_bdc/6_final.def"
+gds   = "build/woodstock_bdc/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func_hi"
 sdc  = ["constraints/woodstock_bdc/func_hi.sdc"]
+vars = { PARTITION_VIEWS = "$views" }
 
 [[mode]]
 name = "func_lo"
 sdc  = ["constraints/woodstock_bdc/func_lo.sdc"]
+vars = { PARTITION_VIEWS = "$views" }
 
 [[mode]]
 name = "scan_shift"
 sdc  = ["constraints/woodstock_bdc/scan_shift.sdc"]
+vars = { PARTITION_VIEWS = "$views" }
 
 # ---------------------------------------------------------------- macros
 [[macro]]
@@ -28,9 +42,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "bdc_channel"
-lef  = "build/woodstock_bdc/partition/bdc_channel.lef"
+lef  = "$views/bdc_channel.lef"
 gds  = "build/bdc_channel/6_final.gds"
-lib  = { slow = "build/woodstock_bdc/partition/bdc_channel_SS.lib", typical = "build/woodstock_bdc/partition/bdc_channel_TT.lib", fast = "build/woodstock_bdc/partition/bdc_channel_FF.lib" }
+lib  = { slow = "$views/bdc_channel_SS.lib", typical = "$views/bdc_channel_TT.lib", fast = "$views/bdc_channel_FF.lib" }
 
 # ---------------------------------------------------------------- crossings
 [[crossing]]

@@ -23,6 +23,13 @@ proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} {
@@ -64,25 +71,42 @@ foreach inst $srams {
 }
 
 # ---------------------------------------------------------------- outline
-# Width: four partitions in a row with 2.16 um channels (a whole number of
+# Width: four partitions in a row with channels of about 2.2 um (a whole number of
 # sites and of M3 and M5 tracks). Height: the partition height plus a strip
-# of core sized so that the top's standard cells (scan flops included) and
-# SRAMs fill 52% of the core less the partition footprints, and never less
-# than an upright SRAM with its clearance from the partitions. The strip,
-# the share of its free height south of the SRAMs and the gap between the
-# banks may be set from the environment (TOP_STRIP, TOP_SOUTH_SHARE,
-# TOP_BANK_GAP) for trials of the floorplan.
+# of core for the top. The strip that the planned 52% utilization gives
+# (about 52 um for the top's standard cells, scan flops included, and its
+# SRAMs) is printed, but the outline is built with a strip of 100 um: no
+# strip under 100 um routed without the global router running short of
+# tracks along the partitions' north edges, where the command and return
+# buses run, and at the ends of the SRAM row (route trial record). The
+# strip, the share of its free height south of the SRAMs, the gap between
+# the banks, the band kept free above the partitions and the span of the L2
+# pins may be set from the environment (TOP_STRIP, TOP_SOUTH_SHARE,
+# TOP_BANK_GAP, TOP_PIN_BAND, TOP_L2_SPAN) for trials of the floorplan.
 lassign [master_size bdc_channel]    partition_width partition_height
 lassign [master_size fakeram_256x64] sram_width sram_height
 
 set channel         2.160
 set core_margin     1.080
 set top_util        0.52
+set top_strip       100.0
 set sram_clearance  2.160
 set row_height      0.270
 set site_width      0.054
 
-set die_width [expr {4 * $partition_width + 3 * $channel}]
+# Each partition stands at a multiple of the least common multiple of the M3
+# and M5 pitches (0.144 um), the least place after a 2.16 um channel, so
+# that all its pins lie on the top's tracks; the channels come out 2.196 um.
+set tech      [[ord::get_db] getTech]
+set m3_pitch  [[$tech findLayer M3] getPitch]
+set m5_pitch  [[$tech findLayer M5] getPitch]
+set pin_grid  [expr {$m3_pitch * $m5_pitch / [gcd $m3_pitch $m5_pitch] / double($dbu)}]
+set partition_x {0.0}
+for {set index 1} {$index < 4} {incr index} {
+  set x [expr {[lindex $partition_x end] + $partition_width + $channel}]
+  lappend partition_x [expr {ceil($x / $pin_grid - 1e-6) * $pin_grid}]
+}
+set die_width [expr {[lindex $partition_x end] + $partition_width}]
 set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
 
 set std_area 0.0
@@ -92,19 +116,23 @@ foreach inst [$block getInsts] {
     set std_area [expr {$std_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
-set sram_area [expr {8 * $sram_width * $sram_height}]
-set top_area  [expr {($std_area + $sram_area) / $top_util}]
-set strip     [expr {($top_area - 3 * $channel * $partition_height) / $die_width}]
-set strip_min [expr {$sram_clearance + $sram_height}]
+set sram_area     [expr {8 * $sram_width * $sram_height}]
+set top_area      [expr {($std_area + $sram_area) / $top_util}]
+set channels      [expr {$die_width - 4 * $partition_width}]
+set planned_strip [expr {($top_area - $channels * $partition_height) / $die_width}]
+set strip         $top_strip
 if {[info exists ::env(TOP_STRIP)]} {
   set strip $::env(TOP_STRIP)
 }
+set strip_min [expr {$sram_clearance + $sram_height}]
 if {$strip < $strip_min} {
   set strip $strip_min
 }
 set die_height [expr {ceil(($partition_height + $strip + $core_margin) / $row_height - 1e-6) * $row_height}]
-puts [format "floorplan: standard cells %.0f um2, SRAMs %.0f um2, strip %.2f um, die %.3f x %.3f um" \
-  $std_area $sram_area [expr {$die_height - $core_margin - $partition_height}] $die_width $die_height]
+set built_strip [expr {$die_height - $core_margin - $partition_height}]
+set start_util  [expr {($std_area + $sram_area) / ($die_width * $built_strip + $channels * $partition_height)}]
+puts [format "floorplan: standard cells %.0f um2, SRAMs %.0f um2, strip %.2f um (%.2f um at %.0f%%), die %.3f x %.3f um, top utilization %.1f%%" \
+  $std_area $sram_area $built_strip $planned_strip [expr {100 * $top_util}] $die_width $die_height [expr {100 * $start_util}]]
 
 # The core reaches the south, west and east edges, where the partitions
 # stand; a margin on the north edge keeps cells clear of the L2 pins.
@@ -115,44 +143,36 @@ initialize_floorplan \
 source [file join $kit::platform openRoad make_tracks.tcl]
 
 # ---------------------------------------------------------------- partitions
-# Partition 0 at the west. Partitions 2 and 3 are mirrored (MY), so that all
-# four return FIFOs (in the east half of an unmirrored partition) face the
-# bank write arbiter in the middle. Their south edges lie on the die edge.
-#
-# A mirrored copy puts the partition's M3 pins half a track off the top's M3
-# tracks, where the router finds no access to them. Each partition is moved
-# the least distance that brings its M3 pins back onto a track; its M5 pins
-# are reached from M4 and M6 on or off their track.
-proc on_track_shift {inst layer_name} {
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set grid  [[ord::get_db_block] findTrackGrid $layer]
+# Partition 0 at the west, all four upright (R0), their south edges on the
+# die edge. A mirrored copy cannot have both its M3 and its M5 pins on the
+# top's tracks (the two pitches leave no common place for it), and the
+# router then finds no access to the pins of the layer left off its tracks.
+# The return FIFOs therefore sit in the east half of every partition.
+for {set index 0} {$index < 4} {incr index} {
+  set inst [dict get $partition_by_index $index]
+  place_macro -macro_name [$inst getName] -location [list [lindex $partition_x $index] 0] \
+    -orientation R0 -exact
+}
+
+# Every partition pin on M3 and M5 must lie on a track of its layer.
+foreach layer_name {M3 M5} {
+  set grid  [$block findTrackGrid [$tech findLayer $layer_name]]
   set first [lindex [$grid getGridX] 0]
   set step  [expr {[lindex [$grid getGridX] 1] - $first}]
-  foreach iterm [$inst getITerms] {
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] eq $layer_name} {
+  foreach inst $partitions {
+    foreach iterm [$inst getITerms] {
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne $layer_name} {
+            continue
+          }
           set centre [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-          set offset [expr {($centre - $first) % $step}]
-          return [expr {$offset > $step / 2 ? $step - $offset : -$offset}]
+          if {($centre - $first) % $step != 0} {
+            error "floorplan: [$inst getName]/[[$iterm getMTerm] getName] is off the $layer_name tracks"
+          }
         }
       }
     }
-  }
-  return 0
-}
-
-set pitch_x [expr {$partition_width + $channel}]
-for {set index 0} {$index < 4} {incr index} {
-  set inst        [dict get $partition_by_index $index]
-  set orientation [expr {$index < 2 ? "R0" : "MY"}]
-  set x           [expr {$index * $pitch_x}]
-  place_macro -macro_name [$inst getName] -location [list $x 0] -orientation $orientation -exact
-  set shift [on_track_shift $inst M3]
-  if {$shift != 0} {
-    set x [expr {$x + $shift / double($dbu)}]
-    $inst setPlacementStatus PLACED
-    place_macro -macro_name [$inst getName] -location [list $x 0] -orientation $orientation -exact
   }
 }
 
@@ -200,20 +220,49 @@ foreach inst [concat $partitions $srams] {
   $inst setPlacementStatus FIRM
 }
 
+# ---------------------------------------------------------------- clock root
+# The fclk test mux and the root gate of the S2 to S5 datapath stand in the
+# gap between the banks, under the fclk pin, so that the gate stops its whole
+# subtree from the root and the tree builder balances the gated branch
+# against the free ones from there. Left to the placer, the gate sat 400 ps
+# down the tree and the datapath registers came 200 ps after the others.
+set root_cells  {u_reset.u_fclk_tmux.* u_datapath_gate.*}
+set root_width  8.0
+set root_height 5.4
+set root_region [odb::dbRegion_create $block clock_root]
+$root_region setRegionType INCLUSIVE
+odb::dbBox_create $root_region \
+  [um [expr {$centre - $root_width / 2}]] [um [expr {$die_height - $core_margin - $root_height}]] \
+  [um [expr {$centre + $root_width / 2}]] [um [expr {$die_height - $core_margin}]]
+set root_group [odb::dbGroup_create $root_region clock_root]
+foreach inst [$block getInsts] {
+  foreach pattern $root_cells {
+    if {[string match $pattern [$inst getName]]} {
+      $root_group addInst $inst
+      break
+    }
+  }
+}
+if {[llength [$root_group getInsts]] == 0} {
+  error "floorplan: no cell matches the clock root patterns $root_cells"
+}
+puts "floorplan: [llength [$root_group getInsts]] clock root cells held under the fclk pin"
+
 # ---------------------------------------------------------------- keep-outs
 # The channels between partitions are too narrow for rows.
 proc hard_blockage {x1 y1 x2 y2} {
   odb::dbBlockage_create $::block [um $x1] [um $y1] [um $x2] [um $y2]
 }
 for {set index 1} {$index < 4} {incr index} {
-  set x [expr {$index * $pitch_x - $channel}]
-  hard_blockage $x 0 [expr {$x + $channel}] $partition_height
+  set x [expr {[lindex $partition_x [expr {$index - 1}]] + $partition_width}]
+  hard_blockage $x 0 [lindex $partition_x $index] $partition_height
 }
 
 # A band above the partitions is kept free of logic (a soft blockage, so
 # that repair may still put buffers there), so that the wires to about 1,200
-# pins on each partition's north edge find room.
-set pin_band 4.320
+# pins on each partition's north edge, and the buses that run along the
+# edges to them, find room on every layer.
+set pin_band 17.280
 if {[info exists ::env(TOP_PIN_BAND)]} {
   set pin_band $::env(TOP_PIN_BAND)
 }
@@ -257,20 +306,39 @@ foreach index {0 1 2 3} {
 }
 
 # ---------------------------------------------------------------- other pins
-# L2 ports on the north edge over the two banks, fclk and f_rst_n at its
-# centre; register and scan ports on the west edge of the strip; the channel
-# clocks and their reset in the channel between partitions 1 and 2.
+# L2 ports on the north edge over 390 um about its centre, fclk and f_rst_n
+# at its centre; register and scan ports on the west edge of the strip, but
+# for the chains of partitions 2 and 3 on the east edge; the channel clocks
+# and their reset in the channel between partitions 1 and 2.
+# Held over the banks alone (198 um), the L2 ports' wires crowd the ends of
+# the SRAM row, where they turn down to the logic beside it.
 set l2_ports    [get_ports {l2_*}]
 set north_ports [get_ports {fclk f_rst_n}]
-set west_ports  [get_ports {cfg_* scan_*}]
 set south_ports [get_ports {mclk_hi mclk_lo m_rst_n}]
-set l2_begin    $bank_x(0)
-set l2_end      [expr {$bank_x(1) + $bank_width}]
-if {[info exists ::env(TOP_L2_SPAN)]} {
-  set l2_begin [expr {$centre - $::env(TOP_L2_SPAN) / 2.0}]
-  set l2_end   [expr {$centre + $::env(TOP_L2_SPAN) / 2.0}]
+
+# The chains of partitions 2 and 3 (scan bits 20 to 31) end on the east
+# edge, near them; across the die, their outputs missed the functional
+# modes' 1 ns bound by up to 210 ps.
+set east_ports {}
+for {set bit 20} {$bit < 32} {incr bit} {
+  lappend east_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-set south_begin [expr {2 * $pitch_x - $channel}]
+set east_ports [get_ports $east_ports]
+set east_names [lmap port $east_ports {get_full_name $port}]
+set west_ports {}
+foreach port [get_ports {cfg_* scan_*}] {
+  if {[get_full_name $port] ni $east_names} {
+    lappend west_ports $port
+  }
+}
+set l2_span     390.0
+if {[info exists ::env(TOP_L2_SPAN)]} {
+  set l2_span $::env(TOP_L2_SPAN)
+}
+set l2_begin    [expr {$centre - $l2_span / 2.0}]
+set l2_end      [expr {$centre + $l2_span / 2.0}]
+set south_begin [expr {[lindex $partition_x 1] + $partition_width}]
+set south_end   [lindex $partition_x 2]
 
 set_io_pin_constraint -pin_names $l2_ports \
   -region [format "top:%.3f-%.3f" $l2_begin $l2_end]
@@ -278,8 +346,10 @@ set_io_pin_constraint -pin_names $north_ports \
   -region [format "top:%.3f-%.3f" [expr {$centre - 2}] [expr {$centre + 2}]]
 set_io_pin_constraint -pin_names $west_ports \
   -region [format "left:%.3f-%.3f" $partition_height $die_height]
+set_io_pin_constraint -pin_names $east_ports \
+  -region [format "right:%.3f-%.3f" $partition_height $die_height]
 set_io_pin_constraint -pin_names $south_ports \
-  -region [format "bottom:%.3f-%.3f" $south_begin [expr {$south_begin + $channel}]]
+  -region [format "bottom:%.3f-%.3f" $south_begin $south_end]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1.0
 
 # ---------------------------------------------------------------- checks

@@ -13,7 +13,7 @@ foreach file [kit::cell_lefs] {
   read_lef $file
 }
 read_lef [file join $kit::platform lef fakeram_256x64.lef]
-read_lef $::env(PARTITION_LEF)
+read_lef [file join $::env(PARTITION_VIEWS) bdc_channel.lef]
 read_def $::env(IMAGE_DEF)
 
 # ---------------------------------------------------------------- view

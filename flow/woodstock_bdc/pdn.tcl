@@ -85,6 +85,9 @@ foreach {net first} {VDD 25.0 VSS 50.0} {
 }
 
 set sources [open [file join $build_dir supply_sources.toml] w]
+puts $sources "# woodstock_bdc.supply.toml: bump feed points on the M9 straps, in um"
+puts $sources "# (written by flow/woodstock_bdc/pdn.tcl)"
+puts $sources "\[power\]"
 foreach net {VDD VSS} {
   puts $sources "sources.$net = \[[join [dict get $points $net] {, }]\]"
 }

@@ -17,7 +17,19 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ---------------------------------------------------------------- global placement
-global_placement -timing_driven -density 0.62
+# A target density well under that of the 52% outline (0.62), so that the
+# logic spreads over the strip and leaves room for the buses along the
+# partitions; it may be set from the environment (TOP_DENSITY) for trials
+# of the floorplan.
+set density 0.42
+if {[info exists ::env(TOP_DENSITY)]} {
+  set density $::env(TOP_DENSITY)
+}
+set place_options {}
+if {[info exists ::env(TOP_ROUTABILITY)] && $::env(TOP_ROUTABILITY)} {
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven -density $density {*}$place_options
 
 # ---------------------------------------------------------------- scan chains
 # The top's eight chains, stitched by location: 0 to 6 on fclk, 7 on

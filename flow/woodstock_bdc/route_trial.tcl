@@ -14,8 +14,8 @@ read_sdc $::env(TOP_SDC)
 source [file join $kit::platform setRC.tcl]
 
 # ---------------------------------------------------------------- layers
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal $signal_layers -clock $clock_layers
+flow_route_adjustments
 
 # ---------------------------------------------------------------- pin access
 pin_access

@@ -1,0 +1,30 @@
+# ============================================================================
+# finish.tcl
+# Top fill, final database, netlist and parasitics
+# ============================================================================
+
+set ::env(TOP_CORNERS) "SS FF"
+source [file join [file dirname [info script]] setup.tcl]
+
+# ---------------------------------------------------------------- database
+flow_load $build_dir 5_route
+top_read_constraints $::env(TOP_SDC)
+
+# ---------------------------------------------------------------- fill
+# Decap cells are left out after routing, because their metal can break
+# spacing to the wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+flow_check_supplies {VDD VSS}
+flow_check_rows_filled
+
+# ---------------------------------------------------------------- final database
+# Saved before extraction, which drops the router's patches
+flow_report_design $report_dir 6_final
+flow_save $build_dir 6_final
+write_verilog -remove_cells [concat [list $kit::tap_cell] $fill_cells] [file join $build_dir 6_final.v]
+
+# ---------------------------------------------------------------- parasitics
+extract_parasitics -ext_model_file [file join $kit::platform rcx_patterns.rules]
+write_spef [file join $build_dir 6_final.spef]

@@ -15,7 +15,10 @@ Before design work, the plan was reviewed with only the requirements beside
 it.
 Each finding was shown with a concrete failing case, accepted, and fixed in
 the plan. Rows 1 to 14 come from that review. Rows 15 to 19 come from a
-second review, made after the floorplan and the reset design changed. Section
+second review, made after the floorplan and the reset design changed. Rows
+20 to 25 come from a third review, of the taller top outline that the
+global route called for (12.1); row 26 records the change of the partitions'
+orientation that followed in detailed routing (12.2). Section
 numbers refer to the Woodstock-BDC Specification.
 
 A finding is high when it loses or corrupts data, deadlocks, or cannot be
@@ -244,3 +247,74 @@ row names what is still missing.
      - Bench run resets (minimum length, in each cycle of a transfer between
        clocks), four-state reset simulation, sign-off crossing check
      - open: bench and four-state runs pass; crossing check not yet run
+   * - 20
+     - The taller strip builds a die of 412.992 x 202.770 um, about 2.0:1
+       against the required 3:1, 31% more area and 47.8 um more depth behind
+       the beachfront in each of the 64 instances; the top starts at 27.6%
+       against 52%. No check or pending row covered the aspect ratio.
+     - high
+     - None within this RTL: at 3:1 the die is at most 145.5 um tall, a strip
+       of about 43 um, and no strip under 100 um routed. Both misses stand in
+       the pending list with their figures and cause; the utilization check
+       keeps failing against 52%.
+     - Top utilization check, pending rows, route trial record
+     - open: targets missed
+   * - 21
+     - The overflow that justified the strip was read with 15% held back on
+       M6 and M7, the earlier trials with 25% on every layer, and the reason
+       given (no pins on M6 and M7) was wrong: 483 L2 pins stand on M7.
+     - medium
+     - The 100 um trial was repeated at 25% on every layer (3,942 tracks over,
+       no edge short of tracks) and both figures are recorded; the reason now
+       names the ports on M7. A clean detailed route decides.
+     - Route trial record, the router's check after detailed routing
+     - open until the top is routed
+   * - 22
+     - The floorplan script cited a route trial record that did not hold the
+       trials it relied on.
+     - medium
+     - The record now holds every trial of the taller strip with its settings
+       and figures.
+     - Route trial record
+     - closed
+   * - 23
+     - Row 13's covering run asked for a global route with no overflow along
+       the partition edges; the flow accepts a few hundred tracks of overflow
+       against the held-back capacity there.
+     - medium
+     - Row 13 is covered instead by a global route with no gcell edge short
+       of its tracks (a hook in the flow fails otherwise) and a detailed route
+       with no router or antenna violation.
+     - Global route hook, the router's check, sign-off routing group
+     - open until the top is routed
+   * - 24
+     - Setup at the new outline was shown only at global route with ideal
+       clocks (-21 ps).
+     - medium
+     - Repair after the tree and on global routes in each mode, then routed
+       repair.
+     - Routed setup at SS in func_hi and func_lo, sign-off slack, flat timing
+     - open until the top is routed
+   * - 25
+     - The specification, the integration notes and the README still gave the
+       52% outline, a band above the SRAMs for S0 and S5, and L2 pins over the
+       banks.
+     - low
+     - Updated with the built outline and the L2 pin span of 390 um, which the
+       L2 slice must cover.
+     - Document review
+     - closed
+   * - 26
+     - With partitions 2 and 3 mirrored, and partition 1 at 103.788 um, the
+       detailed router found no access point for 1,714 partition pins: a
+       mirrored copy cannot have both its M3 and its M5 pins on the top's
+       tracks, and partition 1's M5 pins stood a quarter pitch off theirs.
+     - high
+     - Every partition upright (R0) at a multiple of 0.144 um, the least
+       common multiple of the M3 and M5 pitches; the floorplan fails on any
+       partition pin off its layer's tracks. The return FIFOs of partitions 2
+       and 3 then lie in their east halves, 50 um further from the arbiter.
+     - Floorplan stage's track check, detailed route with no violation,
+       sign-off routing group and top slack
+     - open until the top is routed
+

@@ -11,8 +11,10 @@ Woodstock-BDC Integration Notes
 1. Placement
 ============
 
-Woodstock-BDC is a hard block of about 374 x 140 um. This is a first estimate,
-and the hand-off LEF gives the final outline. Its south edge carries the DFI
+Woodstock-BDC is a hard block of 412.992 x 202.77 um (about 2.0:1), which the
+hand-off LEF gives. The planned outline of about 3:1 did not route (the
+Specification, section 12.1), so each of the 64 instances takes about 31% more
+area than planned and reaches 47.8 um deeper behind the beachfront. Its south edge carries the DFI
 ports of its four pseudo-channels and faces the HBM beachfront, and its north
 edge faces the L2 slice. The GPU places 64 instances, one per four
 pseudo-channels.
@@ -32,20 +34,26 @@ edges below.
 ===========  ==========================================================  ==========
 Edge         Pins                                                        Layers
 ===========  ==========================================================  ==========
-North        L2 request and response, ``fclk`` and ``f_rst_n`` at the    M5, M7
-             centre
+North        L2 request and response over x = 11.5 to 401.5 um, ``fclk``  M5, M7
+             and ``f_rst_n`` at the centre; the L2 slice's pins must
+             cover that span, since its 400 ps budget assumes an
+             adjacent slice
 South        ``dfi0_`` to ``dfi3_`` under partitions 0 to 3, west to     M3, M5
              east, and ``mclk_hi``, ``mclk_lo`` and ``m_rst_n`` in the
              gap between partitions 1 and 2
-West         Register port, scan ports, ``cfg_clk``, ``scan_clk``,       M4, M6
-             ``cfg_rst_n``
+West         Register port, scan ports but those of chains 20 to 31,     M4, M6
+             ``cfg_clk``, ``scan_clk``, ``cfg_rst_n``
+East         ``scan_in`` and ``scan_out`` bits 20 to 31 (the chains of   M4, M6
+             partitions 2 and 3)
 ===========  ==========================================================  ==========
 
 The L2 ports get 400 ps of external delay in each direction, since the slice
 next to the block drives and samples them. The DFI ports get half a
 channel-clock period for the PHY on the far side of the beachfront, and the
 register and scan ports get 5 ns. Each budget counts from the mean clock
-arrival at the block's port registers.
+arrival at the block's port registers; for the DFI ports these are the
+channel registers inside each partition, which the PHY's tree must be
+balanced with.
 
 3. Clocks
 =========

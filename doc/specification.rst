@@ -34,6 +34,11 @@ Module             Level      Macros                    Copies  Cells (estimate)
 block                         8                                 123,000
 =================  =========  ========================  ======  ==================
 
+The RTL is frozen at commit a9ad731. Both levels are built from it to GDS,
+and the bench, the mutant check and coverage pass on it at both levels. From
+then on an RTL change needs a reason from a sign-off report, a review or a
+failing test, named in its commit.
+
 2. Data Format and Storage
 ==========================
 
@@ -530,6 +535,28 @@ are about 2 um. Both levels are register-heavy, and a scan flop takes about
 as the flop count of section 11 suggests, it starts near 56%, and the outline
 is derived again from the first synthesis of both levels.
 
+The first synthesis gave partitions of 101.628 x 101.52 um at 58% and a top
+of about 35,900 cells (5,970 um\ :sup:`2`), for which 52% asks a strip of
+52.4 um and a die of 412.992 x 154.98 um. That outline does not route: the
+global route runs out of horizontal tracks along the partitions' north edges,
+where the 907-bit command bus to all four partitions and the four 270-bit
+return buses run to about 1,200 pins on each edge, and at the ends of the SRAM
+row. No strip under 100 um routed in the trials of the route trial record. The
+block is therefore built as below, and both the 3:1 outline and the 52% start
+are missed.
+
+====================  ================================================  =======================
+Item                  Derivation                                        Value
+====================  ================================================  =======================
+Partition outline     376 rows of 0.27 um, 1,882 sites of 0.054 um       101.628 x 101.52 um
+Channel width         a whole number of sites and of M3 and M5 tracks   2.16 um
+Strip height          from the route trials                             100.17 um
+Die                   (4 x 101.628 + 3 x 2.16) by (101.52 + 100.17      412.992 x 202.77 um
+                      + 1.08 north margin)                              (2.0:1)
+Top utilization       (5,972 + 5,618) / (412.992 x 100.17 + 3 x 2.16    27.6%
+                      x 101.52)
+====================  ================================================  =======================
+
 12.2 Top strip
 --------------
 
@@ -550,11 +577,22 @@ Bank 1         about 95 um   Two pairs (SRAMs 0 to 3 of bank 1)
 East end       about 37 um   Counters and credit logic
 =============  ============  ===========================================================
 
-The S0 and S5 registers sit along the north edge, in the centre and in the 2 um
-band above the SRAMs, under the L2 pins. The decode adders are equally far from
-both banks. Partitions 2 and 3 are mirrored about the vertical axis (MY). The
-return FIFOs of partitions 1 and 2 then reach the bank write arbiter at the
-centre, and those of partitions 0 and 3 enter the strip about 95 um from it.
+The SRAMs stand flush with the north edge of the core, with the strip's free
+height south of them, and a band of 17.28 um above the partitions is kept free
+of logic for the wires to the partitions' pins. The L2 pins span 390 um of the
+north edge, so that their wires do not crowd the ends of the SRAM row; the S0
+and S5 registers are placed south of the SRAMs and beside the banks. The
+decode adders are equally far from both banks.
+
+All four partitions stand upright (R0), each at a multiple of 0.144 um, the
+least common multiple of the M3 and M5 pitches, so that every partition pin
+lies on a track of the top; the channels between them are 2.196 um. A
+mirrored partition cannot have both its M3 and its M5 pins on the top's
+tracks, and the router found no access to those off their tracks. The return
+FIFOs therefore sit in the east half of every partition: that of partition 1
+enters the strip beside the bank write arbiter at the centre, that of
+partition 2 about 55 um east of it, and those of partitions 0 and 3 about 130
+and 160 um from it.
 
 12.3 Partitions and pins
 ------------------------
@@ -575,13 +613,14 @@ placed as below.
 ==============================  =============================================================
 Pins                            Place
 ==============================  =============================================================
-L2 request and response         North edge, centred over the banks, on M5 and M7 at 0.192 um,
-(1,151)                         about 111 um of edge
+L2 request and response         North edge, 390 um about its centre (x = 11.5 to 401.5 um),
+(1,151)                         on M5 and M7
 ``fclk``, ``f_rst_n``           North edge, centre
 DFI of channel *n* (586 each)   South edge, the partition's own pins at the die edge
 ``mclk_hi``, ``mclk_lo``,       South edge, in the gap between partitions 1 and 2
 ``m_rst_n``
-Register port and scan (148)    West edge of the strip (46 um), on M4 and M6
+Register port and scan (148)    West edge of the strip (100 um), on M4 and M6; the scan bits of
+                                partitions 2 and 3 (20 to 31) on the east edge
 ``cfg_clk``, ``scan_clk``,      West edge of the strip
 ``cfg_rst_n``
 ==============================  =============================================================
@@ -598,7 +637,13 @@ states, not over all its straps.
 
 Port delays count from the mean clock arrival at the port registers. The
 internal budget in the table below is the period less the external delay and
-the setup uncertainty.
+the setup uncertainty. At the top, the DFI ports are the partitions' own pins,
+and their port registers lie inside the partitions, where the top's timing
+sees only the partitions' views. Each partition's DFI ports therefore count
+from a virtual clock that arrives when the channel clock reaches those
+registers: its arrival at the partition's clock pin plus the mean insertion
+inside the partition, which the partition's views give for each corner. The
+PHY's tree is balanced with that arrival.
 
 ==========================  ============  =========  =========  =========
 Ports                       Clock         Period     External   Internal

@@ -96,9 +96,60 @@ banks: in the 50.2 um run the registers of the S4 decode centre at x = 325
 um, east of bank 1, and the base file at x = 374 um, so bank 0's slots and
 the bases cross the whole bank row to reach the adders.
 
-3. Not checked
+3. Taller strips
+================
+
+A second series of trials, each placed anew from the same netlist (35,857
+cells), looked for the lowest strip that routes, and for the cause of what
+was left. The first rows used the views of the placed partition, the rest
+its final views. Band is the soft blockage above the partitions, density
+the placer's target, L2 span the part of the north edge that holds the L2
+pins (198 um is the banks' width), and Adjustment the capacity held back on
+M2 to M5 and on M6 to M7. Short is the number of gcell edges whose demand
+exceeds all their tracks, the held-back share included.
+
+=======  =====  =======  =======  ======  ==========  =======  ========  ========  =====
+Strip    Band   Density  L2 span  SRAMs   Adjustment  Placed   Routed    Overflow  Short
+(um)     (um)            (um)                         WNS(ps)  WNS(ps)   (tracks)
+=======  =====  =======  =======  ======  ==========  =======  ========  ========  =====
+75.06    8.64   0.50     198      north   25/25       +46.0    -272.0    92,935    565
+90.18    8.64   0.45     198      north   25/25       +57.7    -196.5    13,456    1
+110.16   8.64   0.40     198      north   25/25       +51.3    -34.6     546       0
+110.16   8.64   0.40     198      north   25/15       +51.3    -39.1     542       0
+100.17   8.64   0.42 r   198      north   25/25       +24.0    -84.1     4,165     0
+110.16   8.64   0.40 r   198      north   25/15       +48.9    -75.5     418       0
+100.17   17.28  0.42     198      north   25/15       +60.4    -105.4    309       0
+110.16   17.28  0.40     198      north   25/15       +76.6    -58.9     345       0
+100.17   17.28  0.42     198      middle  25/15       +30.8    -65.9     2,099     0
+100.17   17.28  0.42     198      0.7     25/15       +38.2    -20.1     1,466     0
+100.17   17.28  0.42     390      north   25/15       +39.5    -21.0     305       0
+100.17   17.28  0.42     390      north   25/25       +39.5    -54.3     3,942     0
+110.16   17.28  0.40     390      north   25/15       +68.7    -79.2     331       0
+=======  =====  =======  =======  ======  ==========  =======  ========  ========  =====
+
+Density marked r was routability-driven, which swelled cells in the
+crowded band and made the overflow worse. Below 100 um the horizontal
+demand along the partitions' north edges, where the shared command bus and
+the return buses run to about 1,200 pins on each partition, exceeds the
+tracks there. At 100 um the overflow that is left lies in two places: in
+and just above the band over the partitions near the die centre, where the
+return buses reach the bank write arbiter, and at the east end of the
+SRAM row under the L2 pins. The wider band, the L2 pins spread over 390 um
+and a lower hold-back on M6 and M7, which carry the long buses but no cell
+pins, each took away part of it; SRAMs moved down the strip made it worse.
+
+The flow adopts the 100 um strip (die 412.992 x 202.770 um, about 2.0:1,
+top utilization 27.6% at the start), the 17.28 um band, a density of 0.42,
+the L2 pins over 390 um and the 25/15 hold-back. The global route is then
+allowed to end with overflow against the held-back capacity, but not with
+an edge short of its tracks, and the detailed route must end clean.
+
+4. Not checked
 ==============
 
-No detailed route was run. The global route's timing is read on wires that
-detour around overflow and is not a measure of the design. The layer
-adjustment of 25% was not varied.
+The global route's timing is read on wires that detour around overflow and
+is not a measure of the design. An architecture that narrows the records
+between the top and the partitions (a command record whose slot and data
+fields share bits would be 617 bits wide instead of 907), or another
+partition shape, was not tried; either changes the partition and its
+sign-off.

@@ -10,14 +10,55 @@ source [file join [file dirname [info script]] setup.tcl]
 flow_load $build_dir 5_route
 top_read_constraints $::env(TOP_SDC)
 
+# ---------------------------------------------------------------- row check
+# The top's rows are cut around the partitions, the SRAMs and the channels,
+# so several rows share a height: each row counts the cells within its own
+# span.
+proc top_check_rows_filled {} {
+  set block [ord::get_db_block]
+  set by_height [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend by_height [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set gaps 0
+  set rows 0
+  foreach row [$block getRows] {
+    incr rows
+    set box  [$row getBBox]
+    set used 0
+    if {[dict exists $by_height [$box yMin]]} {
+      foreach span [dict get $by_height [$box yMin]] {
+        lassign $span low high
+        if {$low >= [$box xMin] && $high <= [$box xMax]} {
+          incr used [expr {$high - $low}]
+        }
+      }
+    }
+    if {$used != [$box xMax] - [$box xMin]} {
+      incr gaps
+    }
+  }
+  if {$gaps > 0} {
+    error "finish: $gaps of $rows rows are not filled from end to end"
+  }
+  puts "finish: all $rows rows are filled"
+}
+
 # ---------------------------------------------------------------- fill
 # Decap cells are left out after routing, because their metal can break
-# spacing to the wires.
+# spacing to the wires. The supply rules are given again, since a database
+# read back from its DEF does not carry them.
 filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 flow_check_supplies {VDD VSS}
-flow_check_rows_filled
+top_check_rows_filled
 
 # ---------------------------------------------------------------- final database
 # Saved before extraction, which drops the router's patches
@@ -26,5 +67,12 @@ flow_save $build_dir 6_final
 write_verilog -remove_cells [concat [list $kit::tap_cell] $fill_cells] [file join $build_dir 6_final.v]
 
 # ---------------------------------------------------------------- parasitics
-extract_parasitics -ext_model_file [file join $kit::platform rcx_patterns.rules]
-write_spef [file join $build_dir 6_final.spef]
+# The extractor refuses a layout with shorts. The stage then ends without a
+# SPEF, so that the GDS can still be made and every check read it, while
+# the final timing reports fail for the missing parasitics.
+file delete -force [file join $build_dir 6_final.spef]
+if {[catch {extract_parasitics -ext_model_file [file join $kit::platform rcx_patterns.rules]} message]} {
+  puts "finish: no parasitics: $message"
+} else {
+  write_spef [file join $build_dir 6_final.spef]
+}

@@ -45,7 +45,10 @@ set wiring     [check_wiring]
 puts "route: $violations router violations, $antennas antenna violations, $wiring wiring faults"
 
 # ---------------------------------------------------------------- results
+# A route that is not clean still goes on to fill and GDS, so that sign-off
+# reads every class of fault; its routing and DRC checks fail on what is
+# left, and the count stands in the log and in reports/5_route_check.rpt.
 flow_save $build_dir 5_route
 if {$violations > 0 || $antennas > 0 || $wiring > 0} {
-  error "route: the routed design is not clean"
+  puts "route: the routed design is not clean"
 }

@@ -34,10 +34,10 @@ edges below.
 ===========  ==========================================================  ==========
 Edge         Pins                                                        Layers
 ===========  ==========================================================  ==========
-North        L2 request and response over x = 11.5 to 401.5 um, ``fclk``  M5, M7
-             and ``f_rst_n`` at the centre; the L2 slice's pins must
-             cover that span, since its 400 ps budget assumes an
-             adjacent slice
+North        L2 request and response over x = 11.5 to 401.5 um,          M5, M7
+             ``fclk`` and ``f_rst_n`` at the centre; the L2 slice's
+             pins must cover that span, since its 400 ps budget
+             assumes an adjacent slice
 South        ``dfi0_`` to ``dfi3_`` under partitions 0 to 3, west to     M3, M5
              east, and ``mclk_hi``, ``mclk_lo`` and ``m_rst_n`` in the
              gap between partitions 1 and 2

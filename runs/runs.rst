@@ -31,9 +31,14 @@ bdc_channel_route                  bdc_channel    GDS and views       -89.4     
 woodstock_bdc_replace              woodstock_bdc  placement           +35.9     0          --        --          --      --
 bdc_channel_budget                 bdc_channel    GDS and views       +0.1      0          +10.8     0           0       --
 bdc_channel_signoff                bdc_channel    sign-off, partial   +0.1      0          +10.8     0           0       --
+woodstock_bdc_route_trial (100)    woodstock_bdc  global route trial  -21.0     --         --        305         --      --
+woodstock_bdc_route                woodstock_bdc  GDS, route dirty    -218.4    -18,708    +8.5      0           9,393   11,296
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
-The second top-level placement ran on the partition's views of the
+The route trial row marked 100 is the adopted 100 um strip of the route trial
+record; the route row's WNS and hold are those of the func_hi pass at
+global route, and its overflow counts gcell edges short of tracks. The
+second top-level placement ran on the partition's views of the
 revised RTL; its route trial row is the one at the 52% outline in the
 route trial record. The first top-level placement's -87.7 ps was the
 return loop through the bank write arbiter, which the RTL then cut.

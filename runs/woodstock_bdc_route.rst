@@ -94,9 +94,18 @@ Detailed route: 9,393 violations remained after two starts, 2,454 of them
 end-of-line keep-out on M2 and 1,563 on M4, in the band 120 to 130 um high
 between x = 150 and 300 um. 16,714 cells stand in that band, 11,670 of them
 slew buffers that design repair put on the buses to the partitions; the
-extractor then refused 1,764 shorts, so the top has no SPEF. The band
-above the partitions now holds only during global placement, so that
-repair buffers can spread into it; that run is not yet finished.
+extractor then refused 1,764 shorts, so the top has no SPEF.
+
+A second run of the same flow lifted the band above the partitions after
+global placement, so that repair buffers could spread into it. They did
+(13,756 cells then stood between y = 100 and 131 um and x = 150 and 300
+um, 7,227 of them in the former band), and the violations followed them:
+9,940 were left, 8,113 of them between y = 100 and 110 um, and setup at
+global route read -184 ps in func_hi. The change was taken back. What
+crowds that region is the wiring of the buses themselves, the 907-bit
+command bus to all four partitions and the four 270-bit return buses,
+with the buffers that repair puts on them; fewer and stronger buffers on
+those nets, or narrower records between the levels, are the next steps.
 
 Sizes: the top grew from 36,865 cells after synthesis to 95,964 after the
 route (58,464 repair buffers, 8,944 registers), 32.3% of them SLVT. The

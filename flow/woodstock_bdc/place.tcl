@@ -31,17 +31,6 @@ if {[info exists ::env(TOP_ROUTABILITY)] && $::env(TOP_ROUTABILITY)} {
 }
 global_placement -timing_driven -density $density {*}$place_options
 
-# ---------------------------------------------------------------- pin band
-# The band above the partitions kept the logic away from their pins during
-# global placement. Repair buffers may use it: left out of it, about 11,700
-# slew buffers on the buses to the partitions piled up along its edge near
-# the die centre, where the detailed route then broke 9,400 spacing rules.
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage isSoft]} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
 # ---------------------------------------------------------------- scan chains
 # The top's eight chains, stitched by location: 0 to 6 on fclk, 7 on
 # cfg_clk. Chains 8 to 31 lie inside the partitions. No chain ends on a

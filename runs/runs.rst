@@ -31,6 +31,7 @@ bdc_channel_route                  bdc_channel    GDS and views       -89.4     
 woodstock_bdc_replace              woodstock_bdc  placement           +35.9     0          --        --          --      --
 bdc_channel_budget                 bdc_channel    GDS and views       +0.1      0          +10.8     0           0       --
 bdc_channel_signoff                bdc_channel    sign-off, partial   +0.1      0          +10.8     0           0       --
+bdc_channel_signoff (third run)    bdc_channel    SIGNOFF PASS        +0.1      0          +10.8     0           0       --
 woodstock_bdc_route_trial (100)    woodstock_bdc  global route trial  -21.0     --         --        305         --      --
 woodstock_bdc_route                woodstock_bdc  GDS, route dirty    -218.4    -18,708    +8.5      0           9,393   11,296
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========

@@ -107,6 +107,12 @@ command bus to all four partitions and the four 270-bit return buses,
 with the buffers that repair puts on them; fewer and stronger buffers on
 those nets, or narrower records between the levels, are the next steps.
 
+A third trial, outside the committed flow, barred the two weakest buffers
+(BUFx2, BUFx3) from design repair at placement. Slew buffers at placement
+fell from 1,476 to 514, but setup at global route read -282 ps in func_hi,
+and its detailed route still had 54,249 violations after two passes when
+it was stopped; the flow was left as it is.
+
 Sizes: the top grew from 36,865 cells after synthesis to 95,964 after the
 route (58,464 repair buffers, 8,944 registers), 32.3% of them SLVT. The
 top utilization at the end is 40.2% by the plan's measure.

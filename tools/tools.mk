@@ -13,9 +13,11 @@ EQUIV_TOOL   := eqcheck
 
 # ---------------------------------------------------------------- command lines
 # SYNTH_RUN takes its inputs from the SYNTH_* environment variables that
-# tools/synth.tcl lists; PNR_RUN takes a Tcl script of the layout flow.
+# tools/synth.tcl lists; PNR_RUN takes a Tcl script of the layout flow and
+# hands the top's scripts the tool's own settings (PNR_HOOKS).
 SYNTH_RUN     = $(SYNTH_TOOL) tools/synth.tcl
-PNR_RUN       = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+PNR_HOOKS     = tools/pnr_hooks.tcl
+PNR_RUN       = PNR_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 SIM_RUN       = $(SIM_TOOL) sim
 EQUIV_RUN     = tools/eqcheck_run.sh
 EQUIV_FILES   = tools/eqcheck_run.sh tools/eqcheck_job.yaml

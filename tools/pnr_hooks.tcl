@@ -1,0 +1,48 @@
+# ============================================================================
+# pnr_hooks.tcl
+# The place-and-route tool's own commands at the top's hook points
+# ============================================================================
+
+# The top's layout scripts keep to OpenROAD's commands and call flow_hook
+# NAME at fixed points; PNR_RUN names this file in PNR_HOOKS. A tool that
+# needs none of these settings runs the stages without the file, and the
+# scripts then say which steps were left out.
+
+# ---------------------------------------------------------------- after a database is read
+# laypnr's repair otherwise buffers nets into and over hardened blocks, and
+# reset nets, against crosstalk ("noise cures"), which no limit of the
+# specification or check of the sign-off asks for. At the top's global
+# route that buffered 33,904 nets with 40,396 cells, most of them on the
+# buses along the partitions, where the detailed route then piled up its
+# violations. The setting is kept in the database; each stage sets it again.
+proc pnr_hook_design {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# ---------------------------------------------------------------- before timing repair
+# Setup repair that leaves the clock missed goes on with the ends within
+# reach; AREA_PER_PERIOD prices 1% of the period in per cent of area.
+proc pnr_hook_repair {{area_per_period {}}} {
+  set options {-close_reachable 1}
+  if {$area_per_period ne ""} {
+    lappend options -area_per_period $area_per_period
+  }
+  set_opt_config {*}$options
+}
+
+# ---------------------------------------------------------------- after detailed route
+# Repair on extracted wires, with a route of what changed after each round.
+proc pnr_hook_routed_repair {hold_margin route_args} {
+  repair_routed_timing \
+    -setup_margin 0 \
+    -hold_margin  $hold_margin \
+    -extract_args [list -ext_model_file [file join $kit::platform rcx_patterns.rules]] \
+    -repair_args  {-skip_buffer_removal} \
+    -route_args   $route_args
+}
+
+# Open and broken wires that the router's DRC does not count; returns
+# their number.
+proc pnr_hook_wiring_check {} {
+  return [check_wiring]
+}

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # ---------------------------------------------------------------- database
 flow_load $build_dir 4_place
+flow_hook design
 read_sdc $::env(TOP_SDC)
 source [file join $kit::platform setRC.tcl]
 set_wire_rc -clock -layer $clock_wire_layer
@@ -146,7 +147,7 @@ estimate_parasitics -placement
 flow_report_clocks $report_dir 4_cts_built $corners
 
 # ---------------------------------------------------------------- repair
-set_opt_config -close_reachable 1
+flow_hook repair
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_share

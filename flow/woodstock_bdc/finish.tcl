@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # ---------------------------------------------------------------- database
 flow_load $build_dir 5_route
+flow_hook design
 top_read_constraints $::env(TOP_SDC)
 
 # ---------------------------------------------------------------- row check

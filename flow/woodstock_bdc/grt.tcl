@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # ---------------------------------------------------------------- database
 flow_load $build_dir 4_cts
+flow_hook design
 top_read_constraints $::env(TOP_SDC)
 flow_route_adjustments
 
@@ -21,7 +22,7 @@ estimate_parasitics -global_routing
 flow_report_timing $report_dir 5_grt_before $slow_corner
 
 # ---------------------------------------------------------------- repair
-set_opt_config -close_reachable 1
+flow_hook repair
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_share

@@ -26,7 +26,7 @@ TOP_PART_LIB   := $(TOP_VIEWS)/bdc_channel_SS.lib
 TOP_PART_LIBS  := $(foreach corner,SS TT FF,$(TOP_VIEWS)/bdc_channel_$(corner).lib)
 TOP_PART_TIMES := $(foreach corner,SS TT FF,$(TOP_VIEWS)/bdc_channel_$(corner)_insertion.tcl)
 TOP_COMMON_TCL := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl
-TOP_SETUP      := $(TOP_FLOW)/setup.tcl $(TOP_COMMON_TCL) $(wildcard $(TOP_SDC_DIR)/*.sdc) \
+TOP_SETUP      := $(TOP_FLOW)/setup.tcl $(TOP_COMMON_TCL) $(wildcard $(TOP_SDC_DIR)/*.sdc) $(PNR_HOOKS) \
                   $(TOP_PART_LEF) $(TOP_PART_LIBS) $(TOP_PART_TIMES)
 OPENROAD       ?= openroad
 

@@ -17,6 +17,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # ---------------------------------------------------------------- database
 flow_load $build_dir 5_grt
+flow_hook design
 top_read_constraints $::env(MODE_SDC)
 flow_route_adjustments
 global_route -allow_congestion
@@ -25,7 +26,7 @@ estimate_parasitics -global_routing
 # ---------------------------------------------------------------- repair
 # Setup repair keeps the hold buffers of the other modes; hold repair never
 # costs setup.
-set_opt_config -close_reachable 1 -area_per_period $repair_area_per_period
+flow_hook repair $repair_area_per_period
 if {"setup" in $::env(MODE_REPAIR)} {
   repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 }

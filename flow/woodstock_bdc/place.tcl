@@ -8,6 +8,7 @@ source [file join $flow_root flow common scan.tcl]
 
 # ---------------------------------------------------------------- database
 flow_load $build_dir 3_pdn
+flow_hook design
 read_sdc $::env(TOP_SDC)
 source [file join $kit::platform setRC.tcl]
 

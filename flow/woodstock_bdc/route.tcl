@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # ---------------------------------------------------------------- database
 flow_load $build_dir 5_grt
+flow_hook design
 top_read_constraints $::env(TOP_SDC)
 flow_route_adjustments
 
@@ -22,13 +23,12 @@ detailed_route \
   -output_drc           [file join $report_dir 5_route_drc.rpt]
 
 # ---------------------------------------------------------------- routed repair
-set_opt_config -close_reachable 1 -area_per_period $repair_area_per_period
-repair_routed_timing \
-  -setup_margin 0 \
-  -hold_margin  $hold_margin \
-  -extract_args [list -ext_model_file [file join $kit::platform rcx_patterns.rules]] \
-  -repair_args  {-skip_buffer_removal} \
-  -route_args   {-bottom_routing_layer M2 -top_routing_layer M7}
+# Repair on extracted wires where the tool has such a step (a hook);
+# without it the route goes on as it is.
+flow_hook repair $repair_area_per_period
+if {![flow_hook routed_repair $hold_margin {-bottom_routing_layer M2 -top_routing_layer M7}]} {
+  puts "route: no repair on extracted wires (the tool has no such step)"
+}
 
 # ---------------------------------------------------------------- checks
 set drc_report [file join $report_dir 5_route_check.rpt]
@@ -41,7 +41,12 @@ set channel    [open $drc_report]
 set violations [regexp -all -nocase {violation type} [read $channel]]
 close $channel
 set antennas   [check_antennas -report_file [file join $report_dir 5_route_antennas.rpt]]
-set wiring     [check_wiring]
+# Open wires that the router's DRC does not count, where the tool checks
+# them; without the check the route counts as not clean.
+set wiring "unchecked"
+if {[llength [info commands ::pnr_hook_wiring_check]]} {
+  set wiring [pnr_hook_wiring_check]
+}
 puts "route: $violations router violations, $antennas antenna violations, $wiring wiring faults"
 
 # ---------------------------------------------------------------- results
@@ -49,6 +54,6 @@ puts "route: $violations router violations, $antennas antenna violations, $wirin
 # reads every class of fault; its routing and DRC checks fail on what is
 # left, and the count stands in the log and in reports/5_route_check.rpt.
 flow_save $build_dir 5_route
-if {$violations > 0 || $antennas > 0 || $wiring > 0} {
+if {$violations > 0 || $antennas > 0 || $wiring ne "0"} {
   puts "route: the routed design is not clean"
 }

@@ -142,6 +142,20 @@ initialize_floorplan \
   -core_area [list 0 0 $die_width [expr {$die_height - $core_margin}]]
 source [file join $kit::platform openRoad make_tracks.tcl]
 
+# The partitions' north pins on M5 are 84 nm tall, and the router reaches
+# them with a via from M6 on an M6 track. On the kit's M6 tracks (offset
+# 16 nm, pitch 64 nm) the nearest track puts the via's M5 plate 7 nm below
+# the pin, into the partition's obstruction: 684 shorts and spacing
+# violations, one at each pin reached that way. Moved by a quarter pitch,
+# a track runs through the middle of every such pin (checked below, once
+# the partitions stand).
+set m6_track_offset 0.032
+if {[info exists ::env(TOP_M6_TRACK_OFFSET)]} {
+  set m6_track_offset $::env(TOP_M6_TRACK_OFFSET)
+}
+odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer M6]]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset $m6_track_offset -y_pitch 0.064
+
 # ---------------------------------------------------------------- partitions
 # Partition 0 at the west, all four upright (R0), their south edges on the
 # die edge. A mirrored copy cannot have both its M3 and its M5 pins on the
@@ -175,6 +189,47 @@ foreach layer_name {M3 M5} {
     }
   }
 }
+
+# Every partition pin on M5 at the north edge must hold a via from M6 on an
+# M6 track, with the via's M5 plate inside the pin.
+set via56 [$tech findVia VIA56]
+set plate_half 0
+foreach box [$via56 getBoxes] {
+  if {[[$box getTechLayer] getName] eq "M5"} {
+    set plate_half [expr {max($plate_half, ([$box yMax] - [$box yMin]) / 2)}]
+  }
+}
+if {$plate_half == 0} {
+  error "floorplan: the via VIA56 has no M5 plate"
+}
+set m6_grid [$block findTrackGrid [$tech findLayer M6]]
+set m6_y    [$m6_grid getGridY]
+set m6_step [expr {[lindex $m6_y 1] - [lindex $m6_y 0]}]
+set m6_first [lindex $m6_y 0]
+set north_pins 0
+foreach inst $partitions {
+  set top_edge [[$inst getBBox] yMax]
+  foreach iterm [$inst getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        set low  [expr {[[$iterm getBBox] yMin] + $plate_half}]
+        set high [expr {[[$iterm getBBox] yMax] - $plate_half}]
+        if {[[$iterm getBBox] yMax] != $top_edge} {
+          continue
+        }
+        incr north_pins
+        set track [expr {$m6_first + (($low - $m6_first + $m6_step - 1) / $m6_step) * $m6_step}]
+        if {$track > $high} {
+          error "floorplan: [$inst getName]/[[$iterm getMTerm] getName] holds no via from an M6 track"
+        }
+      }
+    }
+  }
+}
+puts "floorplan: $north_pins north M5 partition pins, each with an M6 track through it"
 
 # ---------------------------------------------------------------- SRAM banks
 # Each bank is two mirrored pairs: the west SRAM of a pair is MY and the east

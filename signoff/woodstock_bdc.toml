@@ -73,15 +73,38 @@ scheme = "synchroniser"
 from   = ["u_regs.fill_enable", "channel_up", "u_reset.u_fclk_reset.timed_stage2", "u_ch*.rate_lo_active"]
 reason = "fill enables into fclk, and channel, reset and clock rate status into cfg_clk for STATUS"
 
+# The return FIFO words leave each partition on fclk: its final timing
+# views time ret_data from fclk alone, so the top has no crossing there;
+# the crossing into the FIFO lies inside the partition, whose own check
+# takes it.
+
 [[crossing]]
 scheme = "other"
-from   = ["u_ch*.ret_data"]
-reason = "return FIFO words, which the partitions' timing views also tie to the channel clocks; the arbiter reads them only while ret_valid, which follows each partition's synchronized write pointer"
+from   = ["scan_in"]
+to     = ["u_ch*.scan_in"]
+reason = "scan chain inputs of the partitions, which the functional constraints leave untimed; in the functional modes scan_en is low, so no register takes them"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_regs.rate_lo"]
 reason = "rate select, synchronized into each channel clock source inside every partition's clock mux"
+
+# ---------------------------------------------------------------- unread inputs
+# The interface leaves these bits unread: the byte offsets of the
+# word-addressed register port and of the 64-byte line, and the write-data
+# bits that no field of the register map holds (CONTROL has rate_lo in bit
+# 0 and fill_enable in bits 7:4; the other registers are read-only).
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[1]", "cfg_wdata[2]", "cfg_wdata[3]",
+          "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]",
+          "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]",
+          "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]",
+          "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "l2_req_addr[0]",
+          "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]", "l2_req_addr[4]",
+          "l2_req_addr[5]"]
+reason = "cfg_addr[1:0] and l2_req_addr[5:0] are byte offsets that the interface ignores; cfg_wdata bits 31:8 and 3:1 hold no register field"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

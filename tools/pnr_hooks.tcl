@@ -30,6 +30,15 @@ proc pnr_hook_repair {{area_per_period {}}} {
   set_opt_config {*}$options
 }
 
+# ---------------------------------------------------------------- clock trees
+# Leaf clock gates may be copied, each copy nearer its registers. Built
+# without copies, both levels read 14.9% of idle over full-load power
+# instead of 18.5%, but the top's routed setup fell by 26 ps and the
+# partition's by 15 ps; the copies stay.
+proc pnr_options_clock_tree_synthesis {} {
+  return {-clone_clock_gates}
+}
+
 # ---------------------------------------------------------------- after detailed route
 # Repair on extracted wires, with a route of what changed after each round.
 proc pnr_hook_routed_repair {hold_margin route_args} {

@@ -16,9 +16,15 @@ set_max_delay 1000 -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
 
 # ---------------------------------------------------------------- asynchronous partition pins
-# Each partition synchronizes its raw resets and the rate select itself
+# Each partition synchronizes its raw resets and the rate select itself,
+# and its own constraints bound each of these inputs from its pin to the
+# first synchronizer stage. The path as a whole keeps one fclk period: the
+# partition's part, as built, is at most 210 ps with the first stage's
+# setup at SS (rate_lo, in flat timing of both levels), so the top takes
+# 750 ps to the pin and leaves 250 ps inside. With the whole period at the
+# pin the flat path missed by 5.9 ps.
 set partition_async_inputs [get_pins {u_ch*/f_rst_n u_ch*/m_rst_n u_ch*/rate_lo}]
-set_max_delay 1000 -ignore_clock_latency -to $partition_async_inputs
+set_max_delay 750 -ignore_clock_latency -to $partition_async_inputs
 set_false_path -hold -to $partition_async_inputs
 
 # rate_lo_active leaves each partition's mux unsynchronized and is

@@ -33,6 +33,14 @@ proc flow_hook {point args} {
   ::pnr_hook_$point {*}$args
   return 1
 }
+# Options that only the tool has, for a command of OpenROAD's; none
+# without a hook file.
+proc flow_hook_options {command} {
+  if {[llength [info commands ::pnr_options_$command]] == 0} {
+    return {}
+  }
+  return [::pnr_options_$command]
+}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   if {![file exists $::env(PNR_HOOKS)]} {
     error "setup.tcl: PNR_HOOKS names $::env(PNR_HOOKS), which does not exist"

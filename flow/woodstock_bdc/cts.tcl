@@ -137,50 +137,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ---------------------------------------------------------------- partition scan clock pins
-# In scan shift scan_clk reaches each partition at two pins: at scan_clk,
-# which feeds its channel side through the partition's test muxes, and at
-# fclk, behind the top's fclk test mux and tree. The partition's own shift
-# constraints time the paths between its two sides with both pins at one
-# time; flat timing of both levels missed their hold at FF by up to 14 ps
-# where the fclk pin came 10 to 16 ps after the scan_clk pin. Each scan_clk
-# pin therefore gets delay buffers until it follows its fclk pin by the
-# aim below, within half a buffer, at FF. In the functional modes the pin
-# carries no clock.
-set scan_pin_aim 6
-
-proc scan_arrival {iterm} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  estimate_parasitics -placement
-  with_output_to_variable text {report_arrival -scene $::fast_corner -digits 3 $pin}
-  if {![regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "cts: no rising scan_clk arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "bdc_channel"} {
-    continue
-  }
-  set scan_iterm [$inst findITerm scan_clk]
-  set aim        [expr {[scan_arrival [$inst findITerm fclk]] + $scan_pin_aim}]
-  set before     [scan_arrival $scan_iterm]
-  set delays     0
-  while {$delays < 8} {
-    set arrival [scan_arrival $scan_iterm]
-    set step    [expr {$delays == 0 ? 10.0 : ($arrival - $before) / $delays}]
-    if {$arrival >= $aim - $step / 2.0} {
-      break
-    }
-    insert_buffer -load_pins [get_pins "[$inst getName]/scan_clk"] \
-      -buffer_cell $clock_delay_buffer -buffer_name scan_clock_delay -net_name scan_clock_delay
-    incr delays
-  }
-  puts [format "cts: %s/scan_clk from %.1f to %.1f ps at %s, aim %.1f ps (its fclk pin and %.0f ps), %d delay buffers" \
-          [$inst getName] $before [scan_arrival $scan_iterm] $fast_corner $aim $scan_pin_aim $delays]
-}
-
 # ---------------------------------------------------------------- port budgets
 # Port delays count from the mean clock arrival at the port registers once
 # the tree stands, so the constraints are read again.

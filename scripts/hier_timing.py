@@ -122,13 +122,20 @@ def main():
     sessions = []
 
     for folder in args.sessions:
-        needed = [folder / "summary.txt", folder / "sinks.txt", folder / "session.log"]
+        needed = [folder / "summary.txt", folder / "sinks.txt", folder / "sinks_nominal.txt",
+                  folder / "session.log"]
         missing = [str(path) for path in needed if not path.is_file()]
         if missing:
             failures.append(f"FAIL input: {', '.join(missing)} missing, so the session did not run")
             continue
         summary = read_summary(folder / "summary.txt")
         sinks = read_sinks(folder / "sinks.txt")
+        nominal = read_sinks(folder / "sinks_nominal.txt")
+        if set(nominal) != set(sinks) or any(len(nominal[key]) != len(sinks[key]) for key in sinks):
+            failures.append(f"FAIL input: {folder / 'sinks_nominal.txt'} does not hold the sinks of "
+                            f"{folder / 'sinks.txt'}")
+            continue
+        summary["nominal"] = nominal
         partitions = sorted({level for _, level in sinks} - {"top"})
         messages, accepted, parasitics = read_messages(folder / "session.log", partitions)
         summary["parasitics"] = parasitics
@@ -214,11 +221,13 @@ def main():
     print("Clock insertion and skew (ps)")
     print()
     print("  Arrival of the rising edge at every register and SRAM clock pin, from the clock's")
-    print("  source port through both levels, with the 5% early and late derates and no CRPR.")
-    print("  Earliest is the smallest early arrival, latest the largest late arrival. Skew is")
-    print("  latest minus earliest over all sinks of the clock in the level, which is stricter")
-    print("  than the skew between related registers. Across levels it is the larger of the two")
-    print("  differences between the top's fclk sinks and one partition's. Insertion is judged")
+    print("  source port through both levels. Skew is the latest arrival less the earliest over")
+    print("  all sinks of the clock in the level, which is stricter than the skew between related")
+    print("  registers, taken without the constraints' 5% early and late derates (which every")
+    print("  path takes as a margin, and which would add a tenth of the insertion); 'derated'")
+    print("  shows the same spread with them and no CRPR. Across levels it is the larger of the")
+    print("  two differences between the top's fclk sinks and one partition's. Insertion is the")
+    print("  latest late arrival with the derates. Insertion is judged")
     print(f"  for fclk and the channel clocks (*_mux), skew for every functional clock, both at {args.slow};")
     print(f"  {', '.join(sorted(report_only))} is shown only, since the targets concern the functional clocks.")
     if dry_run:
@@ -226,16 +235,16 @@ def main():
         print("  the figures that involve the top show only how the check works.")
     print()
     header = (f"  {'mode':<11}{'corner':<7}{'clock':<13}{'level':<15}{'sinks':>7}{'earliest':>10}"
-              f"{'latest':>9}{'skew':>8}{'limit':>7}  verdict")
+              f"{'latest':>9}{'skew':>8}{'derated':>9}{'limit':>7}  verdict")
     print(header)
 
-    def row(mode, corner, clock, level, count, earliest, latest, skew, limit, verdict):
+    def row(mode, corner, clock, level, count, earliest, latest, skew, derated, limit, verdict):
         count_text = f"{count:>7d}" if count is not None else f"{'':>7}"
         earliest_text = f"{earliest:>10.1f}" if earliest is not None else f"{'':>10}"
         latest_text = f"{latest:>9.1f}" if latest is not None else f"{'':>9}"
         limit_text = f"{limit:>7.0f}" if limit is not None else f"{'':>7}"
         print(f"  {mode:<11}{corner:<7}{clock:<13}{level:<15}{count_text}{earliest_text}"
-              f"{latest_text}{skew:>8.1f}{limit_text}  {verdict}")
+              f"{latest_text}{skew:>8.1f}{derated:>9.1f}{limit_text}  {verdict}")
 
     for summary, sinks, _, _ in sessions:
         mode, corner = summary["mode"], summary["corner"]
@@ -247,10 +256,13 @@ def main():
             insertion_clock = clock == "fclk" or clock.endswith("_mux")
             worst_late = max((entry for level in levels for entry in sinks[(clock, level)]),
                              key=lambda entry: entry[1])
+            nominal = summary["nominal"]
             for level in levels:
                 entries = sinks[(clock, level)]
-                early, late = spread(entries)
+                derated_early, derated_late = spread(entries)
+                early, late = spread(nominal[(clock, level)])
                 skew = late[1] - early[0]
+                derated = derated_late[1] - derated_early[0]
                 verdict = "shown"
                 if judged:
                     verdict = "ok"
@@ -259,17 +271,21 @@ def main():
                         failures.append(f"FAIL skew within {level}: {clock} in {mode} at {corner}, "
                                         f"latest at {late[2]}, earliest at {early[2]}, "
                                         f"{skew:.1f} ps over {args.max_skew_ps:.0f} ps")
-                row(mode, corner, clock, level, len(entries), early[0], late[1], skew,
+                row(mode, corner, clock, level, len(entries), early[0], late[1], skew, derated,
                     args.max_skew_ps, verdict)
 
             # fclk sinks of the top against those of each partition
             if clock == "fclk" and "top" in levels:
-                top_early, top_late = spread(sinks[(clock, "top")])
+                top_early, top_late = spread(nominal[(clock, "top")])
+                derated_top_early, derated_top_late = spread(sinks[(clock, "top")])
                 for level in levels:
                     if level == "top":
                         continue
-                    early, late = spread(sinks[(clock, level)])
+                    early, late = spread(nominal[(clock, level)])
                     cross = max(late[1] - top_early[0], top_late[1] - early[0])
+                    derated_early, derated_late = spread(sinks[(clock, level)])
+                    derated = max(derated_late[1] - derated_top_early[0],
+                                  derated_top_late[1] - derated_early[0])
                     verdict = "shown"
                     if judged:
                         verdict = "ok"
@@ -277,7 +293,7 @@ def main():
                             verdict = "OVER"
                             failures.append(f"FAIL skew across top and {level}: {clock} in {mode} at "
                                             f"{corner}, {cross:.1f} ps over {args.max_cross_skew_ps:.0f} ps")
-                    row(mode, corner, clock, f"top~{level}", None, None, None, cross,
+                    row(mode, corner, clock, f"top~{level}", None, None, None, cross, derated,
                         args.max_cross_skew_ps, verdict)
 
             if insertion_clock:
@@ -290,7 +306,7 @@ def main():
                                         f"{worst_late[2]}, {worst_late[1]:.1f} ps over "
                                         f"{args.max_insertion_ps:.0f} ps")
                 print(f"  {mode:<11}{corner:<7}{clock:<13}{'insertion':<15}{'':>7}{'':>10}"
-                      f"{worst_late[1]:>9.1f}{'':>8}{args.max_insertion_ps:>7.0f}  {verdict}")
+                      f"{worst_late[1]:>9.1f}{'':>8}{'':>9}{args.max_insertion_ps:>7.0f}  {verdict}")
     print()
 
     # ------------------------------------------------------------ verdict

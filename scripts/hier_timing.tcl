@@ -699,33 +699,46 @@ foreach clock [all_clocks] {
   dict set half_period [get_full_name $clock] [expr {[get_property $clock period] / 2.0}]
 }
 
-set channel [open [file join $out_dir sinks.txt] w]
-puts $channel "# clock level early_ps late_ps pin"
-set sink_count 0
-foreach pin [all_registers -clock_pins] {
-  set name  [get_full_name $pin]
-  set level top
-  set first [lindex [split $name /] 0]
-  if {[lsearch -exact $instances $first] >= 0 && [string first / $name] >= 0} {
-    set level $first
-  }
-  sta::redirect_string_begin
-  report_arrival -digits 2 $pin
-  set text [sta::redirect_string_end]
-  foreach line [split $text "\n"] {
-    if {![regexp {^\((\S+) ([\^v])\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> clock edge early late]} {
-      continue
+# Each sink's early and late arrival goes to FILE; SINK_COUNT counts the
+# clock pins.
+proc hier::write_sinks {path instances} {
+  set channel [open $path w]
+  puts $channel "# clock level early_ps late_ps pin"
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set name  [get_full_name $pin]
+    set level top
+    set first [lindex [split $name /] 0]
+    if {[lsearch -exact $instances $first] >= 0 && [string first / $name] >= 0} {
+      set level $first
     }
-    if {$edge eq "v"} {
-      set shift [dict get $half_period $clock]
-      set early [expr {$early - $shift}]
-      set late  [expr {$late - $shift}]
+    sta::redirect_string_begin
+    report_arrival -digits 2 $pin
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![regexp {^\((\S+) ([\^v])\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> clock edge early late]} {
+        continue
+      }
+      if {$edge eq "v"} {
+        set shift [dict get $::half_period $clock]
+        set early [expr {$early - $shift}]
+        set late  [expr {$late - $shift}]
+      }
+      puts $channel [format "%s %s %.2f %.2f %s" $clock $level $early $late $name]
     }
-    puts $channel [format "%s %s %.2f %.2f %s" $clock $level $early $late $name]
+    incr count
   }
-  incr sink_count
+  close $channel
+  return $count
 }
-close $channel
+
+# With the constraints' derates (insertion is judged on these), then
+# without them: the derates are a margin that every path takes, and they
+# would add a tenth of the insertion to every spread of arrivals, so skew
+# is judged on the arrivals as the tree gives them.
+set sink_count [hier::write_sinks [file join $out_dir sinks.txt] $instances]
+unset_timing_derate
+hier::write_sinks [file join $out_dir sinks_nominal.txt] $instances
 
 # ---------------------------------------------------------------- summary
 set channel [open [file join $out_dir summary.txt] w]

@@ -30,6 +30,15 @@ proc pnr_hook_repair {{area_per_period {}}} {
   set_opt_config {*}$options
 }
 
+# ---------------------------------------------------------------- layers of given nets
+# NETS keep to the routing layers LAYERS (as "M2-M5"), as far as the
+# router can; later buffers on them take the range over.
+proc pnr_hook_net_layers {nets layers} {
+  if {[llength $nets] > 0} {
+    set_net_routing -layers $layers $nets
+  }
+}
+
 # ---------------------------------------------------------------- clock trees
 # Leaf clock gates may be copied, each copy nearer its registers. Built
 # without copies, both levels read 14.9% of idle over full-load power

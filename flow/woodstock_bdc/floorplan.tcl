@@ -88,6 +88,7 @@ lassign [master_size fakeram_256x64] sram_width sram_height
 
 set channel         2.160
 set core_margin     1.080
+set partition_y     2.160
 set top_util        0.52
 set top_strip       100.0
 set sram_clearance  2.160
@@ -128,9 +129,10 @@ set strip_min [expr {$sram_clearance + $sram_height}]
 if {$strip < $strip_min} {
   set strip $strip_min
 }
-set die_height [expr {ceil(($partition_height + $strip + $core_margin) / $row_height - 1e-6) * $row_height}]
-set built_strip [expr {$die_height - $core_margin - $partition_height}]
-set start_util  [expr {($std_area + $sram_area) / ($die_width * $built_strip + $channels * $partition_height)}]
+set partition_top [expr {$partition_y + $partition_height}]
+set die_height [expr {ceil(($partition_top + $strip + $core_margin) / $row_height - 1e-6) * $row_height}]
+set built_strip [expr {$die_height - $core_margin - $partition_top}]
+set start_util  [expr {($std_area + $sram_area) / ($die_width * ($built_strip + $partition_y) + $channels * $partition_height)}]
 puts [format "floorplan: standard cells %.0f um2, SRAMs %.0f um2, strip %.2f um (%.2f um at %.0f%%), die %.3f x %.3f um, top utilization %.1f%%" \
   $std_area $sram_area $built_strip $planned_strip [expr {100 * $top_util}] $die_width $die_height [expr {100 * $start_util}]]
 
@@ -142,31 +144,86 @@ initialize_floorplan \
   -core_area [list 0 0 $die_width [expr {$die_height - $core_margin}]]
 source [file join $kit::platform openRoad make_tracks.tcl]
 
-# The partitions' north pins on M5 are 84 nm tall, and the router reaches
-# them with a via from M6 on an M6 track. On the kit's M6 tracks (offset
-# 16 nm, pitch 64 nm) the nearest track puts the via's M5 plate 7 nm below
-# the pin, into the partition's obstruction: 684 shorts and spacing
-# violations, one at each pin reached that way. Moved by a quarter pitch,
-# a track runs through the middle of every such pin (checked below, once
-# the partitions stand).
-set m6_track_offset 0.032
-if {[info exists ::env(TOP_M6_TRACK_OFFSET)]} {
-  set m6_track_offset $::env(TOP_M6_TRACK_OFFSET)
-}
-odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer M6]]
-make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset $m6_track_offset -y_pitch 0.064
-
 # ---------------------------------------------------------------- partitions
-# Partition 0 at the west, all four upright (R0), their south edges on the
-# die edge. A mirrored copy cannot have both its M3 and its M5 pins on the
+# Partition 0 at the west, all four upright (R0), their south edges 2.16 um
+# above the die edge. The band below them holds a buffer for each DFI port
+# (four rows of cells, and the 1.08 um that rows keep from a macro): the
+# sign-off puts a buffer between every port that switches and what it
+# meets, and a port drawn straight over a partition pin also had no wire,
+# hence no parasitics. A mirrored copy cannot have both its M3 and its M5 pins on the
 # top's tracks (the two pitches leave no common place for it), and the
 # router then finds no access to the pins of the layer left off its tracks.
 # The return FIFOs therefore sit in the east half of every partition.
 for {set index 0} {$index < 4} {incr index} {
   set inst [dict get $partition_by_index $index]
-  place_macro -macro_name [$inst getName] -location [list [lindex $partition_x $index] 0] \
+  place_macro -macro_name [$inst getName] -location [list [lindex $partition_x $index] $partition_y] \
     -orientation R0 -exact
 }
+
+# The partitions' M5 pins on their north and south edges are 84 nm tall,
+# and the router reaches them with a via from M6 on an M6 track. On the
+# kit's M6 tracks (offset 16 nm, pitch 64 nm) the nearest track put the
+# via's M5 plate 7 nm outside each north pin, into the partition's
+# obstruction: 684 shorts and spacing violations, one at each pin reached
+# that way. The M6 tracks take the offset at the middle of those that put a
+# track through the middle 30 nm of every such pin (checked below).
+set via56 [$tech findVia VIA56]
+set plate_half 0
+foreach box [$via56 getBoxes] {
+  if {[[$box getTechLayer] getName] eq "M5"} {
+    set plate_half [expr {max($plate_half, ([$box yMax] - [$box yMin]) / 2)}]
+  }
+}
+if {$plate_half == 0} {
+  error "floorplan: the via VIA56 has no M5 plate"
+}
+proc edge_m5_windows {} {
+  set windows {}
+  foreach inst $::partitions {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set pin [$iterm getBBox]
+      if {[$pin yMax] != [$box yMax] && [$pin yMin] != [$box yMin]} {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] eq "M5"} {
+            lappend windows [list [expr {[$pin yMin] + $::plate_half}] [expr {[$pin yMax] - $::plate_half}]]
+          }
+        }
+      }
+    }
+  }
+  return $windows
+}
+set m6_step     [um 0.064]
+set m6_windows  [lsort -unique [edge_m5_windows]]
+set m6_feasible {}
+for {set offset 0} {$offset < $m6_step} {incr offset} {
+  set fits 1
+  foreach window $m6_windows {
+    lassign $window low high
+    set track [expr {$offset + (($low - $offset + $m6_step - 1) / $m6_step) * $m6_step}]
+    if {$track > $high} {
+      set fits 0
+      break
+    }
+  }
+  if {$fits} {
+    lappend m6_feasible $offset
+  }
+}
+if {[llength $m6_feasible] == 0} {
+  error "floorplan: no M6 track offset puts a track through every partition edge pin on M5"
+}
+set m6_track_offset [expr {[lindex $m6_feasible [expr {[llength $m6_feasible] / 2}]] / double($dbu)}]
+if {[info exists ::env(TOP_M6_TRACK_OFFSET)]} {
+  set m6_track_offset $::env(TOP_M6_TRACK_OFFSET)
+}
+puts [format "floorplan: M6 track offset %.3f um, of %d that fit" $m6_track_offset [llength $m6_feasible]]
+odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer M6]]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset $m6_track_offset -y_pitch 0.064
 
 # Every partition pin on M3 and M5 must lie on a track of its layer.
 foreach layer_name {M3 M5} {
@@ -190,25 +247,16 @@ foreach layer_name {M3 M5} {
   }
 }
 
-# Every partition pin on M5 at the north edge must hold a via from M6 on an
-# M6 track, with the via's M5 plate inside the pin.
-set via56 [$tech findVia VIA56]
-set plate_half 0
-foreach box [$via56 getBoxes] {
-  if {[[$box getTechLayer] getName] eq "M5"} {
-    set plate_half [expr {max($plate_half, ([$box yMax] - [$box yMin]) / 2)}]
-  }
-}
-if {$plate_half == 0} {
-  error "floorplan: the via VIA56 has no M5 plate"
-}
+# Every partition pin on M5 at the north or south edge must hold a via
+# from M6 on an M6 track, with the via's M5 plate inside the pin.
 set m6_grid [$block findTrackGrid [$tech findLayer M6]]
 set m6_y    [$m6_grid getGridY]
 set m6_step [expr {[lindex $m6_y 1] - [lindex $m6_y 0]}]
 set m6_first [lindex $m6_y 0]
-set north_pins 0
+set edge_pins 0
 foreach inst $partitions {
-  set top_edge [[$inst getBBox] yMax]
+  set top_edge    [[$inst getBBox] yMax]
+  set bottom_edge [[$inst getBBox] yMin]
   foreach iterm [$inst getITerms] {
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach box [$mpin getGeometry] {
@@ -217,10 +265,10 @@ foreach inst $partitions {
         }
         set low  [expr {[[$iterm getBBox] yMin] + $plate_half}]
         set high [expr {[[$iterm getBBox] yMax] - $plate_half}]
-        if {[[$iterm getBBox] yMax] != $top_edge} {
+        if {[[$iterm getBBox] yMax] != $top_edge && [[$iterm getBBox] yMin] != $bottom_edge} {
           continue
         }
-        incr north_pins
+        incr edge_pins
         set track [expr {$m6_first + (($low - $m6_first + $m6_step - 1) / $m6_step) * $m6_step}]
         if {$track > $high} {
           error "floorplan: [$inst getName]/[[$iterm getMTerm] getName] holds no via from an M6 track"
@@ -229,7 +277,7 @@ foreach inst $partitions {
     }
   }
 }
-puts "floorplan: $north_pins north M5 partition pins, each with an M6 track through it"
+puts "floorplan: $edge_pins M5 partition pins on the north and south edges, each with an M6 track through it"
 
 # ---------------------------------------------------------------- SRAM banks
 # Each bank is two mirrored pairs: the west SRAM of a pair is MY and the east
@@ -254,8 +302,8 @@ set south_share 1.0
 if {[info exists ::env(TOP_SOUTH_SHARE)]} {
   set south_share $::env(TOP_SOUTH_SHARE)
 }
-set free_height [expr {$die_height - $core_margin - $sram_height - $partition_height}]
-set sram_y      [expr {$partition_height + $south_share * $free_height}]
+set free_height [expr {$die_height - $core_margin - $sram_height - $partition_top}]
+set sram_y      [expr {$partition_top + $south_share * $free_height}]
 set sram_y      [expr {floor($sram_y / $row_height) * $row_height}]
 
 foreach bank {0 1} {
@@ -310,7 +358,7 @@ proc hard_blockage {x1 y1 x2 y2} {
 }
 for {set index 1} {$index < 4} {incr index} {
   set x [expr {[lindex $partition_x [expr {$index - 1}]] + $partition_width}]
-  hard_blockage $x 0 [lindex $partition_x $index] $partition_height
+  hard_blockage $x $partition_y [lindex $partition_x $index] $partition_top
 }
 
 # A band above the partitions is kept free of logic (a soft blockage, so
@@ -322,7 +370,7 @@ if {[info exists ::env(TOP_PIN_BAND)]} {
   set pin_band $::env(TOP_PIN_BAND)
 }
 if {$pin_band > 0} {
-  set band [hard_blockage 0 $partition_height $die_width [expr {$partition_height + $pin_band}]]
+  set band [hard_blockage 0 $partition_top $die_width [expr {$partition_top + $pin_band}]]
   $band setSoft
 }
 
@@ -339,8 +387,8 @@ tapcell \
   -row_min_width  5.0
 
 # ---------------------------------------------------------------- DFI pins
-# A DFI port is the partition's own pin carried to the die edge: the top's pin
-# is drawn on the same layer and track, over the partition pin's shape.
+# A DFI port stands on the die edge below its partition pin, on the same
+# layer and track; its buffer stands in the rows between them.
 foreach index {0 1 2 3} {
   set inst [dict get $partition_by_index $index]
   foreach iterm [$inst getITerms] {
@@ -400,9 +448,9 @@ set_io_pin_constraint -pin_names $l2_ports \
 set_io_pin_constraint -pin_names $north_ports \
   -region [format "top:%.3f-%.3f" [expr {$centre - 2}] [expr {$centre + 2}]]
 set_io_pin_constraint -pin_names $west_ports \
-  -region [format "left:%.3f-%.3f" $partition_height $die_height]
+  -region [format "left:%.3f-%.3f" $partition_top $die_height]
 set_io_pin_constraint -pin_names $east_ports \
-  -region [format "right:%.3f-%.3f" $partition_height $die_height]
+  -region [format "right:%.3f-%.3f" $partition_top $die_height]
 set_io_pin_constraint -pin_names $south_ports \
   -region [format "bottom:%.3f-%.3f" $south_begin $south_end]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1.0

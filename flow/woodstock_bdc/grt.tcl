@@ -11,6 +11,7 @@ flow_load $build_dir 4_cts
 flow_hook design
 top_read_constraints $::env(TOP_SDC)
 flow_route_adjustments
+top_dfi_net_layers
 
 # ---------------------------------------------------------------- global route
 # The route may end with a few hundred gcell edges over the capacity that

@@ -20,6 +20,7 @@ flow_load $build_dir 5_grt
 flow_hook design
 top_read_constraints $::env(MODE_SDC)
 flow_route_adjustments
+top_dfi_net_layers
 global_route -allow_congestion
 estimate_parasitics -global_routing
 

@@ -17,6 +17,13 @@ source [file join $kit::platform setRC.tcl]
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# ---------------------------------------------------------------- port buffers
+# Every port that switches gets a buffer of its own, which the placer puts
+# beside it: the sign-off asks for one between each port and the cell or
+# partition pin that it meets. Those of the DFI ports go to the rows under
+# the partitions, between the port on the die edge and the partition pin.
+buffer_ports -inputs -outputs
+
 # ---------------------------------------------------------------- global placement
 # A target density well under that of the 52% outline (0.62), so that the
 # logic spreads over the strip and leaves room for the buses along the

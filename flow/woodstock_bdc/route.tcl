@@ -11,6 +11,7 @@ flow_load $build_dir 5_grt
 flow_hook design
 top_read_constraints $::env(TOP_SDC)
 flow_route_adjustments
+top_dfi_net_layers
 
 # ---------------------------------------------------------------- guides
 global_route -allow_congestion

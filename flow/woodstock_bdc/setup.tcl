@@ -131,6 +131,34 @@ foreach threshold $kit::thresholds {
   lappend fill_cells FILLER_ASAP7_75t_$threshold FILLERxp5_ASAP7_75t_$threshold
 }
 
+# ---------------------------------------------------------------- DFI nets
+# The nets between the DFI port buffers and the partitions' south pins
+# climb straight up through the rows under the partitions. Left free, the
+# router reached some pins from M7 with a jog on M6 along the partition
+# edge, where neighbouring jogs broke the end-of-line rules (26
+# violations); they keep to M2 to M5.
+proc top_partition_dfi_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "bdc_channel"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match dfi_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend nets [get_nets [[$iterm getNet] getName]]
+      }
+    }
+  }
+  return $nets
+}
+
+proc top_dfi_net_layers {} {
+  set nets [top_partition_dfi_nets]
+  if {![flow_hook net_layers $nets M2-M5]} {
+    puts "flow: the router takes no layer range for single nets; the DFI nets are free"
+  }
+}
+
 # ---------------------------------------------------------------- constraints behind the tree
 # The DFI budgets count from clock arrivals that the constraints measure
 # when they are read, so they are read once with ideal budgets, the wires

@@ -18,8 +18,10 @@ the plan. Rows 1 to 14 come from that review. Rows 15 to 19 come from a
 second review, made after the floorplan and the reset design changed. Rows
 20 to 25 come from a third review, of the taller top outline that the
 global route called for (12.1); row 26 records the change of the partitions'
-orientation that followed in detailed routing (12.2). Section
-numbers refer to the Woodstock-BDC Specification.
+orientation that followed in detailed routing (12.2), and rows 27 to 30 the
+changes that the top's detailed route and its first whole sign-off run
+called for (12.1, 12.3). Section numbers refer to the Woodstock-BDC
+Specification.
 
 A finding is high when it loses or corrupts data, deadlocks, or cannot be
 built, and medium when it fails a check or a target without losing data.
@@ -317,4 +319,45 @@ row names what is still missing.
      - Floorplan stage's track check, detailed route with no violation,
        sign-off routing group and top slack
      - open until the top is routed
-
+   * - 27
+     - The router's repair buffered 33,904 nets into and over the partitions
+       against crosstalk with 40,396 cells, which no limit asks for; they
+       crowded the buses along the partitions' north edges, where the
+       detailed route left 9,393 violations, and setup missed by 218 ps.
+     - high
+     - The crosstalk buffering is turned off at the top (a hook of the tools
+       folder); setup at global route then read +13.8 ps and the top ended
+       with 62,001 cells instead of 95,964.
+     - Detailed route with no violation, sign-off routing and slack
+     - closed: 0 router violations, routing and slack passed
+   * - 28
+     - Each 84 nm M5 pin on a partition edge is reached by a via from an M6
+       track; on the kit's tracks the via's M5 plate stood 7 nm outside the
+       north pins, in the partition's obstruction (687 violations).
+     - high
+     - The M6 tracks take an offset that puts a track through the middle of
+       every M5 pin on the partitions' north and south edges; the floorplan
+       fails where none does (12.3).
+     - Floorplan stage's check (fails at an offset of 48 nm), detailed route
+       with no violation
+     - closed
+   * - 29
+     - The DFI ports were drawn over the partitions' pins: 2,354 ports met a
+       partition pin with no buffer, and 2,344 nets had no wire and so no
+       parasitics, which sign-off fails (electrical, parasitics).
+     - high
+     - The partitions stand 2.16 um above the die edge, with rows below
+       them for a buffer at each DFI port; every port gets a buffer, the M5
+       straps there stop 1 um short of the partitions and the nets up to the
+       partitions keep to M2 to M5 (12.1, 12.3).
+     - Sign-off electrical and parasitics at the top
+     - open until the second whole sign-off run of the top ends
+   * - 30
+     - The grid's stacks from M5 to M8 had V6 cuts 34 nm apart and M6 plates
+       1.57 um across (50,534 and 798 DRC markers), and VSS dropped 3.7% at
+       the north edge, 53 um from its last of three bump rows.
+     - medium
+     - Cuts 80 nm apart in at most six rows; bump rows centred on the die's
+       height, four for each rail (12.3).
+     - Sign-off drc and ir at the top
+     - open until the second whole sign-off run of the top ends

@@ -543,7 +543,9 @@ where the 907-bit command bus to all four partitions and the four 270-bit
 return buses run to about 1,200 pins on each edge, and at the ends of the SRAM
 row. No strip under 100 um routed in the trials of the route trial record. The
 block is therefore built as below, and both the 3:1 outline and the 52% start
-are missed.
+are missed. The partitions stand 2.16 um above the south edge: the rows below
+them hold a buffer for each DFI port, since every port that switches meets a
+buffer of its own (section 12.3).
 
 ====================  ================================================  =======================
 Item                  Derivation                                        Value
@@ -551,10 +553,12 @@ Item                  Derivation                                        Value
 Partition outline     376 rows of 0.27 um, 1,882 sites of 0.054 um       101.628 x 101.52 um
 Channel width         a whole number of sites and of M3 and M5 tracks   2.16 um
 Strip height          from the route trials                             100.17 um
-Die                   (4 x 101.628 + 3 x 2.16) by (101.52 + 100.17      412.992 x 202.77 um
-                      + 1.08 north margin)                              (2.0:1)
-Top utilization       (5,972 + 5,618) / (412.992 x 100.17 + 3 x 2.16    27.6%
-                      x 101.52)
+Port buffer rows      four rows and the 1.08 um that rows keep from     2.16 um
+                      a macro, under the partitions
+Die                   (4 x 101.628 + 3 x 2.196) by (2.16 + 101.52 +     413.1 x 204.93 um
+                      100.17 + 1.08 north margin)                       (2.0:1)
+Top utilization       (5,972 + 5,618) / (413.1 x (100.17 + 2.16) + 3   27.0%
+                      x 2.196 x 101.52)
 ====================  ================================================  =======================
 
 12.2 Top strip
@@ -616,7 +620,8 @@ Pins                            Place
 L2 request and response         North edge, 390 um about its centre (x = 11.5 to 401.5 um),
 (1,151)                         on M5 and M7
 ``fclk``, ``f_rst_n``           North edge, centre
-DFI of channel *n* (586 each)   South edge, the partition's own pins at the die edge
+DFI of channel *n* (586 each)   South edge, below the partition's own pins, on the same layer
+                                and track, each with a buffer in the rows under the partition
 ``mclk_hi``, ``mclk_lo``,       South edge, in the gap between partitions 1 and 2
 ``m_rst_n``
 Register port and scan (148)    West edge of the strip (100 um), on M4 and M6; the scan bits of
@@ -630,7 +635,14 @@ M5. The top level has signals on M1 to M7 and its supply mesh on M8 and M9. Via
 stacks drop from the mesh to the partitions' M5 supply pins, to M5 straps laid
 over the SRAMs, which join the macros' M4 supply stripes (0.768 um apart), and
 to the top's rails. The mesh is fed at bump sites that the power-grid script
-states, not over all its straps.
+states, not over all its straps: 16 um pads on a 50 um pitch for each rail,
+each VSS bump between four VDD bumps, in rows centred on the die's height
+(four rows for each rail, none over 40 um from an edge). The stacks from M5
+to M8 use cuts 80 nm apart in at most six rows, which keeps the V6 cuts and
+the M6 plates within the rules. In the rows under the partitions the M5
+straps stop 1 um short of the partitions, and the nets from the port
+buffers to the partitions' south pins keep to M2 to M5, so that each pin is
+reached from below.
 
 13. Budgets
 ===========

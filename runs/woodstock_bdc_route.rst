@@ -124,3 +124,12 @@ No sign-off run has read the top. Flat timing across the levels, the
 top's IR drop and idle power with the top's parasitics need a SPEF, which
 the shorts prevent. The GDS was merged with the partition's own GDS and has
 not been through DRC or LVS.
+
+4. Continued
+============
+
+The causes of the violations and of the setup miss were found afterwards:
+the router's own buffering against crosstalk put the 11,700 buffers on the
+buses, and the kit's M6 tracks left the vias to the partitions' M5 pins
+partly outside them. Both are fixed, and the top routes with no violation;
+runs/woodstock_bdc_signoff.rst records those runs and the top's sign-off.

@@ -161,12 +161,14 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # The partitions' M5 pins on their north and south edges are 84 nm tall,
-# and the router reaches them with a via from M6 on an M6 track. On the
-# kit's M6 tracks (offset 16 nm, pitch 64 nm) the nearest track put the
-# via's M5 plate 7 nm outside each north pin, into the partition's
-# obstruction: 684 shorts and spacing violations, one at each pin reached
-# that way. The M6 tracks take the offset at the middle of those that put a
-# track through the middle 30 nm of every such pin (checked below).
+# and the router reaches them with a via from M6 on an M6 track. With the
+# partitions on the die edge, the kit's M6 tracks (offset 16 nm, pitch 64
+# nm) put the via's M5 plate 7 nm outside each north pin, into the
+# partition's obstruction: 684 shorts and spacing violations, one at each
+# pin reached that way. The M6 tracks take the offset at the middle of
+# those that put a track through the middle 30 nm of every such pin
+# (checked below; TOP_M6_TRACK_OFFSET sets one for a trial, and 48 nm
+# fails the check).
 set via56 [$tech findVia VIA56]
 set plate_half 0
 foreach box [$via56 getBoxes] {

@@ -160,7 +160,7 @@ row names what is still missing.
        upright mirrored pairs in a 46 um strip, where 2 um gaps between the
        partitions restore 52% at the top (12.1).
      - Floorplan check in CI, first top-level route of the strip
-     - open: the top's global route overflows (run record of the route trial)
+     - open: the 52% outline does not route; the taller strip routes clean, and the misses stand in row 20
    * - 12
      - Eight 5 mW SRAMs packed in one row give about 5 W/mm\ :sup:`2`. With
        bumps at a 50 um pitch the static drop reaches about 3.6%, against a top
@@ -171,7 +171,7 @@ row names what is still missing.
        SRAM current. Each bank again puts about 4.6 W/mm\ :sup:`2` into its
        area, so bump sites are placed over both banks (13).
      - Sign-off IR-drop check at both levels with the stated bump sites
-     - open: IR drop not yet run
+     - closed: the top's IR drop at sign-off is 2.39% with the bump rows of row 30
    * - 13
      - Upright SRAMs covered 86 um of the 94 um north edges of partitions 1 and
        2, where about 1,200 pins could then be reached only on M5.
@@ -182,7 +182,7 @@ row names what is still missing.
        partition 0 has 1,430 pin sites for its 1,206 pins (12.3).
      - Pin-side check of the floorplan check in CI, top-level global route with
        no overflow along the partition edges
-     - open: the top's global route overflows in the band above the partitions
+     - closed: row 23 covers it; the top routes with no violation
    * - 14
      - About 3,700 flops sit on the partition's fclk side, more than its two
        chains of 1,500 flops can take.
@@ -199,7 +199,7 @@ row names what is still missing.
        channels, in a 46 um strip. The channels between partitions narrow to
        about 2 um, which keeps the top at 52% on a 374 x 140 um die (12).
      - Floorplan check in CI (macro orientation), DRC at sign-off
-     - open: DRC not yet run
+     - closed: the top's DRC at sign-off passed, with the SRAMs upright
    * - 16
      - S1 reserves the last free command entry for an accepted write in the
        same cycle as the split engine, counting on its own, takes it for a
@@ -248,7 +248,7 @@ row names what is still missing.
        (4.3).
      - Bench run resets (minimum length, in each cycle of a transfer between
        clocks), four-state reset simulation, sign-off crossing check
-     - open: bench and four-state runs pass; crossing check not yet run
+     - closed: crossing checks passed at both levels
    * - 20
      - The taller strip builds a die of 412.992 x 202.770 um, about 2.0:1
        against the required 3:1, 31% more area and 47.8 um more depth behind
@@ -270,7 +270,7 @@ row names what is still missing.
        no edge short of tracks) and both figures are recorded; the reason now
        names the ports on M7. A clean detailed route decides.
      - Route trial record, the router's check after detailed routing
-     - open until the top is routed
+     - closed: the detailed route has no violation and sign-off routing passed
    * - 22
      - The floorplan script cited a route trial record that did not hold the
        trials it relied on.
@@ -288,7 +288,7 @@ row names what is still missing.
        of its tracks (a hook in the flow fails otherwise) and a detailed route
        with no router or antenna violation.
      - Global route hook, the router's check, sign-off routing group
-     - open until the top is routed
+     - closed: no gcell edge short of tracks, no router violation, sign-off routing passed
    * - 24
      - Setup at the new outline was shown only at global route with ideal
        clocks (-21 ps).
@@ -296,7 +296,7 @@ row names what is still missing.
      - Repair after the tree and on global routes in each mode, then routed
        repair.
      - Routed setup at SS in func_hi and func_lo, sign-off slack, flat timing
-     - open until the top is routed
+     - closed: sign-off slack +15.0 ps setup and +10.0 ps hold; flat timing meets func_hi and func_lo (its scan_shift hold miss stands in the pending list)
    * - 25
      - The specification, the integration notes and the README still gave the
        52% outline, a band above the SRAMs for S0 and S5, and L2 pins over the
@@ -318,7 +318,7 @@ row names what is still missing.
        and 3 then lie in their east halves, 50 um further from the arbiter.
      - Floorplan stage's track check, detailed route with no violation,
        sign-off routing group and top slack
-     - open until the top is routed
+     - closed: no router violation, sign-off routing and slack passed
    * - 27
      - The router's repair buffered 33,904 nets into and over the partitions
        against crosstalk with 40,396 cells, which no limit asks for; they
@@ -351,7 +351,7 @@ row names what is still missing.
        straps there stop 1 um short of the partitions and the nets up to the
        partitions keep to M2 to M5 (12.1, 12.3).
      - Sign-off electrical and parasitics at the top
-     - open until the second whole sign-off run of the top ends
+     - open: electrical and parasitics passed at sign-off; the rows under the partitions make OpenROAD's placement check stop with an internal error (pending, tool fault)
    * - 30
      - The grid's stacks from M5 to M8 had V6 cuts 34 nm apart and M6 plates
        1.57 um across (50,534 and 798 DRC markers), and VSS dropped 3.7% at
@@ -360,4 +360,4 @@ row names what is still missing.
      - Cuts 80 nm apart in at most six rows; bump rows centred on the die's
        height, four for each rail (12.3).
      - Sign-off drc and ir at the top
-     - open until the second whole sign-off run of the top ends
+     - closed: drc and ir passed at sign-off

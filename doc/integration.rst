@@ -11,12 +11,13 @@ Woodstock-BDC Integration Notes
 1. Placement
 ============
 
-Woodstock-BDC is a hard block of 412.992 x 202.77 um (about 2.0:1), which the
+Woodstock-BDC is a hard block of 413.1 x 204.93 um (about 2.0:1), which the
 hand-off LEF gives. The planned outline of about 3:1 did not route (the
-Specification, section 12.1), so each of the 64 instances takes about 31% more
-area than planned and reaches 47.8 um deeper behind the beachfront. Its south edge carries the DFI
-ports of its four pseudo-channels and faces the HBM beachfront, and its north
-edge faces the L2 slice. The GPU places 64 instances, one per four
+Specification, section 12.1), so each of the 64 instances takes about 32% more
+area than planned and reaches 50 um deeper behind the beachfront. Its south
+edge carries the DFI ports of its four pseudo-channels, each with a buffer of
+its own in the rows just inside the edge, and faces the HBM beachfront; its
+north edge faces the L2 slice. The GPU places 64 instances, one per four
 pseudo-channels.
 
 The block contains eight SRAM macros that must not be turned by 90 degrees in a

@@ -34,9 +34,14 @@ bdc_channel_signoff                bdc_channel    sign-off, partial   +0.1      
 bdc_channel_signoff (third run)    bdc_channel    SIGNOFF PASS        +0.1      0          +10.8     0           0       --
 woodstock_bdc_route_trial (100)    woodstock_bdc  global route trial  -21.0     --         --        305         --      --
 woodstock_bdc_route                woodstock_bdc  GDS, route dirty    -218.4    -18,708    +8.5      0           9,393   11,296
+woodstock_bdc_signoff (1st)        woodstock_bdc  sign-off, FAIL      +14.6     0          +14.6     0           0       --
+woodstock_bdc_signoff (2nd)        woodstock_bdc  sign-off, FAIL      +10.5     0          +9.9      0           0       8,506
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
-The route trial row marked 100 is the adopted 100 um strip of the route trial
+The sign-off rows give the flow's routed setup and hold; the first is the
+layout with the crosstalk buffers gone and the M6 tracks moved, the second
+the layout with the DFI port rows, grid and bump changes. The route trial
+row marked 100 is the adopted 100 um strip of the route trial
 record; the route row's WNS and hold are those of the func_hi pass at
 global route, and its overflow counts gcell edges short of tracks. The
 second top-level placement ran on the partition's views of the

@@ -18,3 +18,22 @@ bdc_channel,setup_slack_ns,0.000117
 bdc_channel,synth_cells,24644
 bdc_channel,timed_endpoints,71845
 bdc_channel,wire_length_um,254358
+woodstock_bdc,bench_cycles,19731
+woodstock_bdc,bench_full_load_end_ns,16863.4
+woodstock_bdc,bench_full_load_start_ns,4840.4
+woodstock_bdc,bench_hit_lines_per_1000_cycles,1000
+woodstock_bdc,bench_idle_end_ns,18986.4
+woodstock_bdc,bench_idle_start_ns,16986.4
+woodstock_bdc,cell_area_um2,8505.93
+woodstock_bdc,core_area_um2,84210.4
+woodstock_bdc,die_area_um2,84656.6
+woodstock_bdc,excepted_endpoints,684
+woodstock_bdc,exceptions,16
+woodstock_bdc,hold_slack_ns,0.010041
+woodstock_bdc,max_delays_ns,1.75
+woodstock_bdc,period_ns,1
+woodstock_bdc,power_mw,89.5791
+woodstock_bdc,setup_slack_ns,0.015031
+woodstock_bdc,synth_cells,36853
+woodstock_bdc,timed_endpoints,76863
+woodstock_bdc,wire_length_um,1.12379e+06

@@ -160,8 +160,60 @@ that built both levels' trees without copies of the leaf gates read 14.93%
 26 ps and the partition's by 15 ps, below what the partition's sign-off
 passed with; the copies stay, and the target is open.
 
-5. Not checked
+5. Second whole sign-off run
+============================
+
+Run with --record on the layout and the configuration of commit 97f6d37; it took 6,135 s on a machine shared with CI and own
+checks. The verdict:
+
+::
+
+   SIGNOFF FAIL woodstock_bdc (not signed off): 27 passed; failed: placement, sdc;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Passed: lock, size, structure (7 of 7), design, bench, coverage, equiv,
+crossings (11 of 11), rtl, gatesim, mutants, lvs, grid, macros, parasitics
+(3 of 3), electrical (19 of 19), slack (66 of 66), corners, power, drc (3 of
+3; the deck ran on 177 of the die's 882 windows), ir (2 of 2), exceptions,
+clocks (21 of 21), constrained, routing (6 of 6), levels and goals. Its
+main figures: setup slack +15.0 ps (SS, func_hi and func_lo), hold slack
++10.0 ps (FF), IR drop 2.39% (16.8 mV), clock latency 538 ps and skew 64 ps
+among the top's own registers, 0 router violations, 1,124 mm of signal wire,
+64,533 placed cells, 135,387 cells over both levels. The failures:
+
+::
+
+   ERROR placement    3 of 4 items passed
+         error legal: check_placement gave no verdict; see .../placement/legal.log
+         (the log: RESULT 1 vector::_M_range_check: __n (which is 736) >= this->size() (which is 373))
+   FAIL  sdc          34 of 36 items passed
+         fail input_delay/scan_shift: dfi0_cmd_ready, dfi0_rddata[0], dfi0_rddata[100] and 256 more:
+              [0.007491, 5.007] ns against the mean clock arrival at SS (min at most 0, max at least 5); ...
+         fail output_delay/scan_shift: dfi0_cmd_addr[0], dfi0_cmd_addr[10], dfi0_cmd_addr[11] and 324 more:
+              [-0.007491, 4.993] ns against the mean clock arrival at SS (min at most 0, max at least 5); ...
+
+Placement. OpenROAD's check_placement, run alone on the final DEF, stops
+with the same message; the rows of this layout jump from y = 0.81 um (the
+DFI port rows) to 104.76 um (the strip) across the whole die, and the
+message counts 373 row heights, which is how many distinct heights the rows
+have. On the earlier layout, with the partitions on the die edge, the check
+passed. The router's own check_placement on the same database reports no
+violation. The item stands in signoff/pending as a tool fault, with that
+check in its place; keeping a row piece at every height (for instance in
+the channels between the partitions) would avoid the fault and was not
+tried.
+
+Sdc. In scan shift each partition's DFI ports count from its scan_clk pin
+plus the channel clock's mean insertion inside the partition (the
+partition's views give none for scan_clk), which lies 7.5 to 9.9 ps after
+the mean arrival that sign-off takes for them. The functional modes pass
+the same items. Both items stand in signoff/pending; the fix gives the
+partition's views the insertion of scan_clk, which reruns them.
+
+6. Not checked
 ==============
 
-The second whole sign-off run on the last layout is recorded in section 6
-when it has ended. The partition was not rerun.
+The whole run has not been repeated with the pending rows, so its last
+verdict is FAIL; with every failure listed it would read OPEN. The
+partition was not rerun, and make signoff has not run from a clean
+checkout.

@@ -8,8 +8,7 @@
 #
 # The DFI ports are the partitions' own pins, and the PHY's tree is
 # balanced with the channel registers inside the partitions, which no
-# register of the top stands for (in scan shift, the tester's clock is
-# balanced with them alike). Each partition's DFI ports therefore
+# register of the top stands for. Each partition's DFI ports therefore
 # count from a virtual clock that arrives when the channel clock reaches
 # those registers: its arrival at the partition's clock pin, plus the mean
 # insertion inside the partition that the partition's views give for each
@@ -65,10 +64,7 @@ proc channel_clock_arrival {partition clock} {
   if {[llength [channel_corners]] > 1} {
     set at_pin [get_property $pin arrival_max_rise]
   }
-  # In scan shift, scan_clk reaches the channel registers through the same
-  # test mux and tree as mclk_hi, so it takes mclk_hi's insertion.
-  set inside [expr {$clock eq "scan_clk" ? "mclk_hi" : $clock}]
-  return [expr {$at_pin + [channel_insertion [lindex [channel_corners] 0] $inside]}]
+  return [expr {$at_pin + [channel_insertion [lindex [channel_corners] 0] $clock]}]
 }
 
 foreach index {0 1 2 3} {

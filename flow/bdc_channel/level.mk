@@ -108,7 +108,7 @@ $(CH_DIR)/cts.sum: $(CH_DIR)/3_place.odb FORCE
 	$(call ch_stamp,$(CH_DIR)/3_place.odb $(CH_SETUP) $(CH_FLOW)/cts.tcl,$(TOOL_VERSIONS))
 
 $(CH_DIR)/grt.sum: $(CH_DIR)/4_cts.odb FORCE
-	$(call ch_stamp,$(CH_DIR)/4_cts.odb $(CH_SETUP) $(CH_FLOW)/grt.tcl $(CH_FLOW)/mode_repair.tcl,$(TOOL_VERSIONS))
+	$(call ch_stamp,$(CH_DIR)/4_cts.odb $(CH_SETUP) $(CH_FLOW)/grt.tcl $(CH_FLOW)/mode_repair.tcl $(CH_FLOW)/shift_sides.tcl,$(TOOL_VERSIONS))
 
 $(CH_DIR)/route.sum: $(CH_DIR)/5_grt.odb FORCE
 	$(call ch_stamp,$(CH_DIR)/5_grt.odb $(CH_SETUP) $(CH_FLOW)/route.tcl,$(TOOL_VERSIONS))
@@ -140,7 +140,9 @@ $(CH_DIR)/4_cts.odb: $(CH_DIR)/cts.sum
 
 # The global route under the flow constraints, then passes in the sign-off
 # modes on the same database: hold in scan shift, setup and hold in both
-# functional modes, and scan shift's hold once more for what those moved
+# functional modes, and scan shift's hold once more for what those moved.
+# A last pass keeps a hold margin between the two clock sides in scan
+# shift (shift_sides.tcl).
 CH_MODE_PASSES := scan_shift:hold func_hi:setup,hold func_lo:setup,hold scan_shift:hold
 
 $(CH_DIR)/5_grt.odb: $(CH_DIR)/grt.sum
@@ -153,6 +155,10 @@ $(CH_DIR)/5_grt.odb: $(CH_DIR)/grt.sum
 	    || { tail -20 $(CH_DIR)/5_grt_pass$${pass}_$$mode.log; rm -f $@; exit 1; }; \
 	  cat $(CH_DIR)/reports/5_grt_$${mode}_summary.txt $(CH_DIR)/reports/5_grt_$${mode}_hold_summary.txt; \
 	done
+	BUILD=$(BUILD) FLOW_SDC=$(CH_FLOW_SDC) $(PNR_RUN) -log $(CH_DIR)/5_grt_sides.log $(CH_FLOW)/shift_sides.tcl > /dev/null \
+	  || { tail -20 $(CH_DIR)/5_grt_sides.log; rm -f $@; exit 1; }
+	@grep "^shift_sides:" $(CH_DIR)/5_grt_sides.log
+	@cat $(CH_DIR)/reports/5_grt_sides_summary.txt $(CH_DIR)/reports/5_grt_sides_hold_summary.txt
 
 $(CH_DIR)/5_route.odb: $(CH_DIR)/route.sum
 	$(call ch_stage,5_route,route)

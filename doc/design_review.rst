@@ -296,7 +296,7 @@ row names what is still missing.
      - Repair after the tree and on global routes in each mode, then routed
        repair.
      - Routed setup at SS in func_hi and func_lo, sign-off slack, flat timing
-     - closed: sign-off slack +15.0 ps setup and +10.0 ps hold; flat timing meets func_hi and func_lo (its scan_shift hold miss stands in the pending list)
+     - closed: sign-off slack +15.0 ps setup and +10.0 ps hold; flat timing meets every mode on the layouts of commit 078e162 (row 32)
    * - 25
      - The specification, the integration notes and the README still gave the
        52% outline, a band above the SRAMs for S0 and S5, and L2 pins over the
@@ -361,3 +361,28 @@ row names what is still missing.
        height, four for each rail (12.3).
      - Sign-off drc and ir at the top
      - closed: drc and ir passed at sign-off
+   * - 31
+     - In scan shift the DFI ports counted from each partition's scan_clk
+       pin plus mclk_hi's insertion inside it, 7.5 to 9.9 ps after the mean
+       arrival of scan_clk that sign-off compares with (sdc input_delay and
+       output_delay in scan_shift failed). With a register pin at the mean
+       as reference instead, the DFI inputs then missed hold by 12.2 ps at
+       FF, since that pin's early arrival carries the tree's derates.
+     - medium
+     - The DFI ports count from a virtual clock whose latency is
+       mean_clock_arrival of scan_clk; the flow's multi-corner sessions
+       leave their hold to sign-off, as in the functional modes.
+     - Sign-off sdc and slack at the top
+     - open: see the top's third whole run (runs/scan_shift_closure.rst)
+   * - 32
+     - Flat timing of both levels missed scan-shift hold from each
+       partition's channel side to its fclk side by 28.1 ps (SS) and 17.8
+       ps (FF): the top reaches the two clock pins apart over derated trees,
+       while the partition's constraints put them at one time. A delay at
+       the top's scan_clk pins broke the DFI inputs' hold in shift instead.
+     - medium
+     - A last global-route pass in the partition repairs hold from its
+       channel side to its fclk side in shift with 45 ps of margin
+       (shift_sides.tcl); the sign-off constraints are unchanged.
+     - Flat timing check in every mode at SS and FF, partition sign-off
+     - open: flat timing met (+8.8 ps hold at FF); the partition's sign-off run is in runs/scan_shift_closure.rst

@@ -54,7 +54,10 @@ channel-clock period for the PHY on the far side of the beachfront, and the
 register and scan ports get 5 ns. Each budget counts from the mean clock
 arrival at the block's port registers; for the DFI ports these are the
 channel registers inside each partition, which the PHY's tree must be
-balanced with.
+balanced with. In scan shift every port faces the tester with 5 ns on each
+side of ``scan_clk``, counted from the mean arrival of ``scan_clk`` at the
+top's registers, the DFI ports too; the channel registers behind the DFI
+ports are reached 8 to 14 ps after that mean.
 
 3. Clocks
 =========

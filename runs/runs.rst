@@ -36,9 +36,16 @@ woodstock_bdc_route_trial (100)    woodstock_bdc  global route trial  -21.0     
 woodstock_bdc_route                woodstock_bdc  GDS, route dirty    -218.4    -18,708    +8.5      0           9,393   11,296
 woodstock_bdc_signoff (1st)        woodstock_bdc  sign-off, FAIL      +14.6     0          +14.6     0           0       --
 woodstock_bdc_signoff (2nd)        woodstock_bdc  sign-off, FAIL      +10.5     0          +9.9      0           0       8,506
+scan_shift_closure (DFI hold)      woodstock_bdc  route, dirty        --        --         --        0           22,097  --
+scan_shift_closure (pin delay)     woodstock_bdc  route, dirty        --        --         --        0           10,494  --
+scan_shift_closure (side margin)   bdc_channel    SIGNOFF PASS        +3.8      0          +10.5     0           0       --
+scan_shift_closure (new top)       woodstock_bdc  GDS, clean route   +49.4     0          +8.8      0           0       --
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
-The sign-off rows give the flow's routed setup and hold; the first is the
+The scan_shift_closure rows are the two withdrawn top routes (DFI hold
+repaired in the flow's multi-corner sessions, and a delay at the
+partitions' scan_clk pins), the partition with its side margin, and the
+top built on it. The sign-off rows give the flow's routed setup and hold; the first is the
 layout with the crosstalk buffers gone and the M6 tracks moved, the second
 the layout with the DFI port rows, grid and bump changes. The route trial
 row marked 100 is the adopted 100 um strip of the route trial

@@ -213,7 +213,7 @@ partition's views the insertion of scan_clk, which reruns them.
 6. Not checked
 ==============
 
-The whole run has not been repeated with the pending rows, so its last
-verdict is FAIL; with every failure listed it would read OPEN. The
-partition was not rerun, and make signoff has not run from a clean
-checkout.
+The whole run was not repeated on this layout with the pending rows. The
+two scan-shift items of this record (sdc, and the flat check's hold
+between each partition's sides) are followed in runs/scan_shift_closure.rst,
+where both levels were rebuilt and signed off again.

@@ -105,16 +105,16 @@ Three attempts:
 3. Layouts
 ==========
 
-=======================================  ==========  =========  =========  ======  =======
-Run (commit of the flow)                 Level       Setup,     Hold,      Router  Cells
-                                                     routed     routed     viol.
-=======================================  ==========  =========  =========  ======  =======
-DFI hold repaired in shift (uncommitted) top         --         --         22,097  --
-Delay at scan_clk pins (not committed)   top         --         --         10,494  --
-Rebuild of cdbeca4's layout (4e88500)    top         +10.5      +9.9       0       64,533
-Side margin (13ef64d)                    partition   +3.8       +10.5      0       36,656
-Top on the new partition (13ef64d)       top         +49.4      +8.8       0       67,777
-=======================================  ==========  =========  =========  ======  =======
+=========================================  ==========  =========  =========  ======  =======
+Run (commit of the flow)                   Level       Setup,     Hold,      Router  Cells
+                                                       routed     routed     viol.
+=========================================  ==========  =========  =========  ======  =======
+DFI hold repaired in shift (uncommitted)   top         --         --         22,097  --
+Delay at scan_clk pins (not committed)     top         --         --         10,494  --
+Rebuild of cdbeca4's layout (4e88500)      top         +10.5      +9.9       0       64,533
+Side margin (13ef64d)                      partition   +3.8       +10.5      0       36,656
+Top on the new partition (13ef64d)         top         +49.4      +8.8       0       67,777
+=========================================  ==========  =========  =========  ======  =======
 
 Setup is the flow's routed figure at SS in func_hi, hold at FF over the
 three modes; cells are placed standard cells without fill and taps. The

@@ -296,7 +296,7 @@ row names what is still missing.
      - Repair after the tree and on global routes in each mode, then routed
        repair.
      - Routed setup at SS in func_hi and func_lo, sign-off slack, flat timing
-     - closed: sign-off slack +15.0 ps setup and +10.0 ps hold; flat timing meets every mode on the layouts of commit 078e162 (row 32)
+     - closed: sign-off slack +56.7 ps setup and +10.4 ps hold; flat timing meets every mode on the layouts of commit 078e162 (row 32)
    * - 25
      - The specification, the integration notes and the README still gave the
        52% outline, a band above the SRAMs for S0 and S5, and L2 pins over the
@@ -373,7 +373,7 @@ row names what is still missing.
        mean_clock_arrival of scan_clk; the flow's multi-corner sessions
        leave their hold to sign-off, as in the functional modes.
      - Sign-off sdc and slack at the top
-     - open: see the top's third whole run (runs/scan_shift_closure.rst)
+     - closed: sdc (36 of 36) and slack (66 of 66) passed at the top's sign-off
    * - 32
      - Flat timing of both levels missed scan-shift hold from each
        partition's channel side to its fclk side by 28.1 ps (SS) and 17.8
@@ -385,4 +385,4 @@ row names what is still missing.
        channel side to its fclk side in shift with 45 ps of margin
        (shift_sides.tcl); the sign-off constraints are unchanged.
      - Flat timing check in every mode at SS and FF, partition sign-off
-     - open: flat timing met (+8.8 ps hold at FF); the partition's sign-off run is in runs/scan_shift_closure.rst
+     - closed: flat timing met in every mode (+8.8 ps hold at FF); the partition's sign-off passed (setup +4.7 ps)

@@ -39,7 +39,7 @@ woodstock_bdc_signoff (2nd)        woodstock_bdc  sign-off, FAIL      +10.5     
 scan_shift_closure (DFI hold)      woodstock_bdc  route, dirty        --        --         --        0           22,097  --
 scan_shift_closure (pin delay)     woodstock_bdc  route, dirty        --        --         --        0           10,494  --
 scan_shift_closure (side margin)   bdc_channel    SIGNOFF PASS        +3.8      0          +10.5     0           0       --
-scan_shift_closure (new top)       woodstock_bdc  GDS, clean route    +49.4     0          +8.8      0           0       --
+scan_shift_closure (new top)       woodstock_bdc  sign-off, FAIL      +49.4     0          +8.8      0           0       --
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
 The scan_shift_closure rows are the two withdrawn top routes (DFI hold

@@ -185,3 +185,52 @@ slack +4.7 ps (SS, func_hi and func_lo; +0.1 ps on the earlier layout),
 hold slack +10.1 ps (FF), +26.9 ps in scan shift at SS, IR drop 0.22%,
 utilization 69.2% of the core, 36,656 placed cells, clock latency 290 ps,
 skew 29.9 ps, clock-pin slew 42.0 ps, 3.27 mW over the workload.
+
+Top. ``signoff run signoff/woodstock_bdc.toml --record`` on the top of
+section 3, with the constraints of commit 078e162, took 8,263 s:
+
+::
+
+   SIGNOFF FAIL woodstock_bdc (not signed off): 27 passed; failed: levels;
+   open: placement; not applicable: frozen, antenna, rebuilt, faults, record
+
+   OPEN  placement    3 of 4 items passed
+         error legal: check_placement gave no verdict [open: tool: OpenROAD's check_placement
+         stops with "vector::_M_range_check: __n (which is 736) >= this->size() (which is 373)" ...]
+   FAIL  levels       0 of 1 items passed
+         fail bdc_channel: no run of its own has judged this GDS; see 'signoff help levels'
+
+Passed: lock, size, structure, design, bench, coverage, equiv, crossings
+(11 of 11), rtl, gatesim, mutants, lvs, macros, grid, power, parasitics,
+electrical (19 of 19), slack (66 of 66), corners, drc (3 of 3; 177 of the
+die's 882 windows), ir (2 of 2), exceptions, clocks (21 of 21), sdc (36 of
+36), constrained, routing and goals. Its main figures: setup slack +56.7 ps
+(SS, func_hi and func_lo), hold slack +10.4 ps (FF), +19.9 ps in scan shift
+at SS and +18.1 at TT, IR drop 2.41% (16.9 mV), clock latency 541 ps and
+skew 30.6 ps among the top's own registers, port skew 11.7 ps, 0 router
+violations, 1,122 mm of signal wire, 67,777 placed cells, 36,229 cells
+after synthesis, 77.3 mW over the workload.
+
+The levels check reads the partition's verdict. This run was started at
+23:14, half an hour into the partition's run of the same GDS, which wrote
+its PASS at 23:56; ``signoff run signoff/woodstock_bdc.toml --only levels``
+afterwards (its own output folder) passed in 38 s: "report.json says
+PASS". The placement item is the tool fault of the pending list, the same
+message on this layout as on the layout of commit 4e88500. With both, the
+run would read OPEN; the top is not signed off while placement stays open.
+
+While this run read the top's files, a make target for the layout picture
+rebuilt the top in the same build folder, since the constraints of
+commit 078e162, which the run read, had changed the flow's stamps; the
+rebuilt DEF, ODB
+and SPEF have the hashes that the flow's own stamps had recorded for the
+files the run started with, so its inputs did not change.
+
+6. Not checked
+==============
+
+make signoff has not run from a clean checkout: the rebuild of both levels
+and two whole runs take about five hours here. The top's whole run was not
+repeated after the partition's, so its verdict stands as FAIL on levels,
+with the levels run passing on its own. The idle power, utilization and
+outline targets stay open with the causes of the earlier records.

@@ -61,6 +61,57 @@ check_placement -verbose
 flow_check_supplies {VDD VSS}
 top_check_rows_filled
 
+# ---------------------------------------------------------------- row heights
+# The rows stop below and above the partitions, so the heights they cover
+# jump from the DFI port rows to the strip. OpenROAD's check_placement (the
+# sign-off's placement check) sizes its grid by the number of row heights
+# and indexes it by height, and stops with a range error on such a layout.
+# A row one site wide at each missing height, in the channel between
+# partitions 0 and 1 (a hard blockage, so that no cell can stand there),
+# gives the grid every height. The rows are added after fill and hold no
+# cell; nothing else in the layout changes.
+proc top_add_channel_rows {} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set core   [$block getCoreArea]
+  set site   ""
+  set height 0
+  set heights [dict create]
+  foreach row [$block getRows] {
+    set site   [$row getSite]
+    set height [$site getHeight]
+    dict set heights [[$row getBBox] yMin] 1
+  }
+  if {$site eq ""} {
+    error "finish: the layout has no rows"
+  }
+  set left  [$block findInst u_ch0]
+  set right [$block findInst u_ch1]
+  if {$left eq "NULL" || $right eq "NULL"} {
+    error "finish: partitions u_ch0 and u_ch1 not found"
+  }
+  set low  [[$left getBBox] xMax]
+  set high [[$right getBBox] xMin]
+  set width [$site getWidth]
+  set x [expr {(($low + $high) / 2 / $width) * $width}]
+  if {$x < $low || $x + $width > $high} {
+    error "finish: no site fits in the channel between u_ch0 and u_ch1"
+  }
+  set added 0
+  set index [llength [$block getRows]]
+  for {set y [$core yMin]} {$y + $height <= [$core yMax]} {incr y $height} {
+    if {[dict exists $heights $y]} {
+      continue
+    }
+    set orient [expr {(($y - [$core yMin]) / $height) % 2 == 0 ? "R0" : "MX"}]
+    odb::dbRow_create $block CHANNEL_ROW_$index $site $x $y $orient HORIZONTAL 1 $width
+    incr index
+    incr added
+  }
+  puts "finish: $added channel rows of one site added at the heights without a row"
+}
+top_add_channel_rows
+
 # ---------------------------------------------------------------- final database
 # Saved before extraction, which drops the router's patches
 flow_report_design $report_dir 6_final

@@ -1,12 +1,13 @@
 # ============================================================================
 # pnr_hooks.tcl
-# The place-and-route tool's own commands at the top's hook points
+# The place-and-route tool's own commands and options at the hook points
 # ============================================================================
 
-# The top's layout scripts keep to OpenROAD's commands and call flow_hook
-# NAME at fixed points; PNR_RUN names this file in PNR_HOOKS. A tool that
-# needs none of these settings runs the stages without the file, and the
-# scripts then say which steps were left out.
+# The layout scripts of both levels keep to OpenROAD's commands and call
+# flow_hook NAME at fixed points (flow/common/stage.tcl); PNR_RUN names
+# this file in PNR_HOOKS. A tool that needs none of these settings runs the
+# stages without the file, and the scripts then say which steps were left
+# out. Only the top calls the design hook.
 
 # ---------------------------------------------------------------- after a database is read
 # laypnr's repair otherwise buffers nets into and over hardened blocks, and
@@ -40,12 +41,14 @@ proc pnr_hook_net_layers {nets layers} {
 }
 
 # ---------------------------------------------------------------- clock trees
-# Leaf clock gates may be copied, each copy nearer its registers. Built
-# without copies, both levels read 14.9% of idle over full-load power
-# instead of 18.5%, but the top's routed setup fell by 26 ps and the
-# partition's by 15 ps; the copies stay.
+# The tree builder spends skew on timing unless a bound is given; the
+# bound and the slew limit are the level's settings (clock_max_skew and
+# clock_max_slew in its setup.tcl). Leaf clock gates may be copied, each
+# copy nearer its registers. Built without copies, both levels read 14.9%
+# of idle over full-load power instead of 18.5%, but the top's routed setup
+# fell by 26 ps and the partition's by 15 ps; the copies stay.
 proc pnr_options_clock_tree_synthesis {} {
-  return {-clone_clock_gates}
+  return [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew -clone_clock_gates]
 }
 
 # ---------------------------------------------------------------- after detailed route
@@ -57,6 +60,12 @@ proc pnr_hook_routed_repair {hold_margin route_args} {
     -extract_args [list -ext_model_file [file join $kit::platform rcx_patterns.rules]] \
     -repair_args  {-skip_buffer_removal} \
     -route_args   $route_args
+}
+
+# The router's check of the finished wires, written to REPORT with one
+# violation a marker; nothing is routed.
+proc pnr_hook_route_check {report} {
+  detailed_route -check_only -output_drc $report
 }
 
 # Open and broken wires that the router's DRC does not count; returns

@@ -27,21 +27,21 @@ if {[flow_report_port_tree scan_en] > $scan_enable_fanout} {
 # ---------------------------------------------------------------- clock trees
 # One tree from fclk, and one from the mux output for the channel clock,
 # which both sources reach through the test muxes and the glitch-free mux.
-# Strong buffers keep the insertion short. The skew bound leaves room for
-# routing within the specification's 80 ps, and the builder balances the
-# gated branches (root gate, leaf gates) against the free ones.
+# Strong buffers keep the insertion short. The tool's own options (hook
+# file) bound the skew and the slew, which leaves room for routing within
+# the specification's 80 ps, and the builder balances the gated branches
+# (root gate, leaf gates) against the free ones.
 #
 # A leaf gate reaches its clock a whole subtree ahead of its registers, and
 # the gate of the return FIFO head takes its enable from ret_pop, 740 ps
-# into the cycle. The builder may therefore copy leaf gates next to their
-# registers and size them up, which shortens the subtree behind each.
+# into the cycle. The hook file therefore lets the builder copy leaf gates
+# next to their registers and size them up, which shortens the subtree
+# behind each.
 unset_dont_use $clock_gate_sizes
 clock_tree_synthesis \
   -buf_list   $clock_buffers \
   -root_buf   $clock_root_buffer \
-  -max_skew   $clock_max_skew \
-  -max_slew   $clock_max_slew \
-  -clone_clock_gates
+  {*}[flow_hook_options clock_tree_synthesis]
 report_cts -out_file [file join $report_dir 4_cts_tree.rpt]
 
 set ::clock_tree_built 1
@@ -86,7 +86,7 @@ flow_report_clocks $report_dir 4_cts_built $corners
 # budget of the DFI inputs reach the registers that mclk_lo clocks through
 # the mux, a path that no mode has, so setup repair closes every end within
 # reach and not only down to the worst one.
-set_opt_config -close_reachable 1
+flow_hook repair
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_share

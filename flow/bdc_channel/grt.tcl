@@ -23,7 +23,7 @@ flow_report_timing $report_dir 5_grt_before $slow_corner
 
 # ---------------------------------------------------------------- repair
 # Every end within reach, as after the tree
-set_opt_config -close_reachable 1
+flow_hook repair
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_share

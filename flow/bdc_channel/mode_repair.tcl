@@ -31,7 +31,7 @@ estimate_parasitics -global_routing
 # ---------------------------------------------------------------- repair
 # Setup repair keeps the hold buffers of the other modes, which this mode
 # may not need; hold repair never costs setup.
-set_opt_config -close_reachable 1 -area_per_period $repair_area_per_period
+flow_hook repair $repair_area_per_period
 if {"setup" in $::env(MODE_REPAIR)} {
   repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 }

@@ -30,33 +30,38 @@ detailed_route \
 # ---------------------------------------------------------------- routed repair
 # The global route reads the long wires to the north edge short, so setup
 # is repaired once more on the extracted wires, and what changes is routed
-# again. Hold buffers of the sign-off modes stay.
-set_opt_config -close_reachable 1 -area_per_period $repair_area_per_period
-repair_routed_timing \
-  -setup_margin 0 \
-  -hold_margin  $hold_margin \
-  -extract_args [list -ext_model_file [file join $kit::platform rcx_patterns.rules]] \
-  -repair_args  {-skip_buffer_removal} \
-  -route_args   {-bottom_routing_layer M2 -top_routing_layer M5}
+# again. Hold buffers of the sign-off modes stay. The repair on extracted
+# wires is a step of the tool's own (hook file); without it the route goes
+# on as it is.
+flow_hook repair $repair_area_per_period
+if {![flow_hook routed_repair $hold_margin {-bottom_routing_layer M2 -top_routing_layer M5}]} {
+  puts "route: no repair on extracted wires (the tool has no such step)"
+}
 
 # ---------------------------------------------------------------- checks
-# The router's own check, run again on the finished wires; its report
-# lists one violation a marker.
+# The router's own check, run again on the finished wires (hook file); its
+# report lists one violation a marker. Without the check, or without the
+# check of open wires, the route counts as not clean.
 set drc_report [file join $report_dir 5_route_check.rpt]
 file delete $drc_report
-detailed_route -check_only -output_drc $drc_report
-if {![file exists $drc_report]} {
-  error "route: the router's check wrote no report"
+set violations "unchecked"
+if {[flow_hook route_check $drc_report]} {
+  if {![file exists $drc_report]} {
+    error "route: the router's check wrote no report"
+  }
+  set channel    [open $drc_report]
+  set violations [regexp -all -nocase {violation type} [read $channel]]
+  close $channel
 }
-set channel    [open $drc_report]
-set violations [regexp -all -nocase {violation type} [read $channel]]
-close $channel
 set antennas   [check_antennas -report_file [file join $report_dir 5_route_antennas.rpt]]
-set wiring     [check_wiring]
+set wiring     "unchecked"
+if {[llength [info commands ::pnr_hook_wiring_check]]} {
+  set wiring [pnr_hook_wiring_check]
+}
 puts "route: $violations router violations, $antennas antenna violations, $wiring wiring faults"
 
 # ---------------------------------------------------------------- results
 flow_save $build_dir 5_route
-if {$violations > 0 || $antennas > 0 || $wiring > 0} {
+if {$violations ne "0" || $antennas > 0 || $wiring ne "0"} {
   error "route: the routed design is not clean"
 }

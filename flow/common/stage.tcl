@@ -3,6 +3,33 @@
 # Procedures shared by the layout stages
 # ============================================================================
 
+# ---------------------------------------------------------------- tool settings
+# Commands and options that only the project's place-and-route tool has
+# stand in the tools folder, in the file that PNR_HOOKS names; the stages
+# of both levels call flow_hook POINT where they apply, and it returns 0
+# when there is none.
+proc flow_hook {point args} {
+  if {[llength [info commands ::pnr_hook_$point]] == 0} {
+    return 0
+  }
+  ::pnr_hook_$point {*}$args
+  return 1
+}
+# Options that only the tool has, for a command of OpenROAD's; none
+# without a hook file.
+proc flow_hook_options {command} {
+  if {[llength [info commands ::pnr_options_$command]] == 0} {
+    return {}
+  }
+  return [::pnr_options_$command]
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  if {![file exists $::env(PNR_HOOKS)]} {
+    error "stage.tcl: PNR_HOOKS names $::env(PNR_HOOKS), which does not exist"
+  }
+  source $::env(PNR_HOOKS)
+}
+
 # ---------------------------------------------------------------- views
 proc flow_read_views {corners} {
   define_corners {*}$corners

@@ -31,8 +31,6 @@ unset_dont_use $clock_gate_sizes
 clock_tree_synthesis \
   -buf_list   $clock_buffers \
   -root_buf   $clock_root_buffer \
-  -max_skew   $clock_max_skew \
-  -max_slew   $clock_max_slew \
   {*}[flow_hook_options clock_tree_synthesis]
 report_cts -out_file [file join $report_dir 4_cts_tree.rpt]
 

@@ -32,15 +32,19 @@ if {![flow_hook routed_repair $hold_margin {-bottom_routing_layer M2 -top_routin
 }
 
 # ---------------------------------------------------------------- checks
+# The router's own check of the finished wires is a step of the tool's own
+# (hook file); without it the route counts as not clean.
 set drc_report [file join $report_dir 5_route_check.rpt]
 file delete $drc_report
-detailed_route -check_only -output_drc $drc_report
-if {![file exists $drc_report]} {
-  error "route: the router's check wrote no report"
+set violations "unchecked"
+if {[flow_hook route_check $drc_report]} {
+  if {![file exists $drc_report]} {
+    error "route: the router's check wrote no report"
+  }
+  set channel    [open $drc_report]
+  set violations [regexp -all -nocase {violation type} [read $channel]]
+  close $channel
 }
-set channel    [open $drc_report]
-set violations [regexp -all -nocase {violation type} [read $channel]]
-close $channel
 set antennas   [check_antennas -report_file [file join $report_dir 5_route_antennas.rpt]]
 # Open wires that the router's DRC does not count, where the tool checks
 # them; without the check the route counts as not clean.
@@ -55,6 +59,6 @@ puts "route: $violations router violations, $antennas antenna violations, $wirin
 # reads every class of fault; its routing and DRC checks fail on what is
 # left, and the count stands in the log and in reports/5_route_check.rpt.
 flow_save $build_dir 5_route
-if {$violations > 0 || $antennas > 0 || $wiring ne "0"} {
+if {$violations ne "0" || $antennas > 0 || $wiring ne "0"} {
   puts "route: the routed design is not clean"
 }

@@ -22,32 +22,6 @@ if {[info exists ::env(TOP_TRIAL)]} {
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 
-# ---------------------------------------------------------------- tool settings
-# Commands that only the project's place-and-route tool has stand in the
-# tools folder, in the file that PNR_HOOKS names; the stages call
-# flow_hook POINT where they apply, and it returns 0 when there is none.
-proc flow_hook {point args} {
-  if {[llength [info commands ::pnr_hook_$point]] == 0} {
-    return 0
-  }
-  ::pnr_hook_$point {*}$args
-  return 1
-}
-# Options that only the tool has, for a command of OpenROAD's; none
-# without a hook file.
-proc flow_hook_options {command} {
-  if {[llength [info commands ::pnr_options_$command]] == 0} {
-    return {}
-  }
-  return [::pnr_options_$command]
-}
-if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
-  if {![file exists $::env(PNR_HOOKS)]} {
-    error "setup.tcl: PNR_HOOKS names $::env(PNR_HOOKS), which does not exist"
-  }
-  source $::env(PNR_HOOKS)
-}
-
 # ---------------------------------------------------------------- corners
 # SS (0.63 V, 100 C) sets setup, FF (0.77 V, 0 C) hold. Placement loads SS
 # alone; the stages from the clock tree on load both.

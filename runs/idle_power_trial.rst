@@ -1,0 +1,114 @@
+..
+   ============================================================================
+   idle_power_trial.rst
+   Idle standard-cell power: where it goes, and the top without gate copies
+   ============================================================================
+
+=====================================
+Run record: idle power of both levels
+=====================================
+
+The own idle-power check reads 18.94% of full load (6.604 of 34.864 mW)
+on the final netlists and parasitics of both levels, against the
+specification's 15%. This record splits that figure by level and cell
+group, and gives the second attempt at the target: the top's clock trees
+built without copies of the leaf clock gates. Every layout here was made at
+eight threads unless a row says otherwise.
+
+1. Where the idle power goes
+============================
+
+The split comes from a session of the router's timing engine that reads
+what the own check reads (both final netlists with the hierarchy kept, the
+top's SPEF and the partition's SPEF under each of the four instances, the
+func_hi constraints, and the check's pin activity of each window at TT),
+and sums each standard cell's power by level and by group. Clock buffers
+are the cells that the tree builder named (``clkbuf*``, ``clkload*``);
+flops are every DFF, SDF and latch cell. The layouts are those of commit
+42cb888 (the same DEF, netlists and parasitics as commit 078e162); the sum
+of the groups equals the check's figures.
+
+==========================  =======  ==========  ===============
+Group                       Cells    Idle mW     Full load mW
+==========================  =======  ==========  ===============
+Partitions, clock buffers     1,084       2.360            4.055
+Partitions, flops            46,148       0.823            4.753
+Partitions, clock gates       1,136       0.239            0.948
+Partitions, other cells      98,256       0.289            7.247
+Top, clock buffers              329       2.041            2.739
+Top, flops                    8,944       0.391            3.908
+Top, clock gates                621       0.211            0.663
+Top, other cells             57,883       0.250           10.552
+All                                       6.604           34.864
+==========================  =======  ==========  ===============
+
+Clock buffers take 4.40 of the 6.60 mW in idle. At the top, 172 of them
+form the fclk tree behind the test mux (1.87 mW in idle), and 542 of the
+top's 621 clock gates (152 in the synthesized netlist, the rest copies
+made by the tree builder) hang on that ungated tree; only 79 sit behind the
+S2 to S5 root gate. In each partition the channel clock's tree above the
+root gate and the leaf gates that stand beside it takes 0.32 mW (30
+buffers, 76 leaf gates and the root gate on it), the fclk tree 0.18 mW (17
+buffers, 34 gates of the command FIFO words and the return FIFO head);
+171 of the partition's 284 gates (the return FIFO words, re-encoder,
+split queue and fill parser) sit behind its datapath root gate. The partition's fclk side has no root gate: the
+specification (Clock Gating) places root gates in the partitions' channel
+domains only, where the plan asks for one in each partition domain.
+
+To reach 15%, power that switches in both windows must fall by at least
+1.62 mW (with idle I and full load F, (I - d) / (F - d) <= 0.15).
+
+2. Second attempt: the top's trees without gate copies
+======================================================
+
+The first attempt, in the record of the top's first sign-off runs, built
+both levels without copies: 14.93%, but routed setup fell by 26 ps at the
+top and 15 ps in the partition, below what the partition's sign-off
+passed with. The top now has more setup margin (+49.4 ps in the flow's
+final report, +56.7 ps at sign-off), so the second attempt left the
+partition as built and rebuilt only the top without copies (a worktree of
+commit 42cb888 with the clock-tree options hook returning no copy option;
+placement onwards at four threads, so the placement is not the flow's).
+
+=================================  ===============  =================
+Figure                             Flow of 42cb888  Top without copies
+=================================  ===============  =================
+Top clock gates                    621              152
+Top clock buffers                  329              551
+Idle / full load, mW               6.604 / 34.864   5.499 / 33.855
+Idle over full load                18.94%           16.24%
+Top clock buffers in idle, mW      2.041            1.134
+Setup at global route, func_hi SS  +39.6 ps         +37.1 ps
+Setup, final report, func_hi SS    +49.4 ps         +2.8 ps
+Hold, final report, FF             +8.8 ps          +16.5 ps
+Router violations                  0                0
+=================================  ===============  =================
+
+Without copies the top's clock power in idle falls by 0.9 mW and its gates'
+by 0.15 mW, and the ratio falls to 16.24%, still 1.24 points over the
+limit. The routed setup margin goes almost entirely: the worst paths run
+from the partitions' return words into the bank write arbiter's stage
+registers (``u_ch3`` to ``u_arbiter.g_bank[1].stage_slot[111]``, +2.8
+ps), whose gate no longer stands beside them. This is not adopted: the
+ratio stays over the limit and the setup margin left (2.8 ps in the flow)
+is below what the flat check costs a path across the levels.
+
+3. What limits it, and the next attempt
+=======================================
+
+After the top's copies, the partitions' clock buffers (2.36 mW in idle)
+are the largest share, and a partition rebuilt without copies lost 15 ps
+of setup, which its sign-off slack (+4.7 ps) cannot give. The remaining
+0.5 mW or more has to come from gating above the trees rather than from
+the trees' shape. Three places stand out: the channel side's leaf gates
+that sit beside the root gate instead of behind it (DFI command queue
+words, DFI write data words and output register, DFI read capture: 76
+gates with their copies in each partition, which a root enable that also
+covers queued commands, pending write data and outstanding reads would
+take behind the root gate); a root gate on the partition's fclk side over the command FIFO's
+word gates (as the plan's clock-gating section asks for each partition
+domain); and a leaf gate for the DFI command address register, which
+stays ungated. Each is an RTL change after freeze, with this record and
+the own idle-power check as its reason, and each needs the partition's
+sign-off again; none was tried here. Until then the target stays open at
+18.94% (signoff/pending).

@@ -1,7 +1,7 @@
 ..
    ============================================================================
    idle_power_trial.rst
-   Idle standard-cell power: where it goes, and the top without gate copies
+   Idle standard-cell power: where it goes, and two attempts to lower it
    ============================================================================
 
 =====================================
@@ -11,9 +11,10 @@ Run record: idle power of both levels
 The own idle-power check reads 18.94% of full load (6.604 of 34.864 mW)
 on the final netlists and parasitics of both levels, against the
 specification's 15%. This record splits that figure by level and cell
-group, and gives the second attempt at the target: the top's clock trees
-built without copies of the leaf clock gates. Every layout here was made at
-eight threads unless a row says otherwise.
+group, and gives the second and third attempts at the target: the top's
+clock trees built without copies of the leaf clock gates, and two more
+clock gates in the partition. Every layout here was made at eight threads
+unless a row says otherwise.
 
 1. Where the idle power goes
 ============================
@@ -110,5 +111,49 @@ word gates (as the plan's clock-gating section asks for each partition
 domain); and a leaf gate for the DFI command address register, which
 stays ungated. Each is an RTL change after freeze, with this record and
 the own idle-power check as its reason, and each needs the partition's
-sign-off again; none was tried here. Until then the target stays open at
-18.94% (signoff/pending).
+sign-off again. The last two were tried (section 4); the first was not.
+Until one closes the target it stays open at 18.94% (signoff/pending).
+
+4. Third attempt: two gates in the partition
+============================================
+
+A worktree of commit 407d152 changed two partition files and rebuilt both
+levels from synthesis at eight threads, leaf gate copies kept at both
+levels: the command FIFO's four word gates moved behind a gate on fclk
+whose enable is the push (the union of theirs), and the DFI command
+queue's port register (command and address, 37 bits) moved behind a leaf
+gate enabled by its load, with its valid bit left on the ungated clock.
+Every bench run of the local set passed on that RTL (9 of 9). The change
+was not committed.
+
+=================================  ===============  ====================
+Figure                             Flow of 42cb888  Two partition gates
+=================================  ===============  ====================
+Idle / full load, mW               6.604 / 34.864   5.887 / 34.121
+Idle over full load                18.94%           17.25%
+Partition flops in idle, mW        0.823            0.648
+Partition clock buffers in idle    2.360            2.309
+Top clock buffers (cells, idle)    329, 2.041 mW    204, 1.528 mW
+Partition fclk insertion, SS       267.7 ps         287.5 ps
+Partition setup, final, func_hi    +3.8 ps          -16.8 ps
+Top setup, final, func_hi          +49.4 ps         +0.8 ps
+=================================  ===============  ====================
+
+The port register's gate saves 0.18 mW in the partitions' flops; the
+command FIFO's root gate saves little (0.05 mW of the partitions' clock
+buffers), since the tree still runs to it and to the return FIFO head's
+gates. The larger part of the fall, 0.51 mW, is the top's fclk tree,
+which came out with 125 buffers fewer: the root gate made the partition's
+fclk insertion 20 ps longer, and the top's tree, which places the
+partitions' clock pins by that insertion, then needed fewer buffers to
+balance its own registers against them. The partition misses setup by
+16.8 ps in its flow, on ret_pop into the return FIFO head's gate copies
+(the path that the gate copies were made for), and the top keeps 0.8 ps.
+Not adopted.
+
+Taken together, the three attempts show where the figure can still
+move: the top's fclk tree (0.5 to 0.9 mW, by its balance against the
+partitions and by its gate copies) and the partition's ungated flops and
+channel-side gates; each step so far has cost the setup margin of the
+return paths (ret_pop into the head gate in the partition, the return
+words into the bank write arbiter at the top).

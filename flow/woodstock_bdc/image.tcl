@@ -17,10 +17,18 @@ read_lef [file join $::env(PARTITION_VIEWS) bdc_channel.lef]
 read_def $::env(IMAGE_DEF)
 
 # ---------------------------------------------------------------- view
+# Signal wires on M2 to M7 and the cells are drawn; the cells' M1 rails,
+# the M8 and M9 supply mesh and the supply nets are left out, since they
+# would cover the rest.
 set options {}
 foreach {control value} {
-  Layers/*              false
-  Nets/*                false
+  Layers/M1             false
+  Layers/M8             false
+  Layers/M9             false
+  Layers/V7             false
+  Layers/V8             false
+  Nets/Power            false
+  Nets/Ground           false
   Instances/Physical/*  false
 } {
   lappend options -display_option [list $control $value]

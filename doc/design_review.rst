@@ -351,7 +351,7 @@ row names what is still missing.
        straps there stop 1 um short of the partitions and the nets up to the
        partitions keep to M2 to M5 (12.1, 12.3).
      - Sign-off electrical and parasitics at the top
-     - open: electrical and parasitics passed at sign-off; the rows under the partitions make OpenROAD's placement check stop with an internal error (pending, tool fault)
+     - closed: electrical and parasitics passed at sign-off; the placement check, which had stopped on the rows' jump from the DFI port rows to the strip, passes since the finish stage adds one-site rows in the first channel at every missing height
    * - 30
      - The grid's stacks from M5 to M8 had V6 cuts 34 nm apart and M6 plates
        1.57 um across (50,534 and 798 DRC markers), and VSS dropped 3.7% at

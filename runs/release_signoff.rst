@@ -133,9 +133,20 @@ so its figure left the partitions out; the second whole run, with the
 partition's report in place, had read 89.58 mW. The figure of this run is
 the complete one.
 
-A whole run with ``--record`` on the same build, which renews
-runs/signoff.csv, started at 06:13 and had not ended when this record was
-written.
+A whole run with ``--record`` on the same build (the clone of commit
+42cb888 and its build folder, its own output folder) renewed
+runs/signoff.csv with this build's figures; in such a run the record
+check is not applicable. It ran 06:13 to 07:59 (6370 s, CI running beside it
+for its first 25 minutes):
+
+::
+
+   SIGNOFF PASS woodstock_bdc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check that the first run passed passed again with the same
+figures (setup +56.7 ps, hold +10.4 ps, IR drop 2.41%, 0 router and DRC
+violations), the power over the workload read 90.338 mW again, and the
+committed runs/signoff.csv is the file that this run wrote.
 
 6. Layout scripts with the router's options in hooks
 ====================================================

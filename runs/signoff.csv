@@ -32,7 +32,7 @@ woodstock_bdc,exceptions,16
 woodstock_bdc,hold_slack_ns,0.01045
 woodstock_bdc,max_delays_ns,1.75
 woodstock_bdc,period_ns,1
-woodstock_bdc,power_mw,77.2581
+woodstock_bdc,power_mw,90.3384
 woodstock_bdc,setup_slack_ns,0.056663
 woodstock_bdc,synth_cells,36229
 woodstock_bdc,timed_endpoints,77082

@@ -53,8 +53,13 @@ combinationally on ``l2_req_valid``.
 ``l2_req_ready`` is low while any domain behind the L2 port is in reset
 (``fclk`` logic, or any partition's fclk or channel logic, including the time
 a partition spends discarding read beats owed from before an ``f_rst_n``),
-and for single cycles that the bank write arbiter or the split engine claims
-(section 4.3).
+for single cycles that the bank write arbiter or the split engine claims
+(section 4.3), and in the cycle after each accepted write (after an accept at
+edge *k* with ``l2_req_write`` high, ``l2_req_ready`` is low until edge
+*k* + 1 has passed, whatever the write's status). A write therefore holds
+the port for two cycles, and the L2 can issue at most 500 writes in 1,000
+cycles; reads are not affected. The rule gives the write's command record
+the internal bus for its second beat (section 7.1).
 It falls in the same cycle as an asserted ``f_rst_n`` or ``m_rst_n``.
 
 The status codes follow.
@@ -422,8 +427,8 @@ Port                         Dir    Width  Clock     Description
 ``fclk``                     in     1                Fabric clock
 ``f_rst_n``                  in     1                Fabric reset, raw
 ``m_rst_n``                  in     1                Channel reset, raw
-``cmd_push``                 in     1      fclk      Write one command record
-``cmd_data``                 in     907    fclk      Command record (table 7.1)
+``cmd_push``                 in     1      fclk      Write one command beat
+``cmd_data``                 in     454    fclk      Command beat (section 7.1)
 ``cmd_space``                out    3      fclk      Free command entries seen from fclk, 0 to 4
 ``ret_valid``                out    1      fclk      Return record at the FIFO head
 ``ret_data``                 out    270    fclk      Return record (table 7.2)
@@ -443,6 +448,13 @@ Port                         Dir    Width  Clock     Description
 
 ========  ======  ===================================================================
 Bits      Field   Use
+The 907-bit record crosses ``cmd_data`` in beats of 454 bits, each with
+``cmd_push`` high: bits 453:0 in the first beat and bits 906:454 (in
+``cmd_data[452:0]``, bit 453 low) in the second. A WRITE has two beats in
+consecutive cycles; FETCH, WRITEBACK and SPLIT_END have one. The top sends a
+WRITE's second beat only to a partition that took its first; a partition in
+reset ignores both, and one that leaves reset starts with a first beat.
+
 ========  ======  ===================================================================
 1:0       kind    0 WRITE, 1 FETCH, 2 WRITEBACK, 3 SPLIT_END
 6:2       entry   Directory entry

@@ -124,6 +124,17 @@ data       512                 Write data
 total      907       270
 =========  ========  ========  ===================================================
 
+The command record crosses the shared command bus ``cmd_data`` to the four
+partitions in beats of 454 bits: bits 453:0 of the record in the first beat
+and bits 906:454 in the second. A WRITE takes two beats in consecutive
+``fclk`` cycles. FETCH, WRITEBACK and SPLIT_END take one beat, since their
+fields lie in bits 394:0 (a WRITEBACK's mask is zero and its data field is
+unused). The 907-bit bus of the first build ran along the whole strip to
+about 1,200 pins on each partition's north edge and set the strip's height
+(section 12.1); the beats halve it. The re-encoder spends two channel cycles
+on a write in any case (section 7.1), so the second beat costs no write rate
+in the partition. What it costs at the L2 port is given in section 5.1.
+
 The old line travels as its raw slot and format (258 bits), not as 512 decoded
 bits. The re-encoder needs the base anyway and decodes the slot itself, and the
 254 bits saved remove about 1,000 flops from each command FIFO. The FILL_HEADER
@@ -266,8 +277,14 @@ S5     Drive the response                                                   Resp
 =====  ===================================================================  ======================  ==============
 
 A request accepted at edge *k* is answered at edge *k* + 6, the L2's fixed
-return slot. ``l2_req_ready`` falls only in reset and for single bubbles that
-the bank write arbiter or the split engine claims (section 6). Directory
+return slot. ``l2_req_ready`` falls only in reset, for single bubbles that
+the bank write arbiter or the split engine claims (section 6), and in the
+cycle after each accepted write, whatever its outcome. That bubble follows
+the write down the pipeline and leaves the command bus free for the WRITE
+record's second beat: a request in the next slot could otherwise push a
+FETCH or a WRITE in the same cycle. The split engine does not inject into
+the slot behind a WRITE push either: its ``slot_free`` is low while S2 holds
+a WRITE push. Directory
 changes made in S1 are seen by the next cycle's request, so a read right after
 a write to its line gets RETRY. For a write, S2 and S3 fetch the line's current
 slot, and S4 builds the WRITE record from it. A MISS assembles a FETCH record.
@@ -300,7 +317,9 @@ split that queued it. The line is pending over the same span.
 Since the pipeline cannot wait, no command is pushed without an entry reserved
 for it beforehand. One free-entry count per channel serves S1 and the split
 engine. It is the partition's ``cmd_space`` less the commands reserved and not
-yet pushed. S1 reserves for an ACK or a MISS when the count is above zero and
+yet pushed. A record counts as pushed at its first beat, at the top and in the
+partition's ``cmd_space`` alike, so a WRITE's second beat changes neither
+count. S1 reserves for an ACK or a MISS when the count is above zero and
 otherwise answers RETRY. The engine reserves only an entry that is left after
 S1's claim in the same cycle, so S1 wins the last entry, and it reserves before
 it reads the SRAM. Pushes from S4 take priority, and the engine's pushes wait.
@@ -320,6 +339,8 @@ DFI rate per channel       256 bits per channel-clock cycle                32 GB
 Write round trip           S1, S4 push, FIFO crossing, re-encode, return   About 15 ``fclk`` cycles
                            crossing, bank write
 Writes per channel         4 credits per round trip                        About one per 4 cycles
+Writes at the L2 port      Each accepted write lowers ``l2_req_ready`` for  500 per 1,000 cycles
+                           the next cycle (section 5.1)                    at most
 
 =========================  ==============================================  ===========================
 
@@ -329,7 +350,12 @@ twice what two banks can write, and the reserved return entries throttle the
 DFI reads so that nothing is dropped. The testbench's sustained workload
 reports ``hit_lines_per_1000_cycles``, the minimum number of hit lines over all
 1,000-cycle windows of its hit phase. No bubble is claimed without returning
-traffic, and the figure must be 1,000.
+traffic, and the figure must be 1,000. The write rate that the port rule of
+section 5.1 leaves is measured by the bench as
+``write_accepts_per_1000_cycles``, the most writes accepted in a 1,000-cycle
+window of a phase in which the L2 offers a write every cycle; it must be 500.
+Four channels with four credits each sustain about one write per cycle, so
+the port rule, not the credits, sets the block's write rate.
 
 6. Bank Write Arbiter
 =====================
@@ -364,7 +390,8 @@ output. The table lists its blocks.
 =====================  ===========================================================================
 Block                  Function
 =====================  ===========================================================================
-Command FIFO           Asynchronous, ``fclk`` to channel, 4 entries of 907 bits
+Command FIFO           Asynchronous, ``fclk`` to channel, 4 entries of 907 bits, each
+                       written in two halves of 454 and 453 bits, one a beat
 Fill parser            FETCH_HEADER, then a FETCH_SLOT for every line that is not ZERO, each
                        with a return entry reserved. A wrong tag or a split flag gives a
                        bypass header
@@ -401,6 +428,15 @@ fit while the scheduler holds ``dfin_cmd_ready`` low, and FETCH, WRITEBACK and
 SPLIT_END share the entries through the reservation of section 5.2. A fifth
 entry would cost 907 flops, and writes are limited by the credits first. The
 four entries are 3,628 flops, most of the fclk side.
+
+The command FIFO writes a record's first beat into the low half of the entry
+at its write pointer and a WRITE's second beat into the high half; the write
+pointer advances with the record's last beat, so the read side never sees a
+half-written entry. A first beat of kind WRITE sets a flag that makes the
+next beat the second; a second beat is always present in the cycle after the
+first (the top sends it unless the channel went down in between, and a
+partition reset clears the flag). ``cmd_space`` counts the entry from the
+first beat.
 
 The return FIFO has eight entries, which covers the pointer round trip, so a
 channel can deliver a record per cycle to a top that pops one per cycle. It

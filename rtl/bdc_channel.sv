@@ -18,7 +18,7 @@ module bdc_channel
 
   // top side, fclk
   input  logic                  cmd_push,
-  input  logic [CMD_W-1:0]      cmd_data,
+  input  logic [CMD_BEAT_W-1:0] cmd_data,
   output logic [2:0]            cmd_space,
   output logic                  ret_valid,
   output logic [RET_W-1:0]      ret_data,

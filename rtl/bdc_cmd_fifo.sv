@@ -7,6 +7,11 @@
 // read only after its write pointer has crossed the two-stage synchronizer,
 // so the storage-to-reader paths are bounded by a maximum delay, not by a
 // clock relation.
+//
+// A record arrives in beats of CMD_BEAT_W bits: the first beat writes the
+// low half of the word at the write pointer, and a WRITE's second beat, in
+// the next cycle, its high half. The pointer advances with the record's
+// last beat; the free count drops with its first.
 
 module bdc_cmd_fifo
   import bdc_pkg::*;
@@ -16,8 +21,8 @@ module bdc_cmd_fifo
   input  logic              wr_rst_n,
   input  logic              raw_rst_n,
   input  logic              test_enable,
-  input  logic              push,
-  input  logic [CMD_W-1:0]  push_data,
+  input  logic                   push,
+  input  logic [CMD_BEAT_W-1:0]  push_data,
   output logic [2:0]        space,
 
   // channel side
@@ -40,6 +45,24 @@ module bdc_cmd_fifo
   logic [2:0]       read_ptr_at_wr;
   logic [2:0]       write_gray_at_rd;
   logic [CMD_W-1:0] storage [CMD_DEPTH];
+  logic             second;
+  logic             first_write;
+  logic             record_end;
+
+  localparam int HIGH_W = CMD_W - CMD_BEAT_W;
+
+  // ---------------------------------------------------------------- beats
+  // A first beat of kind WRITE makes the next beat its second
+  assign first_write = push & ~second & (push_data[1:0] == CMD_WRITE);
+  assign record_end  = push & ~first_write;
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      second <= 1'b0;
+    end else begin
+      second <= first_write;
+    end
+  end
 
   // ---------------------------------------------------------------- write pointer
   // The next pointer and its Gray code are held in registers, so that the
@@ -52,7 +75,7 @@ module bdc_cmd_fifo
       write_gray       <= '0;
       write_ptr_ahead  <= 3'd1;
       write_gray_ahead <= 3'b001;
-    end else if (push) begin
+    end else if (record_end) begin
       write_ptr        <= write_ptr_ahead;
       write_gray       <= write_gray_ahead;
       write_ptr_ahead  <= write_ptr_next;
@@ -62,22 +85,35 @@ module bdc_cmd_fifo
 
   // ---------------------------------------------------------------- storage words
   for (genvar i = 0; i < CMD_DEPTH; i++) begin : g_word
-    logic word_clk;
+    logic low_clk;
+    logic high_clk;
 
     bdc_clock_gate u_gate (
       .clk         (wr_clk),
-      .enable      ((push & (write_ptr[1:0] == 2'(i))) | ~wr_rst_n),
+      .enable      ((push & ~second & (write_ptr[1:0] == 2'(i))) | ~wr_rst_n),
       .test_enable (test_enable),
-      .gclk        (word_clk)
+      .gclk        (low_clk)
     );
 
-    logic [CMD_W-1:0] word;
+    bdc_clock_gate u_high_gate (
+      .clk         (wr_clk),
+      .enable      ((push & second & (write_ptr[1:0] == 2'(i))) | ~wr_rst_n),
+      .test_enable (test_enable),
+      .gclk        (high_clk)
+    );
 
-    always_ff @(posedge word_clk) begin
+    logic [CMD_BEAT_W-1:0] word;
+    logic [HIGH_W-1:0]     word_high;
+
+    always_ff @(posedge low_clk) begin
       word <= push_data;
     end
 
-    assign storage[i] = word;
+    always_ff @(posedge high_clk) begin
+      word_high <= push_data[HIGH_W-1:0];
+    end
+
+    assign storage[i] = {word_high, word};
   end
 
   // ---------------------------------------------------------------- free entries
@@ -104,7 +140,7 @@ module bdc_cmd_fifo
     if (!wr_rst_n) begin
       space <= '0;
     end else begin
-      space <= push ? space_pushed : space_held;
+      space <= (push | second) ? space_pushed : space_held;
     end
   end
 
@@ -136,6 +172,10 @@ module bdc_cmd_fifo
   // The top reserves an entry before every push.
   push_into_full: assert property (@(posedge wr_clk) disable iff ((raw_rst_n & wr_rst_n) !== 1'b1)
     push |-> ((write_ptr - read_ptr_at_wr) != 3'd4));
+
+  // A WRITE's second beat follows its first in the next cycle
+  second_beat_follows: assert property (@(posedge wr_clk) disable iff ((raw_rst_n & wr_rst_n) !== 1'b1)
+    second |-> push);
 
   pop_from_empty: assert property (@(posedge rd_clk) disable iff ((raw_rst_n & rd_rst_n) !== 1'b1)
     pop |-> rd_valid);

@@ -53,9 +53,13 @@ module bdc_command_path
   // Slot read in S3
   input  logic [SLOT_BITS-1:0]        s2_slot,
 
-  // Command FIFO write
+  // Command bus: one push a beat; record_push marks each record's first beat
   output logic [CHANNELS-1:0]         cmd_push,
-  output logic [CMD_W-1:0]            cmd_data
+  output logic [CHANNELS-1:0]         record_push,
+  output logic [CMD_BEAT_W-1:0]       cmd_data,
+
+  // S2 holds a WRITE push, whose second beat needs the bus after the first
+  output logic                        s2_write_push
 );
 
   logic [1:0]                  s2_kind;
@@ -68,6 +72,8 @@ module bdc_command_path
   logic                        s2_high;
   logic                        s2_read;
   logic [CHANNELS-1:0]         push_q;
+  logic [CHANNELS-1:0]         second_q;
+  logic                        second_beat;
   logic [CMD_SLOT_LO-1:0]      cmd_header;
   logic [SLOT_BITS-1:0]        cmd_slot;
   logic [MASK_BITS-1:0]        cmd_mask;
@@ -139,17 +145,29 @@ module bdc_command_path
   end
 
   // ---------------------------------------------------------------- command register
+  // A WRITE's second beat follows its first in the next cycle, and goes
+  // only to a channel that took the first. The L2 port's bubble after every
+  // accepted write, and the split engine's wait behind a WRITE push, keep
+  // S2 free of pushes in the cycle that would collide with it.
+  assign s2_write_push = s2_push & (s2_kind == CMD_WRITE);
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_push
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        push_q[c] <= 1'b0;
+        push_q[c]   <= 1'b0;
+        second_q[c] <= 1'b0;
       end else begin
-        push_q[c] <= s2_push & (s2_channel == 2'(c)) & channel_up[c];
+        push_q[c]   <= (s2_push & (s2_channel == 2'(c)) & channel_up[c])
+                     | (cmd_push[c] & ~second_q[c] & (cmd_header[1:0] == CMD_WRITE));
+        second_q[c] <= cmd_push[c] & ~second_q[c] & (cmd_header[1:0] == CMD_WRITE);
       end
     end
 
-    assign cmd_push[c] = push_q[c] & channel_up[c];
+    assign cmd_push[c]    = push_q[c] & channel_up[c];
+    assign record_push[c] = cmd_push[c] & ~second_q[c];
   end
+
+  assign second_beat = |second_q;
 
   bdc_clock_gate u_header_gate (
     .clk         (dp_clk),
@@ -178,6 +196,19 @@ module bdc_command_path
     cmd_wdata <= s2_wdata;
   end
 
-  assign cmd_data = {cmd_wdata, cmd_mask, cmd_slot, cmd_header};
+  // The record's low bits in the first beat, its high bits in the second
+  logic [CMD_W-1:0] cmd_record;
+
+  assign cmd_record = {cmd_wdata, cmd_mask, cmd_slot, cmd_header};
+  assign cmd_data   = second_beat ? CMD_BEAT_W'(cmd_record[CMD_W-1:CMD_BEAT_W])
+                                  : cmd_record[CMD_BEAT_W-1:0];
+
+  // ---------------------------------------------------------------- checks
+  // No push reaches S2 behind a WRITE push, and one beat at most a cycle
+  no_push_behind_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    s2_write_push |=> !s2_push);
+
+  one_beat_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0(push_q));
 
 endmodule

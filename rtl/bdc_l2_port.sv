@@ -59,11 +59,13 @@ module bdc_l2_port
   logic data_loaded;
 
   // ---------------------------------------------------------------- ready
+  // The port closes for the cycle after an accepted write, whose record
+  // needs the command bus for a second beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= mrst_n & (&channel_up) & ~bubble;
+      ready_q <= mrst_n & (&channel_up) & ~bubble & ~(accept & l2_req_write);
     end
   end
 

@@ -64,6 +64,9 @@ package bdc_pkg;
   localparam int CMD_MASK_LO   = 331;
   localparam int CMD_DATA_LO   = 395;
   localparam int CMD_W         = 907;
+  // The record crosses the command bus in beats: bits CMD_BEAT_W-1:0 first,
+  // the rest (WRITE only) in the next cycle
+  localparam int CMD_BEAT_W    = 454;
 
   // ---------------------------------------------------------------- return record, channel to top
   localparam logic [2:0] RET_FILL_HEADER = 3'd0;

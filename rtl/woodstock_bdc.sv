@@ -116,7 +116,9 @@ module woodstock_bdc
   logic [CHANNELS-1:0]               ch_ready;
   logic [CHANNELS-1:0]               channel_up;
   logic [CHANNELS-1:0]               cmd_push;
-  logic [CMD_W-1:0]                  cmd_data;
+  logic [CHANNELS-1:0]               record_push;
+  logic [CMD_BEAT_W-1:0]             cmd_data;
+  logic                              s2_write_push;
   logic [CHANNELS-1:0][2:0]          cmd_space;
   logic [CHANNELS-1:0]               ret_valid;
   logic [CHANNELS-1:0][RET_W-1:0]    ret_data;
@@ -427,7 +429,7 @@ module woodstock_bdc
     .engine_request (engine_request),
     .engine_channel (engine_channel),
     .engine_grant   (engine_grant),
-    .push           (cmd_push),
+    .push           (record_push),
     .update_return  (update_return),
     .split_return   (record_split_done),
     .split_channel  (record_channel),
@@ -445,7 +447,8 @@ module woodstock_bdc
   );
 
   // ---------------------------------------------------------------- split engine
-  assign slot_free = ~(s1_push | s1_read);
+  // The slot behind a WRITE push carries its second beat on the command bus
+  assign slot_free = ~(s1_push | s1_read | s2_write_push);
 
   bdc_split_engine u_split_engine (
     .clk             (fclk_root),
@@ -509,7 +512,9 @@ module woodstock_bdc
     .s2_format      (s2_format),
     .s2_slot        (s2_slot),
     .cmd_push       (cmd_push),
-    .cmd_data       (cmd_data)
+    .record_push    (record_push),
+    .cmd_data       (cmd_data),
+    .s2_write_push  (s2_write_push)
   );
 
   // ---------------------------------------------------------------- S3 and S4 decode

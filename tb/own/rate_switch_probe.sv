@@ -18,6 +18,7 @@ module rate_switch_probe #(
   parameter bit  WATCH_RECORDS = 1'b1,
   parameter real MIN_PULSE     = 0.5,
   parameter int  CMD_BITS      = 907,
+  parameter int  BEAT_BITS     = 454,
   parameter int  RET_BITS      = 270
 ) (
   input  logic                enable,
@@ -35,7 +36,7 @@ module rate_switch_probe #(
 
   // command FIFO: written on fclk, read on the channel clock
   input  logic                cmd_push,
-  input  logic [CMD_BITS-1:0] cmd_data,
+  input  logic [BEAT_BITS-1:0] cmd_data,
   input  logic                cmd_valid,
   input  logic                cmd_pop,
   input  logic [CMD_BITS-1:0] cmd_head,
@@ -124,8 +125,29 @@ module rate_switch_probe #(
   end
 
   // ---------------------------------------------------------------- command FIFO
+  // A record crosses the port in beats: a WRITE (kind 0) in two, in
+  // consecutive cycles, the others in one
+  logic [CMD_BITS-1:0] cmd_first;
+  bit                  cmd_second = 1'b0;
+
   always @(posedge fclk) begin
-    if (WATCH_RECORDS && enable && cmd_push === 1'b1) cmd_records.push_back(cmd_data);
+    if (WATCH_RECORDS && enable) begin
+      if (cmd_second) begin
+        if (cmd_push === 1'b1) begin
+          cmd_records.push_back({cmd_data[CMD_BITS-BEAT_BITS-1:0], cmd_first[BEAT_BITS-1:0]});
+        end else begin
+          fail("a WRITE's first beat was not followed by its second");
+        end
+        cmd_second = 1'b0;
+      end else if (cmd_push === 1'b1) begin
+        if (cmd_data[1:0] == 2'd0) begin
+          cmd_first  = CMD_BITS'(cmd_data);
+          cmd_second = 1'b1;
+        end else begin
+          cmd_records.push_back({{(CMD_BITS-BEAT_BITS){1'bx}}, cmd_data});
+        end
+      end
+    end
   end
 
   always @(posedge clk_out) begin
@@ -136,6 +158,8 @@ module rate_switch_probe #(
       end else begin
         logic [CMD_BITS-1:0] expected;
         expected = cmd_records.pop_front();
+        // A one-beat record leaves its entry's high half as it was
+        for (int b = 0; b < CMD_BITS; b++) if (expected[b] === 1'bx) expected[b] = cmd_head[b];
         if (cmd_head !== expected) fail($sformatf("command %0d left the FIFO changed or out of order", cmd_popped));
       end
     end

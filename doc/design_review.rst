@@ -20,7 +20,11 @@ second review, made after the floorplan and the reset design changed. Rows
 global route called for (12.1); row 26 records the change of the partitions'
 orientation that followed in detailed routing (12.2), and rows 27 to 30 the
 changes that the top's detailed route and its first whole sign-off run
-called for (12.1, 12.3). Section numbers refer to the Woodstock-BDC
+called for (12.1, 12.3). Rows 33 to 45 come from a fourth review, of the
+command record in two beats and the L2 port rule that frees the bus for the
+second beat (3.1, 5.1 to 5.3, 7.1, 7.2); the reviewer had no part in the
+change and worked each case cycle by cycle from the requirements and the
+changed sections. Section numbers refer to the Woodstock-BDC
 Specification.
 
 A finding is high when it loses or corrupts data, deadlocks, or cannot be
@@ -386,3 +390,129 @@ row names what is still missing.
        (shift_sides.tcl); the sign-off constraints are unchanged.
      - Flat timing check in every mode at SS and FF, partition sign-off
      - closed: flat timing met in every mode (+8.8 ps hold at FF); the partition's sign-off passed (setup +4.7 ps)
+   * - 33
+     - A stream of writes starved the split engine. With an ACKed write offered
+       every cycle to the three channels that are not splitting, every slot
+       holds a write in S1 or a WRITE push in S2, so the engine never finds a
+       free slot; its claimed bubble, a pulse every four cycles, fell each time
+       in the cycle of a write's accept and landed on the write's own bubble,
+       which the engine may not use.
+     - high
+     - A claim that meets an accepted write holds the L2 port closed for one
+       more cycle, so the claim gets a slot of its own (5.1).
+     - Bench case: a split on one channel while the L2 offers ACKed writes to
+       the other three every cycle, at both accept parities; pipeline model
+       (row 34)
+     - open: the fix is in the RTL and every bench run passes; the directed case is not yet written
+   * - 34
+     - The pipeline model gives a claimed bubble to its owner and has no write
+       bubble and no rule that keeps the engine out of the slot behind a WRITE
+       push, so it cannot find row 33.
+     - medium
+     - Add the write bubble, the engine's free-slot rule and the claim pulse to
+       the pipeline model, and check that a split ends under any request stream
+       (14).
+     - Protocol model run
+     - open: the model is not yet updated
+   * - 35
+     - A write accepted just after a claimed bubble leaves ``l2_req_ready`` low
+       for two cycles in a row, which the text did not allow and the bench's
+       check of single bubbles failed on.
+     - medium
+     - Ready may be low for two cycles in a row outside reset, and only behind
+       a write (5.1; Interface Datasheet 2.1, 4.3).
+     - Bench check in every run: ready low after each accepted write, two low
+       cycles only behind a write, never three
+     - closed: every bench run passes with the check
+   * - 36
+     - The write-rate figure counts handshakes, RETRY included, so it checks
+       the port rule but not the rate that the credits allow.
+     - medium
+     - Keep the handshake figure as the check of the rule (at most 500 in 1,000
+       cycles) and add the fewest ACKs over 1,000-cycle windows with writes
+       spread over four channels, at both clock rates, against a figure derived
+       from the credit round trip (5.3).
+     - Bench write phase with both figures
+     - open: the handshake figure reads 500 (workload run); the ACK figure is not yet in the bench
+   * - 37
+     - The partition took beats for one or two edges after a raw reset was
+       asserted, because only the top's registered ``channel_up`` closed the
+       port; a complete record could enter the FIFO of a partition in reset.
+     - medium
+     - The command FIFO's write port is closed by the partition's fclk port
+       reset, which falls with the raw reset (7.2).
+     - Assertion in the command FIFO: no record completes while the raw reset
+       is low; bench run resets
+     - closed: every bench run passes with the assertion
+   * - 38
+     - Nothing defined when a partition has taken a first beat, and the second
+       beat's safety rested on timing that the text did not state.
+     - medium
+     - The four facts (i) to (iv) of 7.2 are stated, and a beat is taken when
+       ``cmd_push`` is high while the write port is open (Interface Datasheet
+       7.1).
+     - Directed resets 2 to 6 edges after a write's accept at both clock rates,
+       each followed by a write in the first cycle after ``l2_req_ready``
+       rises; the rate-switch probe, which rebuilds every record from its beats
+       and compares it with the FIFO head
+     - open: the probe passes in the rate-switch check; the directed resets are not yet written
+   * - 39
+     - The bus was driven through a 2:1 mux whose select fanned out to 454 bits
+       ahead of a 310 um route, a path the port budgets were not derived for.
+     - medium
+     - The bus is driven straight from a 454-bit beat register, with the
+       WRITE's high bits in a register beside it (7.2).
+     - Flat timing across the levels and the partition's port budgets at sign-
+       off
+     - open: the layouts of the new RTL are not yet built
+   * - 40
+     - The gain was not derived: halving the command bus takes away about 315
+       to 395 of some 2,360 wires that cross the strip, and the worst overflow
+       row, the L2 wires over the SRAMs, carries no command bus.
+     - medium
+     - Judge the change at global route with the new partition views on strips
+       near the 52% outline, and state the strip it buys in 12.1.
+     - Top outline trial record
+     - open: the trials are running
+   * - 41
+     - Text still quoted the 907-bit bus and 1,206 north pins (12.1, 12.3), a
+       write round trip of 15 cycles, engine pushes that wait, and reads
+       unaffected by the port rule; the design review had no row for the
+       change.
+     - medium
+     - 5.2, 5.3 and the Interface Datasheet 2.1 and 7 corrected; 12.1 and 12.3
+       follow the outline trials.
+     - Document review at the next specification change
+     - open: 12.1 and 12.3 wait for the outline
+   * - 42
+     - The command record's bit table no longer parsed (a paragraph inside the
+       table).
+     - medium
+     - Paragraph moved above the table.
+     - The documents parsed without errors or warnings
+     - closed
+   * - 43
+     - The L2 slice sees the port rule: writes fall from about one a cycle to
+       one every second cycle, RETRY and BYPASS writes included, and a request
+       behind a write waits a cycle.
+     - medium
+     - State it as a figure in the integration notes.
+     - Integration notes
+     - open: the integration notes are not yet updated
+   * - 44
+     - A one-beat record leaves the entry's high half as an older WRITE left
+       it, or unknown, at the read side.
+     - medium
+     - No unit reads bits 906:454 of a one-beat record (Interface Datasheet
+       7.1; 7.2).
+     - Four-state simulation with a FETCH and a WRITEBACK into an entry that no
+       WRITE has written
+     - open: no such four-state case yet
+   * - 45
+     - The RTL of the change was committed while this review was under way and
+       before the protocol models covered the new stall.
+     - medium
+     - Rows 33, 37 and 39 changed the RTL after the review; the model follows
+       in row 34.
+     - Rows 33 to 44
+     - open while rows 34 and 36 are open

@@ -54,12 +54,14 @@ combinationally on ``l2_req_valid``.
 (``fclk`` logic, or any partition's fclk or channel logic, including the time
 a partition spends discarding read beats owed from before an ``f_rst_n``),
 for single cycles that the bank write arbiter or the split engine claims
-(section 4.3), and in the cycle after each accepted write (after an accept at
-edge *k* with ``l2_req_write`` high, ``l2_req_ready`` is low until edge
-*k* + 1 has passed, whatever the write's status). A write therefore holds
-the port for two cycles, and the L2 can issue at most 500 writes in 1,000
-cycles; reads are not affected. The rule gives the write's command record
-the internal bus for its second beat (section 7.1).
+(section 4.3), and in the cycle after each accepted write: after an accept at
+edge *k* with ``l2_req_write`` high, ``l2_req_ready`` is low at edge *k* + 1,
+whatever the write's status. A write therefore holds the port for two
+cycles, the L2 can issue at most 500 writes in 1,000 cycles, and a request
+offered right behind a write waits one cycle (alternating writes and reads
+give about 667 requests in 1,000 cycles). Reads alone still go at one a
+cycle. The rule gives the write's command record the internal bus for its
+second beat (section 7.1).
 It falls in the same cycle as an asserted ``f_rst_n`` or ``m_rst_n``.
 
 The status codes follow.
@@ -309,7 +311,12 @@ The bank write arbiter writes returning lines into a bank in cycles where
 no read uses it. A returning record that has waited 16 cycles, or a split
 read that has waited 16 cycles, lowers ``l2_req_ready`` for one cycle. Hits
 therefore never starve fills, writes or splits. With no returning traffic
-the block accepts a request every cycle.
+the block accepts a read every cycle and a write every second cycle. A claim
+that falls in the cycle in which a write is accepted would land on the
+write's own bubble, whose slot the split engine may not use (it carries the
+write's second beat); ``l2_req_ready`` then stays low for one more cycle, so
+the claim gets a slot of its own. Outside reset, ``l2_req_ready`` is thus
+low for two cycles in a row at most, and only behind an accepted write.
 
 4.4 Ordering
 ------------
@@ -429,7 +436,8 @@ Port                         Dir    Width  Clock     Description
 ``m_rst_n``                  in     1                Channel reset, raw
 ``cmd_push``                 in     1      fclk      Write one command beat
 ``cmd_data``                 in     454    fclk      Command beat (section 7.1)
-``cmd_space``                out    3      fclk      Free command entries seen from fclk, 0 to 4
+``cmd_space``                out    3      fclk      Free command entries seen from fclk, 0 to 4; an entry
+                                                     counts as used from its record's first beat
 ``ret_valid``                out    1      fclk      Return record at the FIFO head
 ``ret_data``                 out    270    fclk      Return record (table 7.2)
 ``ret_pop``                  in     1      fclk      Remove the head record
@@ -446,15 +454,22 @@ Port                         Dir    Width  Clock     Description
 7.1 Command record
 ------------------
 
-========  ======  ===================================================================
-Bits      Field   Use
 The 907-bit record crosses ``cmd_data`` in beats of 454 bits, each with
 ``cmd_push`` high: bits 453:0 in the first beat and bits 906:454 (in
 ``cmd_data[452:0]``, bit 453 low) in the second. A WRITE has two beats in
-consecutive cycles; FETCH, WRITEBACK and SPLIT_END have one. The top sends a
-WRITE's second beat only to a partition that took its first; a partition in
-reset ignores both, and one that leaves reset starts with a first beat.
+consecutive cycles; FETCH, WRITEBACK and SPLIT_END have one. A beat is
+taken when ``cmd_push`` is high at an edge at which the partition's write
+port is open, that is, neither raw reset has been asserted since the
+partition last left reset. The top sends a WRITE's second beat only to a
+partition that took its first. A partition closes its write port with the
+assertion of ``f_rst_n`` or ``m_rst_n`` and so takes no beat in reset; a
+first beat without its second leaves a half entry that is never published.
+The top drives ``cmd_data`` straight from its beat register. In a one-beat
+record, bits 906:454 of the entry keep what an earlier WRITE left there, or
+are unknown, and no unit reads them.
 
+========  ======  ===================================================================
+Bits      Field   Use
 ========  ======  ===================================================================
 1:0       kind    0 WRITE, 1 FETCH, 2 WRITEBACK, 3 SPLIT_END
 6:2       entry   Directory entry

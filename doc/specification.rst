@@ -284,7 +284,12 @@ the write down the pipeline and leaves the command bus free for the WRITE
 record's second beat: a request in the next slot could otherwise push a
 FETCH or a WRITE in the same cycle. The split engine does not inject into
 the slot behind a WRITE push either: its ``slot_free`` is low while S2 holds
-a WRITE push. Directory
+a WRITE push. A bubble that the bank write arbiter or the split engine
+claims in the cycle in which a write is accepted would fall on the write's
+bubble, which the engine cannot use; the port then stays closed for one
+more cycle, so the claim gets a slot of its own and a split ends under any
+request stream. ``l2_req_ready`` is therefore low for two cycles in a row at
+most outside reset, and only behind a write. Directory
 changes made in S1 are seen by the next cycle's request, so a read right after
 a write to its line gets RETRY. For a write, S2 and S3 fetch the line's current
 slot, and S4 builds the WRITE record from it. A MISS assembles a FETCH record.
@@ -322,7 +327,8 @@ partition's ``cmd_space`` alike, so a WRITE's second beat changes neither
 count. S1 reserves for an ACK or a MISS when the count is above zero and
 otherwise answers RETRY. The engine reserves only an entry that is left after
 S1's claim in the same cycle, so S1 wins the last entry, and it reserves before
-it reads the SRAM. Pushes from S4 take priority, and the engine's pushes wait.
+it reads the SRAM. Pushes from S4 take priority: the engine injects only into
+an S2 slot that no request uses and that does not follow a WRITE push.
 
 5.3 Bandwidth
 -------------
@@ -336,11 +342,11 @@ Hit rate                   64 bytes per ``fclk`` cycle                     64 GB
 Bank rate                  4 SRAMs x 64 bits x 1.0 GHz, read or write      32 GB/s, one slot a cycle
 Bank writes per cycle      Banks that S2 does not read                     2 idle, 1 under hits
 DFI rate per channel       256 bits per channel-clock cycle                32 GB/s hi, 19.2 GB/s lo
-Write round trip           S1, S4 push, FIFO crossing, re-encode, return   About 15 ``fclk`` cycles
-                           crossing, bank write
+Write round trip           S1, S4 push, second beat, FIFO crossing,        About 16 ``fclk`` cycles
+                           re-encode, return crossing, bank write
 Writes per channel         4 credits per round trip                        About one per 4 cycles
-Writes at the L2 port      Each accepted write lowers ``l2_req_ready`` for  500 per 1,000 cycles
-                           the next cycle (section 5.1)                    at most
+Writes at the L2 port      Each accepted write closes the port for the     500 per 1,000 cycles
+                           next cycle (section 5.1)                        at most
 
 =========================  ==============================================  ===========================
 
@@ -437,6 +443,20 @@ next beat the second; a second beat is always present in the cycle after the
 first (the top sends it unless the channel went down in between, and a
 partition reset clears the flag). ``cmd_space`` counts the entry from the
 first beat.
+
+The second beat needs no handshake, because four facts hold: (i) ``ch_ready``
+falls at once with either raw reset; (ii) the top pushes only while its
+registered copy of ``ch_ready`` (``channel_up``) is high; (iii) the
+partition closes its write port with the raw reset's assertion (its
+``fclk`` port reset), so a first beat without its second leaves a half
+entry that is never published, and the timed reset clears it; (iv)
+``ch_ready`` rises no earlier than the write side leaves reset, and the
+first push follows at least six edges later, so no second beat can meet a
+write side that has just left reset and be taken as a first. Bits 906:454
+of a one-beat record's entry keep an older WRITE's data, or are unknown,
+and no unit reads them. The top drives the bus straight from a 454-bit beat
+register, which loads a record's low bits from S2 and, in the next cycle,
+a WRITE's high bits from a 453-bit register beside it.
 
 The return FIFO has eight entries, which covers the pointer round trip, so a
 channel can deliver a record per cycle to a top that pops one per cycle. It
@@ -593,8 +613,8 @@ Port buffer rows      four rows and the 1.08 um that rows keep from     2.16 um
                       a macro, under the partitions
 Die                   (4 x 101.628 + 3 x 2.196) by (2.16 + 101.52 +     413.1 x 204.93 um
                       100.17 + 1.08 north margin)                       (2.0:1)
-Top utilization       (5,972 + 5,618) / (413.1 x (100.17 + 2.16) + 3   27.0%
-                      x 2.196 x 101.52)
+Top utilization       (5,972 + 5,618) / (413.1 x (100.17 + 2.16)        27.0%
+                      + 3 x 2.196 x 101.52)
 ====================  ================================================  =======================
 
 12.2 Top strip

@@ -147,7 +147,7 @@ module bdc_channel
     .wr_rst_n    (fclk_rst_n),
     .raw_rst_n   (both_rst_n),
     .test_enable (scan_en),
-    .push        (cmd_push),
+    .push        (cmd_push & fclk_port_rst_n),
     .push_data   (cmd_data),
     .space       (cmd_space),
     .rd_clk      (cclk),

@@ -73,7 +73,6 @@ module bdc_command_path
   logic                        s2_read;
   logic [CHANNELS-1:0]         push_q;
   logic [CHANNELS-1:0]         second_q;
-  logic                        second_beat;
   logic [CMD_SLOT_LO-1:0]      cmd_header;
   logic [SLOT_BITS-1:0]        cmd_slot;
   logic [MASK_BITS-1:0]        cmd_mask;
@@ -81,7 +80,6 @@ module bdc_command_path
   logic                        carry_clk;
   logic                        wdata_clk;
   logic                        header_clk;
-  logic                        payload_clk;
 
   // ---------------------------------------------------------------- S2 control
   // A push whose channel is in reset is dropped at every stage.
@@ -145,10 +143,21 @@ module bdc_command_path
   end
 
   // ---------------------------------------------------------------- command register
-  // A WRITE's second beat follows its first in the next cycle, and goes
-  // only to a channel that took the first. The L2 port's bubble after every
+  // The bus is driven straight from the beat register. It loads a record's
+  // low bits from S2, and in the next cycle, for a WRITE that a channel
+  // took, the high bits held beside it. The L2 port's bubble after every
   // accepted write, and the split engine's wait behind a WRITE push, keep
-  // S2 free of pushes in the cycle that would collide with it.
+  // S2 free of pushes in the cycle of the second beat.
+  localparam int HIGH_W = CMD_W - CMD_BEAT_W;
+  localparam int DATA_LOW_W = CMD_BEAT_W - CMD_DATA_LO;
+
+  logic                  first_write_q;
+  logic                  beat_due;
+  logic                  low_clk;
+  logic                  high_clk;
+  logic [HIGH_W-1:0]     cmd_high;
+  logic [CMD_BEAT_W-1:0] cmd_beat;
+
   assign s2_write_push = s2_push & (s2_kind == CMD_WRITE);
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_push
@@ -158,8 +167,8 @@ module bdc_command_path
         second_q[c] <= 1'b0;
       end else begin
         push_q[c]   <= (s2_push & (s2_channel == 2'(c)) & channel_up[c])
-                     | (cmd_push[c] & ~second_q[c] & (cmd_header[1:0] == CMD_WRITE));
-        second_q[c] <= cmd_push[c] & ~second_q[c] & (cmd_header[1:0] == CMD_WRITE);
+                     | (cmd_push[c] & ~second_q[c] & first_write_q);
+        second_q[c] <= cmd_push[c] & ~second_q[c] & first_write_q;
       end
     end
 
@@ -167,41 +176,64 @@ module bdc_command_path
     assign record_push[c] = cmd_push[c] & ~second_q[c];
   end
 
-  assign second_beat = |second_q;
+  // A channel took a WRITE's first beat: its second loads now
+  assign beat_due = first_write_q & |(cmd_push & ~second_q);
 
-  bdc_clock_gate u_header_gate (
-    .clk         (dp_clk),
-    .enable      (s2_push | ~rst_n),
-    .test_enable (test_enable),
-    .gclk        (header_clk)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_write_q <= 1'b0;
+    end else if (s2_push | beat_due) begin
+      first_write_q <= s2_write_push;
+    end
+  end
 
   // Unread SRAM halves are zero in the record, not the disabled macro output
   assign s2_high = s2_read & (s2_format == FMT_D16);
 
-  always_ff @(posedge header_clk) begin
-    cmd_header <= {s2_format, s2_base, s2_tag, s2_line, s2_entry, s2_kind};
-    cmd_slot   <= {(s2_high ? s2_slot[255:128] : 128'd0), (s2_read ? s2_slot[127:0] : 128'd0)};
-  end
+  assign cmd_header = {s2_format, s2_base, s2_tag, s2_line, s2_entry, s2_kind};
+  assign cmd_slot   = {(s2_high ? s2_slot[255:128] : 128'd0), (s2_read ? s2_slot[127:0] : 128'd0)};
+  assign cmd_mask   = s2_wmask;
+  assign cmd_wdata  = s2_wdata;
 
-  bdc_clock_gate u_payload_gate (
+  // Header and slot bits load with every record and every second beat
+  bdc_clock_gate u_header_gate (
     .clk         (dp_clk),
-    .enable      ((s2_push & ((s2_kind == CMD_WRITE) | (s2_kind == CMD_WRITEBACK))) | ~rst_n),
+    .enable      (s2_push | beat_due | ~rst_n),
     .test_enable (test_enable),
-    .gclk        (payload_clk)
+    .gclk        (header_clk)
   );
 
-  always_ff @(posedge payload_clk) begin
-    cmd_mask  <= s2_wmask;
-    cmd_wdata <= s2_wdata;
+  always_ff @(posedge header_clk) begin
+    cmd_beat[CMD_MASK_LO-1:0] <= beat_due ? cmd_high[CMD_MASK_LO-1:0] : {cmd_slot, cmd_header};
   end
 
-  // The record's low bits in the first beat, its high bits in the second
-  logic [CMD_W-1:0] cmd_record;
+  // Mask and low data bits load with a WRITE or WRITEBACK and every second beat
+  bdc_clock_gate u_payload_gate (
+    .clk         (dp_clk),
+    .enable      ((s2_push & ((s2_kind == CMD_WRITE) | (s2_kind == CMD_WRITEBACK))) | beat_due | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (low_clk)
+  );
 
-  assign cmd_record = {cmd_wdata, cmd_mask, cmd_slot, cmd_header};
-  assign cmd_data   = second_beat ? CMD_BEAT_W'(cmd_record[CMD_W-1:CMD_BEAT_W])
-                                  : cmd_record[CMD_BEAT_W-1:0];
+  always_ff @(posedge low_clk) begin
+    cmd_beat[CMD_BEAT_W-1:CMD_MASK_LO] <= beat_due
+      ? {1'b0, cmd_high[HIGH_W-1:CMD_MASK_LO]}
+      : {cmd_wdata[DATA_LOW_W-1:0], cmd_mask};
+  end
+
+  // The WRITE's high bits wait beside the beat register
+  bdc_clock_gate u_high_gate (
+    .clk         (dp_clk),
+    .enable      (s2_write_push | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    cmd_high <= cmd_wdata[LINE_BITS-1:DATA_LOW_W];
+  end
+
+  assign cmd_data = cmd_beat;
 
   // ---------------------------------------------------------------- checks
   // No push reaches S2 behind a WRITE push, and one beat at most a cycle

@@ -61,11 +61,19 @@ module bdc_l2_port
   // ---------------------------------------------------------------- ready
   // The port closes for the cycle after an accepted write, whose record
   // needs the command bus for a second beat.
+  // A claimed bubble that meets an accepted write would fall on the write's
+  // own bubble, which the split engine may not use (its slot carries the
+  // record's second beat): the claim then holds the port closed for one
+  // more cycle, so that it gets a slot of its own.
+  logic claim_held;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
+      ready_q    <= 1'b0;
+      claim_held <= 1'b0;
     end else begin
-      ready_q <= mrst_n & (&channel_up) & ~bubble & ~(accept & l2_req_write);
+      ready_q    <= mrst_n & (&channel_up) & ~bubble & ~(accept & l2_req_write) & ~claim_held;
+      claim_held <= bubble & accept & l2_req_write;
     end
   end
 

@@ -285,19 +285,44 @@ module woodstock_bdc_tb;
   endfunction
 
   // ---------------------------------------------------------------- ready bubbles
-  // Outside reset, l2_req_ready falls only for single cycles that a waiting
-  // record or split read claims
+  // Outside reset, l2_req_ready falls for the cycle after each accepted
+  // write, and otherwise only for single cycles that a waiting record or
+  // split read claims. A claim may follow a write's bubble directly.
   bit          bubble_watch;
   bit          ready_was_low;
+  bit          write_bubble_was;
   int unsigned bubbles_seen;
 
+  // Port rule, every run: after a write is accepted at an edge, ready is
+  // low until the next edge
+  bit          write_accepted;
+  int unsigned write_bubbles_seen;
+
+  // Edges at which a write was accepted during the write-rate phase
+  bit          write_phase;
+  longint      write_cycles[$];
+
+  always @(posedge fclk) begin
+    write_accepted <= f_rst_n && m_rst_n && l2_req_valid === 1'b1 && l2_req_ready === 1'b1
+                      && l2_req_write === 1'b1;
+    if (write_phase && l2_req_valid === 1'b1 && l2_req_ready === 1'b1 && l2_req_write === 1'b1)
+      write_cycles.push_back(fclk_cycle);
+  end
+
   always @(negedge fclk) begin
+    if (write_accepted && f_rst_n && m_rst_n) begin
+      if (l2_req_ready !== 1'b0) fail("l2_req_ready high in the cycle after an accepted write");
+      else write_bubbles_seen++;
+    end
     if (bubble_watch && f_rst_n && m_rst_n) begin
-      if (!l2_req_ready && ready_was_low) fail("l2_req_ready low for two cycles in a row outside reset");
-      if (!l2_req_ready && !ready_was_low) bubbles_seen++;
-      ready_was_low = !l2_req_ready;
+      if (!l2_req_ready && ready_was_low && !write_bubble_was)
+        fail("l2_req_ready low for two cycles in a row outside reset, other than behind a write");
+      if (!l2_req_ready && !write_accepted && !(ready_was_low && !write_bubble_was)) bubbles_seen++;
+      ready_was_low    = !l2_req_ready;
+      write_bubble_was = write_accepted;
     end else begin
-      ready_was_low = 1'b0;
+      ready_was_low    = 1'b0;
+      write_bubble_was = 1'b0;
     end
   end
 
@@ -625,6 +650,36 @@ module woodstock_bdc_tb;
     end
     $display("FIGURE hit_lines_per_1000_cycles %0d", fewest);
     if (fewest < 1000) fail($sformatf("sustained hits: %0d lines in the worst 1000-cycle window", fewest));
+
+    // write rate: the L2 offers a write in every cycle, and the port rule
+    // leaves one accept in two cycles
+    begin
+      int most;
+      int saved_gap;
+      saved_gap     = issue_gap_pct;
+      issue_gap_pct = 0;
+      write_cycles.delete();
+      write_phase = 1'b1;
+      for (int n = 0; n < 2400; n++) begin
+        tag_t tag;
+        tag = resident[rnd(resident.size())];
+        void'(random_write(tag, rnd(16), 1'b0));
+        while (op_queue.size() > 48) @(negedge fclk);
+      end
+      while (op_queue.size() > 0) @(negedge fclk);
+      write_phase = 1'b0;
+      issue_gap_pct = saved_gap;
+      most  = 0;
+      index = 0;
+      for (int low = 0; low < write_cycles.size(); low++) begin
+        while (index < write_cycles.size() && write_cycles[index] < write_cycles[low] + 1000) index++;
+        if (index - low > most) most = index - low;
+      end
+      $display("FIGURE write_accepts_per_1000_cycles %0d", most);
+      if (most > 500) fail($sformatf("write rate: %0d writes accepted in a 1000-cycle window, above the port rule's 500", most));
+      if (most < 500) fail($sformatf("write rate: at most %0d writes accepted in a 1000-cycle window, below the port rule's 500", most));
+      drain("write rate");
+    end
 
     // full load on all four channels
     for (int c = 0; c < 4; c++) set_scheduler(c, 95, 2, 12, 95);

@@ -202,6 +202,11 @@ module woodstock_bdc_tb;
   real phase_cfg;
   bit  phases_drawn = 1'b0;
 
+  // A held source stops low after its current high phase, and resumes on
+  // its own phase grid
+  bit  mclk_hi_held;
+  bit  mclk_lo_held;
+
   initial begin
     wait (phases_drawn);
     #(phase_f - $realtime);
@@ -211,13 +216,19 @@ module woodstock_bdc_tb;
   initial begin
     wait (phases_drawn);
     #(phase_hi - $realtime);
-    forever #(MCLK_HI_NS / 2.0) mclk_hi = ~mclk_hi;
+    forever begin
+      #(MCLK_HI_NS / 2.0);
+      if (mclk_hi || !mclk_hi_held) mclk_hi = ~mclk_hi;
+    end
   end
 
   initial begin
     wait (phases_drawn);
     #(phase_lo - $realtime);
-    forever #(MCLK_LO_NS / 2.0) mclk_lo = ~mclk_lo;
+    forever begin
+      #(MCLK_LO_NS / 2.0);
+      if (mclk_lo || !mclk_lo_held) mclk_lo = ~mclk_lo;
+    end
   end
 
   initial begin
@@ -546,9 +557,15 @@ module woodstock_bdc_tb;
 
   // ---------------------------------------------------------------- rate switch
   task automatic rate_switch(bit to_lo);
-    int        polls;
-    int        waited;
-    bit [31:0] status;
+    stop_dfi();
+    u_cfg.write_reg(REG_CONTROL, {24'd0, fill_enable, 3'd0, to_lo});
+    await_rate(to_lo);
+  endtask
+
+  // Step 1 of the switch procedure: no new DFI traffic, and every
+  // outstanding beat completed
+  task automatic stop_dfi();
+    int waited;
     quiet  = 1'b1;
     waited = 0;
     while (sched_busy[0] + sched_busy[1] + sched_busy[2] + sched_busy[3] != 0) begin
@@ -559,7 +576,12 @@ module woodstock_bdc_tb;
         abort();
       end
     end
-    u_cfg.write_reg(REG_CONTROL, {24'd0, fill_enable, 3'd0, to_lo});
+  endtask
+
+  // Steps 3 and 4: STATUS polled until every channel runs at the new rate
+  task automatic await_rate(bit to_lo);
+    int        polls;
+    bit [31:0] status;
     polls = 0;
     do begin
       u_cfg.read_reg(REG_STATUS, status);
@@ -1004,7 +1026,70 @@ module woodstock_bdc_tb;
       random_traffic(tags, 600, 40, 0);
       drain("traffic after the rate switch");
     end
+    held_source_switches(tags);
     finish_run();
+  endtask
+
+  // ---------------------------------------------------------------- switches with a source stopped
+  // Neither side of a clock mux may be enabled before the other side's
+  // enable has been seen low, which takes edges of the other side's clock.
+  // At the nominal rates the old side always drops its enable long before
+  // the new side could rise without waiting for it, so a mux without the
+  // handshake still switches cleanly. With the old source stopped, only the
+  // handshake holds the new side back.
+  task automatic held_source_switches(tag_t tags[$]);
+    tag_t      absent[4];
+    bit [31:0] status;
+    real       frozen_until;
+
+    for (int c = 0; c < 4; c++) absent[c] = add_group(c, 0);
+    print_image_of('{absent[0], absent[1], absent[2], absent[3]});
+
+    // mclk_hi stopped: the mclk_hi side keeps its enable, so STATUS must
+    // not show mclk_lo on any channel until mclk_hi runs again
+    stop_dfi();
+    mclk_hi_held = 1'b1;
+    #(2.0 * MCLK_HI_NS);
+    u_cfg.write_reg(REG_CONTROL, {24'd0, fill_enable, 3'd0, 1'b1});
+    repeat (4) begin
+      u_cfg.read_reg(REG_STATUS, status);
+      if (status[3:0] != 4'h0)
+        fail($sformatf("STATUS reads %08h: a channel runs from mclk_lo while mclk_hi, stopped, still holds its enable", status));
+    end
+    mclk_hi_held = 1'b0;
+    await_rate(1'b1);
+    random_traffic(tags, 100, 40, 0);
+    drain("traffic after the switch that waited for mclk_hi");
+
+    // mclk_lo stopped: the mux cannot leave mclk_lo, so every channel clock
+    // stays stopped and a miss on each channel must reach no DFI port.
+    // m_rst_n then returns the muxes to mclk_hi with mclk_lo still stopped.
+    stop_dfi();
+    mclk_lo_held = 1'b1;
+    #(2.0 * MCLK_LO_NS);
+    u_cfg.write_reg(REG_CONTROL, {24'd0, fill_enable, 3'd0, 1'b0});
+    for (int c = 0; c < 4; c++) void'(push_read(line_addr(absent[c], rnd(16))));
+    frozen_until = $realtime + 400.0;
+    while ($realtime < frozen_until) begin
+      @(negedge fclk);
+      for (int c = 0; c < 4; c++) begin
+        if (dfi_cmd_valid[c] !== 1'b0) begin
+          fail($sformatf("channel %0d issued a DFI command while mclk_lo, stopped, still held its mux", c));
+          frozen_until = $realtime;
+        end
+      end
+    end
+    u_cfg.read_reg(REG_STATUS, status);
+    if (status[3:0] != 4'hF) fail($sformatf("STATUS reads %08h while mclk_lo, stopped, still holds every mux", status));
+    pulse_resets(1'b0, 1'b1, 1'b0, 0.0, m_min_ns(), 0.0);
+    quiet = 1'b0;
+    expect_ready_after_reset("m_rst_n with mclk_lo stopped");
+    settle("m_rst_n with mclk_lo stopped", 1'b0);
+    u_cfg.read_reg(REG_STATUS, status);
+    if (status[3:0] != 4'h0) fail($sformatf("STATUS reads %08h after m_rst_n with mclk_lo stopped", status));
+    mclk_lo_held = 1'b0;
+    random_traffic(tags, 100, 40, 0);
+    drain("traffic after mclk_lo restarts");
   endtask
 
   function automatic void print_image_of_headers(tag_t tags[$]);
@@ -1514,6 +1599,8 @@ module woodstock_bdc_tb;
     phase_hi  = 0.05 + 0.01 * rnd(90);
     phase_lo  = 0.05 + 0.01 * rnd(150);
     phase_cfg = 0.05 + 0.1 * rnd(90);
+    mclk_hi_held = 1'b0;
+    mclk_lo_held = 1'b0;
     phases_drawn = 1'b1;
     $display("TRACE test %s seed %0d fclk %0.3f ns", test_name, seed, fclk_ns);
 

@@ -1265,6 +1265,30 @@ module woodstock_bdc_tb;
     drain("reads of the new groups");
     foreach (serials[g]) expect_first(serials[g], ST_HIT, $sformatf("new group %0d after 32 misses", g));
 
+    // a write and then a read of its line in every entry: the read comes
+    // in the first slot after the write's bubble, so it must find the line
+    // pending and get RETRY, and then return the new line
+    for (int g = 0; g < new_groups.size(); g += 4) begin
+      int unsigned writes[4];
+      int unsigned reads [4];
+      for (int i = 0; i < 4; i++) begin
+        tag_t  tag;
+        int    line;
+        line_t data;
+        tag  = new_groups[g + i];
+        line = rnd(16);
+        data = make_data(tag, 0);
+        if (data == view[{tag, 4'(line)}]) data[0] = ~data[0];
+        writes[i] = push_write(line_addr(tag, line), data, '1);
+        reads[i]  = push_read(line_addr(tag, line));
+      end
+      drain("a write and a read in every entry");
+      for (int i = 0; i < 4; i++) begin
+        expect_first(writes[i], ST_ACK, $sformatf("write to new group %0d", g + i));
+        expect_first(reads[i], ST_RETRY, $sformatf("read right after a write to new group %0d", g + i));
+      end
+    end
+
     // every split group has lost its entry, so it is fetched again
     serials.delete();
     foreach (old_groups[g]) begin

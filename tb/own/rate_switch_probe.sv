@@ -1,13 +1,14 @@
 // ============================================================================
 // rate_switch_probe.sv
-// Mux pulse widths and FIFO record order
+// Mux pulse widths, gate enables and FIFO record order
 // ============================================================================
 
 // Watches one partition. Every high and low pulse of the mux output is
-// measured. Each fill beat makes exactly one return record, so the beats
-// returned by the scheduler less the records taken at the partition's
-// return port are the beats still inside the partition; the probe counts
-// them at every switch of the mux.
+// measured, and the mux's two gate enables, taken at their ICG cells, must
+// never be high together. Each fill beat makes exactly one return record,
+// so the beats returned by the scheduler less the records taken at the
+// partition's return port are the beats still inside the partition; the
+// probe counts them at every switch of the mux.
 //
 // With WATCH_RECORDS the probe also looks inside both asynchronous FIFOs:
 // each record that enters must leave once, unchanged and in order. A
@@ -24,6 +25,10 @@ module rate_switch_probe #(
   input  logic                enable,
   input  logic                clk_out,
   input  logic                lo_active,
+
+  // the mux's two gate enables, at their ICG cells
+  input  logic                hi_enable,
+  input  logic                lo_enable,
   input  int                  beats_returned,
 
   // return FIFO: written on the channel clock, read on fclk at the port
@@ -97,6 +102,22 @@ module rate_switch_probe #(
           fail($sformatf("mux output high for %0.3f ns, ending at %0.3f ns", $realtime - last_rise, $realtime));
       end
       last_fall = $realtime;
+    end
+  end
+
+  // ---------------------------------------------------------------- gate enables
+  // A side is enabled only after the other side's enable has been seen
+  // low, so the two enables are never high together
+  bit overlap;
+
+  initial overlap = 1'b0;
+
+  always @(hi_enable or lo_enable) begin
+    if (enable && hi_enable === 1'b1 && lo_enable === 1'b1) begin
+      if (!overlap) fail($sformatf("both clock mux enables high at once at %0.3f ns", $realtime));
+      overlap = 1'b1;
+    end else begin
+      overlap = 1'b0;
     end
   end
 

@@ -225,6 +225,8 @@ module rate_switch_tb;
       .enable              (enable),                                               \
       .clk_out             (dut.u_ch``n.\u_clock_mux.u_or .Y),                     \
       .lo_active           (dut.u_ch``n.rate_lo_active),                           \
+      .hi_enable           (dut.u_ch``n.\u_clock_mux.u_gate_hi.u_icg .ENA),        \
+      .lo_enable           (dut.u_ch``n.\u_clock_mux.u_gate_lo.u_icg .ENA),        \
       .beats_returned      (sched_returned[n]),                                    \
       .ret_write           (1'b0),                                                 \
       .ret_write_data      ('0),                                                   \
@@ -249,6 +251,8 @@ module rate_switch_tb;
       .enable              (enable),                                               \
       .clk_out             (dut.u_ch``n.u_clock_mux.clk_out),                      \
       .lo_active           (dut.u_ch``n.rate_lo_active),                           \
+      .hi_enable           (dut.u_ch``n.u_clock_mux.u_gate_hi.u_icg.ENA),          \
+      .lo_enable           (dut.u_ch``n.u_clock_mux.u_gate_lo.u_icg.ENA),          \
       .beats_returned      (sched_returned[n]),                                    \
       .ret_write           (dut.u_ch``n.u_ret_fifo.write),                         \
       .ret_write_data      (dut.u_ch``n.u_ret_fifo.write_data),                    \

@@ -491,10 +491,13 @@ module woodstock_bdc_tb;
       if (do_cfg && !cfg_rst_n && cfg_end < release_at) release_at = cfg_end;
       if (release_at > $realtime) #(release_at - $realtime);
 
-      // delays round to the 1 ps precision, so compare with half of it
-      if (do_f && !f_rst_n && f_end <= $realtime + 0.0005)       f_rst_n = 1'b1;
-      if (do_m && !m_rst_n && m_end <= $realtime + 0.0005)       m_rst_n = 1'b1;
-      if (do_cfg && !cfg_rst_n && cfg_end <= $realtime + 0.0005) cfg_rst_n = 1'b1;
+      // The wait may end a fraction of the 1 ps precision early or late,
+      // depending on how the simulator rounds it, so the earliest release
+      // is made whatever $realtime reads; a comparison with $realtime
+      // could wait again by nothing and never advance.
+      if (do_f && !f_rst_n && f_end <= release_at)       f_rst_n = 1'b1;
+      if (do_m && !m_rst_n && m_end <= release_at)       m_rst_n = 1'b1;
+      if (do_cfg && !cfg_rst_n && cfg_end <= release_at) cfg_rst_n = 1'b1;
     end
   endtask
 

@@ -62,3 +62,59 @@ bench-all: $(BENCH_OUT)/obj/bench
 
 bench-model:
 	$(PYTHON) tests/check_trace.py --self-test
+
+# ---------------------------------------------------------------- netlists from a random start
+# A bench run on the final netlists of both levels with the block starting
+# from drawn state: every register, latch and memory inside woodstock_bdc,
+# the partitions included, takes a random value at time 0, and only the
+# resets bring it to a known state. Each draw is a run of its own, and every
+# draw must end in BENCH PASS. The netlists run with the kit's cell models
+# and the bench's SRAM model, as in the own checks.
+BENCH_RANDOM_TEST     ?= resets
+BENCH_RANDOM_SEED     ?= 4
+BENCH_RANDOM_DRAWS    ?= 1 2 3
+BENCH_RANDOM_NETLISTS ?= $(BUILD)/woodstock_bdc/6_final.v $(BUILD)/bdc_channel/6_final.v
+BENCH_RANDOM_DIR      := $(BENCH_OUT)/random_start
+SIM_RANDOM_START      ?= tools/sim_random_start.sh
+
+# The fault case keeps a clock gate closed through its domain's reset, so
+# the registers behind it keep their drawn start
+BENCH_RANDOM_CASE     := $(OWN_CASES)/random_start
+BENCH_RANDOM_SED      := $(wildcard $(BENCH_RANDOM_CASE)/*.sed)
+BENCH_RANDOM_FILE     := rtl/$(basename $(notdir $(BENCH_RANDOM_SED))).sv
+BENCH_RANDOM_COPY     := $(BENCH_RANDOM_DIR)/fault/$(notdir $(BENCH_RANDOM_FILE))
+
+# $(call bench_random,DIR,DESIGN_FILES) runs every draw into DIR and fails
+# unless each one ends in BENCH PASS. It is one shell command.
+define bench_random
+for file in $(2) $(BENCH_FILES) $(OWN_SRAM_MODEL); do \
+	  [ -f "$$file" ] || { echo "$@: $$file is missing, so the run cannot start"; exit 1; }; \
+	done; \
+	failed=0; \
+	for draw in $(BENCH_RANDOM_DRAWS); do \
+	  log=$(1)/$(BENCH_RANDOM_TEST)_draw$$draw.log; \
+	  status=0; \
+	  $(SIM_RANDOM_START) $$log woodstock_bdc_tb woodstock_bdc $$draw $(OWN_RTL_CELLS) $(2) $(BENCH_FILES) \
+	    +test=$(BENCH_RANDOM_TEST) +seed=$(BENCH_RANDOM_SEED) +notrace +period_ns=1.0 || status=$$?; \
+	  last=$$(grep -v '^[[:space:]]*$$' $$log | grep -v '^poppy:' | tail -n 1); \
+	  echo "$(BENCH_RANDOM_TEST) from draw $$draw: $$last (exit $$status, $$log)"; \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then grep -E "ERROR|FAIL" $$log | head -5; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: bench-random-start bench-random-start-fault
+
+bench-random-start: $(OWN_CELLS)
+	@$(call bench_random,$(BENCH_RANDOM_DIR),$(BENCH_RANDOM_NETLISTS))
+
+# The RTL with the fault, since a netlist cannot be edited by line
+bench-random-start-fault: $(OWN_CELLS)
+	$(call own_need,$(BENCH_RANDOM_FILE) $(BENCH_RANDOM_CASE)/expected.txt)
+	@mkdir -p $(dir $(BENCH_RANDOM_COPY))
+	sed -f $(BENCH_RANDOM_SED) $(BENCH_RANDOM_FILE) > $(BENCH_RANDOM_COPY)
+	@if cmp -s $(BENCH_RANDOM_FILE) $(BENCH_RANDOM_COPY); then echo "$@: $(BENCH_RANDOM_SED) changed nothing"; exit 1; fi
+	@status=0; ( $(call bench_random,$(BENCH_RANDOM_DIR)/fault,$(patsubst $(BENCH_RANDOM_FILE),$(BENCH_RANDOM_COPY),$(BENCH_RTL))) ) \
+	  > $(BENCH_RANDOM_DIR)/fault/run.log 2>&1 || status=$$?; \
+	cat $(BENCH_RANDOM_DIR)/fault/run.log; cat $(BENCH_RANDOM_DIR)/fault/*_draw*.log >> $(BENCH_RANDOM_DIR)/fault/run.log; \
+	$(call own_expect,$(BENCH_RANDOM_CASE),$(BENCH_RANDOM_DIR)/fault/run.log,$$status)

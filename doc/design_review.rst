@@ -154,7 +154,10 @@ row names what is still missing.
        reset lengths allow for the opening (4.3, 10).
      - Four-state reset simulation, bench run resets on the netlist from a
        random start
-     - open: four-state run passes; netlist runs from a random start not yet run
+     - closed: the four-state run passes, and the bench's resets run passes
+       on the final netlists of both levels of commit c19e5c6 from three
+       random starts (make bench-random-start), whose fault case, the
+       counters' gates closed through reset, fails in every draw
    * - 11
      - With 58% in the partitions, 52% at the top and a 3:1 outline, the strip
        for the top comes to about 38 um, less than the 42 um height of an upright
@@ -252,7 +255,13 @@ row names what is still missing.
        (4.3).
      - Bench run resets (minimum length, in each cycle of a transfer between
        clocks), four-state reset simulation, sign-off crossing check
-     - closed: crossing checks passed at both levels
+     - closed: on the layouts of commit c19e5c6 the partition's crossing
+       check finds each raw reset reaching only the first stages of its
+       reset and select synchronizers (12 crossings); the top's check sees
+       only the top's four reset synchronizers (8 crossings) and takes the
+       partitions' reset pins on their listed reason, since it does not look
+       inside a partition, so the partition's check is the one that covers
+       the FIFOs
    * - 20
      - The taller strip builds a die of 412.992 x 202.770 um, about 2.0:1
        against the required 3:1, 31% more area and 47.8 um more depth behind

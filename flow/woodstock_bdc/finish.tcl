@@ -7,7 +7,7 @@ set ::env(TOP_CORNERS) "SS FF"
 source [file join [file dirname [info script]] setup.tcl]
 
 # ---------------------------------------------------------------- database
-flow_load $build_dir 5_route
+flow_load $build_dir 5_eco
 flow_hook design
 top_read_constraints $::env(TOP_SDC)
 

@@ -159,8 +159,12 @@ $(TOP_DIR)/grt.sum: $(TOP_DIR)/4_cts.odb TOP_FORCE
 $(TOP_DIR)/route.sum: $(TOP_DIR)/5_grt.odb TOP_FORCE
 	$(call top_stamp,$(TOP_DIR)/5_grt.odb $(TOP_SETUP) $(TOP_FLOW)/route.tcl,$(TOOL_VERSIONS))
 
-$(TOP_DIR)/finish.sum: $(TOP_DIR)/5_route.odb TOP_FORCE
-	$(call top_stamp,$(TOP_DIR)/5_route.odb $(TOP_SETUP) $(TOP_FLOW)/finish.tcl,$(TOOL_VERSIONS))
+$(TOP_DIR)/eco.sum: $(TOP_DIR)/5_route.odb TOP_FORCE
+	$(call top_stamp,$(TOP_DIR)/5_route.odb $(TOP_SETUP) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_repair.tcl flow/common/eco.tcl \
+	  $(addprefix $(TOP_SDC_DIR)/,$(addsuffix .sdc,$(TOP_SIGNOFF_MODES))),$(TOOL_VERSIONS) $(TOP_ECO_PASSES))
+
+$(TOP_DIR)/finish.sum: $(TOP_DIR)/5_eco.odb TOP_FORCE
+	$(call top_stamp,$(TOP_DIR)/5_eco.odb $(TOP_SETUP) $(TOP_FLOW)/finish.tcl,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/final_report.sum: $(TOP_DIR)/6_final.odb TOP_FORCE
 	$(call top_stamp,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_SETUP) $(TOP_FLOW)/report_mode.tcl,$(TOOL_VERSIONS))
@@ -193,6 +197,31 @@ $(TOP_DIR)/5_grt.odb: $(TOP_DIR)/grt.sum
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.sum
 	$(call top_stage,5_route,route)
 	@grep "^route:" $(TOP_DIR)/5_route.log
+
+# Timing ECO on the routed database: each sign-off mode in turn is timed
+# on extracted wires, and where an endpoint misses, repaired, with only the
+# nets whose pins changed routed again. A pass with nothing to repair
+# leaves the database as it is; 5_eco is the last pass's database.
+TOP_ECO_PASSES := func_hi:setup,hold func_lo:setup,hold scan_shift:hold
+
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/eco.sum
+	@rm -f $@; current=5_route; \
+	for item in $(TOP_ECO_PASSES); do \
+	  mode=$${item%%:*}; repair=$${item#*:}; \
+	  for step in measure repair; do \
+	    if [ $$step = repair ] && grep -q "repair {}" $(TOP_DIR)/5_eco_$$mode.slack; then continue; fi; \
+	    $(TOP_ENV) ECO_MODE=$$mode ECO_SDC=$(TOP_SDC_DIR)/$$mode.sdc ECO_REPAIR="$${repair/,/ }" \
+	      ECO_STEP=$$step ECO_IN=$$current ECO_OUT=5_eco_$$mode \
+	      $(PNR_RUN) -log $(TOP_DIR)/5_eco_$${mode}_$$step.log $(TOP_FLOW)/eco.tcl > /dev/null \
+	      || { tail -20 $(TOP_DIR)/5_eco_$${mode}_$$step.log; exit 1; }; \
+	    if grep -E "$(TOP_UNMATCHED)" $(TOP_DIR)/5_eco_$${mode}_$$step.log; then \
+	      echo "eco: $$mode.sdc names objects that do not exist"; exit 1; fi; \
+	    grep "^eco:" $(TOP_DIR)/5_eco_$${mode}_$$step.log; \
+	    if [ $$step = repair ]; then current=5_eco_$$mode; fi; \
+	  done; \
+	done; \
+	cp $(TOP_DIR)/$$current.def $(TOP_DIR)/5_eco.def; cp $(TOP_DIR)/$$current.odb $@; \
+	echo "eco: 5_eco is $$current"
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/finish.sum
 	$(call top_stage,6_final,finish)
@@ -241,7 +270,7 @@ $(TOP_IMAGE): $(TOP_DIR)/4_place.odb $(TOP_FLOW)/image.tcl
 # ---------------------------------------------------------------- targets
 .PHONY: woodstock_bdc-views woodstock_bdc-synth woodstock_bdc-floorplan woodstock_bdc-pdn \
         woodstock_bdc-place woodstock_bdc-timing woodstock_bdc-route-trial woodstock_bdc-image \
-        woodstock_bdc-cts woodstock_bdc-grt woodstock_bdc-route woodstock_bdc-final \
+        woodstock_bdc-cts woodstock_bdc-grt woodstock_bdc-route woodstock_bdc-eco woodstock_bdc-final \
         woodstock_bdc-final-timing woodstock_bdc-gds woodstock_bdc-route-image woodstock_bdc-layout
 
 woodstock_bdc-views: $(TOP_PART_LEF) $(TOP_PART_LIBS) $(TOP_PART_TIMES)
@@ -255,6 +284,7 @@ woodstock_bdc-image: $(TOP_IMAGE)
 woodstock_bdc-cts: $(TOP_DIR)/4_cts.odb
 woodstock_bdc-grt: $(TOP_DIR)/5_grt.odb
 woodstock_bdc-route: $(TOP_DIR)/5_route.odb
+woodstock_bdc-eco: $(TOP_DIR)/5_eco.odb
 woodstock_bdc-final: $(TOP_DIR)/6_final.odb
 woodstock_bdc-final-timing: $(TOP_DIR)/reports/final_timing.done
 woodstock_bdc-gds: $(TOP_DIR)/6_final.gds

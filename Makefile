@@ -16,6 +16,7 @@ help:
 	@echo "make test       CI suite: lock, design, bench, mutants, placed partition, equivalence, early sign-off, floorplan check"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
+	@echo "make handoff    every level to GDS, then the hand-off views in build/handoff"
 
 # ---------------------------------------------------------------- fragments
 include tools/tools.mk
@@ -28,6 +29,7 @@ include model/model.mk
 include flow/bdc_channel/level.mk
 include flow/woodstock_bdc/level.mk
 include constraints/constraints.mk
+include flow/handoff.mk
 
 # ---------------------------------------------------------------- CI suite
 CI_OUT := $(BUILD)/ci

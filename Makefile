@@ -30,6 +30,7 @@ include flow/bdc_channel/level.mk
 include flow/woodstock_bdc/level.mk
 include constraints/constraints.mk
 include flow/handoff.mk
+include scripts/check_handoff.mk
 
 # ---------------------------------------------------------------- CI suite
 CI_OUT := $(BUILD)/ci

@@ -377,6 +377,7 @@ def check_sdc(report, level_dir, signoff, modes, root):
             report.fail(view, f"{signoff} has no mode {mode}")
             continue
         good = True
+        read = set()
         for source in listed[mode]:
             copy = os.path.join(folder, os.path.basename(source))
             if not need(report, view, copy):
@@ -387,17 +388,28 @@ def check_sdc(report, level_dir, signoff, modes, root):
                     report.fail(view, f"{copy} differs from {source}")
                     good = False
                     continue
-            for missing in unresolved_sources(copy, folder):
+            for missing in unresolved_sources(copy, folder, read):
                 report.fail(view, f"{os.path.basename(copy)} sources {missing}, which the hand-off lacks")
                 good = False
+        # The files sourced stand beside the mode's first file in the project
+        committed_folder = os.path.join(root, os.path.dirname(listed[mode][0])) if listed[mode] else root
+        for name in sorted(read - {os.path.basename(path) for path in listed[mode]}):
+            with open(os.path.join(committed_folder, name), "rb") as committed, \
+                 open(os.path.join(folder, name), "rb") as handed:
+                if committed.read() != handed.read():
+                    report.fail(view, f"sdc/{name} differs from the committed {name}")
+                    good = False
         if good:
-            report.ok(view, f"{', '.join(os.path.basename(path) for path in listed[mode])} as sign-off reads them")
+            named = [os.path.basename(path) for path in listed[mode]]
+            others = len(read - set(named))
+            report.ok(view, f"{', '.join(named)} and {count(range(others), 'file')} that it sources, "
+                            "as sign-off reads them")
 
 
 def unresolved_sources(path, folder, seen=None):
     """Files that path sources, directly or through others of the folder,
     and that the folder lacks. Absolute paths are the sign-off's helper and
-    are left to the reader's installation."""
+    are left to the reader's installation. seen collects the files read."""
     seen = set() if seen is None else seen
     seen.add(os.path.basename(path))
     missing = []

@@ -260,3 +260,10 @@ def test_netlist_without_its_module_cannot_run(handoff, monkeypatch, capsys):
     assert status == 1
     assert "holds no module small" in output
     assert "the check could not finish" in output
+
+
+def test_changed_sourced_sdc_fails(handoff, monkeypatch, capsys):
+    write(str(handoff / "handoff" / LEVEL / "sdc" / "common.sdc"), SDC_COMMON.replace("1.0", "2.0"))
+    status, output = run(handoff, monkeypatch, capsys)
+    assert status == 1
+    assert any("sdc/common.sdc differs from the committed common.sdc" in line for line in failures(output))

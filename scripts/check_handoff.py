@@ -317,9 +317,9 @@ def read_spef(path):
                 continue
             if words[0] == "*DESIGN":
                 design = line.split(None, 1)[1].strip().strip('"')
-            elif words[0] in ("*NAME_MAP", "*PORTS"):
+            elif words[0] in ("*NAME_MAP", "*PORTS", "*POWER_NETS", "*GROUND_NETS", "*PHYSICAL_PORTS"):
                 section = words[0]
-            elif words[0] in ("*D_NET", "*R_NET", "*POWER_NETS", "*GROUND_NETS"):
+            elif words[0] in ("*D_NET", "*R_NET"):
                 break
             elif section == "*NAME_MAP" and len(words) == 2 and words[0].startswith("*"):
                 names[words[0]] = unescape(words[1])

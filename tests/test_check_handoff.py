@@ -106,6 +106,8 @@ SPEF = """\
 *2 d[0]
 *3 d[1]
 *4 q
+*5 VDD
+*POWER_NETS VDD
 *PORTS
 *1 I
 *2 I

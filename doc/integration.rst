@@ -8,58 +8,135 @@
 Woodstock-BDC Integration Notes
 =================================
 
-1. Placement
-============
+Woodstock-BDC is a hard block that sits between one L2 slice and four HBM3E
+pseudo-channels. The GPU places 64 instances, one per four pseudo-channels,
+with the south edge facing the HBM beachfront and the north edge facing the
+L2 slice. The block contains four copies of the hardened channel partition
+``bdc_channel`` along its south edge and eight ``fakeram_256x64`` SRAMs in
+the strip above them.
 
-Woodstock-BDC is a hard block of 413.1 x 204.93 um (about 2.0:1), which the
-hand-off LEF gives. The planned outline of about 3:1 did not route (the
-Specification, section 12.1), so each of the 64 instances takes about 32% more
-area than planned and reaches 50 um deeper behind the beachfront. Its south
-edge carries the DFI ports of its four pseudo-channels, each with a buffer of
-its own in the rows just inside the edge, and faces the HBM beachfront; its
-north edge faces the L2 slice. The GPU places 64 instances, one per four
-pseudo-channels.
+The figures below belong to the layout that ``make signoff`` built from a
+clean checkout of commit 42cb888, with the RTL frozen at commit a9ad731,
+unless a row names another run. Runs are named as in the Record column of
+the Run Table, and ``release_signoff`` is that build. The rebuild of
+``handoff_views``, at four threads, reproduced both of its layouts byte for
+byte. Section 9 lists the figures that the next layout will change.
 
-The block contains eight SRAM macros that must not be turned by 90 degrees in a
-FinFET kit. An instance may therefore be placed R0, MY, MX or R180, never R90
-or R270. The block uses routing layers M1 to M7 for signals. M8 and M9 carry
-its supply mesh, and chip-level routing may cross the block only on layers that
-its LEF leaves free.
+1. Outline and Placement
+========================
+
+The block's outline and the macros inside it are given below.
+
+=========================  ==============================================  ================
+Item                       Value                                           Run
+=========================  ==============================================  ================
+Die                        413.1 x 204.93 um (84,657 um\ :sup:`2`),         release_signoff
+                           origin at the lower left corner
+Aspect ratio               2.0:1 (planned about 3:1)                       release_signoff
+Die area goal              at most 64,120 um\ :sup:`2`, not met            none
+Partitions ``u_ch0`` to    101.628 x 101.52 um each, R0, lower left        release_signoff
+``u_ch3``                  corners at x = 0, 103.824, 207.648 and
+                           311.472 um, y = 2.16 um
+Channels between           2.196 um, hard placement blockage               release_signoff
+partitions
+SRAMs                      16.72 x 42 um each, lower edge at y = 161.76    release_signoff
+                           um; bank 0 from x = 107.27 to 195.75 um,
+                           bank 1 from x = 217.35 to 305.83 um
+=========================  ==============================================  ================
+
+The SRAMs must not be turned by 90 degrees in a FinFET kit, so an instance of
+the block may be placed R0, MX, MY or R180, never R90 or R270. The block
+routes signals on M1 to M7 (M1 for pin access only) and carries its supply
+mesh on M8 and M9. It uses every routing layer of the kit, so no chip-level
+wire may cross it.
+
+The layout's shapes stay within the die on the north, west and east edges.
+On the south edge the first row of cells starts on the die edge, and the
+GDS reaches 23 nm below it: the M5 supply straps by 23 nm, the cells'
+gate-cut shapes by 22 nm, and the rails, M3, M4 and M9 by 9 to 17 nm. Chip
+integration must keep that strip free until the floorplan moves the rows
+(section 10).
 
 2. Pins
 =======
 
-The ports are specified in the Interface Datasheet, section 2. They sit on the
-edges below.
+The ports are specified in the Interface Datasheet, section 2. The table
+below gives the edge, count and layers of the 3,648 pins, counted on the
+layout of release_signoff. Positions are pin centres.
 
-===========  ==========================================================  ==========
-Edge         Pins                                                        Layers
-===========  ==========================================================  ==========
-North        L2 request and response over x = 11.5 to 401.5 um,          M5, M7
-             ``fclk`` and ``f_rst_n`` at the centre; the L2 slice's
-             pins must cover that span, since its 400 ps budget
-             assumes an adjacent slice
-South        ``dfi0_`` to ``dfi3_`` under partitions 0 to 3, west to     M3, M5
-             east, and ``mclk_hi``, ``mclk_lo`` and ``m_rst_n`` in the
-             gap between partitions 1 and 2
-West         Register port, scan ports but those of chains 20 to 31,     M4, M6
-             ``cfg_clk``, ``scan_clk``, ``cfg_rst_n``
-East         ``scan_in`` and ``scan_out`` bits 20 to 31 (the chains of   M4, M6
-             partitions 2 and 3)
-===========  ==========================================================  ==========
+=====  ==========================================  =====  ===================  ======================================
+Edge   Ports                                       Pins   Layers (pins)        Span
+=====  ==========================================  =====  ===================  ======================================
+North  ``l2_*`` (1,151), ``fclk``, ``f_rst_n``     1,153  M5 (665), M7 (488)   L2 ports at x = 11.63 to 328.21 um;
+                                                                               ``fclk`` (M5) at 206.80 um,
+                                                                               ``f_rst_n`` (M7) at 204.56 um
+South  ``dfi0_`` to ``dfi3_`` (586 each),          2,347  M3 (1,360),          ``dfin_`` below partition *n*: x =
+       ``mclk_hi``, ``mclk_lo``, ``m_rst_n``              M5 (986), M7 (1)     9.23 to 83.44, 113.05 to 187.26,
+                                                                               216.88 to 291.08, 320.70 to 394.91 um;
+                                                                               the clocks and ``m_rst_n`` at x =
+                                                                               205.45 to 206.89 um
+West   Register port (79), ``cfg_clk``,            124    M4 (73), M6 (51)     y = 103.70 to 203.82 um
+       ``cfg_rst_n``, ``scan_in`` and
+       ``scan_out`` bits 0 to 19, ``scan_clk``,
+       ``scan_mode``, ``scan_en``
+East   ``scan_in`` and ``scan_out`` bits 20 to 31  24     M4 (13), M6 (11)     y = 103.70 to 104.98 um
+=====  ==========================================  =====  ===================  ======================================
 
-The L2 ports get 400 ps of external delay in each direction, since the slice
-next to the block drives and samples them. The DFI ports get half a
-channel-clock period for the PHY on the far side of the beachfront, and the
-register and scan ports get 5 ns. Each budget counts from the mean clock
-arrival at the block's port registers; for the DFI ports these are the
-channel registers inside each partition, which the PHY's tree must be
-balanced with. In scan shift every port faces the tester with 5 ns on each
-side of ``scan_clk``, counted from the mean arrival of ``scan_clk`` at the
-top's registers, the DFI ports too; the channel registers behind the DFI
-ports are reached 8 to 14 ps after that mean.
+The L2 ports may stand anywhere in x = 11.55 to 401.55 um, which the
+floorplan reserves for them, and the L2 slice's pins must face that span,
+since its 400 ps budget assumes an adjacent slice. Each DFI port stands on
+the die edge below the partition pin that it feeds, on the same layer and
+track, with a buffer of its own in the rows between them.
 
-3. Clocks
+3. Supply
+=========
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at
+the slow corner. Its mesh is fed only at the bump sites below, which the
+top's power-grid script places and the sign-off's IR-drop check uses.
+
+====  ==============  ===========================================  =====  ==================================
+Rail  Pad             Centres (um)                                 Bumps  Feed points
+====  ==============  ===========================================  =====  ==================================
+VDD   16 x 16 um, on  x = 25 + 50\ *i* (*i* = 0 to 7),             32     Three on each M9 VDD strap under
+      M9              y = 14.965 + 50\ *j* (*j* = 0 to 3)                 the pad, 192 in all
+VSS   16 x 16 um, on  x = 50 + 50\ *i* (*i* = 0 to 7),             32     Three on each M9 VSS strap under
+      M9              y = 39.965 + 50\ *j* (*j* = 0 to 3)                 the pad, 192 in all
+====  ==============  ===========================================  =====  ==================================
+
+Each VSS bump stands between four VDD bumps, and the rows are centred on the
+die's height. The straps that carry the supply from the bumps are listed
+below.
+
+=====  ==========  ===============  ===========================================  =======================
+Layer  Direction   Width            Place (each rail every pitch)                Level
+=====  ==========  ===============  ===========================================  =======================
+M9     vertical    1.6 um           VSS at x = 12.5\ *k* um, VDD 6.25 um east    Top, 32 a rail
+                                    of each, pitch 12.5 um
+M8     horizontal  1.6 um           VSS at y = 10.8\ *k* um, VDD 5.4 um north     Top, 18 VSS and 19 VDD
+                                    of each, pitch 10.8 um
+M5     vertical    0.12 um          Pitch 4.32 um in the top's rows, 2.16 um     Top
+                                    over the SRAMs
+M5     vertical    0.12 um          VDD and VSS in pairs, pitch 5.4 um           Partition, its supply
+                                                                                 pins
+M1/M2  horizontal  18 nm            Along every row                              Both levels, cell rails
+=====  ==========  ===============  ===========================================  =======================
+
+The static IR-drop limit of 3% is shared between the levels, since a
+partition cell's supply passes through the top's mesh and then the
+partition's grid. The shares and the drops measured with 5 mW in each SRAM
+follow. Any drop in the chip's supply ahead of the bump sites is outside the
+block's budget.
+
+=========  =======  ===================  ================
+Level      Share    Measured             Run
+=========  =======  ===================  ================
+Top        2.5%     2.41% (16.9 mV)      release_signoff
+Partition  0.5%     0.22% (1.5 mV)       release_signoff
+Block      3.0%     2.63% at most
+=========  =======  ===================  ================
+
+4. Clocks
 =========
 
 The block takes five clocks, all asynchronous to each other.
@@ -74,43 +151,120 @@ Clock         Frequency  Source                           Notes
 ``scan_clk``  100 MHz    Tester                           Scan shift only
 ============  =========  ===============================  =====================================
 
-Each channel's DFI ports run on the source that the rate select picks, and the
-PHY and scheduler of that channel must run on the same source. Inside the
-block, the clock trees add at most 600 ps from the ``fclk`` pin to its flops,
-and the same from each channel clock pin through the mux, so that the chip can
-balance them against the L2 and PHY trees. The block's flops of one level see
-at most 80 ps of skew.
+The chip balances its L2 and PHY trees against the block's insertion
+delays, which are measured below at SS in func_hi on the final netlists and
+parasitics of both levels (flat timing).
 
-4. Resets
+=============================================  ==========  ========  ================
+Figure                                         Measured    Limit     Run
+=============================================  ==========  ========  ================
+``fclk`` insertion, pin to flop, both levels   507.1 ps    600 ps    release_signoff
+Channel clock insertion, pin through the mux   470.3 ps    600 ps    release_signoff
+``fclk`` skew within the top                   45.5 ps     80 ps     release_signoff
+``fclk`` skew across top and partitions        69.6 ps     100 ps    release_signoff
+Skew within the partition (sign-off, SS)       29.9 ps     80 ps     release_signoff
+=============================================  ==========  ========  ================
+
+Inside each partition the clocks reach the registers after the mean
+insertion below, from the partition's clock pin. The top's constraints add
+it to the arrival at the partition's pin, where the PHY's tree must meet
+the DFI registers. The hand-off's insertion files carry the same figures.
+
+===========  =========  =========  =========  ================
+Clock        SS (ps)    TT (ps)    FF (ps)    Run
+===========  =========  =========  =========  ================
+``fclk``     267.7      193.7      151.4      release_signoff
+``mclk_hi``  263.6      198.2      161.6      release_signoff
+``mclk_lo``  266.4      200.2      163.1      release_signoff
+===========  =========  =========  =========  ================
+
+Each partition selects its channel clock with a glitch-free mux of two ICG
+cells and an OR cell, behind a test mux on each source. The select
+``rate_lo`` (CONTROL bit 0) is synchronized inside each mux into both source
+domains, and a side's enable rises only after the other side's has been seen
+low, so no output pulse is shorter than a phase of either source. The
+shortest, 500 ps, was measured in a rate switch with beats in the FIFOs, on
+RTL and on the routed netlists, with no beat lost or repeated
+(release_signoff). All four channels switch together, by this procedure
+(Interface Datasheet, section 5):
+
+1. The memory controller stops DFI traffic on all four channels and waits
+   for outstanding read beats. Beats in the block's FIFOs may stay there.
+2. The host writes ``rate_lo`` in CONTROL.
+3. The host polls STATUS until bits 3:0 equal ``rate_lo`` on every channel.
+4. The memory controller resumes traffic at the new rate. Each channel's
+   PHY and scheduler run on the source that the select picked.
+
+``m_rst_n`` returns every mux to ``mclk_hi`` and clears ``rate_lo``.
+``mclk_hi`` must run during ``m_rst_n``, since the channels' reset
+synchronizers take their edges from it.
+
+5. Resets
 =========
 
 The three resets are active low, asserted asynchronously and released
-synchronously inside the block. At power-up all three are held low with their
-clocks running for at least the minimum lengths of the Interface Datasheet,
-section 6 (16 ``fclk`` cycles, 16 ``mclk_lo`` cycles and 8 ``cfg_clk`` cycles),
-and may then be released in any order. A reset acts only while the clocks that
-it reaches are running. These are ``fclk`` and the selected channel clock for
-``f_rst_n``, ``fclk``, ``mclk_hi`` and ``cfg_clk`` for ``m_rst_n``, and
-``cfg_clk`` for ``cfg_rst_n``.
+synchronously inside the block. Their minimum lengths, from the Interface
+Datasheet, section 6, and the clocks that must run while they are low, are
+given below.
 
-Each channel's scheduler and PHY must be reset together with ``m_rst_n``,
-because the block's DFI queues and its count of owed read beats are cleared
-only by that reset. After ``m_rst_n`` all channels run from ``mclk_hi``. The
-block accepts its first request when ``l2_req_ready`` rises, and STATUS shows
-which domains are still in reset. What each reset alone loses is given in the
-Interface Datasheet, section 6.
+=============  ====================  ========================================  =======================
+Reset          Minimum length        Clocks running                            Pin
+=============  ====================  ========================================  =======================
+``f_rst_n``    16 ``fclk`` cycles    ``fclk`` and the selected channel clock   North edge, centre
+               (16 ns)
+``m_rst_n``    8 ``cfg_clk`` cycles  ``fclk``, ``mclk_hi`` and ``cfg_clk``     South edge, between
+               (80 ns)                                                         partitions 1 and 2
+``cfg_rst_n``  8 ``cfg_clk`` cycles  ``cfg_clk``                               West edge
+               (80 ns)
+=============  ====================  ========================================  =======================
 
-5. Rate Switch
+At power-up all three are held low with their clocks running for at least
+these lengths and may then be released in any order. Each domain leaves
+reset within eight cycles of its slowest clock after the release. The
+channel's scheduler and PHY must be reset with ``m_rst_n``, because the
+block's DFI queues and its count of owed read beats are cleared only by that
+reset. The block accepts its first request when ``l2_req_ready`` rises, and
+STATUS bits 7:4 and 8 show which domains are still in reset. The resets are
+asynchronous inputs: inside the block each reaches its synchronizers within
+a bound of 1 ns.
+
+6. Port Timing
 ==============
 
-All four channels switch rate together, by one register write. The memory
-controller first stops DFI traffic on all four channels and waits for the
-outstanding read beats. The host then writes ``rate_lo`` in CONTROL, polls
-STATUS until every channel reports the new source, and the memory controller
-resumes traffic at the new rate. The procedure is given in full in the
-Interface Datasheet, section 5.
+Every budget counts from the mean clock arrival at the block's port
+registers, so that the chip's trees meet the block's registers rather than
+its pins. The outside delays that the block's constraints allow are listed
+below, with the reference of each.
 
-6. Scan
+======================  ============  ============  =========  ==================================================
+Ports                   Mode          Clock         Outside    Reference
+======================  ============  ============  =========  ==================================================
+``l2_*``, in and out    func_hi,      ``fclk``      400 ps     Mean ``fclk`` arrival at the top's port registers
+                        func_lo
+``dfin_*``, in and out  func_hi       ``mclk_hi``   500 ps     A clock per partition at the arrival of the
+                                                               channel clock at partition *n*'s pin plus the
+                                                               partition's mean insertion (section 4)
+``dfin_*``, in and out  func_lo       ``mclk_lo``   833 ps     As in func_hi
+``cfg_*``, in and out   func_hi,      ``cfg_clk``   5,000 ps   Mean ``cfg_clk`` arrival at the register port's
+                        func_lo                                registers
+``scan_in``,            func_hi,      none          none       No clock: a bound of 1 ns inside the block, since
+``scan_out``            func_lo                                no register keeps their value with ``scan_en`` low
+Every port              scan_shift    ``scan_clk``  5,000 ps   Mean ``scan_clk`` arrival at the top's registers;
+                                                               the DFI ports take it as a number
+======================  ============  ============  =========  ==================================================
+
+The minimum outside delay of every port is 0 ps against the same reference.
+The inside of each budget is the period less the outside delay and the
+setup uncertainty (3% of the period): 570 ps on the L2 ports and 470 or 783
+ps on the DFI ports. The constraints drive every input with
+``BUFx4_ASAP7_75t_R`` and load every output with 5 fF, and the DFI outputs
+with 10 fF, since they cross the beachfront. A stronger driver or a smaller
+load at the chip leaves more margin. With the timing closed on these
+budgets, release_signoff measured a setup slack of +56.7 ps at SS and a hold
+slack of +10.4 ps at FF at the top (sign-off), and +49.4 ps and +8.8 ps in
+flat timing across both levels.
+
+7. Scan
 =======
 
 The block has 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``, each of at
@@ -120,31 +274,122 @@ Interface Datasheet, section 2.4, lists. With ``scan_mode`` high every clock
 root of the block takes ``scan_clk``, and ``scan_en`` high shifts. In
 functional operation ``scan_mode`` and ``scan_en`` are tied low and ``scan_in``
 may be left at any constant. The chain lengths are those of the stitched
-hand-off netlist.
-
-7. Supply
-=========
-
-The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at the
-slow corner. Its mesh on M8 and M9 is fed at bump sites that the top level's
-power-grid script states. They are listed here when the grid is final. The
-block's static IR drop from those sites is at most 3% of the supply (2.5% in
-the top mesh and 0.5% inside a partition), with 5 mW per SRAM macro. Any drop
-in the chip's supply ahead of those sites is outside the block's budget.
+hand-off netlist, and a shift through every chain passed on the routed
+netlists of release_signoff.
 
 8. Hand-off Views
 =================
 
-The Makefile builds the views below from the final routed database. Figures
-that depend on the SRAM's typical-only timing model are estimates.
+``make handoff`` builds both levels from a clean checkout to GDS, with their
+final timing reports, and copies every view into build/handoff/, with a
+folder for each level and a checksum of every file in
+build/handoff/SHA256SUMS. ``make own-handoff`` then holds each view to the
+level that it came from: the top cell's name, the ports of the LEF, Liberty,
+DEF and SPEF against the final netlist, the GDS's extent against the DEF's
+die area, each Liberty file's voltage and temperature against its corner,
+and each mode's SDC against the files that the sign-off reads. The views of
+each level are listed below.
 
-=============  ===============================================================================
-View           Content
-=============  ===============================================================================
-GDS            Full layout, partitions and SRAMs merged
-LEF            Abstract with outline, pins, routing obstructions and supply pins
-Liberty        Timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
-Netlist        Verilog of the top with the partition netlists and stitched scan chains
-SPEF           Extracted parasitics of every level
-SDC            One file per mode (``func_hi``, ``func_lo`` and ``scan_shift``)
-=============  ===============================================================================
+=============================  =========================================================  =========
+File (in build/handoff/LEVEL)  Content                                                    Levels
+=============================  =========================================================  =========
+LEVEL.odb, LEVEL.def           Final database (the router's) and its DEF                  both
+stages/                        1_synth.v, then the database and DEF after each stage:      both
+                               floorplan, power grid (at the top; the partition's comes
+                               with its floorplan), placement, clock tree, global route
+                               with the passes by mode, detailed route
+LEVEL.gds                      Layout, with the partitions' GDS merged into the top;       both
+                               the SRAM, whose kit has no layout, is an empty cell
+LEVEL.v                        Final netlist without taps and fillers; the top's keeps    both
+                               each partition as an instance of ``bdc_channel``
+LEVEL_SS.spef, _TT, _FF        Extracted parasitics of each corner                        both
+sdc/                           ``func_hi.sdc``, ``func_lo.sdc`` and ``scan_shift.sdc``,    both
+                               with the files that they source, as the sign-off reads
+                               them
+bdc_channel.lef                Abstract with pins, obstructions and the M5 supply pins    partition
+bdc_channel_SS.lib, _TT, _FF   Timing model of each corner                                partition
+bdc_channel_SS_insertion.tcl,  Mean clock insertion inside the partition (section 4)      partition
+_TT, _FF
+=============================  =========================================================  =========
+
+The corners of the views follow. Sign-off times every mode at all three
+corners; setup binds at SS and hold at FF, and the clock-pin slew is held
+at TT.
+
+======  ========  ===========  ================================================
+Corner  Supply    Temperature  Use
+======  ========  ===========  ================================================
+SS      0.63 V    100 C        Setup, IR drop, insertion and skew
+TT      0.70 V    25 C         Clock-pin slew; typical figures
+FF      0.77 V    0 C          Hold
+======  ========  ===========  ================================================
+
+The partition's timing models are written one corner a session, so that no
+other corner's delays enter their arcs, from its flow constraints without
+the port driver, since the top gives its own drivers. The SPEF files are
+extracted from the handed-over final database. The kit has one set of
+extraction rules, so the three files of a level hold the same parasitics,
+and only the cells' corner differs. The SRAM has a typical view
+only, which the constraints derate by 10%, so every figure that times an
+SRAM path is an estimate.
+
+The SDC files are Tcl and read two things from their surroundings: the
+sign-off's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``), and
+at the top the partition's insertion files, from the folder that
+``PARTITION_VIEWS`` names (build/handoff/bdc_channel), for the corner in
+``SIGNOFF_CORNER``.
+
+The top has no LEF or Liberty view yet. Chip integration can place it from
+its DEF or GDS, whose die area section 1 gives, and time it flat from the
+netlists, SPEF and SDC of both levels, as the project's flat timing check
+does.
+
+9. Changes After the Built Views
+================================
+
+The Interface Datasheet already gives three changes that the built views do
+not yet carry, because the RTL frozen at commit a9ad731 predates them. The
+table shows each, as the datasheet states it and as the views of
+release_signoff hold it.
+
+=============================  ===================================  ==============================
+Item                           Interface Datasheet                  Views of release_signoff
+=============================  ===================================  ==============================
+``l2_req_ready`` after a       Low in the cycle after each          Not lowered; writes may
+write                          accepted write, whatever its         follow each other in
+                               status (section 2.1), so at most     consecutive cycles
+                               500 writes in 1,000 cycles
+Partition ``cmd_data``         454 bits, a WRITE in two beats       907 bits, one beat a record
+                               (section 7.1)
+Partition pins                 1,339                                1,792
+=============================  ===================================  ==============================
+
+The narrower command bus is the step toward the specification's die area
+goal of 64,120 um\ :sup:`2` (section 1), so the outline, the partition
+positions, the pin spans of section 2 and the bump sites of section 3 will
+change with it. Every figure of sections 1 to 4 is then taken again from
+the new layout's run.
+
+10. Open Items
+==============
+
+The items below are open. All but the die area stand in the sign-off's
+pending list with these figures. The die area goal was added to the limits
+after the release run, so that run's goals check did not judge it.
+
+========================  ==========================================  ===========================================  ========================
+Item                      Figure                                      Cause                                        Run
+========================  ==========================================  ===========================================  ========================
+Idle power (func_hi)      18.94% of full load (6.604 of 34.864 mW)    Clock buffers take 4.40 mW of the idle       release_signoff,
+                          against 15%; best trial 16.24% with 2.8     figure; each of three attempts lost setup    idle_power_trial
+                          ps of setup left                            on the return paths
+Top utilization at start  26.9% against 52%                           No strip under 100 um routed: the buses      woodstock_bdc_route_trial
+                                                                      along the partitions' north edges need
+                                                                      more horizontal tracks
+Outline aspect            2.0:1 against about 3:1                     The same strip of 100 um                     release_signoff
+Die area                  84,657 um\ :sup:`2` against at most         The same strip of 100 um; the goal           release_signoff
+                          64,120 um\ :sup:`2`                         followed that run
+GDS beyond the die        The top's GDS reaches 23 nm below its       The DFI port rows start on the die edge,     handoff_views
+                          south edge                                  and their rails and the M5 straps reach
+                                                                      past it
+========================  ==========================================  ===========================================  ========================

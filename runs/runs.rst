@@ -40,14 +40,18 @@ scan_shift_closure (DFI hold)      woodstock_bdc  route, dirty        --        
 scan_shift_closure (pin delay)     woodstock_bdc  route, dirty        --        --         --        0           10,494  --
 scan_shift_closure (side margin)   bdc_channel    SIGNOFF PASS        +3.8      0          +10.5     0           0       --
 scan_shift_closure (new top)       woodstock_bdc  sign-off, FAIL      +49.4     0          +8.8      0           0       --
-idle_power_trial (no copies)      woodstock_bdc  GDS, trial          +2.8      0          +16.5     0           0       --
-idle_power_trial (two gates)      bdc_channel    GDS, trial          -16.8     -79.3      +9.1      0           0       --
-release_signoff                   bdc_channel    SIGNOFF PASS        +3.8      0          +10.5     0           0       --
-release_signoff                   woodstock_bdc  sign-off, FAIL      +49.4     0          +8.8      0           0       --
-release_signoff (--record)        woodstock_bdc  SIGNOFF PASS        +49.4     0          +8.8      0           0       --
+idle_power_trial (no copies)       woodstock_bdc  GDS, trial          +2.8      0          +16.5     0           0       --
+idle_power_trial (two gates)       bdc_channel    GDS, trial          -16.8     -79.3      +9.1      0           0       --
+release_signoff                    bdc_channel    SIGNOFF PASS        +3.8      0          +10.5     0           0       --
+release_signoff                    woodstock_bdc  sign-off, FAIL      +49.4     0          +8.8      0           0       --
+release_signoff (--record)         woodstock_bdc  SIGNOFF PASS        +49.4     0          +8.8      0           0       --
+handoff_views                      bdc_channel    hand-off views      +3.8      0          +10.5     0           0       --
+handoff_views                      woodstock_bdc  hand-off views      +49.4     0          +8.8      0           0       --
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
-The release_signoff rows are ``make signoff`` from a clean checkout; the
+The handoff_views rows are the release layouts rebuilt at four threads,
+byte for byte, with their hand-off views and the views' own check. The
+release_signoff rows are ``make signoff`` from a clean checkout; the
 top's verdict failed on its record check alone (a power figure that an earlier run had recorded without the partitions), and a whole run
 with --record on the same build then passed. The
 idle_power_trial rows are the top rebuilt without copies of its leaf

@@ -252,7 +252,9 @@ lengths are those of the Interface Datasheet, section 6, which also states what
 each reset alone loses. ``f_rst_n`` needs four stages, the gate opening and one
 edge of ``mclk_lo`` (10 ns) and gets 16 ``fclk`` cycles. ``m_rst_n`` needs the
 mux's return to ``mclk_hi`` (about three cycles of each source, 8 ns) and then
-six ``mclk_hi`` cycles, and gets 16 ``mclk_lo`` cycles (26.7 ns). ``cfg_rst_n``
+six ``mclk_hi`` cycles, and it also clears ``rate_lo`` through a synchronizer
+on ``cfg_clk``, so it gets eight ``cfg_clk`` cycles (80 ns), the length that
+the Interface Datasheet gives and the bench applies. ``cfg_rst_n``
 needs six ``cfg_clk`` cycles and gets eight.
 
 5. Units and Pipeline

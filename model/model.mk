@@ -47,8 +47,8 @@ model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	@status=0; \
 	for name in $(MODEL_NAMES); do \
 	  log=$(MODEL_BUILD)/$$name.log; \
-	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $$log 2>&1; \
-	  code=$$?; \
+	  code=0; \
+	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $$log 2>&1 || code=$$?; \
 	  if [ $$code -eq 0 ] && grep -q "No error found" $$log; then \
 	    echo "model $$name: PASS, $$(grep 'states,' $$log | sed 's/^[[:space:]]*//')"; \
 	  else \
@@ -59,7 +59,8 @@ model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	exit $$status
 
 # A fault passes here only when its sed changes the model and the checker
-# then reports an error.
+# then reports an error. The recipes run under the Makefile's -e, so a
+# verifier's exit status is caught with || rather than read from $?.
 model-faults:
 	@command -v rumur >/dev/null || { echo "model-faults: rumur is not installed"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)/faults
@@ -80,8 +81,8 @@ model-faults:
 	    status=1; \
 	    continue; \
 	  fi; \
-	  timeout $(MODEL_TIME_LIMIT) $$base > $$base.log 2>&1; \
-	  code=$$?; \
+	  code=0; \
+	  timeout $(MODEL_TIME_LIMIT) $$base > $$base.log 2>&1 || code=$$?; \
 	  if [ $$code -eq 1 ] && grep -q "error trace for" $$base.log; then \
 	    echo "fault $$fault: caught, $$(grep -A2 'error trace for' $$base.log | tail -1 | sed 's/^[[:space:]]*//')"; \
 	  else \

@@ -20,7 +20,14 @@ MODEL_FAULTS := \
   bdc_messages:split_end_never_sent \
   bdc_pipeline:s1_no_priority \
   bdc_pipeline:pending_on_arrival \
-  bdc_pipeline:split_no_bubble
+  bdc_pipeline:split_no_bubble \
+  bdc_pipeline:claim_not_held \
+  bdc_pipeline:engine_behind_write \
+  bdc_pipeline:port_no_write_bubble \
+  bdc_pipeline:claim_always_held \
+  bdc_pipeline:record_no_bubble \
+  bdc_pipeline:split_done_never_sent \
+  bdc_pipeline:channel_stalls
 
 .PHONY: model model-faults
 

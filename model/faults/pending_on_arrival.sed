@@ -1,2 +1,2 @@
 # format, pending and VALID change when the record arrives
-s/^  UPDATE_AT_BANK     : true;/  UPDATE_AT_BANK     : false;/
+s/^\(  UPDATE_AT_BANK *\): true;/\1: false;/

@@ -1,2 +1,2 @@
-# split reads never claim an l2_req_ready bubble
-s/^  SPLIT_CLAIMS_BUBBLE : true;/  SPLIT_CLAIMS_BUBBLE : false;/
+# a waiting split engine never claims an l2_req_ready bubble
+s/^\(  SPLIT_CLAIMS_BUBBLE *\): true;/\1: false;/

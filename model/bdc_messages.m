@@ -23,6 +23,14 @@ const
   -- return to idle without resets, since both together exceed five minutes
   RESET_RUN : true;
 
+  -- A WRITE record crosses the command bus in two beats. The partition
+  -- closes its write port when a raw reset is asserted, its reset clears the
+  -- flag that makes the next beat a second, and the top's owed second beat
+  -- is sent or dropped before the partition leaves reset
+  PORT_CLOSES_AT_ASSERTION  : true;
+  RESET_CLEARS_SECOND       : true;
+  OWED_BEAT_BEFORE_RELEASE  : true;
+
 type
   group_t     : scalarset(GROUPS);
   line_t      : 0..LINES-1;
@@ -47,6 +55,7 @@ type
   cmd_kind_t  : enum { CMD_WRITE, CMD_FETCH, CMD_WRITEBACK, CMD_SPLIT_END };
   ret_kind_t  : enum { RET_FILL_HEADER, RET_FILL_LINE, RET_UPDATE, RET_SPLIT, RET_SPLIT_DONE };
   parser_t    : enum { PARSER_IDLE, PARSER_HEADER, PARSER_SLOTS };
+  window_t    : enum { NO_RESET, F_ASSERTED, M_ASSERTED };
 
   -- OP_WRITE_ENCODED stands for the WRITE_SLOT and WRITE_HEADER pair of one
   -- line, OP_WRITE_FLAG for the WRITE_HEADER that sets the split flag
@@ -110,11 +119,19 @@ var
   engine_entry  : entry_t;
   engine_line   : line_step_t;
 
-  -- command and return FIFOs
+  -- command and return FIFOs; a WRITE's first beat writes cmd[cmd_count],
+  -- which is published by its second beat
   cmd       : array [cmd_index_t] of cmd_t;
   cmd_count : cmd_count_t;
   ret       : array [ret_index_t] of ret_t;
   ret_count : ret_count_t;
+
+  -- command beats: the top owes a WRITE's second beat, the partition takes
+  -- its next beat as a second, and a raw reset asserted between the beats
+  -- has not yet been released
+  owed      : boolean;
+  second    : boolean;
+  window    : window_t;
 
   -- channel
   parser       : parser_t;
@@ -173,6 +190,47 @@ begin
     end;
   end;
   return memory_value(m, l);
+end;
+
+-- ---------------------------------------------------------------- command beats
+-- no second beat owed and no raw reset asserted between the beats; other
+-- steps wait for this, because the beats are one cycle apart and the
+-- channel's steps commute with them
+function settled() : boolean;
+begin
+  return !owed & window = NO_RESET;
+end;
+
+function port_open() : boolean;
+begin
+  return window = NO_RESET | !PORT_CLOSES_AT_ASSERTION;
+end;
+
+-- a record's first beat: a one-beat record is published at once, a WRITE
+-- writes the low half of the entry and owes its second beat
+procedure first_beat(c : cmd_t);
+begin
+  assert cmd_count < CMD_DEPTH "command FIFO overflow";
+  assert !second "first beat taken as a WRITE's second beat";
+  cmd[cmd_count] := c;
+  if c.kind = CMD_WRITE then
+    second := true;
+    owed   := true;
+  else
+    cmd_count := cmd_count + 1;
+  end;
+end;
+
+-- a WRITE's second beat publishes the entry if the write port is open
+procedure second_beat();
+begin
+  owed := false;
+  if port_open() then
+    assert second "lone second beat taken as a first";
+    assert window = NO_RESET "record completed while the partition is in reset";
+    second := false;
+    cmd_count := cmd_count + 1;
+  end;
 end;
 
 -- ---------------------------------------------------------------- derived state
@@ -282,6 +340,11 @@ begin
       end;
     end;
   end;
+  if owed & second then
+    if cmd[cmd_count].group = g & cmd[cmd_count].line = l then
+      n := n + 1;
+    end;
+  end;
   for i : queue_index_t do
     if i < queue_count then
       if queue[i].group = g & queue[i].line = l then
@@ -324,7 +387,8 @@ end;
 
 function idle() : boolean;
 begin
-  return cmd_count = 0 & ret_count = 0 & dfi_count = 0 & queue_count = 0
+  return settled() & !second
+       & cmd_count = 0 & ret_count = 0 & dfi_count = 0 & queue_count = 0
        & !split_active & parser = PARSER_IDLE & !engine_active
        & credits = CREDITS & discard = 0 & reserved = 0
        & forall e : entry_t do
@@ -333,13 +397,6 @@ begin
 end;
 
 -- ---------------------------------------------------------------- FIFO operations
-procedure cmd_push(c : cmd_t);
-begin
-  assert cmd_count < CMD_DEPTH "command FIFO overflow";
-  cmd[cmd_count] := c;
-  cmd_count := cmd_count + 1;
-end;
-
 procedure cmd_pop();
 begin
   for i : cmd_index_t do
@@ -438,6 +495,9 @@ begin
   queue_count := 0;
   undefine cmd;
   cmd_count := 0;
+  if RESET_CLEARS_SECOND then
+    second := false;
+  end;
   undefine ret;
   ret_count := 0;
   engine_active := false;
@@ -446,13 +506,15 @@ begin
   credits := CREDITS;
 end;
 
--- f_rst_n keeps the scheduler queue and the owed-beat count
+-- f_rst_n keeps the scheduler queue and the owed-beat count, and resets
+-- the top's command beats
 procedure fabric_reset();
 begin
   for e : entry_t do
     clear_entry(e);
   end;
   clear_channel();
+  owed := false;
   discard := reads_in_dfi();
   for g : group_t do
     for l : line_t do
@@ -489,6 +551,9 @@ begin
   for e : entry_t do
     clear_entry(e);
   end;
+  owed   := false;
+  second := false;
+  window := NO_RESET;
   clear_channel();
   undefine dfi;
   dfi_count := 0;
@@ -511,7 +576,7 @@ end;
 -- ---------------------------------------------------------------- L2 requests
 ruleset g : group_t; l : line_t do
 rule "read HIT"
-  channel_ready() & find_entry(g)
+  settled() & channel_ready() & find_entry(g)
   & dir[entry_of(g)].state = VALID & !dir[entry_of(g)].pending[l]
 ==>
 begin
@@ -519,7 +584,7 @@ begin
 end;
 
 rule "read BYPASS"
-  channel_ready() & find_entry(g) & dir[entry_of(g)].state = BYPASS
+  settled() & channel_ready() & find_entry(g) & dir[entry_of(g)].state = BYPASS
 ==>
 begin
   assert controller_value(g, l) = latest[g][l] "BYPASS read finds a stale line in memory";
@@ -529,7 +594,7 @@ end;
 -- a wide write does not fit the group base and overflows
 ruleset g : group_t; l : line_t; v : value_t; wide : boolean do
 rule "write ACK"
-  !(wide & v = 0) & channel_ready() & find_entry(g)
+  settled() & !(wide & v = 0) & channel_ready() & find_entry(g)
   & dir[entry_of(g)].state = VALID & !dir[entry_of(g)].pending[l]
   & credits > 0 & cmd_count < CMD_DEPTH
 ==>
@@ -546,14 +611,14 @@ begin
   c.line  := l;
   c.value := v;
   c.wide  := wide;
-  cmd_push(c);
+  first_beat(c);
   latest[g][l] := v;
 end;
 end;
 
 ruleset g : group_t; e : entry_t do
 rule "MISS"
-  channel_ready() & !find_entry(g) & !fill_running() & is_victim(e)
+  settled() & channel_ready() & !find_entry(g) & !fill_running() & is_victim(e)
   & cmd_count < CMD_DEPTH
 ==>
 var
@@ -567,13 +632,13 @@ begin
   c.kind  := CMD_FETCH;
   c.entry := e;
   c.group := g;
-  cmd_push(c);
+  first_beat(c);
 end;
 end;
 
 -- ---------------------------------------------------------------- top: return records
 rule "top takes return record"
-  ret_count > 0
+  settled() & ret_count > 0
 ==>
 var
   r : ret_t;
@@ -648,7 +713,7 @@ end;
 
 -- ---------------------------------------------------------------- top: split engine
 rule "split engine pushes WRITEBACK or SPLIT_END"
-  engine_active & cmd_count < CMD_DEPTH
+  settled() & engine_active & cmd_count < CMD_DEPTH
 ==>
 var
   c : cmd_t;
@@ -667,12 +732,12 @@ begin
     undefine engine_entry;
     undefine engine_line;
   end;
-  cmd_push(c);
+  first_beat(c);
 end;
 
 -- ---------------------------------------------------------------- channel: commands
 rule "channel takes FETCH"
-  cmd_count > 0 & cmd[0].kind = CMD_FETCH
+  settled() & cmd_count > 0 & cmd[0].kind = CMD_FETCH
   & ret_room() & dfi_count < DFI_DEPTH
 ==>
 begin
@@ -686,7 +751,7 @@ begin
 end;
 
 rule "channel queues WRITE of a splitting group"
-  cmd_count > 0 & cmd[0].kind = CMD_WRITE & group_queued(cmd[0].group)
+  settled() & cmd_count > 0 & cmd[0].kind = CMD_WRITE & group_queued(cmd[0].group)
 ==>
 var
   q : queued_t;
@@ -700,7 +765,7 @@ begin
 end;
 
 rule "channel starts a split on overflow"
-  cmd_count > 0 & cmd[0].kind = CMD_WRITE & !group_queued(cmd[0].group)
+  settled() & cmd_count > 0 & cmd[0].kind = CMD_WRITE & !group_queued(cmd[0].group)
   & cmd[0].wide & (split_active | ret_room())
 ==>
 var
@@ -720,7 +785,7 @@ begin
 end;
 
 rule "channel re-encodes WRITE"
-  cmd_count > 0 & cmd[0].kind = CMD_WRITE & !group_queued(cmd[0].group)
+  settled() & cmd_count > 0 & cmd[0].kind = CMD_WRITE & !group_queued(cmd[0].group)
   & !cmd[0].wide & ret_room() & dfi_count < DFI_DEPTH
 ==>
 var
@@ -737,7 +802,7 @@ begin
 end;
 
 rule "channel takes WRITEBACK"
-  cmd_count > 0 & cmd[0].kind = CMD_WRITEBACK & dfi_count < DFI_DEPTH
+  settled() & cmd_count > 0 & cmd[0].kind = CMD_WRITEBACK & dfi_count < DFI_DEPTH
 ==>
 begin
   assert split_active & split_group = cmd[0].group "WRITEBACK outside a split";
@@ -746,7 +811,7 @@ begin
 end;
 
 rule "channel takes SPLIT_END"
-  cmd_count > 0 & cmd[0].kind = CMD_SPLIT_END
+  settled() & cmd_count > 0 & cmd[0].kind = CMD_SPLIT_END
   & ret_room() & dfi_count + queued_of(cmd[0].group) < DFI_DEPTH
 ==>
 var
@@ -790,7 +855,7 @@ begin
 end;
 
 rule "channel starts a queued split"
-  !split_active & queue_count > 0 & ret_room()
+  settled() & !split_active & queue_count > 0 & ret_room()
 ==>
 begin
   split_active := true;
@@ -800,7 +865,7 @@ end;
 
 -- ---------------------------------------------------------------- channel: fill parser
 rule "fill parser issues FETCH_SLOT"
-  parser = PARSER_SLOTS & (exists l : line_t do to_fetch[l] endexists)
+  settled() & parser = PARSER_SLOTS & (exists l : line_t do to_fetch[l] endexists)
   & ret_room() & dfi_count < DFI_DEPTH
 ==>
 var
@@ -819,7 +884,7 @@ end;
 
 -- ---------------------------------------------------------------- scheduler
 rule "scheduler executes head command"
-  dfi_count > 0
+  settled() & dfi_count > 0
 ==>
 var
   d : dfi_t;
@@ -897,7 +962,7 @@ end;
 
 -- ---------------------------------------------------------------- resets
 rule "f_rst_n"
-  resets_left > 0
+  settled() & resets_left > 0
 ==>
 begin
   fabric_reset();
@@ -905,11 +970,51 @@ begin
 end;
 
 rule "m_rst_n"
-  resets_left > 0
+  settled() & resets_left > 0
 ==>
 begin
   channel_reset();
   resets_left := 0;
+end;
+
+-- ---------------------------------------------------------------- command beats
+-- The second beat follows the first in the next cycle. A raw reset asserted
+-- in between closes the partition's write port at once, while the top's
+-- registered copy of ch_ready is still high at that edge, so the beat is
+-- sent to a closed port.
+rule "top sends a WRITE's second beat"
+  owed
+==>
+begin
+  second_beat();
+end;
+
+ruleset fabric : boolean do
+rule "raw reset asserted between a WRITE's beats"
+  owed & window = NO_RESET & resets_left > 0
+==>
+begin
+  if fabric then
+    window := F_ASSERTED;
+  else
+    window := M_ASSERTED;
+  end;
+  resets_left := 0;
+end;
+end;
+
+-- the partition's timed reset clears the half entry and the beat flag; the
+-- top sends nothing until its copy of ch_ready rises again
+rule "raw reset released"
+  window != NO_RESET & (!owed | !OWED_BEAT_BEFORE_RELEASE)
+==>
+begin
+  if window = F_ASSERTED then
+    fabric_reset();
+  else
+    channel_reset();
+  end;
+  window := NO_RESET;
 end;
 
 -- ---------------------------------------------------------------- properties
@@ -918,7 +1023,9 @@ invariant "one entry per group"
     (a != b & dir[a].state != INVALID & dir[b].state != INVALID) -> dir[a].group != dir[b].group
   endforall endforall;
 
+-- a write lost in a reset window keeps its pending bit until the release
 invariant "one owner of each line's latest write"
+  window = NO_RESET ->
   forall g : group_t do forall l : line_t do
     writes_in_flight(g, l) <= 1
     & ((writes_in_flight(g, l) = 1 | (split_done_in_flight(g) & dir[entry_of(g)].pending[l]))

@@ -18,6 +18,9 @@ MODEL_FAULTS := \
   bdc_messages:f_reset_drops_owed_beats \
   bdc_messages:split_done_count_zero \
   bdc_messages:split_end_never_sent \
+  bdc_messages:port_open_in_reset \
+  bdc_messages:reset_keeps_second \
+  bdc_messages:second_beat_after_reset \
   bdc_pipeline:s1_no_priority \
   bdc_pipeline:pending_on_arrival \
   bdc_pipeline:split_no_bubble \

@@ -277,13 +277,16 @@ end;
 end;
 
 -- ---------------------------------------------------------------- one fclk cycle
--- request is what the L2 offers in this cycle (taken only while ready is
--- high); channel_step lets the channel take its head record.
+-- request is what the L2 offers in this cycle, taken while ready is high;
+-- channel_step lets the channel take its head record. The guard leaves out
+-- parameters that give the same step as another: unused fields, a request
+-- that the closed port does not take, a step of an empty channel.
 ruleset request : request_t; target : entry_t; value : value_t; wide : boolean;
         channel_step : boolean do
 rule "cycle"
   !(request != REQ_WRITE & (value = 1 | wide)) & !(wide & value = 0)
   & !(request != REQ_READ & request != REQ_WRITE & target = 1)
+  & (ready | request = REQ_NONE) & !(channel_step & cmd_count = 0)
 ==>
 var
   next_s2        : stage_t;

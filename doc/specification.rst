@@ -763,17 +763,21 @@ Model             Scope and checks
 ================  =============================================================================
 Message model     Directory states, pending bits, credits and free command entries, and one
                   channel with its FIFOs, fill parser, re-encoder, split queue and an in-order
-                  scheduler, with every command and record, ``f_rst_n`` and ``m_rst_n``. Two
-                  groups of two lines, two credits, FIFOs of two and one data bit per line.
+                  scheduler, with every command and record, a WRITE's two beats, ``f_rst_n``
+                  and ``m_rst_n``. Two groups of two lines, two credits, FIFOs of two and one
+                  data bit per line.
                   A message that a state does not expect is an error. Checks one owner of
                   each line's latest value, HIT data equal to the latest ACKed value, memory
                   equal to the L2's view after quiescence, old lines before ACKed writes in
-                  ACK order after a split, and a return to idle with all credits and entries
-Pipeline model    S1 to S5 cycle by cycle with the directory, pending bits, credits, the
-                  free-entry count with S1's priority on the last entry, the split engine and
-                  the arbiter's 16-cycle bubble, and only the stalls and bypasses stated here.
-                  Checks that a reserved command finds room, that format, pending and VALID
-                  change only with the bank write, and that a split ends under a hit stream
+                  ACK order after a split, no record published half-written or from a lone
+                  second beat, and a return to idle with all credits and entries
+Pipeline model    The L2 port and S1 to S5 cycle by cycle with the directory, pending bits,
+                  credits, the free-entry count with S1's priority on the last entry, the
+                  split engine with its free-slot rule, the claimed bubbles with their hold,
+                  the command bus beats, and only the stalls and bypasses stated here.
+                  Checks that a reserved command finds room, that no push meets a second
+                  beat, that format, pending and VALID change only with the bank write, and
+                  that a split ends under any request stream
 ================  =============================================================================
 
 The state counts, run times, the decisions that the models forced and each

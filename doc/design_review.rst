@@ -413,7 +413,9 @@ row names what is still missing.
        the pipeline model, and check that a split ends under any request stream
        (14).
      - Protocol model run
-     - open: the model is not yet updated
+     - closed: the pipeline model with the write bubble, the engine's slot
+       rule and the held claim has no error; its fault with the claim not
+       held reports the engine waiting past its bound (model README)
    * - 35
      - A write accepted just after a claimed bubble leaves ``l2_req_ready`` low
        for two cycles in a row, which the text did not allow and the bench's

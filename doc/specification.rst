@@ -381,9 +381,17 @@ registers directly, at least one per cycle.
 After waiting 16 cycles, a record forces ``l2_req_ready`` low for one cycle.
 The empty slot reaches S2 two cycles later and leaves both banks free.
 Split-engine reads that have waited 16 cycles do likewise. Under same-bank hits
-with returning traffic, the hit stream gives up at most one cycle in 17, and no
-record waits longer than about 18 cycles. A split therefore completes whatever
-the hit stream, its 16 reads taking at most about 300 cycles.
+with returning traffic, the hit stream gives up at most one cycle in 17. The
+split engine injects into any free slot ahead of the arbiter, so it can take
+a slot that the arbiter claimed, which must then claim again: the pipeline
+model's longest bank write wait is 22 cycles (at its reduced sizes, with the
+S0 register and the engine's slot check folded; the RTL's waits run a few
+cycles longer). A split therefore completes whatever the request stream,
+its 16 reads taking at most about 300 cycles. The engine's wait for a free
+command entry is bounded by the credits and the FIFO's drain, not by the
+claims: writes to the channel's other groups and a FETCH can hold all four
+entries for a while, since S1 wins the last entry; the models do not cover
+that wait at the design's sizes.
 
 7. Channel Partition
 ====================

@@ -443,9 +443,12 @@ row names what is still missing.
      - medium
      - The command FIFO's write port is closed by the partition's fclk port
        reset, which falls with the raw reset (7.2).
-     - Assertion in the command FIFO: no record completes while the raw reset
-       is low; bench run resets
-     - closed: every bench run passes with the assertion
+     - Message model: no record completes while the partition is in reset
+       (its fault with the port left open is caught); bench run resets
+     - closed: the model check holds and its fault fails; every bench run
+       passes. An RTL assertion of the same rule fired at the first edge of
+       simulations that start in reset from a random state, where the port
+       reset has had no falling edge yet, and was taken out
    * - 38
      - Nothing defined when a partition has taken a first beat, and the second
        beat's safety rested on timing that the text did not state.

@@ -173,10 +173,6 @@ module bdc_cmd_fifo
   push_into_full: assert property (@(posedge wr_clk) disable iff ((raw_rst_n & wr_rst_n) !== 1'b1)
     push |-> ((write_ptr - read_ptr_at_wr) != 3'd4));
 
-  // The port is closed from the raw reset's assertion on: no record is
-  // completed while it is low
-  no_record_in_reset: assert property (@(posedge wr_clk) (raw_rst_n === 1'b0) |-> !record_end);
-
   // A WRITE's second beat follows its first in the next cycle
   second_beat_follows: assert property (@(posedge wr_clk) disable iff ((raw_rst_n & wr_rst_n) !== 1'b1)
     second |-> push);

@@ -9,6 +9,7 @@ module bdc_command_path
   input  logic                        clk,
   input  logic                        dp_clk,
   input  logic                        rst_n,
+  input  logic                        raw_rst_n,
   input  logic                        test_enable,
   input  logic [CHANNELS-1:0]         channel_up,
 
@@ -236,11 +237,13 @@ module bdc_command_path
   assign cmd_data = cmd_beat;
 
   // ---------------------------------------------------------------- checks
-  // No push reaches S2 behind a WRITE push, and one beat at most a cycle
-  no_push_behind_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // No push reaches S2 behind a WRITE push, and one beat at most a cycle.
+  // The raw reset also gates the checks, because the timed reset holds a
+  // random value until the raw one has reached it through the synchronizer.
+  no_push_behind_write: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     s2_write_push |=> !s2_push);
 
-  one_beat_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_beat_a_cycle: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
     $onehot0(push_q));
 
 endmodule

@@ -476,6 +476,7 @@ module woodstock_bdc
     .clk            (fclk_root),
     .dp_clk         (dp_clk),
     .rst_n          (fclk_rst_n),
+    .raw_rst_n      (f_rst_n),
     .test_enable    (scan_en),
     .channel_up     (channel_up),
     .s1_valid       (s1_valid),

@@ -7,6 +7,7 @@ module bdc_bank_arbiter
   import bdc_pkg::*;
 (
   input  logic                            clk,
+  input  logic                            store_clk,
   input  logic                            rst_n,
   input  logic                            raw_rst_n,
   input  logic                            test_enable,
@@ -21,6 +22,7 @@ module bdc_bank_arbiter
   input  logic [1:0]                      bank_busy,
   input  logic                            engine_starving,
   output logic                            bubble,
+  output logic                            busy,
 
   // Bank writes
   output logic [1:0]                      write_valid,
@@ -159,7 +161,7 @@ module bdc_bank_arbiter
     end
 
     bdc_clock_gate u_stage_gate (
-      .clk         (clk),
+      .clk         (store_clk),
       .enable      (stage_load[b] | ~rst_n),
       .test_enable (test_enable),
       .gclk        (stage_clk)
@@ -213,7 +215,7 @@ module bdc_bank_arbiter
   end
 
   bdc_clock_gate u_record_gate (
-    .clk         (clk),
+    .clk         (store_clk),
     .enable      (record_load | ~rst_n),
     .test_enable (test_enable),
     .gclk        (record_clk)
@@ -233,6 +235,9 @@ module bdc_bank_arbiter
   end
 
   assign record_valid = record_q & channel_up[record_channel];
+
+  // Staged or recorded work that writes the directory or the base file
+  assign busy = (|stage_owner[0]) | (|stage_owner[1]) | record_q;
 
   // ---------------------------------------------------------------- pops
   // Each channel's pop is formed from the head's own class and whether a

@@ -121,19 +121,40 @@ module bdc_channel
     .rst_n      (dfi_rst_n)
   );
 
+  // ---------------------------------------------------------------- fclk root gate
+  // The command FIFO words load on a push and the return FIFO head only
+  // while a record is stored, so both wait behind one gate at the fclk pin.
+  logic fifo_clk;
+  logic fifo_enable;
+  logic ret_stored;
+
+  assign fifo_enable = cmd_push | ret_stored;
+
+  bdc_clock_gate u_fclk_root_gate (
+    .clk         (fclk),
+    .enable      (fifo_enable | ~fclk_rst_n),
+    .test_enable (scan_en),
+    .gclk        (fifo_clk)
+  );
+
   // ---------------------------------------------------------------- datapath root gate
+  // The DFI queues are pushed only by units that are busy, so the gate also
+  // covers their words. The write data output and the read capture add the
+  // beats that the scheduler is owed or owes.
   logic datapath_clk;
   logic datapath_enable;
   logic fifo_valid;
   logic reencoder_busy;
   logic fill_busy;
   logic split_busy;
+  logic dfi_write_busy;
+  logic dfi_read_busy;
 
-  assign datapath_enable = fifo_valid | reencoder_busy | fill_busy | split_busy;
+  assign datapath_enable = fifo_valid | reencoder_busy | fill_busy | split_busy | dfi_write_busy | dfi_read_busy;
 
   bdc_clock_gate u_root_gate (
     .clk         (cclk),
-    .enable      (datapath_enable | ~channel_rst_n),
+    .enable      (datapath_enable | ~channel_rst_n | ~dfi_rst_n),
     .test_enable (scan_en),
     .gclk        (datapath_clk)
   );
@@ -144,6 +165,7 @@ module bdc_channel
 
   bdc_cmd_fifo u_cmd_fifo (
     .wr_clk      (fclk),
+    .store_clk   (fifo_clk),
     .wr_rst_n    (fclk_rst_n),
     .raw_rst_n   (both_rst_n),
     .test_enable (scan_en),
@@ -184,6 +206,7 @@ module bdc_channel
 
   bdc_dfi_read_path u_dfi_read_path (
     .clk              (cclk),
+    .store_clk        (datapath_clk),
     .rst_n            (dfi_rst_n),
     .raw_rst_n        (m_rst_n),
     .port_rst_n       (dfi_port_rst_n),
@@ -194,7 +217,8 @@ module bdc_channel
     .read_issued      (read_issued),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
-    .stale_clear      (stale_clear)
+    .stale_clear      (stale_clear),
+    .busy             (dfi_read_busy)
   );
 
   // ---------------------------------------------------------------- fill parser
@@ -383,6 +407,7 @@ module bdc_channel
   // ---------------------------------------------------------------- DFI command and write data queues
   bdc_dfi_cmd_queue u_dfi_cmd_queue (
     .clk           (cclk),
+    .store_clk     (datapath_clk),
     .rst_n         (dfi_rst_n),
     .raw_rst_n     (m_rst_n),
     .port_rst_n    (dfi_port_rst_n),
@@ -401,6 +426,7 @@ module bdc_channel
 
   bdc_dfi_write_data u_dfi_write_data (
     .clk             (cclk),
+    .store_clk       (datapath_clk),
     .rst_n           (dfi_rst_n),
     .raw_rst_n       (m_rst_n),
     .port_rst_n      (dfi_port_rst_n),
@@ -409,6 +435,7 @@ module bdc_channel
     .push0_beat      (beat0),
     .push1_beat      (beat1),
     .free            (beat_free),
+    .busy            (dfi_write_busy),
     .dfi_wrdata_req  (dfi_wrdata_req),
     .dfi_wrdata_en   (dfi_wrdata_en),
     .dfi_wrdata      (dfi_wrdata),
@@ -428,8 +455,10 @@ module bdc_channel
     .write_data     (ret_write_data),
     .free           (ret_free),
     .rd_clk         (fclk),
+    .rd_store_clk   (fifo_clk),
     .rd_rst_n       (fclk_rst_n),
     .rd_port_rst_n  (fclk_port_rst_n),
+    .rd_stored      (ret_stored),
     .rd_valid       (ret_valid),
     .rd_data        (ret_data),
     .pop            (ret_pop)

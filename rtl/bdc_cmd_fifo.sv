@@ -13,6 +13,7 @@ module bdc_cmd_fifo
 (
   // fclk side
   input  logic              wr_clk,
+  input  logic              store_clk,
   input  logic              wr_rst_n,
   input  logic              raw_rst_n,
   input  logic              test_enable,
@@ -65,7 +66,7 @@ module bdc_cmd_fifo
     logic word_clk;
 
     bdc_clock_gate u_gate (
-      .clk         (wr_clk),
+      .clk         (store_clk),
       .enable      ((push & (write_ptr[1:0] == 2'(i))) | ~wr_rst_n),
       .test_enable (test_enable),
       .gclk        (word_clk)

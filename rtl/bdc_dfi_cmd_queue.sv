@@ -11,6 +11,7 @@ module bdc_dfi_cmd_queue
   import bdc_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  store_clk,
   input  logic                  rst_n,
   input  logic                  raw_rst_n,
   input  logic                  port_rst_n,
@@ -51,7 +52,7 @@ module bdc_dfi_cmd_queue
     assign second = (push_count == 2'd2) & ((write_ptr[1:0] + 2'd1) == 2'(i));
 
     bdc_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (store_clk),
       .enable      (first | second | ~rst_n),
       .test_enable (test_enable),
       .gclk        (word_clk)

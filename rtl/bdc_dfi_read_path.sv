@@ -12,6 +12,7 @@
 
 module bdc_dfi_read_path (
   input  logic         clk,
+  input  logic         store_clk,
   input  logic         rst_n,
   input  logic         raw_rst_n,
   input  logic         port_rst_n,
@@ -24,7 +25,8 @@ module bdc_dfi_read_path (
   input  logic         read_issued,
   output logic         beat_valid,
   output logic [255:0] beat_data,
-  output logic         stale_clear
+  output logic         stale_clear,
+  output logic         busy
 );
 
   logic       capture_valid;
@@ -43,7 +45,7 @@ module bdc_dfi_read_path (
   end
 
   bdc_clock_gate u_capture_gate (
-    .clk         (clk),
+    .clk         (store_clk),
     .enable      (dfi_rddata_valid | ~rst_n),
     .test_enable (test_enable),
     .gclk        (capture_clk)
@@ -71,6 +73,7 @@ module bdc_dfi_read_path (
   end
 
   assign stale_clear = (stale == 5'd0);
+  assign busy        = (owed != 5'd0);
   assign beat_valid  = capture_valid & channel_rst_n & stale_clear;
 
   // ---------------------------------------------------------------- checks

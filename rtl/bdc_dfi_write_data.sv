@@ -5,6 +5,7 @@
 
 module bdc_dfi_write_data (
   input  logic         clk,
+  input  logic         store_clk,
   input  logic         rst_n,
   input  logic         raw_rst_n,
   input  logic         port_rst_n,
@@ -14,6 +15,7 @@ module bdc_dfi_write_data (
   input  logic [287:0] push0_beat,
   input  logic [287:0] push1_beat,
   output logic [2:0]   free,
+  output logic         busy,
 
   input  logic         dfi_wrdata_req,
   output logic         dfi_wrdata_en,
@@ -43,7 +45,7 @@ module bdc_dfi_write_data (
     assign second = (push_count == 2'd2) & ((write_ptr[1:0] + 2'd1) == 2'(i));
 
     bdc_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (store_clk),
       .enable      (first | second | ~rst_n),
       .test_enable (test_enable),
       .gclk        (word_clk)
@@ -89,10 +91,11 @@ module bdc_dfi_write_data (
   end
 
   assign free = 3'd4 - count;
+  assign busy = request_2;
 
   // ---------------------------------------------------------------- output registers
   bdc_clock_gate u_out_gate (
-    .clk         (clk),
+    .clk         (store_clk),
     .enable      (request_2 | ~rst_n),
     .test_enable (test_enable),
     .gclk        (out_clk)

@@ -26,8 +26,10 @@ module bdc_ret_fifo
 
   // fclk side
   input  logic              rd_clk,
+  input  logic              rd_store_clk,
   input  logic              rd_rst_n,
   input  logic              rd_port_rst_n,
+  output logic              rd_stored,
   output logic              rd_valid,
   output logic [RET_W-1:0]  rd_data,
   input  logic              pop
@@ -187,7 +189,7 @@ module bdc_ret_fifo
   end
 
   bdc_clock_gate u_head_gate (
-    .clk         (rd_clk),
+    .clk         (rd_store_clk),
     .enable      (pop ? head_enable_popped : head_enable_idle),
     .test_enable (test_enable),
     .gclk        (head_clk)
@@ -199,6 +201,9 @@ module bdc_ret_fifo
 
   assign rd_valid = head_valid & rd_port_rst_n;
   assign rd_data  = head_data;
+
+  // A stored record is the next head load, which the fclk root gate covers
+  assign rd_stored = stored;
 
   // ---------------------------------------------------------------- checks
   // The raw reset also gates the checks, because the timed reset holds a

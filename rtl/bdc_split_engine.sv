@@ -34,7 +34,8 @@ module bdc_split_engine
   output logic [LINE_W-1:0]            inject_line,
   output logic [1:0]                   inject_format,
 
-  output logic                         starving
+  output logic                         starving,
+  output logic                         busy
 );
 
   localparam int WAIT_LIMIT = 16;
@@ -135,5 +136,10 @@ module bdc_split_engine
   end
 
   assign starving = (wait_count == 5'(WAIT_LIMIT));
+
+  // ---------------------------------------------------------------- root gate enable
+  // Every register holds while no split waits or runs and the wait count
+  // is clear; a SPLIT record starts the clock in the cycle it arrives.
+  assign busy = active | (|request) | (wait_count != 5'd0);
 
 endmodule

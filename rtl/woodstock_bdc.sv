@@ -112,6 +112,11 @@ module woodstock_bdc
   logic                              cfg_mrst_n;
   logic                              cfg_port_mrst_n;
   logic                              dp_clk;
+  logic                              table_clk;
+  logic                              write_clk;
+  logic                              engine_clk;
+  logic                              arbiter_busy;
+  logic                              engine_busy;
 
   logic [CHANNELS-1:0]               ch_ready;
   logic [CHANNELS-1:0]               channel_up;
@@ -274,6 +279,34 @@ module woodstock_bdc
     .gclk        (dp_clk)
   );
 
+  // Request pipeline root gate: S1 and the directory and base file, which
+  // load only behind an S0 request, an S1 operation, a staged or recorded
+  // return, or a channel going down. Each term leaves a register, so the
+  // enable is settled long before the gate's early clock.
+  bdc_clock_gate u_request_root_gate (
+    .clk         (fclk_root),
+    .enable      (s0_valid | s1_valid | arbiter_busy | ~(&channel_up) | ~fclk_rst_n),
+    .test_enable (scan_en),
+    .gclk        (table_clk)
+  );
+
+  // Bank write path root gate: the arbiter stages and records only a valid
+  // FIFO head
+  bdc_clock_gate u_write_root_gate (
+    .clk         (fclk_root),
+    .enable      ((|ret_valid) | ~fclk_rst_n),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  // Split engine root gate
+  bdc_clock_gate u_split_root_gate (
+    .clk         (fclk_root),
+    .enable      (engine_busy | record_split | ~fclk_rst_n),
+    .test_enable (scan_en),
+    .gclk        (engine_clk)
+  );
+
   // ---------------------------------------------------------------- channel state on fclk
   always_ff @(posedge fclk_root) begin
     if (!fclk_rst_n) begin
@@ -326,7 +359,7 @@ module woodstock_bdc
 
   // ---------------------------------------------------------------- directory and base file
   bdc_directory u_directory (
-    .clk                 (fclk_root),
+    .clk                 (table_clk),
     .rst_n               (fclk_rst_n),
     .test_enable         (scan_en),
     .lookup_tag          (s0_addr[39:10]),
@@ -359,7 +392,7 @@ module woodstock_bdc
   );
 
   bdc_base_file u_base_file (
-    .clk          (fclk_root),
+    .clk          (table_clk),
     .rst_n        (fclk_rst_n),
     .test_enable  (scan_en),
     .write_valid  (record_header),
@@ -373,7 +406,7 @@ module woodstock_bdc
 
   // ---------------------------------------------------------------- S1 lookup
   bdc_lookup u_lookup (
-    .clk           (fclk_root),
+    .clk           (table_clk),
     .rst_n         (fclk_rst_n),
     .test_enable   (scan_en),
     .s0_valid      (s0_valid),
@@ -448,7 +481,7 @@ module woodstock_bdc
   assign slot_free = ~(s1_push | s1_read);
 
   bdc_split_engine u_split_engine (
-    .clk             (fclk_root),
+    .clk             (engine_clk),
     .rst_n           (fclk_rst_n),
     .channel_up      (channel_up),
     .split_valid     (record_split),
@@ -465,7 +498,8 @@ module woodstock_bdc
     .inject_entry    (engine_entry),
     .inject_line     (engine_line),
     .inject_format   (engine_format),
-    .starving        (engine_starving)
+    .starving        (engine_starving),
+    .busy            (engine_busy)
   );
 
   // ---------------------------------------------------------------- S2 carry and command register
@@ -571,6 +605,7 @@ module woodstock_bdc
   // ---------------------------------------------------------------- bank write arbiter
   bdc_bank_arbiter u_arbiter (
     .clk             (fclk_root),
+    .store_clk       (write_clk),
     .rst_n           (fclk_rst_n),
     .raw_rst_n       (f_rst_n),
     .test_enable     (scan_en),
@@ -581,6 +616,7 @@ module woodstock_bdc
     .bank_busy       (bank_read),
     .engine_starving (engine_starving),
     .bubble          (bubble),
+    .busy            (arbiter_busy),
     .write_valid     (write_valid),
     .write_channel   (write_channel),
     .write_entry     (write_entry),

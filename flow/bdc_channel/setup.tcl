@@ -48,9 +48,10 @@ set supply_layer   M5
 # Target density a little above the start utilization, so that global
 # placement keeps related cells close and leaves room for repair. The
 # datapath's root clock gate stands with the clock mux at the root of the
-# channel tree, so that it stops the whole gated subtree.
+# channel tree, and the fclk root gate beside the fclk pin, so that each
+# stops its whole gated subtree.
 set place_density   0.66
-set clock_mux_cells {u_clock_mux.* u_tmux_hi.* u_tmux_lo.* u_root_gate.*}
+set clock_mux_cells {u_clock_mux.* u_tmux_hi.* u_tmux_lo.* u_root_gate.* u_fclk_root_gate.*}
 
 # Setup slack that placement repair aims for ahead of the clock tree
 set place_setup_margin 60

@@ -326,12 +326,14 @@ foreach inst [concat $partitions $srams] {
 }
 
 # ---------------------------------------------------------------- clock root
-# The fclk test mux and the root gate of the S2 to S5 datapath stand in the
-# gap between the banks, under the fclk pin, so that the gate stops its whole
-# subtree from the root and the tree builder balances the gated branch
-# against the free ones from there. Left to the placer, the gate sat 400 ps
-# down the tree and the datapath registers came 200 ps after the others.
-set root_cells  {u_reset.u_fclk_tmux.* u_datapath_gate.*}
+# The fclk test mux and the root gates (S2 to S5 datapath, request pipeline,
+# bank write path, split engine) stand in the gap between the banks, under
+# the fclk pin, so that each gate stops its whole subtree from the root and
+# the tree builder balances the gated branches against the free ones from
+# there. Left to the placer, the datapath gate sat 400 ps down the tree and
+# the datapath registers came 200 ps after the others.
+set root_cells  {u_reset.u_fclk_tmux.* u_datapath_gate.* u_request_root_gate.* u_write_root_gate.*
+                 u_split_root_gate.*}
 set root_width  8.0
 set root_height 5.4
 set root_region [odb::dbRegion_create $block clock_root]

@@ -62,3 +62,27 @@ bench-all: $(BENCH_OUT)/obj/bench
 
 bench-model:
 	$(PYTHON) tests/check_trace.py --self-test
+
+# ---------------------------------------------------------------- root gate checks, bad input
+# The bench on a copy of the partition whose channel root gate ignores the
+# owed read beats; the reset run must fail on the read capture's check.
+BENCH_ROOT_CASE := tests/cases/root_gates
+BENCH_ROOT_SED  := $(BENCH_ROOT_CASE)/bdc_channel.sed
+BENCH_ROOT_DIR  := $(BENCH_OUT)/root_fault
+BENCH_ROOT_COPY := $(BENCH_ROOT_DIR)/bdc_channel.sv
+
+.PHONY: bench-root-gates-fault
+bench-root-gates-fault:
+	$(call own_need,rtl/bdc_channel.sv $(BENCH_ROOT_SED) $(BENCH_ROOT_CASE)/expected.txt)
+	@mkdir -p $(BENCH_ROOT_DIR)
+	sed -f $(BENCH_ROOT_SED) rtl/bdc_channel.sv > $(BENCH_ROOT_COPY)
+	@if cmp -s rtl/bdc_channel.sv $(BENCH_ROOT_COPY); then echo "$@: $(BENCH_ROOT_SED) changed nothing"; exit 1; fi
+	$(VERILATOR) $(BENCH_VFLAGS) --cc --main --exe --top-module woodstock_bdc_tb -o bench \
+	  --Mdir $(BENCH_ROOT_DIR)/obj $(BENCH_CELLS) $(patsubst rtl/bdc_channel.sv,$(BENCH_ROOT_COPY),$(BENCH_RTL)) \
+	  $(BENCH_FILES) > $(BENCH_ROOT_DIR)/verilate.log 2>&1
+	$(MAKE) -s -C $(BENCH_ROOT_DIR)/obj -f Vwoodstock_bdc_tb.mk -j $(BENCH_JOBS) > $(BENCH_ROOT_DIR)/make.log 2>&1
+	@status=0; $(BENCH_ROOT_DIR)/obj/bench +test=resets +seed=4 +period_ns=1.0 > $(BENCH_ROOT_DIR)/run.log 2>&1 \
+	  || status=$$?; \
+	grep -v '^- ' $(BENCH_ROOT_DIR)/run.log | tail -n 1 | grep -qx "BENCH PASS" && status=0; \
+	grep -m 3 "Assertion failed" $(BENCH_ROOT_DIR)/run.log || true; \
+	$(call own_expect,$(BENCH_ROOT_CASE),$(BENCH_ROOT_DIR)/run.log,$$status)

@@ -482,4 +482,14 @@ module bdc_channel
 
   assign ch_ready = fclk_port_rst_n & fclk_rst_n & channel_ready_at_fclk;
 
+  // ---------------------------------------------------------------- checks
+  // Every DFI queue push, write data output, read capture and return FIFO
+  // write falls in a cycle that the root gate's registered enable terms
+  // cover. The raw resets also gate the check, because the timed resets
+  // hold random values until the raw ones have reached them.
+  dfi_loads_covered: assert property (@(posedge cclk)
+    disable iff ((both_rst_n & channel_rst_n & dfi_rst_n) !== 1'b1)
+    ((cmd_count != 2'd0) | (beat_count != 2'd0) | dfi_write_busy | dfi_rddata_valid | ret_write)
+    |-> datapath_enable);
+
 endmodule

@@ -220,4 +220,8 @@ module bdc_ret_fifo
   pop_without_head: assert property (@(posedge rd_clk) disable iff ((raw_rst_n & rd_rst_n) !== 1'b1)
     pop |-> rd_valid);
 
+  // The head loads only while a record is stored, the fclk root gate's term
+  head_load_stored: assert property (@(posedge rd_clk) disable iff ((raw_rst_n & rd_rst_n) !== 1'b1)
+    (pop ? head_enable_popped : head_enable_idle) |-> stored);
+
 endmodule

@@ -8,6 +8,8 @@ module bdc_split_engine
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         raw_rst_n,
+  input  logic                         test_enable,
   input  logic [CHANNELS-1:0]          channel_up,
 
   // SPLIT record
@@ -34,8 +36,7 @@ module bdc_split_engine
   output logic [LINE_W-1:0]            inject_line,
   output logic [1:0]                   inject_format,
 
-  output logic                         starving,
-  output logic                         busy
+  output logic                         starving
 );
 
   localparam int WAIT_LIMIT = 16;
@@ -51,6 +52,8 @@ module bdc_split_engine
   logic [LINE_W:0]                     count;
   logic                                last;
   logic [4:0]                          wait_count;
+  logic                                busy;
+  logic                                engine_clk;
 
   // ---------------------------------------------------------------- waiting splits, one per channel
   assign ready_request = request & channel_up;
@@ -67,7 +70,7 @@ module bdc_split_engine
   assign start = ~active & (ready_request != '0);
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_request
-    always_ff @(posedge clk) begin
+    always_ff @(posedge engine_clk) begin
       if (!rst_n || !channel_up[c]) begin
         request[c] <= 1'b0;
       end else if (split_valid && (split_channel == 2'(c))) begin
@@ -77,7 +80,7 @@ module bdc_split_engine
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge engine_clk) begin
       if (split_valid && (split_channel == 2'(c))) begin
         request_entry[c] <= split_entry;
       end
@@ -95,7 +98,7 @@ module bdc_split_engine
   assign inject_kind     = last ? CMD_SPLIT_END : CMD_WRITEBACK;
   assign inject_line     = count[LINE_W-1:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       active          <= 1'b0;
       reserved        <= 1'b0;
@@ -122,12 +125,12 @@ module bdc_split_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     inject_format <= line_format;
   end
 
   // ---------------------------------------------------------------- starvation
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n || !(active && reserved && !slot_free)) begin
       wait_count <= '0;
     end else if (!starving) begin
@@ -137,9 +140,29 @@ module bdc_split_engine
 
   assign starving = (wait_count == 5'(WAIT_LIMIT));
 
-  // ---------------------------------------------------------------- root gate enable
+  // ---------------------------------------------------------------- root gate
   // Every register holds while no split waits or runs and the wait count
   // is clear; a SPLIT record starts the clock in the cycle it arrives.
   assign busy = active | (|request) | (wait_count != 5'd0);
+
+  bdc_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (busy | split_valid | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (engine_clk)
+  );
+
+  // ---------------------------------------------------------------- checks
+  // Each register change behind the root gate falls in a cycle that the
+  // enable covers, and an injection uses the line format taken at an open
+  // edge just before it. The raw reset also gates the checks, because the
+  // timed reset holds a random value until the raw one has reached it.
+  loads_covered: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
+    (start | inject | (reserve_request & reserve_grant) | (active & ~channel_up[reserve_channel])
+     | (|(request & ~channel_up)) | (active & reserved & ~slot_free & ~starving)
+     | ((wait_count != 5'd0) & ~(active & reserved & ~slot_free))) |-> busy);
+
+  format_covered: assert property (@(posedge clk) disable iff ((raw_rst_n & rst_n) !== 1'b1)
+    inject |-> $past(busy | split_valid | ~rst_n));
 
 endmodule

@@ -113,10 +113,10 @@ module woodstock_bdc
   logic                              cfg_port_mrst_n;
   logic                              dp_clk;
   logic                              table_clk;
+  logic                              table_enable;
   logic                              write_clk;
-  logic                              engine_clk;
+  logic                              write_enable;
   logic                              arbiter_busy;
-  logic                              engine_busy;
 
   logic [CHANNELS-1:0]               ch_ready;
   logic [CHANNELS-1:0]               channel_up;
@@ -285,28 +285,24 @@ module woodstock_bdc
   // load only behind an S0 request, an S1 operation, a staged or recorded
   // return, or a channel going down. Each term leaves a register, so the
   // enable is settled long before the gate's early clock.
+  assign table_enable = s0_valid | s1_valid | arbiter_busy | ~(&channel_up);
+
   bdc_clock_gate u_request_root_gate (
     .clk         (fclk_root),
-    .enable      (s0_valid | s1_valid | arbiter_busy | ~(&channel_up) | ~fclk_rst_n),
+    .enable      (table_enable | ~fclk_rst_n),
     .test_enable (scan_en),
     .gclk        (table_clk)
   );
 
   // Bank write path root gate: the arbiter stages and records only a valid
   // FIFO head
+  assign write_enable = |ret_valid;
+
   bdc_clock_gate u_write_root_gate (
     .clk         (fclk_root),
-    .enable      ((|ret_valid) | ~fclk_rst_n),
+    .enable      (write_enable | ~fclk_rst_n),
     .test_enable (scan_en),
     .gclk        (write_clk)
-  );
-
-  // Split engine root gate
-  bdc_clock_gate u_split_root_gate (
-    .clk         (fclk_root),
-    .enable      (engine_busy | record_split | ~fclk_rst_n),
-    .test_enable (scan_en),
-    .gclk        (engine_clk)
   );
 
   // ---------------------------------------------------------------- channel state on fclk
@@ -484,8 +480,10 @@ module woodstock_bdc
   assign slot_free = ~(s1_push | s1_read | s2_write_push);
 
   bdc_split_engine u_split_engine (
-    .clk             (engine_clk),
+    .clk             (fclk_root),
     .rst_n           (fclk_rst_n),
+    .raw_rst_n       (f_rst_n),
+    .test_enable     (scan_en),
     .channel_up      (channel_up),
     .split_valid     (record_split),
     .split_channel   (record_channel),
@@ -501,8 +499,7 @@ module woodstock_bdc
     .inject_entry    (engine_entry),
     .inject_line     (engine_line),
     .inject_format   (engine_format),
-    .starving        (engine_starving),
-    .busy            (engine_busy)
+    .starving        (engine_starving)
   );
 
   // ---------------------------------------------------------------- S2 carry and command register
@@ -693,6 +690,19 @@ module woodstock_bdc
       end
     end
   end
+
+  // ---------------------------------------------------------------- root gate checks
+  // Every load behind the request pipeline's and the bank write path's root
+  // gates falls in a cycle that their registered enable terms cover: S1
+  // updates, directory line writes and commands, base writes, and pops.
+  // The raw reset also gates the checks, because the timed reset holds a
+  // random value until the raw one has reached it.
+  request_root_covers: assert property (@(posedge fclk_root) disable iff ((f_rst_n & fclk_rst_n) !== 1'b1)
+    (s0_valid | s1_push | s1_read | s1_line_valid | (|alloc) | (|pending_set) | (|line_write_valid)
+     | command_valid | record_header) |-> table_enable);
+
+  write_root_covers: assert property (@(posedge fclk_root) disable iff ((f_rst_n & fclk_rst_n) !== 1'b1)
+    (|ret_pop) |-> write_enable);
 
   // ---------------------------------------------------------------- counters
   always_comb begin

@@ -40,7 +40,6 @@
       "tb/bdc_tb_scoreboard.sv",
       "tb/bdc_tb_cfg_host.sv",
       "tb/woodstock_bdc_tb.sv",
-      "tb/bdc_tb_root_gates.sv",
       "rtl/bdc_bank.sv",
       "rtl/bdc_bank_arbiter.sv",
       "rtl/bdc_base_file.sv",

@@ -90,8 +90,7 @@
       "tb/bdc_tb_l2_driver.sv",
       "tb/bdc_tb_scoreboard.sv",
       "tb/bdc_tb_cfg_host.sv",
-      "tb/woodstock_bdc_tb.sv",
-      "tb/bdc_tb_root_gates.sv"
+      "tb/woodstock_bdc_tb.sv"
     ],
     "inc": [],
     "data": [],

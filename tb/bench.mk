@@ -65,7 +65,8 @@ bench-model:
 
 # ---------------------------------------------------------------- root gate checks, bad input
 # The bench on a copy of the partition whose channel root gate ignores the
-# owed read beats; the reset run must fail on the read capture's check.
+# owed read beats; the reset run must fail on the partition's assertion
+# that the root gate's enable covers every DFI load.
 BENCH_ROOT_CASE := tests/cases/root_gates
 BENCH_ROOT_SED  := $(BENCH_ROOT_CASE)/bdc_channel.sed
 BENCH_ROOT_DIR  := $(BENCH_OUT)/root_fault

@@ -333,7 +333,7 @@ foreach inst [concat $partitions $srams] {
 # there. Left to the placer, the datapath gate sat 400 ps down the tree and
 # the datapath registers came 200 ps after the others.
 set root_cells  {u_reset.u_fclk_tmux.* u_datapath_gate.* u_request_root_gate.* u_write_root_gate.*
-                 u_split_root_gate.*}
+                 u_split_engine.u_root_gate.*}
 set root_width  8.0
 set root_height 5.4
 set root_region [odb::dbRegion_create $block clock_root]

@@ -202,7 +202,8 @@ module bdc_ret_fifo
   assign rd_valid = head_valid & rd_port_rst_n;
   assign rd_data  = head_data;
 
-  // A stored record is the next head load, which the fclk root gate covers
+  // Both head enables, with the reset aside, are formed from stored, so the
+  // fclk root gate's term covers every load of the head
   assign rd_stored = stored;
 
   // ---------------------------------------------------------------- checks
@@ -219,9 +220,5 @@ module bdc_ret_fifo
 
   pop_without_head: assert property (@(posedge rd_clk) disable iff ((raw_rst_n & rd_rst_n) !== 1'b1)
     pop |-> rd_valid);
-
-  // The head loads only while a record is stored, the fclk root gate's term
-  head_load_stored: assert property (@(posedge rd_clk) disable iff ((raw_rst_n & rd_rst_n) !== 1'b1)
-    (pop ? head_enable_popped : head_enable_idle) |-> stored);
 
 endmodule

@@ -493,10 +493,40 @@ In ``func_hi``, the standard cells may draw at most 15% of their full-load
 power while the block is idle. Leaf gates cover each register group that has a
 load enable and more than a few bits (FIFO storage words, directory entries,
 base words, pipeline data, re-encoder stages, split queue entries, DFI write
-registers). Root gates, one per partition channel domain and one on the top's
-S2 to S5 datapath, shut off entire subtrees during idle periods. FIFO pointers,
-synchronizers, clock muxes, the DFI read-valid capture, reset logic and the
-valid bits that wake a unit have no gate.
+registers). A root gate for each unit in each domain shuts off the unit's
+whole subtree while it is idle, as listed below. FIFO pointers, synchronizers,
+clock muxes, the DFI read-valid capture, reset logic and the valid bits that
+wake a unit have no gate.
+
+Each root enable is formed from registers of the cycle in which the loads
+behind it are decided, so it settles long before the gate's early clock, and
+it covers every cycle in which a register or leaf gate behind the gate loads.
+Assertions beside the request pipeline's, the bank write path's and the split
+engine's gates, and over the partition's DFI loads, check that cover in every
+bench run. The partition's fclk terms are the loads' own conditions.
+
+=====================  =================  ==========================================  ==========================================
+Root gate              Clock              Behind it                                   Enable
+=====================  =================  ==========================================  ==========================================
+S2 to S5 datapath      Top ``fclk``       Command path, decode, response data         A valid in S1 to S4, an injection, a
+                                                                                      response
+Request pipeline       Top ``fclk``       S1 lookup, directory, base file             ``s0_valid`` or ``s1_valid``, a staged or
+                                                                                      recorded return, a channel not up
+Bank write path        Top ``fclk``       Arbiter stage and record registers          A valid return FIFO head
+Split engine           Top ``fclk``       Every split engine register                 A split waiting or running, a wait count,
+                                                                                      a SPLIT record
+Partition ``fclk``     Partition          Command FIFO words, return FIFO head        A push, a stored return record
+                       ``fclk``
+Partition channel      Channel clock      Fill parser, re-encoder, split queue,       A command waiting, a busy unit, a write
+                                          return FIFO words, DFI command queue        beat requested, a read beat owed
+                                          words, write data words and output,
+                                          read capture
+=====================  =================  ==========================================  ==========================================
+
+The tree builder may copy a leaf gate next to its registers. Behind a root
+gate the copies stand on the gated subtree, so that only the root gates, the
+S0 request capture's gates and the event counters' gates sit on an ungated
+tree.
 
 Each gate is forced open while its domain is in reset, so that synchronous
 reset reaches gated registers from any start state, and ``scan_en`` drives its

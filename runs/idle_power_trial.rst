@@ -1,20 +1,21 @@
 ..
    ============================================================================
    idle_power_trial.rst
-   Idle standard-cell power: where it goes, and two attempts to lower it
+   Idle standard-cell power: where it goes, and the attempts to lower it
    ============================================================================
 
 =====================================
 Run record: idle power of both levels
 =====================================
 
-The own idle-power check reads 18.94% of full load (6.604 of 34.864 mW)
+The own idle-power check read 18.94% of full load (6.604 of 34.864 mW)
 on the final netlists and parasitics of both levels, against the
 specification's 15%. This record splits that figure by level and cell
-group, and gives the second and third attempts at the target: the top's
-clock trees built without copies of the leaf clock gates, and two more
-clock gates in the partition. Every layout here was made at eight threads
-unless a row says otherwise.
+group, and gives the attempts at the target: the top's clock trees built
+without copies of the leaf clock gates, two more clock gates in the
+partition, and a root gate for each unit in each domain (section 5), which
+meets it at 11.52% with setup and hold met at both levels. Every layout
+here was made at eight threads unless a row or section says otherwise.
 
 1. Where the idle power goes
 ============================
@@ -157,3 +158,142 @@ partitions and by its gate copies) and the partition's ungated flops and
 channel-side gates; each step so far has cost the setup margin of the
 return paths (ret_pop into the head gate in the partition, the return
 words into the bank write arbiter at the top).
+
+5. Fourth attempt: a root gate for each unit
+============================================
+
+Every leaf gate of the earlier layouts hung from an ungated tree, so each
+copy that the tree builder made stood on it too, and the trees ran to the
+leaves. The fourth attempt gives each unit in each domain a root gate and
+hangs the leaf gates behind it, where their copies are stopped with the
+unit:
+
+- Top, request pipeline: S1 (lookup), the directory and the base file,
+  opened by ``s0_valid``, ``s1_valid``, a return staged or recorded in the
+  bank write arbiter, or a channel not up.
+- Top, bank write path: the arbiter's stage and record gates, opened by any
+  valid return FIFO head.
+- Top, split engine: every register of the engine, opened while a split
+  waits or runs or the wait count is not zero, and by a SPLIT record.
+- Partition, fclk side (no root gate before): the command FIFO's word gates
+  and the return FIFO's head gate, opened by a push or a stored record.
+- Partition, channel side: the root gate now also covers the DFI command
+  queue words, the write data words and output register, and the read
+  capture, with the write data requests in flight and the owed read beats
+  added to its enable.
+
+Each enable term is a register, or a few gates behind registers, of the
+cycle in which the loads are decided: ``s0_valid`` is the S0 accept
+registered a cycle ahead of the directory's allocation and pending updates,
+and the owed-beat count is registered a cycle after each read command and
+ahead of its data. None of the gates' early clocks therefore needed a
+further register. The enable slack at the final layouts, func_hi at SS, is
++243 ps (request pipeline), +212 ps (bank write path, from the partitions'
+``ret_valid``), +292 ps (split engine), +239 ps (partition channel) and
++96 ps (partition fclk, from the ``cmd_push`` port). Assertions beside the
+gates hold each enable to the loads behind it in every bench run
+(``request_root_covers`` and ``write_root_covers`` at the top,
+``loads_covered`` and ``format_covered`` in the split engine,
+``dfi_loads_covered`` in the partition). They first stood in the bench as
+bound checkers, which the sign-off's design check refuses (bench/inside).
+Seen to fail: without the owed beats the partition's check fails in the
+reset run (make bench-root-gates-fault), and without the arbiter's term
+the request pipeline's fails in the workload, split, reset and random
+runs.
+
+The floorplans hold the new gates with the existing ones: the partition's
+fclk root gate with the clock mux cells beside the clock pins, the top's
+in the clock root region under the fclk pin. The clock tree options are
+unchanged, copies of leaf gates included; no root gate was copied. The
+ungated trees now reach 24 clock gates at the top (the four root gates,
+and the event counters' and the S0 request capture's gates with their
+copies) and 4 in each partition (the two root gates and the clock mux's
+two), against 542 and 113.
+
+The RTL is that of commit 688d6c9 merged with main's WRITE record in two
+beats; the layouts were made at four threads, the partition at commit
+ec2660d and the top at commit 3630541, whose partition netlist is the same
+byte for byte. A first build of the top at commit 3bf298a, with the split
+engine's root gate in the top module rather than in the engine, gave the
+same figures; its netlist differs from the final one in that gate's
+instance name alone. The check and the flat timing ran on the final
+layouts.
+
+=================================  ===============  ====================
+Figure                             Flow of 42cb888  Root gates (3630541)
+=================================  ===============  ====================
+Idle / full load, mW               6.604 / 34.864   3.460 / 30.045
+Idle over full load                18.94%           11.52%
+Partition setup, final, func_hi    +3.8 ps          +3.3 ps
+Partition hold, final, FF          +10.5 ps         +10.3 ps
+Top setup, final, func_hi          +49.4 ps         +1.5 ps
+Top hold, final, FF                +8.8 ps          +12.9 ps
+Flat setup, func_hi SS             +49.4 ps         +2.2 ps
+Flat hold, func_hi SS / FF         +19.8 / +8.8 ps  +31.1 / +11.4 ps
+Flat hold, scan_shift FF           +8.8 ps          +1.0 ps
+fclk insertion, flat               507.1 ps         508.9 ps
+fclk skew, top / across levels     45.5 / 69.6 ps   54.8 / 79.7 ps
+Channel clock insertion, flat      470.3 ps         472.2 ps
+Partition fclk insertion, SS       298.4 ps         307.8 ps
+Router violations                  0                0
+=================================  ===============  ====================
+
+The own check's verdict on the final layouts::
+
+  window      length ns  cells mW sequential combinational   clock  SRAM mW  pins with activity
+  full load     15254.1    30.045      7.795        15.592   6.658   22.911              99.97%
+  idle           2000.1     3.460      1.035         0.358   2.068   22.555              99.99%
+  idle_power_ratio_pct 11.52 (idle 3.460 mW over full load 30.045 mW, limit 15%)
+  IDLE POWER PASS
+
+Its bad input, the same netlists with every root gate held open, reads
+30.45% (9.917 of 32.572 mW) and fails as expected.
+
+By group, from the same kind of session as section 1 on these layouts, the
+idle clock buffers fall from 4.40 to 1.91 mW and the clock gates from 0.45
+to 0.08 mW.
+
+==========================  =======  ==========  ===============
+Group                       Cells    Idle mW     Full load mW
+==========================  =======  ==========  ===============
+Partitions, clock buffers     1,164       1.261            3.261
+Partitions, flops            46,152       0.830            4.751
+Partitions, clock gates       1,332       0.064            0.834
+Partitions, other cells      93,632       0.269            7.078
+Top, clock buffers              269       0.651            1.962
+Top, flops                    8,948       0.204            3.044
+Top, clock gates                446       0.014            0.523
+Top, other cells             52,669       0.165            8.591
+All                                       3.460           30.045
+==========================  =======  ==========  ===============
+
+The merged RTL halves the command bus (907 to 454 bits) and closes the L2
+port for a cycle after each write, so the workload's full-load window runs
+from 4,840 to 20,094 ns instead of 16,863 ns, and the top's other cells
+draw 8.6 instead of 10.6 mW at full load. No layout of the merged RTL
+without the root gates was made, so the share of the fall in full-load
+power that the merge causes is not measured.
+
+The top's setup margin fell from +49.4 to +1.5 ps, on the return paths as
+in every attempt: the worst is ``u_ch3`` to
+``u_arbiter.g_bank[0].stage_slot[71]``, and eight of the nine worst top
+paths end in the arbiter's stage and record registers. The cause is not the
+gate's clock (the stage registers' clock arrives at 404 ps, against 401 ps
+in the flow of 42cb888) but six hold buffers, 180 ps at SS, on the stage
+register's D pin. A replay of the global route stage in a trial folder
+found none after the route's own repair and the first three mode passes,
+and all six after the last scan_shift hold pass. At the end that pin keeps
++99.6 ps of scan_shift hold at FF, +271 ps at SS and +134 ps of func_hi
+hold, so the pass padded a path that shift never uses: in shift the scan
+enable holds every scan flop on its scan input. In the flow of 42cb888 the
+same pin had +195 ps of setup and no hold buffer. Leaving the D pins of
+scan flops out of the scan_shift hold checks, in the flow's passes and in
+sign-off alike, is the next step where more setup margin is wanted; it
+changes the sign-off constraints and was not tried.
+
+The function checks of both levels (lock, design, bench, mutants,
+coverage) pass on commit 3630541, and every bench run passes. The top's
+mutant run leaves seven survivors; among them ``busy`` of the DFI read
+path stuck at 1, which holds the channel root gate open and changes no
+output, so only the idle power check sees it. The sign-off command was not
+run on these layouts.

@@ -40,19 +40,22 @@ scan_shift_closure (DFI hold)      woodstock_bdc  route, dirty        --        
 scan_shift_closure (pin delay)     woodstock_bdc  route, dirty        --        --         --        0           10,494  --
 scan_shift_closure (side margin)   bdc_channel    SIGNOFF PASS        +3.8      0          +10.5     0           0       --
 scan_shift_closure (new top)       woodstock_bdc  sign-off, FAIL      +49.4     0          +8.8      0           0       --
-idle_power_trial (no copies)      woodstock_bdc  GDS, trial          +2.8      0          +16.5     0           0       --
-idle_power_trial (two gates)      bdc_channel    GDS, trial          -16.8     -79.3      +9.1      0           0       --
-release_signoff                   bdc_channel    SIGNOFF PASS        +3.8      0          +10.5     0           0       --
-release_signoff                   woodstock_bdc  sign-off, FAIL      +49.4     0          +8.8      0           0       --
-release_signoff (--record)        woodstock_bdc  SIGNOFF PASS        +49.4     0          +8.8      0           0       --
+idle_power_trial (no copies)       woodstock_bdc  GDS, trial          +2.8      0          +16.5     0           0       --
+idle_power_trial (two gates)       bdc_channel    GDS, trial          -16.8     -79.3      +9.1      0           0       --
+release_signoff                    bdc_channel    SIGNOFF PASS        +3.8      0          +10.5     0           0       --
+release_signoff                    woodstock_bdc  sign-off, FAIL      +49.4     0          +8.8      0           0       --
+release_signoff (--record)         woodstock_bdc  SIGNOFF PASS        +49.4     0          +8.8      0           0       --
+idle_power_trial (root gates)      bdc_channel    GDS and views       +3.3      0          +10.3     0           0       --
+idle_power_trial (root gates)      woodstock_bdc  GDS                 +1.5      0          +12.9     0           0       --
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
 The release_signoff rows are ``make signoff`` from a clean checkout; the
 top's verdict failed on its record check alone (a power figure that an earlier run had recorded without the partitions), and a whole run
 with --record on the same build then passed. The
-idle_power_trial rows are the top rebuilt without copies of its leaf
+idle_power_trial rows are the top  rebuilt without copies of its leaf
 clock gates (16.24% idle over full-load power) and the partition with two
-more clock gates (17.25%), neither adopted. The
+more clock gates (17.25%), neither adopted, and then both levels with a
+root gate for each unit (11.52%, adopted; four threads, not signed off). The
 scan_shift_closure rows are the two withdrawn top routes (DFI hold
 repaired in the flow's multi-corner sessions, and a delay at the
 partitions' scan_clk pins), the partition with its side margin, and the

@@ -26,13 +26,15 @@ estimate_parasitics -global_routing
 
 # ---------------------------------------------------------------- repair
 # Setup repair keeps the hold buffers of the other modes; hold repair never
-# costs setup.
+# costs setup in its own mode, but a pass cannot see the other modes' setup,
+# so the tool's own options (hook file) keep it to the ends that miss.
 flow_hook repair $repair_area_per_period
 if {"setup" in $::env(MODE_REPAIR)} {
   repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 }
 if {"hold" in $::env(MODE_REPAIR)} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share \
+    {*}[flow_hook_options repair_timing_hold]
 }
 detailed_placement
 check_placement -verbose

@@ -33,7 +33,8 @@ if {"setup" in $::env(MODE_REPAIR)} {
   repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 }
 if {"hold" in $::env(MODE_REPAIR)} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share \
+  set pass_hold_margin [expr {$mode eq "scan_shift" ? $shift_hold_margin : $hold_margin}]
+  repair_timing -hold -hold_margin $pass_hold_margin -max_buffer_percent $hold_buffer_share \
     {*}[flow_hook_options repair_timing_hold]
 }
 detailed_placement

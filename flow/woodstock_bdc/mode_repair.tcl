@@ -26,16 +26,13 @@ estimate_parasitics -global_routing
 
 # ---------------------------------------------------------------- repair
 # Setup repair keeps the hold buffers of the other modes; hold repair never
-# costs setup in its own mode, but a pass cannot see the other modes' setup,
-# so the tool's own options (hook file) keep it to the ends that miss.
+# costs setup.
 flow_hook repair $repair_area_per_period
 if {"setup" in $::env(MODE_REPAIR)} {
   repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 }
 if {"hold" in $::env(MODE_REPAIR)} {
-  set pass_hold_margin [expr {$mode eq "scan_shift" ? $shift_hold_margin : $hold_margin}]
-  repair_timing -hold -hold_margin $pass_hold_margin -max_buffer_percent $hold_buffer_share \
-    {*}[flow_hook_options repair_timing_hold]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 }
 detailed_placement
 check_placement -verbose

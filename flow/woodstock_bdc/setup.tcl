@@ -82,14 +82,6 @@ set hold_margin            10
 set hold_buffer_share      40
 set repair_area_per_period 10
 
-# The scan_shift passes repair hold to a wider margin. The tester's budgets
-# count from the mean register arrival, which the flat timing takes over
-# both levels and finds later than the top's own. Once the passes kept to
-# the ends that miss, the flat timing read -1.4 ps of hold at FF on the
-# output l2_rsp_status[1], where the top's own report had no end under
-# +3.1 ps (runs/idle_power_trial.rst, section 6).
-set shift_hold_margin      25
-
 # ---------------------------------------------------------------- routing
 # Global route capacity held back for the detailed router: a quarter on the
 # layers that reach the standard cells' and the partitions' pins (M2 to

@@ -51,18 +51,6 @@ proc pnr_options_clock_tree_synthesis {} {
   return [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew -clone_clock_gates]
 }
 
-# ---------------------------------------------------------------- hold repair in one mode
-# laypnr's hold repair also pads ends that already meet the hold margin.
-# A pass of the top in one sign-off mode sees only that mode's setup, so
-# the last scan_shift pass padded the D pins of the bank write arbiter's
-# stage registers, which shift never samples, with up to 180 ps of buffers:
-# the top's setup at the global route read -37.9 ps after that pass, and
-# +4.5 ps after the same pass with this option (runs/idle_power_trial.rst,
-# section 6). Ends that meet the margin keep no more than it.
-proc pnr_options_repair_timing_hold {} {
-  return {-hold_missed_only}
-}
-
 # ---------------------------------------------------------------- after detailed route
 # Repair on extracted wires, with a route of what changed after each round.
 proc pnr_hook_routed_repair {hold_margin route_args} {

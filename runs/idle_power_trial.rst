@@ -286,10 +286,9 @@ and all six after the last scan_shift hold pass. At the end that pin keeps
 +99.6 ps of scan_shift hold at FF, +271 ps at SS and +134 ps of func_hi
 hold, so the pass padded a path that shift never uses: in shift the scan
 enable holds every scan flop on its scan input. In the flow of 42cb888 the
-same pin had +195 ps of setup and no hold buffer. Leaving the D pins of
-scan flops out of the scan_shift hold checks, in the flow's passes and in
-sign-off alike, is the next step where more setup margin is wanted; it
-changes the sign-off constraints and was not tried.
+same pin had +195 ps of setup and no hold buffer. Section 6 finds why
+the pass padded a pin that met its margin, and what keeping the padding
+off costs.
 
 The function checks of both levels (lock, design, bench, mutants,
 coverage) pass on commit 3630541, and every bench run passes. The top's
@@ -297,3 +296,60 @@ mutant run leaves seven survivors; among them ``busy`` of the DFI read
 path stuck at 1, which holds the channel root gate open and changes no
 output, so only the idle power check sees it. The sign-off command was not
 run on these layouts.
+
+6. Setup margin on the return paths: two builds not adopted
+===========================================================
+
+The replay of section 5 went on from the state before the last
+scan_shift pass: there the stage register's D pin met scan_shift hold by
++20.4 ps at FF and +103 ps at SS, against a margin of 10 ps, so the pass
+padded an end that already met it. The router's hold repair keeps slack in
+hand at such ends unless it is told to pad only the ends that miss. The
+same pass with that option added 93 hold buffers instead of 715, none on
+that pin, and the top's func_hi setup at the global route read +4.5 ps
+instead of -37.9 ps, with scan_shift hold at +10.9 ps.
+
+Two top builds followed at four threads on the partition of section 5,
+each from the floorplan on.
+
+=================================  ================  ================  ================
+Figure                             3630541           c7a8869           6b1ee10
+                                   (section 5)       (misses only)     (and 25 ps in
+                                                                       scan_shift)
+=================================  ================  ================  ================
+Top setup, final, func_hi SS       +1.5 ps           +53.3 ps          +47.5 ps
+Top hold, final, func_hi FF        +12.9 ps          +9.5 ps           +17.3 ps
+Top hold, final, scan_shift FF     +12.9 ps          +3.1 ps           +15.9 ps
+Router violations                  0                 0                 2
+Flat setup, func_hi SS             +2.2 ps           +53.3 ps          +47.5 ps
+Flat hold, scan_shift FF           +1.0 ps           -1.4 ps           -3.4 ps
+Idle over full load                11.52%            11.73%            not run
+=================================  ================  ================  ================
+
+Padding only the ends that miss (commit c7a8869, a hook of the tools
+folder and the top's mode passes) gave back the margin of the return
+paths, with about 4,700 fewer hold buffers, but the flat timing failed
+scan_shift hold at FF on the output ``l2_rsp_status[1]`` (-1.4 ps) and
+``l2_rsp_status[0]`` (0.0 ps). The tester's budget of an output counts
+from the mean register arrival, which the flat timing takes over both
+levels and finds later than the top's own flow does, and without padding
+the top's passes left it a few ps. Its idle figure was 11.73% (3.443 of
+29.353 mW: fewer hold buffers lower the full-load power more than the
+idle), and the bad input of the check read 31.05%.
+
+A wider scan_shift margin on top of that (25 ps, commit 6b1ee10) lifted
+the outputs, but its detailed route ended with two end-of-line
+violations on M6 at partition 2's return pins, left by the router's
+repair round, and the flat timing failed scan_shift hold at FF by up to
+3.4 ps on 15 paths in partition 0, from the return FIFO words (channel
+side) into the head register (fclk side). Those paths lie between the two
+clocks that the top's trees bring to a partition in shift; they read
++1.0 ps in the build of section 5 and move by a few ps between builds, so
+their margin is thin in all three.
+
+Neither build is adopted: the flow and the tools folder are back at the
+state of commit 3630541, whose layouts pass every check. Padding only the
+ends that miss is still the way to the return paths' margin; it needs the
+flat timing's reference for the tester budgets in the top's own scan_shift
+passes, and more margin between the clocks of a partition's two sides in
+shift.

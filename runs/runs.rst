@@ -47,6 +47,8 @@ release_signoff                    woodstock_bdc  sign-off, FAIL      +49.4     
 release_signoff (--record)         woodstock_bdc  SIGNOFF PASS        +49.4     0          +8.8      0           0       --
 idle_power_trial (root gates)      bdc_channel    GDS and views       +3.3      0          +10.3     0           0       --
 idle_power_trial (root gates)      woodstock_bdc  GDS                 +1.5      0          +12.9     0           0       --
+idle_power_trial (misses only)     woodstock_bdc  GDS, trial          +53.3     0          +9.5      0           0       --
+idle_power_trial (shift 25 ps)     woodstock_bdc  GDS, trial          +47.5     0          +17.3     0           2       --
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
 The release_signoff rows are ``make signoff`` from a clean checkout; the
@@ -54,8 +56,10 @@ top's verdict failed on its record check alone (a power figure that an earlier r
 with --record on the same build then passed. The
 idle_power_trial rows are the top  rebuilt without copies of its leaf
 clock gates (16.24% idle over full-load power) and the partition with two
-more clock gates (17.25%), neither adopted, and then both levels with a
-root gate for each unit (11.52%, adopted; four threads, not signed off). The
+more clock gates (17.25%), neither adopted, then both levels with a
+root gate for each unit (11.52%, adopted; four threads, not signed off),
+and two top builds that kept hold repair off the return paths, not
+adopted since the flat timing failed scan_shift hold on each. The
 scan_shift_closure rows are the two withdrawn top routes (DFI hold
 repaired in the flow's multi-corner sessions, and a delay at the
 partitions' scan_clk pins), the partition with its side margin, and the

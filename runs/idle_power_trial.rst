@@ -348,7 +348,9 @@ clocks that the top's trees bring to a partition in shift; they read
 their margin is thin in all three.
 
 Neither build is adopted: the flow and the tools folder are back at the
-state of commit 3630541, whose layouts pass every check. Padding only the
+state of commit 3630541, whose layouts pass every check. Rebuilt at
+commit 9d9e139, the top came out as in section 5 (setup +1.5 ps, hold
++12.9 ps, 11.52%, flat timing passing). Padding only the
 ends that miss is still the way to the return paths' margin; it needs the
 flat timing's reference for the tester budgets in the top's own scan_shift
 passes, and more margin between the clocks of a partition's two sides in

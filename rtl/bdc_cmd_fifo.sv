@@ -18,6 +18,7 @@ module bdc_cmd_fifo
 (
   // fclk side
   input  logic              wr_clk,
+  input  logic              store_clk,
   input  logic              wr_rst_n,
   input  logic              raw_rst_n,
   input  logic              test_enable,
@@ -89,14 +90,14 @@ module bdc_cmd_fifo
     logic high_clk;
 
     bdc_clock_gate u_gate (
-      .clk         (wr_clk),
+      .clk         (store_clk),
       .enable      ((push & ~second & (write_ptr[1:0] == 2'(i))) | ~wr_rst_n),
       .test_enable (test_enable),
       .gclk        (low_clk)
     );
 
     bdc_clock_gate u_high_gate (
-      .clk         (wr_clk),
+      .clk         (store_clk),
       .enable      ((push & second & (write_ptr[1:0] == 2'(i))) | ~wr_rst_n),
       .test_enable (test_enable),
       .gclk        (high_clk)

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # ---------------------------------------------------------------- database
-flow_load $build_dir 5_route
+flow_load $build_dir 5_eco
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]

@@ -113,8 +113,12 @@ $(CH_DIR)/grt.sum: $(CH_DIR)/4_cts.odb FORCE
 $(CH_DIR)/route.sum: $(CH_DIR)/5_grt.odb FORCE
 	$(call ch_stamp,$(CH_DIR)/5_grt.odb $(CH_SETUP) $(CH_FLOW)/route.tcl,$(TOOL_VERSIONS))
 
-$(CH_DIR)/finish.sum: $(CH_DIR)/5_route.odb FORCE
-	$(call ch_stamp,$(CH_DIR)/5_route.odb $(CH_SETUP) $(CH_FLOW)/finish.tcl,$(TOOL_VERSIONS))
+$(CH_DIR)/eco.sum: $(CH_DIR)/5_route.odb FORCE
+	$(call ch_stamp,$(CH_DIR)/5_route.odb $(CH_SETUP) $(CH_FLOW)/eco.tcl flow/common/eco.tcl flow/common/eco_step.tcl \
+	  $(addprefix $(CH_SDC_DIR)/,$(addsuffix .sdc,$(CH_SIGNOFF_MODES))),$(TOOL_VERSIONS) $(CH_ECO_PASSES))
+
+$(CH_DIR)/finish.sum: $(CH_DIR)/5_eco.odb FORCE
+	$(call ch_stamp,$(CH_DIR)/5_eco.odb $(CH_SETUP) $(CH_FLOW)/finish.tcl,$(TOOL_VERSIONS))
 
 $(CH_DIR)/final_report.sum: $(CH_DIR)/6_final.odb FORCE
 	$(call ch_stamp,$(CH_DIR)/6_final.odb $(CH_DIR)/6_final.spef $(CH_SETUP) $(CH_FLOW)/report.tcl,$(TOOL_VERSIONS))
@@ -163,6 +167,30 @@ $(CH_DIR)/5_grt.odb: $(CH_DIR)/grt.sum
 $(CH_DIR)/5_route.odb: $(CH_DIR)/route.sum
 	$(call ch_stage,5_route,route)
 	@grep "^route:" $(CH_DIR)/5_route.log
+
+# Timing ECO on the routed database, one sign-off mode a pass (as at the
+# top); 5_eco is the last repaired pass's database, or 5_route's when no
+# pass had anything to repair.
+CH_ECO_PASSES := func_hi:setup,hold func_lo:setup,hold scan_shift:hold
+
+$(CH_DIR)/5_eco.odb: $(CH_DIR)/eco.sum
+	@rm -f $@; current=5_route; \
+	for item in $(CH_ECO_PASSES); do \
+	  mode=$${item%%:*}; repair=$${item#*:}; \
+	  for step in measure repair; do \
+	    if [ $$step = repair ] && grep -q "repair {}" $(CH_DIR)/5_eco_$$mode.slack; then continue; fi; \
+	    BUILD=$(BUILD) FLOW_SDC=$(CH_FLOW_SDC) ECO_MODE=$$mode ECO_SDC=$(CH_SDC_DIR)/$$mode.sdc \
+	      ECO_REPAIR="$${repair/,/ }" ECO_STEP=$$step ECO_IN=$$current ECO_OUT=5_eco_$$mode \
+	      $(PNR_RUN) -log $(CH_DIR)/5_eco_$${mode}_$$step.log $(CH_FLOW)/eco.tcl > /dev/null \
+	      || { tail -20 $(CH_DIR)/5_eco_$${mode}_$$step.log; exit 1; }; \
+	    if grep -E "$(CH_UNMATCHED)" $(CH_DIR)/5_eco_$${mode}_$$step.log; then \
+	      echo "eco: $$mode.sdc names objects that do not exist"; exit 1; fi; \
+	    grep "^eco:" $(CH_DIR)/5_eco_$${mode}_$$step.log; \
+	    if [ $$step = repair ]; then current=5_eco_$$mode; fi; \
+	  done; \
+	done; \
+	cp $(CH_DIR)/$$current.def $(CH_DIR)/5_eco.def; cp $(CH_DIR)/$$current.odb $@; \
+	echo "eco: 5_eco is $$current"
 
 $(CH_DIR)/6_final.odb: $(CH_DIR)/finish.sum
 	$(call ch_stage,6_final,finish)
@@ -252,7 +280,7 @@ CH_CHECK_ARGS = --lef $(CH_CHECK_LEFS) \
 CH_FAULT_CASE := tests/cases/check_floorplan
 
 # ---------------------------------------------------------------- targets
-.PHONY: bdc_channel-synth bdc_channel-floorplan bdc_channel-place bdc_channel-timing \
+.PHONY: bdc_channel-synth bdc_channel-eco bdc_channel-floorplan bdc_channel-place bdc_channel-timing \
         bdc_channel-equiv bdc_channel-equiv-placed bdc_channel-check-floorplan \
         check-floorplan-fault ci-place bdc_channel-cts bdc_channel-grt bdc_channel-route \
         bdc_channel-final bdc_channel-final-timing bdc_channel-gds bdc_channel-views \
@@ -267,6 +295,7 @@ bdc_channel-equiv-placed: $(CH_DIR)/equiv_placed.pass
 bdc_channel-cts: $(CH_DIR)/4_cts.odb
 bdc_channel-grt: $(CH_DIR)/5_grt.odb
 bdc_channel-route: $(CH_DIR)/5_route.odb
+bdc_channel-eco: $(CH_DIR)/5_eco.odb
 bdc_channel-final: $(CH_DIR)/6_final.odb
 bdc_channel-final-timing: $(CH_DIR)/reports/final_timing.done
 bdc_channel-gds: $(CH_DIR)/6_final.gds

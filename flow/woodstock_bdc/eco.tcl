@@ -41,24 +41,5 @@ top_read_constraints $::env(ECO_SDC)
 flow_route_adjustments
 top_dfi_net_layers
 
-if {$step eq "measure"} {
-  extract_parasitics -ext_model_file [file join $kit::platform rcx_patterns.rules]
-  write_spef $spef_file
-  read_spef $spef_file
-  lassign [eco_slacks $slow_corner $fast_corner] setup hold
-  set repair {}
-  if {"setup" in $::env(ECO_REPAIR) && $setup < 0} { lappend repair setup }
-  if {"hold" in $::env(ECO_REPAIR) && $hold < 0}   { lappend repair hold }
-  set channel [open $slack_file w]
-  puts $channel [format "%s setup %.1f hold %.1f repair {%s}" $mode $setup $hold $repair]
-  close $channel
-  puts [format "eco: %s on %s: setup %.1f ps (SS), hold %.1f ps (FF); repair: %s" \
-    $mode $::env(ECO_IN) $setup $hold [expr {$repair eq "" ? "none" : $repair}]]
-  flow_report_timing $report_dir 5_eco_${mode}_$::env(ECO_IN) $slow_corner
-  flow_report_hold   $report_dir 5_eco_${mode}_$::env(ECO_IN) $fast_corner
-} elseif {$step eq "repair"} {
-  source [file join [file dirname [info script]] eco_repair.tcl]
-} else {
-  error "eco.tcl: ECO_STEP is $step, not measure or repair"
-}
-
+set eco_top_layer M7
+source [file join $flow_root flow common eco_step.tcl]

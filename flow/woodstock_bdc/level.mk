@@ -160,7 +160,7 @@ $(TOP_DIR)/route.sum: $(TOP_DIR)/5_grt.odb TOP_FORCE
 	$(call top_stamp,$(TOP_DIR)/5_grt.odb $(TOP_SETUP) $(TOP_FLOW)/route.tcl,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/eco.sum: $(TOP_DIR)/5_route.odb TOP_FORCE
-	$(call top_stamp,$(TOP_DIR)/5_route.odb $(TOP_SETUP) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_repair.tcl flow/common/eco.tcl \
+	$(call top_stamp,$(TOP_DIR)/5_route.odb $(TOP_SETUP) $(TOP_FLOW)/eco.tcl flow/common/eco.tcl flow/common/eco_step.tcl \
 	  $(addprefix $(TOP_SDC_DIR)/,$(addsuffix .sdc,$(TOP_SIGNOFF_MODES))),$(TOOL_VERSIONS) $(TOP_ECO_PASSES))
 
 $(TOP_DIR)/finish.sum: $(TOP_DIR)/5_eco.odb TOP_FORCE

@@ -252,7 +252,9 @@ lengths are those of the Interface Datasheet, section 6, which also states what
 each reset alone loses. ``f_rst_n`` needs four stages, the gate opening and one
 edge of ``mclk_lo`` (10 ns) and gets 16 ``fclk`` cycles. ``m_rst_n`` needs the
 mux's return to ``mclk_hi`` (about three cycles of each source, 8 ns) and then
-six ``mclk_hi`` cycles, and gets 16 ``mclk_lo`` cycles (26.7 ns). ``cfg_rst_n``
+six ``mclk_hi`` cycles, and it also clears ``rate_lo`` through a synchronizer
+on ``cfg_clk``, so it gets eight ``cfg_clk`` cycles (80 ns), the length that
+the Interface Datasheet gives and the bench applies. ``cfg_rst_n``
 needs six ``cfg_clk`` cycles and gets eight.
 
 5. Units and Pipeline
@@ -379,9 +381,17 @@ registers directly, at least one per cycle.
 After waiting 16 cycles, a record forces ``l2_req_ready`` low for one cycle.
 The empty slot reaches S2 two cycles later and leaves both banks free.
 Split-engine reads that have waited 16 cycles do likewise. Under same-bank hits
-with returning traffic, the hit stream gives up at most one cycle in 17, and no
-record waits longer than about 18 cycles. A split therefore completes whatever
-the hit stream, its 16 reads taking at most about 300 cycles.
+with returning traffic, the hit stream gives up at most one cycle in 17. The
+split engine injects into any free slot ahead of the arbiter, so it can take
+a slot that the arbiter claimed, which must then claim again: the pipeline
+model's longest bank write wait is 22 cycles (at its reduced sizes, with the
+S0 register and the engine's slot check folded; the RTL's waits run a few
+cycles longer). A split therefore completes whatever the request stream,
+its 16 reads taking at most about 300 cycles. The engine's wait for a free
+command entry is bounded by the credits and the FIFO's drain, not by the
+claims: writes to the channel's other groups and a FETCH can hold all four
+entries for a while, since S1 wins the last entry; the models do not cover
+that wait at the design's sizes.
 
 7. Channel Partition
 ====================
@@ -513,10 +523,40 @@ In ``func_hi``, the standard cells may draw at most 15% of their full-load
 power while the block is idle. Leaf gates cover each register group that has a
 load enable and more than a few bits (FIFO storage words, directory entries,
 base words, pipeline data, re-encoder stages, split queue entries, DFI write
-registers). Root gates, one per partition channel domain and one on the top's
-S2 to S5 datapath, shut off entire subtrees during idle periods. FIFO pointers,
-synchronizers, clock muxes, the DFI read-valid capture, reset logic and the
-valid bits that wake a unit have no gate.
+registers). A root gate for each unit in each domain shuts off the unit's
+whole subtree while it is idle, as listed below. FIFO pointers, synchronizers,
+clock muxes, the DFI read-valid capture, reset logic and the valid bits that
+wake a unit have no gate.
+
+Each root enable is formed from registers of the cycle in which the loads
+behind it are decided, so it settles long before the gate's early clock, and
+it covers every cycle in which a register or leaf gate behind the gate loads.
+Assertions beside the request pipeline's, the bank write path's and the split
+engine's gates, and over the partition's DFI loads, check that cover in every
+bench run. The partition's fclk terms are the loads' own conditions.
+
+=====================  =================  ==========================================  ==========================================
+Root gate              Clock              Behind it                                   Enable
+=====================  =================  ==========================================  ==========================================
+S2 to S5 datapath      Top ``fclk``       Command path, decode, response data         A valid in S1 to S4, an injection, a
+                                                                                      response
+Request pipeline       Top ``fclk``       S1 lookup, directory, base file             ``s0_valid`` or ``s1_valid``, a staged or
+                                                                                      recorded return, a channel not up
+Bank write path        Top ``fclk``       Arbiter stage and record registers          A valid return FIFO head
+Split engine           Top ``fclk``       Every split engine register                 A split waiting or running, a wait count,
+                                                                                      a SPLIT record
+Partition ``fclk``     Partition          Command FIFO words, return FIFO head        A push, a stored return record
+                       ``fclk``
+Partition channel      Channel clock      Fill parser, re-encoder, split queue,       A command waiting, a busy unit, a write
+                                          return FIFO words, DFI command queue        beat requested, a read beat owed
+                                          words, write data words and output,
+                                          read capture
+=====================  =================  ==========================================  ==========================================
+
+The tree builder may copy a leaf gate next to its registers. Behind a root
+gate the copies stand on the gated subtree, so that only the root gates, the
+S0 request capture's gates and the event counters' gates sit on an ungated
+tree.
 
 Each gate is forced open while its domain is in reset, so that synchronous
 reset reaches gated registers from any start state, and ``scan_en`` drives its
@@ -763,17 +803,21 @@ Model             Scope and checks
 ================  =============================================================================
 Message model     Directory states, pending bits, credits and free command entries, and one
                   channel with its FIFOs, fill parser, re-encoder, split queue and an in-order
-                  scheduler, with every command and record, ``f_rst_n`` and ``m_rst_n``. Two
-                  groups of two lines, two credits, FIFOs of two and one data bit per line.
+                  scheduler, with every command and record, a WRITE's two beats, ``f_rst_n``
+                  and ``m_rst_n``. Two groups of two lines, two credits, FIFOs of two and one
+                  data bit per line.
                   A message that a state does not expect is an error. Checks one owner of
                   each line's latest value, HIT data equal to the latest ACKed value, memory
                   equal to the L2's view after quiescence, old lines before ACKed writes in
-                  ACK order after a split, and a return to idle with all credits and entries
-Pipeline model    S1 to S5 cycle by cycle with the directory, pending bits, credits, the
-                  free-entry count with S1's priority on the last entry, the split engine and
-                  the arbiter's 16-cycle bubble, and only the stalls and bypasses stated here.
-                  Checks that a reserved command finds room, that format, pending and VALID
-                  change only with the bank write, and that a split ends under a hit stream
+                  ACK order after a split, no record published half-written or from a lone
+                  second beat, and a return to idle with all credits and entries
+Pipeline model    The L2 port and S1 to S5 cycle by cycle with the directory, pending bits,
+                  credits, the free-entry count with S1's priority on the last entry, the
+                  split engine with its free-slot rule, the claimed bubbles with their hold,
+                  the command bus beats, and only the stalls and bypasses stated here.
+                  Checks that a reserved command finds room, that no push meets a second
+                  beat, that format, pending and VALID change only with the bank write, and
+                  that a split ends under any request stream
 ================  =============================================================================
 
 The state counts, run times, the decisions that the models forced and each

@@ -40,7 +40,10 @@ set_dont_use [kit::dont_use]
 # Signals and supplies stay on M1 to M5; the top owns M6 and above.
 set signal_layers  M2-M5
 set clock_layers   M4-M5
-set pin_layers_ver {M3 M5}
+# Every pin is on M5, every second track. The top routes its buses on M6
+# over the partitions, and reaches an M5 pin on the edge by a via from
+# there; an M3 pin could only be reached from the top's rows above the edge.
+set pin_layers_ver M5
 set pin_layer_hor  M4
 set supply_layer   M5
 
@@ -48,9 +51,10 @@ set supply_layer   M5
 # Target density a little above the start utilization, so that global
 # placement keeps related cells close and leaves room for repair. The
 # datapath's root clock gate stands with the clock mux at the root of the
-# channel tree, so that it stops the whole gated subtree.
+# channel tree, and the fclk root gate beside the fclk pin, so that each
+# stops its whole gated subtree.
 set place_density   0.66
-set clock_mux_cells {u_clock_mux.* u_tmux_hi.* u_tmux_lo.* u_root_gate.*}
+set clock_mux_cells {u_clock_mux.* u_tmux_hi.* u_tmux_lo.* u_root_gate.* u_fclk_root_gate.*}
 
 # Setup slack that placement repair aims for ahead of the clock tree
 set place_setup_margin 60

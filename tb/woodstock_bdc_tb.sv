@@ -1459,7 +1459,8 @@ module woodstock_bdc_tb;
   // Every request of the stream reads a stored line of bank 0, so the fill
   // lines, the UPDATE and the split reads that need that bank only reach it
   // through ready bubbles. The fills on channel 0 also keep its return FIFO
-  // full while its four splits end one after the other.
+  // full while its four splits end one after the other, and a fill on each
+  // other channel competes for the same bank.
   function automatic tag_t dense_group(int channel);
     tag_t tag;
     tag = new_tag(channel);
@@ -1487,11 +1488,16 @@ module woodstock_bdc_tb;
       resident.push_back(splitting[g]);
     end
     for (int g = 0; g < 3; g++) fresh.push_back(dense_group(0));
+    for (int c = 1; c < 4; c++) fresh.push_back(dense_group(c));
     print_image_of({resident, fresh});
     fetch_groups(resident);
 
-    // A long read latency keeps each fill's return entries reserved
-    set_scheduler(0, 100, 50, 80, 100);
+    // A long read latency keeps each fill's return entries reserved. It is
+    // fixed, so the reserved beats come back as close together as they were
+    // issued, and the fills on the other channels share bank 0's writes, so
+    // channel 0's FIFO pops slowly: a record written into an entry that a
+    // fill reserved finds the FIFO full before the top can pop a slot free.
+    set_scheduler(0, 100, 70, 70, 100);
 
     // four splits on channel 0, each queued behind the one before, so
     // that every SPLIT_DONE is followed at once by the next group's SPLIT
@@ -1508,7 +1514,7 @@ module woodstock_bdc_tb;
     for (int n = 0; n < 3000; n++) begin
       case (n)
         0:       update_probes.push_back(push_read(line_addr(written, written_line)));
-        1, 2, 3: fresh_probes.push_back(push_read(line_addr(fresh[n - 1], 2 * rnd(8))));
+        1, 2, 3, 4, 5, 6: fresh_probes.push_back(push_read(line_addr(fresh[n - 1], 2 * rnd(8))));
         default: void'(push_read(line_addr(hot, 2 * rnd(8))));
       endcase
     end

@@ -1,23 +1,24 @@
 name,figure,value
-bdc_channel,bench_cycles,19731
-bdc_channel,bench_full_load_end_ns,16863.4
-bdc_channel,bench_full_load_start_ns,4840.4
+bdc_channel,bench_cycles,27311
+bdc_channel,bench_full_load_end_ns,24434.4
+bdc_channel,bench_full_load_start_ns,10140.4
 bdc_channel,bench_hit_lines_per_1000_cycles,1000
-bdc_channel,bench_idle_end_ns,18986.4
-bdc_channel,bench_idle_start_ns,16986.4
-bdc_channel,cell_area_um2,6797.66
+bdc_channel,bench_idle_end_ns,26566.4
+bdc_channel,bench_idle_start_ns,24566.4
+bdc_channel,bench_write_accepts_per_1000_cycles,500
+bdc_channel,cell_area_um2,6619.55
 bdc_channel,core_area_um2,9883.14
 bdc_channel,die_area_um2,10317.3
-bdc_channel,excepted_endpoints,3268
+bdc_channel,excepted_endpoints,3272
 bdc_channel,exceptions,8
-bdc_channel,hold_slack_ns,0.010131
+bdc_channel,hold_slack_ns,0.007123
 bdc_channel,max_delays_ns,1
 bdc_channel,period_ns,1
-bdc_channel,power_mw,3.27008
-bdc_channel,setup_slack_ns,0.004737
-bdc_channel,synth_cells,24644
-bdc_channel,timed_endpoints,71845
-bdc_channel,wire_length_um,254936
+bdc_channel,power_mw,3.43911
+bdc_channel,setup_slack_ns,0.012179
+bdc_channel,synth_cells,24486
+bdc_channel,timed_endpoints,71914
+bdc_channel,wire_length_um,258165
 woodstock_bdc,bench_cycles,19731
 woodstock_bdc,bench_full_load_end_ns,16863.4
 woodstock_bdc,bench_full_load_start_ns,4840.4

@@ -83,6 +83,7 @@ proc flow_report_design {report_dir tag} {
   report_design_area > $path
   report_cell_usage >> $path
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+  flow_report_cell_groups $report_dir $tag
 }
 
 # ---------------------------------------------------------------- design checks
@@ -248,4 +249,59 @@ proc flow_check_rows_filled {} {
     error "flow: $gaps of $rows rows are not filled from end to end"
   }
   puts "flow: all $rows rows are filled"
+}
+
+# ---------------------------------------------------------------- cell groups
+# Cells by origin, from their names and masters: what synthesis made
+# (anonymous gates "_N_" and registers with hierarchical names), port
+# buffers, electrical and timing repair, hold buffers, the clock tree, taps
+# and ties, fill. A name that none of these patterns knows is counted as
+# "other", so that a new kind of added cell shows up.
+proc flow_cell_group {name master_name is_block} {
+  if {$is_block} {
+    return macro
+  }
+  switch -glob -- $master_name {
+    TAPCELL* { return taps_ties }
+    TIEHI*   -
+    TIELO*   { return taps_ties }
+    FILLER*  -
+    DECAP*   { return fill }
+  }
+  if {[string index $name 0] eq "_" || [string first . $name] >= 0 || [string first \$ $name] >= 0} {
+    return synthesized
+  }
+  switch -regexp -- $name {
+    {^(input|output)[0-9]}                            { return port_buffers }
+    {^hold[0-9]}                                      { return hold }
+    {^(clkbuf|clkload|clkgate|macro_clock|cts)}       { return clock_tree }
+    {^(rebuffer|load_slew|remap|clone|split|wire|max_cap|max_length|gate|place|resize|buffer)} {
+      return repair
+    }
+  }
+  return other
+}
+
+proc flow_report_cell_groups {report_dir tag} {
+  set counts [dict create]
+  set areas  [dict create]
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set group  [flow_cell_group [$inst getName] [$master getName] [$master isBlock]]
+    dict incr counts $group
+    if {![dict exists $areas $group]} {
+      dict set areas $group 0.0
+    }
+    dict set areas $group [expr {[dict get $areas $group] + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set channel [open [file join $report_dir ${tag}_cells.txt] w]
+  puts $channel [format "%-14s %8s %12s" group cells "area (um2)"]
+  foreach group {synthesized port_buffers repair hold clock_tree taps_ties fill macro other} {
+    if {[dict exists $counts $group]} {
+      puts $channel [format "%-14s %8d %12.1f" $group [dict get $counts $group] [dict get $areas $group]]
+    }
+  }
+  close $channel
+  puts "flow: cells by group in [file join $report_dir ${tag}_cells.txt]"
 }

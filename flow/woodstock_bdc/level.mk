@@ -145,6 +145,27 @@ $(TOP_DIR)/route_trial.done: $(TOP_DIR)/4_place.odb
 	  || { tail -20 $(TOP_DIR)/5_route_trial.log; exit 1; }
 	@touch $@
 
+# ---------------------------------------------------------------- outline trials
+# A trial of the floorplan (TOP_TRIAL=NAME, with the settings that the
+# floorplan and placement scripts take from the environment) runs the
+# floorplan, grid and placement in trials/NAME, apart from the flow's
+# databases, then the route trial on the placed top, and prints the placed
+# timing, the cells by group and the overflow of the global route.
+TOP_TRIAL_DIR = $(TOP_DIR)/trials/$(TOP_TRIAL)
+
+.PHONY: woodstock_bdc-trial
+woodstock_bdc-trial: $(TOP_DIR)/1_synth.v
+	@test -n "$(TOP_TRIAL)" || { echo "$@: TOP_TRIAL is not set"; exit 1; }
+	@mkdir -p $(TOP_TRIAL_DIR)
+	@for stage in floorplan pdn place; do \
+	  $(TOP_ENV) TOP_TRIAL=$(TOP_TRIAL) $(PNR_RUN) -log $(TOP_TRIAL_DIR)/$$stage.log $(TOP_FLOW)/$$stage.tcl > /dev/null \
+	    || { tail -20 $(TOP_TRIAL_DIR)/$$stage.log; exit 1; }; \
+	done
+	-@$(TOP_ENV) TOP_TRIAL=$(TOP_TRIAL) $(PNR_RUN) -log $(TOP_TRIAL_DIR)/route_trial.log \
+	  $(TOP_FLOW)/route_trial.tcl > /dev/null
+	@cat $(TOP_TRIAL_DIR)/reports/4_place_flow_summary.txt $(TOP_TRIAL_DIR)/reports/4_place_cells.txt
+	-@$(ROUTE_CHECK) $(TOP_TRIAL_DIR)/route_trial.log
+
 # ---------------------------------------------------------------- clock tree to GDS
 TOP_SIGNOFF_MODES := func_hi func_lo scan_shift
 TOP_MODE_PASSES   := scan_shift:hold func_hi:setup,hold func_lo:setup,hold scan_shift:hold

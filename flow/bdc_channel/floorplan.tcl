@@ -38,16 +38,24 @@ tapcell \
 # ---------------------------------------------------------------- pins
 # DFI write side (scheduler commands, write data and mask) on the west half
 # of the south edge, DFI read side on the east half. Every other port faces
-# the top on the north edge, clocks in the middle beside the clock mux.
+# the top on the north edge: the clocks in the middle beside the clock mux,
+# the command bus on the west part over the command FIFO, the return bus and
+# the rest on the east part over the return FIFO. At the top the return
+# pins of partition 1 then lie beside the bank write arbiter at the die
+# centre, and the command bus passes over every partition in any case.
 set middle        [expr {$die_width / 2}]
 set clock_span    4.0
+set command_end   62.0
+set return_begin  [expr {$middle + $clock_span}]
 set dfi_write     [get_ports {dfi_cmd_* dfi_wrdata*}]
 set dfi_read      [get_ports {dfi_rddata*}]
 set clock_ports   [get_ports {fclk mclk_hi mclk_lo scan_clk}]
+set command_ports [get_ports {cmd_*}]
 set top_ports     {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if {![string match dfi_* $name] && [lsearch -exact {fclk mclk_hi mclk_lo scan_clk} $name] < 0} {
+  if {![string match dfi_* $name] && ![string match cmd_* $name]
+      && [lsearch -exact {fclk mclk_hi mclk_lo scan_clk} $name] < 0} {
     lappend top_ports $port
   }
 }
@@ -55,7 +63,8 @@ set_io_pin_constraint -pin_names $dfi_write -region [format "bottom:0-%.3f" $mid
 set_io_pin_constraint -pin_names $dfi_read  -region [format "bottom:%.3f-%.3f" $middle $die_width]
 set_io_pin_constraint -pin_names $clock_ports \
   -region [format "top:%.3f-%.3f" [expr {$middle - $clock_span}] [expr {$middle + $clock_span}]]
-set_io_pin_constraint -pin_names $top_ports -region top:*
+set_io_pin_constraint -pin_names $command_ports -region [format "top:0-%.3f" $command_end]
+set_io_pin_constraint -pin_names $top_ports -region [format "top:%.3f-%.3f" $return_begin $die_width]
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layers_ver -corner_avoidance 2.0
 
 # ---------------------------------------------------------------- keep-outs

@@ -208,7 +208,7 @@ $(CH_DIR)/views.done: $(CH_DIR)/views.sum
 	    || { tail -20 $(CH_DIR)/7_views_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/lef_pin_holes.py $(CH_VIEW_DIR)/$(CH_LEVEL).lef --out $(CH_VIEW_DIR)/$(CH_LEVEL).lef.holes \
-	  --layers M3 M5 --margin 0.054 --edge south
+	  --layers M5 --margin 0.054 --edge south
 	mv $(CH_VIEW_DIR)/$(CH_LEVEL).lef.holes $(CH_VIEW_DIR)/$(CH_LEVEL).lef
 	@ls $(CH_VIEWS) > /dev/null
 	@touch $@

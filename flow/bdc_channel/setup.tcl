@@ -40,7 +40,10 @@ set_dont_use [kit::dont_use]
 # Signals and supplies stay on M1 to M5; the top owns M6 and above.
 set signal_layers  M2-M5
 set clock_layers   M4-M5
-set pin_layers_ver {M3 M5}
+# Every pin is on M5, every second track. The top routes its buses on M6
+# over the partitions, and reaches an M5 pin on the edge by a via from
+# there; an M3 pin could only be reached from the top's rows above the edge.
+set pin_layers_ver M5
 set pin_layer_hor  M4
 set supply_layer   M5
 

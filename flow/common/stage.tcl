@@ -274,7 +274,7 @@ proc flow_cell_group {name master_name is_block} {
   switch -regexp -- $name {
     {^(input|output)[0-9]}                            { return port_buffers }
     {^hold[0-9]}                                      { return hold }
-    {^(clkbuf|clkload|clkgate|macro_clock|cts)}       { return clock_tree }
+    {^(clkbuf|clkload|clkgate|macro_clock|fclk_delay|cts)} { return clock_tree }
     {^(rebuffer|load_slew|remap|clone|split|wire|max_cap|max_length|gate|place|resize|buffer)} {
       return repair
     }

@@ -71,18 +71,15 @@ foreach inst $srams {
 }
 
 # ---------------------------------------------------------------- outline
-# Width: four partitions in a row with channels of about 2.2 um (a whole number of
-# sites and of M3 and M5 tracks). Height: the partition height plus a strip
-# of core for the top. The strip that the planned 52% utilization gives
-# (about 52 um for the top's standard cells, scan flops included, and its
-# SRAMs) is printed, but the outline is built with a strip of 100 um: no
-# strip under 100 um routed without the global router running short of
-# tracks along the partitions' north edges, where the command and return
-# buses run, and at the ends of the SRAM row (route trial record). The
-# strip, the share of its free height south of the SRAMs, the gap between
-# the banks, the band kept free above the partitions and the span of the L2
-# pins may be set from the environment (TOP_STRIP, TOP_SOUTH_SHARE,
-# TOP_BANK_GAP, TOP_PIN_BAND, TOP_L2_SPAN) for trials of the floorplan.
+# Width: four partitions in a row with channels of about 2.2 um (a whole
+# number of sites and of M3 and M5 tracks). Height: the partition height,
+# the rows under it and a strip of core for the top, as high as the
+# specification's die area (64,120 um2, the top's 52% start) allows on a
+# whole number of rows. The strip that 52% gives from the cells is printed
+# beside it. The strip, the share of its free height south of the SRAMs
+# and the band kept free above the partitions may be set from the
+# environment (TOP_STRIP, TOP_SOUTH_SHARE, TOP_PIN_BAND) for trials of the
+# floorplan, as may the columns (datapath.tcl).
 lassign [master_size bdc_channel]    partition_width partition_height
 lassign [master_size fakeram_256x64] sram_width sram_height
 
@@ -90,7 +87,7 @@ set channel         2.160
 set core_margin     1.080
 set partition_y     2.160
 set top_util        0.52
-set top_strip       100.0
+set die_area_goal   64120.0
 set sram_clearance  2.160
 set row_height      0.270
 set site_width      0.054
@@ -121,7 +118,9 @@ set sram_area     [expr {8 * $sram_width * $sram_height}]
 set top_area      [expr {($std_area + $sram_area) / $top_util}]
 set channels      [expr {$die_width - 4 * $partition_width}]
 set planned_strip [expr {($top_area - $channels * $partition_height) / $die_width}]
-set strip         $top_strip
+set partition_top [expr {$partition_y + $partition_height}]
+set strip         [expr {floor($die_area_goal / $die_width / $row_height + 1e-6) * $row_height
+                         - $core_margin - $partition_top}]
 if {[info exists ::env(TOP_STRIP)]} {
   set strip $::env(TOP_STRIP)
 }
@@ -129,7 +128,6 @@ set strip_min [expr {$sram_clearance + $sram_height}]
 if {$strip < $strip_min} {
   set strip $strip_min
 }
-set partition_top [expr {$partition_y + $partition_height}]
 set die_height [expr {ceil(($partition_top + $strip + $core_margin) / $row_height - 1e-6) * $row_height}]
 set built_strip [expr {$die_height - $core_margin - $partition_top}]
 set start_util  [expr {($std_area + $sram_area) / ($die_width * ($built_strip + $partition_y) + $channels * $partition_height)}]
@@ -281,25 +279,23 @@ foreach inst $partitions {
 }
 puts "floorplan: $edge_pins M5 partition pins on the north and south edges, each with an M6 track through it"
 
+# ---------------------------------------------------------------- datapath columns
+# The columns of the strip and the places of the banks (datapath.tcl). The
+# regions start above a band over the partitions, kept free of logic at
+# global placement (keep-outs below).
+set pin_band 2.160
+if {[info exists ::env(TOP_PIN_BAND)]} {
+  set pin_band $::env(TOP_PIN_BAND)
+}
+source [file join [file dirname [info script]] datapath.tcl]
+
 # ---------------------------------------------------------------- SRAM banks
 # Each bank is two mirrored pairs: the west SRAM of a pair is MY and the east
-# one R0, so that both pin edges face a shared channel that holds the S3
-# output and write data registers. The pairs stand back to back. Bank 0 lies
-# west of the die centre and bank 1 east of it, with the bank write arbiter
-# between them over the channel between partitions 1 and 2. The banks stand
-# flush with the north edge of the core, and the band between them and the
-# partitions is left to logic and wires, so no partition pin lies under an
-# SRAM.
-set pin_channel 10.800
-set bank_gap    21.600
-if {[info exists ::env(TOP_BANK_GAP)]} {
-  set bank_gap $::env(TOP_BANK_GAP)
-}
-set pair_width  [expr {2 * $sram_width + $pin_channel}]
-set bank_width  [expr {2 * $pair_width}]
-set centre      [expr {$die_width / 2}]
-set bank_x(0)   [expr {$centre - $bank_gap / 2 - $bank_width}]
-set bank_x(1)   [expr {$centre + $bank_gap / 2}]
+# one R0, so that both pin edges face a shared channel that holds the SRAM
+# drivers. The pairs stand back to back, one bank on each side of the
+# pipeline column. The banks stand flush with the north edge of the core,
+# and no L2 pin stands over them; the rows under them carry the buses to
+# the partitions' pins.
 set south_share 1.0
 if {[info exists ::env(TOP_SOUTH_SHARE)]} {
   set south_share $::env(TOP_SOUTH_SHARE)
@@ -326,19 +322,19 @@ foreach inst [concat $partitions $srams] {
 }
 
 # ---------------------------------------------------------------- clock root
-# The fclk test mux and the root gate of the S2 to S5 datapath stand in the
-# gap between the banks, under the fclk pin, so that the gate stops its whole
+# The fclk test mux and the root gate of the S2 to S5 datapath stand at
+# the die centre, under the fclk pin, so that the gate stops its whole
 # subtree from the root and the tree builder balances the gated branch
 # against the free ones from there. Left to the placer, the gate sat 400 ps
 # down the tree and the datapath registers came 200 ps after the others.
 set root_cells  {u_reset.u_fclk_tmux.* u_datapath_gate.*}
 set root_width  8.0
 set root_height 5.4
+set root_box    [list [expr {$centre - $root_width / 2}] [expr {$die_height - $core_margin - $root_height}] \
+                     [expr {$centre + $root_width / 2}] [expr {$die_height - $core_margin}]]
 set root_region [odb::dbRegion_create $block clock_root]
 $root_region setRegionType INCLUSIVE
-odb::dbBox_create $root_region \
-  [um [expr {$centre - $root_width / 2}]] [um [expr {$die_height - $core_margin - $root_height}]] \
-  [um [expr {$centre + $root_width / 2}]] [um [expr {$die_height - $core_margin}]]
+odb::dbBox_create $root_region {*}[lmap value $root_box {um $value}]
 set root_group [odb::dbGroup_create $root_region clock_root]
 foreach inst [$block getInsts] {
   foreach pattern $root_cells {
@@ -353,6 +349,9 @@ if {[llength [$root_group getInsts]] == 0} {
 }
 puts "floorplan: [llength [$root_group getInsts]] clock root cells held under the fclk pin"
 
+# ---------------------------------------------------------------- datapath regions
+datapath_regions $root_box
+
 # ---------------------------------------------------------------- keep-outs
 # The channels between partitions are too narrow for rows.
 proc hard_blockage {x1 y1 x2 y2} {
@@ -363,14 +362,9 @@ for {set index 1} {$index < 4} {incr index} {
   hard_blockage $x $partition_y [lindex $partition_x $index] $partition_top
 }
 
-# A band above the partitions is kept free of logic (a soft blockage, so
-# that repair may still put buffers there), so that the wires to about 1,200
-# pins on each partition's north edge, and the buses that run along the
-# edges to them, find room on every layer.
-set pin_band 17.280
-if {[info exists ::env(TOP_PIN_BAND)]} {
-  set pin_band $::env(TOP_PIN_BAND)
-}
+# A band above the partitions is kept free of logic at global placement (a
+# soft blockage, so that repair may still put buffers there), so that the
+# wires to about 750 pins on each partition's north edge find room.
 if {$pin_band > 0} {
   set band [hard_blockage 0 $partition_top $die_width [expr {$partition_top + $pin_band}]]
   $band setSoft
@@ -411,13 +405,41 @@ foreach index {0 1 2 3} {
 }
 
 # ---------------------------------------------------------------- other pins
-# L2 ports on the north edge over 390 um about its centre, fclk and f_rst_n
-# at its centre; register and scan ports on the west edge of the strip, but
-# for the chains of partitions 2 and 3 on the east edge; the channel clocks
-# and their reset in the channel between partitions 1 and 2.
-# Held over the banks alone (198 um), the L2 ports' wires crowd the ends of
-# the SRAM row, where they turn down to the logic beside it.
-set l2_ports    [get_ports {l2_*}]
+# L2 ports on the north edge over the columns that take them (datapath.tcl):
+# the response in the middle of the pipeline column, over the decode adders
+# and the S5 registers, the write data and byte mask, low half and high
+# half, on either side of it, and the rest of the request over the request
+# column, over the lookup and the directory. fclk and f_rst_n at the die centre; register and scan ports on
+# the west edge of the strip, but for the chains of partitions 2 and 3 on
+# the east edge; the channel clocks and their reset in the channel between
+# partitions 1 and 2.
+set l2_sets {
+  request    {l2_req_valid l2_req_ready l2_req_write l2_req_id* l2_req_addr*}  request  0.00 1.00
+  write_low  {l2_req_wdata[*] l2_req_wmask[*]}                                 pipeline 0.00 0.28
+  response   {l2_rsp_*}                                                        pipeline 0.28 0.72
+  write_high {l2_req_wdata[*] l2_req_wmask[*]}                                 pipeline 0.72 1.00
+}
+set l2_count 0
+foreach {name patterns column from to} $l2_sets {
+  set ports {}
+  foreach port [get_ports $patterns] {
+    set full_name [get_full_name $port]
+    if {[regexp {^l2_req_w(data|mask)\[(\d+)\]$} $full_name -> field bit]} {
+      set half [expr {$field eq "data" ? 256 : 32}]
+      if {($name eq "write_low") != ($bit < $half)} {
+        continue
+      }
+    }
+    lappend ports $port
+  }
+  incr l2_count [llength $ports]
+  lassign $column_box($column) west - east -
+  set_io_pin_constraint -pin_names $ports -region [format "top:%.3f-%.3f" \
+    [expr {$west + $from * ($east - $west)}] [expr {$west + $to * ($east - $west)}]]
+}
+if {$l2_count != [llength [get_ports {l2_*}]]} {
+  error "floorplan: $l2_count of [llength [get_ports {l2_*}]] L2 ports have a place on the north edge"
+}
 set north_ports [get_ports {fclk f_rst_n}]
 set south_ports [get_ports {mclk_hi mclk_lo m_rst_n}]
 
@@ -436,17 +458,9 @@ foreach port [get_ports {cfg_* scan_*}] {
     lappend west_ports $port
   }
 }
-set l2_span     390.0
-if {[info exists ::env(TOP_L2_SPAN)]} {
-  set l2_span $::env(TOP_L2_SPAN)
-}
-set l2_begin    [expr {$centre - $l2_span / 2.0}]
-set l2_end      [expr {$centre + $l2_span / 2.0}]
 set south_begin [expr {[lindex $partition_x 1] + $partition_width}]
 set south_end   [lindex $partition_x 2]
 
-set_io_pin_constraint -pin_names $l2_ports \
-  -region [format "top:%.3f-%.3f" $l2_begin $l2_end]
 set_io_pin_constraint -pin_names $north_ports \
   -region [format "top:%.3f-%.3f" [expr {$centre - 2}] [expr {$centre + 2}]]
 set_io_pin_constraint -pin_names $west_ports \

@@ -22,14 +22,18 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # beside it: the sign-off asks for one between each port and the cell or
 # partition pin that it meets. Those of the DFI ports go to the rows under
 # the partitions, between the port on the die edge and the partition pin.
+# Each joins the datapath group of the cells it serves, so that those of
+# the L2 ports stand in the column under their pins.
 buffer_ports -inputs -outputs
+top_adopt_cells
 
 # ---------------------------------------------------------------- global placement
-# A target density well under that of the 52% outline (0.62), so that the
-# logic spreads over the strip and leaves room for the buses along the
-# partitions; it may be set from the environment (TOP_DENSITY) for trials
-# of the floorplan.
-set density 0.42
+# The datapath's regions (floorplan.tcl) hold each column's cells at a
+# little over the 60% at which the columns were sized, and are released
+# once global placement has run, so that repair and legalization place
+# their cells freely. The density may be set from the environment
+# (TOP_DENSITY) for trials of the floorplan.
+set density 0.62
 if {[info exists ::env(TOP_DENSITY)]} {
   set density $::env(TOP_DENSITY)
 }
@@ -38,6 +42,7 @@ if {[info exists ::env(TOP_ROUTABILITY)] && $::env(TOP_ROUTABILITY)} {
   lappend place_options -routability_driven
 }
 global_placement -timing_driven -density $density {*}$place_options
+top_release_regions clock_root
 
 # ---------------------------------------------------------------- scan chains
 # The top's eight chains, stitched by location: 0 to 6 on fclk, 7 on

@@ -149,3 +149,68 @@ proc top_read_constraints {sdc} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 }
+
+# ---------------------------------------------------------------- datapath regions
+# Global placement keeps the cells of no group out of the datapath's
+# regions (floorplan.tcl, datapath.tcl). A cell of no group joins the group
+# of most of the cells that it shares nets with, over nets of at most 32
+# pins, in rounds until no more join; taps, macros and cells whose
+# neighbours have no group stay out. Returns the number that joined.
+proc top_adopt_cells {} {
+  set block  [ord::get_db_block]
+  set joined 0
+  for {set round 0} {$round < 8} {incr round} {
+    set changes {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst getGroup] ne "NULL" || [$inst isFixed]} {
+        continue
+      }
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set group [[$other getInst] getGroup]
+          if {$group ne "NULL"} {
+            dict incr votes [$group getName]
+          }
+        }
+      }
+      if {[dict size $votes] > 0} {
+        set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        lappend changes $inst $best
+      }
+    }
+    if {[llength $changes] == 0} {
+      break
+    }
+    foreach {inst name} $changes {
+      [$block findGroup $name] addInst $inst
+      incr joined
+    }
+  }
+  puts "flow: $joined cells joined the group of their neighbours"
+  return $joined
+}
+
+# The regions steer global placement alone: once it has run they are
+# removed, so that repair, legalization and the later stages place their
+# cells freely. The clock root region stays.
+proc top_release_regions {keep} {
+  set block    [ord::get_db_block]
+  set released 0
+  foreach region [$block getRegions] {
+    if {[$region getName] in $keep} {
+      continue
+    }
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr released
+  }
+  puts "flow: $released placement regions released"
+}

@@ -137,7 +137,7 @@ def main():
     spans = []
     left = 0.0
     for number, (x0, x1) in enumerate(bank_spans):
-        spans.append(("gap" if spans else "west end", left, x0))
+        spans.append(("between banks" if spans else "west end", left, x0))
         spans.append((f"bank {number}", x0, x1))
         left = x1
     spans.append(("east end", left, die_x))

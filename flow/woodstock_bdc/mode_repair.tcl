@@ -42,4 +42,5 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 flow_report_timing $report_dir 5_grt_$mode $slow_corner
 flow_report_hold   $report_dir 5_grt_$mode $fast_corner
+flow_report_cell_groups $report_dir 5_grt_$mode
 flow_save $build_dir 5_grt

@@ -65,8 +65,9 @@ pdngen
 # Bumps stand on a 50 um pitch for each rail, each VSS bump centred between
 # four VDD bumps, with 16 um pads: VDD at (25 + 50i, y0 + 50j) um and VSS at
 # (50 + 50i, y0 + 25 + 50j) um, as far as a whole pad fits on the die. The
-# rows are centred on the die's height, so that each rail has four rows
-# and none ends over 40 um from an edge: with rows from 25 um (VDD) and
+# rows are centred on the die's height, so that no rail's last row ends
+# over 40 um from an edge (three rows a rail on the 155 um die): on a
+# 205 um die with rows from 25 um (VDD) and
 # 50 um (VSS), VSS had three, the last 53 um below the north edge, and its
 # drop there was 3.7% at sign-off. Every M9
 # strap of the bump's rail under its pad is fed at three points, written as

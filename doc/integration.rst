@@ -11,10 +11,8 @@ Woodstock-BDC Integration Notes
 1. Placement
 ============
 
-Woodstock-BDC is a hard block of 413.1 x 204.93 um (about 2.0:1), which the
-hand-off LEF gives. The planned outline of about 3:1 did not route (the
-Specification, section 12.1), so each of the 64 instances takes about 32% more
-area than planned and reaches 50 um deeper behind the beachfront. Its south
+Woodstock-BDC is a hard block of 413.1 x 154.98 um (about 2.7:1), which the
+hand-off LEF gives (the Specification, section 12.1). Its south
 edge carries the DFI ports of its four pseudo-channels, each with a buffer of
 its own in the rows just inside the edge, and faces the HBM beachfront; its
 north edge faces the L2 slice. The GPU places 64 instances, one per four
@@ -35,11 +33,11 @@ edges below.
 ===========  ==========================================================  ==========
 Edge         Pins                                                        Layers
 ===========  ==========================================================  ==========
-North        L2 request and response over x = 11.5 to 401.5 um,          M5, M7
+North        L2 request and response over x = 93 to 320 um,              M5, M7
              ``fclk`` and ``f_rst_n`` at the centre; the L2 slice's
              pins must cover that span, since its 400 ps budget
              assumes an adjacent slice
-South        ``dfi0_`` to ``dfi3_`` under partitions 0 to 3, west to     M3, M5
+South        ``dfi0_`` to ``dfi3_`` under partitions 0 to 3, west to     M5
              east, and ``mclk_hi``, ``mclk_lo`` and ``m_rst_n`` in the
              gap between partitions 1 and 2
 West         Register port, scan ports but those of chains 20 to 31,     M4, M6

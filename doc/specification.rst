@@ -573,27 +573,31 @@ is derived again from the first synthesis of both levels.
 
 The first synthesis gave partitions of 101.628 x 101.52 um at 58% and a top
 of about 35,900 cells (5,970 um\ :sup:`2`), for which 52% asks a strip of
-52.4 um and a die of 412.992 x 154.98 um. That outline does not route: the
-global route runs out of horizontal tracks along the partitions' north edges,
-where the 907-bit command bus to all four partitions and the four 270-bit
-return buses run to about 1,200 pins on each edge, and at the ends of the SRAM
-row. No strip under 100 um routed in the trials of the route trial record. The
-block is therefore built as below, and both the 3:1 outline and the 52% start
-are missed. The partitions stand 2.16 um above the south edge: the rows below
-them hold a buffer for each DFI port, since every port that switches meets a
-buffer of its own (section 12.3).
+52.4 um and a die of 412.992 x 154.98 um. With the 907-bit command bus of the
+first build that outline did not route: the global route ran out of
+horizontal tracks along the partitions' north edges, where the bus and the
+four 270-bit return buses ran to about 1,200 pins on each edge, and the first
+build used a strip of 100 um. With the record in two beats (section 3.1), the
+partitions' pins on M5 (section 12.3) and the strip arranged from the data
+flow (section 12.2), the outline that the die area goal allows routes at
+global route with no gcell edge short of its tracks (outline trial record),
+and the block is built as below. The partitions stand 2.16 um above the
+south edge: the rows below them hold a buffer for each DFI port, since every
+port that switches meets a buffer of its own (section 12.3).
 
 ====================  ================================================  =======================
 Item                  Derivation                                        Value
 ====================  ================================================  =======================
 Partition outline     376 rows of 0.27 um, 1,882 sites of 0.054 um       101.628 x 101.52 um
-Channel width         a whole number of sites and of M3 and M5 tracks   2.16 um
-Strip height          from the route trials                             100.17 um
+Channel width         a whole number of sites and of M3 and M5 tracks   2.196 um
+Die width             4 x 101.628 + 3 x 2.196                           413.1 um
+Die height            the most whole rows within 64,120 um\ :sup:`2`    154.98 um (574 rows)
+                      over 413.1 um
+Strip height          154.98 - 1.08 north margin - 101.52 - 2.16        50.22 um
 Port buffer rows      four rows and the 1.08 um that rows keep from     2.16 um
                       a macro, under the partitions
-Die                   (4 x 101.628 + 3 x 2.196) by (2.16 + 101.52 +     413.1 x 204.93 um
-                      100.17 + 1.08 north margin)                       (2.0:1)
-Top utilization       (5,972 + 5,618) / (413.1 x (100.17 + 2.16) + 3   27.0%
+Die                   413.1 x 154.98 um                                 64,023 um\ :sup:`2` (2.67:1)
+Top utilization       (6,011 + 5,618) / (413.1 x (50.22 + 2.16) + 3     52.1%
                       x 2.196 x 101.52)
 ====================  ================================================  =======================
 
@@ -601,38 +605,57 @@ Top utilization       (5,972 + 5,618) / (413.1 x (100.17 + 2.16) + 3   27.0%
 --------------
 
 The SRAMs stand in mirrored pairs, the western macro MY and the eastern one R0,
-so both pin edges face a shared channel. The channel holds the S2 drivers and
-S3 output registers of both macros. It is about 14 um wide, because rows
-shorter than 14 um beside a macro get no tap cells in the flow, which makes a
-pair about 47 um wide. The strip is arranged as below, from west to east.
+so both pin edges face a shared channel of 10.8 um, which makes a pair 44.24
+um wide. The strip is arranged as below, from west to east. The columns
+between the banks are as wide as their cells need at 60%, the request
+column on a whole number of sites; the pipeline column takes the rest.
 
 =============  ============  ===========================================================
 Region         Width         Contents
 =============  ============  ===========================================================
-West end       about 37 um   Register block, register and scan pins
-Bank 0         about 95 um   Two pairs (SRAMs 0 to 3 of bank 0)
-Centre         about 110 um  Directory, base file, S1, decode adders, S4, bank write
-                             arbiter, command registers, split engine
-Bank 1         about 95 um   Two pairs (SRAMs 0 to 3 of bank 1)
-East end       about 37 um   Counters and credit logic
+West end       4.32 um       Room for the register and scan pins to turn up to M6
+Bank 0         88.48 um      Two pairs (SRAMs 0 to 3 of bank 0)
+Request        about 102 um  Directory, S0 address and control registers, S1 lookup,
+                             command reservation, split engine, register port, counters
+Pipeline       about 124 um  S0 to S2 write data and byte mask, base file, S3 to S5 and
+                             the decode adders, command register, bank write arbiter
+Bank 1         88.48 um      Two pairs (SRAMs 0 to 3 of bank 1)
+East end       4.32 um       Room for the scan pins of partitions 2 and 3
 =============  ============  ===========================================================
 
-The SRAMs stand flush with the north edge of the core, with the strip's free
-height south of them, and a band of 17.28 um above the partitions is kept free
-of logic for the wires to the partitions' pins. The L2 pins span 390 um of the
-north edge, so that their wires do not crowd the ends of the SRAM row; the S0
-and S5 registers are placed south of the SRAMs and beside the banks. The
-decode adders are equally far from both banks.
+The SRAMs stand flush with the north edge of the core, and the rows between
+them and the partitions carry the buses to the partitions' pins. Over an
+SRAM only M6 runs across, so no bank stands between the request column and
+the pipeline: what they exchange (the S1 result, about 100 wires, and the
+records that update the directory, about 110) stays beside the boundary,
+and bank 0's slots (about 540 wires) cross the request column on every
+horizontal layer instead. The pipeline column holds the die centre, where
+the command register drives the bus to all four partitions and the four
+return buses meet at the bank write arbiter, and reads and writes both
+banks. The S1 stage, the top's longest, stays within the request column.
+The L2 request pins stand over the request column, the response pins over
+the middle of the pipeline column and the write data and byte mask pins on
+either side of them, so that the S0 and S5 registers stand under their
+pins. A band of 2.16 um above the partitions is kept free of logic at
+global placement.
+
+The columns are placement regions that hold the cells of each column
+during global placement and are released after it, so that repair and
+legalization place their buffers freely. Registers join a column by their
+names. A gate first joins the column of the registers that it feeds, then
+moves, in rounds, to the column of most of the cells that it shares nets
+with, which moves the boundary to where fewer wires cross it: by fan-in
+alone, the directory's 32-way tag read mux joined the command path that
+reads it, and 960 tag registers' outputs crossed the boundary.
 
 All four partitions stand upright (R0), each at a multiple of 0.144 um, the
 least common multiple of the M3 and M5 pitches, so that every partition pin
-lies on a track of the top; the channels between them are 2.196 um. A
-mirrored partition cannot have both its M3 and its M5 pins on the top's
-tracks, and the router found no access to those off their tracks. The return
-FIFOs therefore sit in the east half of every partition: that of partition 1
-enters the strip beside the bank write arbiter at the centre, that of
-partition 2 about 55 um east of it, and those of partitions 0 and 3 about 130
-and 160 um from it.
+lies on a track of the top; the channels between them are 2.196 um. The
+return FIFOs sit in the east half of every partition: the return pins of
+partition 1 end at the west edge of the pipeline column, those of
+partition 2 lie under its east part, and those of partitions 0 and 3 end
+about 100 and 47 um beyond its ends. Over the partitions M6 is free of the partitions' own
+wiring, and the global route carries part of the buses there.
 
 12.3 Partitions and pins
 ------------------------
@@ -642,25 +665,27 @@ the north through the re-encoder lanes to the DFI write registers. Fills flow
 north along the east half, from the DFI read registers through the fill parser
 to the return FIFO. The clock mux is at the middle of the north edge.
 
-The partition's north edge carries 1,206 pins and its south edge 586. About 41
-um of the north edges of partitions 0 and 3 and 24 um of those of 1 and 2 lie
-under an SRAM, which blocks M1 to M4 only. Pins there are on M5 and are reached
-over the macro. With M5 pins every second track (0.096 um) along the whole edge
-and M3 pins every third track (0.108 um) where the edge faces logic, partition
-0 has 958 + 472 = 1,430 sites for its 1,206 pins. The block's 3,648 pins are
-placed as below.
+The partition's north edge carries 753 pins and its south edge 586, all on
+M5, every second track (0.096 um), which gives 1,016 sites on each edge. The
+top reaches a north pin by a via from M6, which runs over the partitions;
+an M3 pin could only be reached from the rows above the edge. The command
+bus pins stand on the west part of the north edge (x = 5 to 62 um in the
+partition), over the command FIFO, the clocks in the middle, and the return
+bus and the other pins on the east part (55 to 100 um), over the return
+FIFO. The block's 3,648 pins are placed as below.
 
 ==============================  =============================================================
 Pins                            Place
 ==============================  =============================================================
-L2 request and response         North edge, 390 um about its centre (x = 11.5 to 401.5 um),
-(1,151)                         on M5 and M7
+L2 request and response         North edge, on M5 and M7: request address and control over the
+(1,151)                         request column, response over the middle 44% of the pipeline
+                                column, write data and byte mask in two halves on either side
 ``fclk``, ``f_rst_n``           North edge, centre
 DFI of channel *n* (586 each)   South edge, below the partition's own pins, on the same layer
                                 and track, each with a buffer in the rows under the partition
 ``mclk_hi``, ``mclk_lo``,       South edge, in the gap between partitions 1 and 2
 ``m_rst_n``
-Register port and scan (148)    West edge of the strip (100 um), on M4 and M6; the scan bits of
+Register port and scan (148)    West edge of the strip (50 um), on M4 and M6; the scan bits of
                                 partitions 2 and 3 (20 to 31) on the east edge
 ``cfg_clk``, ``scan_clk``,      West edge of the strip
 ``cfg_rst_n``
@@ -673,7 +698,7 @@ over the SRAMs, which join the macros' M4 supply stripes (0.768 um apart), and
 to the top's rails. The mesh is fed at bump sites that the power-grid script
 states, not over all its straps: 16 um pads on a 50 um pitch for each rail,
 each VSS bump between four VDD bumps, in rows centred on the die's height
-(four rows for each rail, none over 40 um from an edge). The stacks from M5
+(three rows for each rail, none over 40 um from an edge). The stacks from M5
 to M8 use cuts 80 nm apart in at most six rows, which keeps the V6 cuts and
 the M6 plates within the rules. In the rows under the partitions the M5
 straps stop 1 um short of the partitions, and the nets from the port

@@ -40,14 +40,21 @@ scan_shift_closure (DFI hold)      woodstock_bdc  route, dirty        --        
 scan_shift_closure (pin delay)     woodstock_bdc  route, dirty        --        --         --        0           10,494  --
 scan_shift_closure (side margin)   bdc_channel    SIGNOFF PASS        +3.8      0          +10.5     0           0       --
 scan_shift_closure (new top)       woodstock_bdc  sign-off, FAIL      +49.4     0          +8.8      0           0       --
-idle_power_trial (no copies)      woodstock_bdc  GDS, trial          +2.8      0          +16.5     0           0       --
-idle_power_trial (two gates)      bdc_channel    GDS, trial          -16.8     -79.3      +9.1      0           0       --
-release_signoff                   bdc_channel    SIGNOFF PASS        +3.8      0          +10.5     0           0       --
-release_signoff                   woodstock_bdc  sign-off, FAIL      +49.4     0          +8.8      0           0       --
-release_signoff (--record)        woodstock_bdc  SIGNOFF PASS        +49.4     0          +8.8      0           0       --
+idle_power_trial (no copies)       woodstock_bdc  GDS, trial          +2.8      0          +16.5     0           0       --
+idle_power_trial (two gates)       bdc_channel    GDS, trial          -16.8     -79.3      +9.1      0           0       --
+release_signoff                    bdc_channel    SIGNOFF PASS        +3.8      0          +10.5     0           0       --
+release_signoff                    woodstock_bdc  sign-off, FAIL      +49.4     0          +8.8      0           0       --
+release_signoff (--record)         woodstock_bdc  SIGNOFF PASS        +49.4     0          +8.8      0           0       --
+woodstock_bdc_outline_trial (0)    woodstock_bdc  global route trial  +45.2     0          --        261,303     --      --
+woodstock_bdc_outline_trial (18)   woodstock_bdc  global route trial  +53.9     0          --        12,716      --      --
+woodstock_bdc_outline_trial        woodstock_bdc  global route        -162.0    -14,684    -20.0     0           --      8,667
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
-The release_signoff rows are ``make signoff`` from a clean checkout; the
+The woodstock_bdc_outline_trial rows are the top on the 52% outline: the
+landed flow (attempt 0) and the adopted floorplan (attempt 18) in the route
+trial, and the flow through the global route and its repair passes by
+mode, whose WNS is that of the func_hi and func_lo passes and whose hold is
+that of the last scan shift pass. The release_signoff rows are ``make signoff`` from a clean checkout; the
 top's verdict failed on its record check alone (a power figure that an earlier run had recorded without the partitions), and a whole run
 with --record on the same build then passed. The
 idle_power_trial rows are the top rebuilt without copies of its leaf

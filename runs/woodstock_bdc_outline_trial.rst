@@ -1,0 +1,249 @@
+..
+   ============================================================================
+   woodstock_bdc_outline_trial.rst
+   The top on the 52% outline: bus, pins and datapath columns
+   ============================================================================
+
+===========================================
+Run record: the top on the 52% outline
+===========================================
+
+The top was placed on the outline that the die area goal allows, 413.1 x
+154.98 um (64,023 um\ :sup:`2`, 2.67:1, a 50.22 um strip, 52.1% at the
+start), and each attempt was judged by a global route of the placed top
+(the route trial, capacity held back 25% on M2 to M5 and 15% on M6 and M7).
+Three changes made it route: the 454-bit command bus, the partitions' pins
+on M5, and a strip arranged from the data flow, with the banks at the die
+ends and two placement columns between them. The last attempt leaves no
+gcell edge short of its tracks, and the flow now builds this outline.
+
+1. Cause
+========
+
+In the flow as landed (strip of 100.17 um), the 52% outline left 261,303
+tracks of overflow with 84,025 gcell edges short of tracks. Two causes were
+read from the congestion maps and from counts of the nets that cross
+vertical lines through the strip:
+
+- The buses to the partitions. The 907-bit command bus and the four 270-bit
+  return buses ran to about 1,200 pins on each partition's north edge, 522
+  of the command pins on M3, which the top can only reach from the rows
+  above the edge, where the strip's horizontal tracks are scarce.
+- The placement along the strip. The banks stood near the die centre with
+  the logic on both sides of them, so the pipeline's wires crossed the banks,
+  where only M6 runs across the SRAMs and a 6 um band of rows runs below
+  them. Overflow lay at the x-ranges of the banks (band and SRAM level, up
+  to 34,477 tracks in one such region) and none at the die ends.
+
+A profile of the guides of one global route gives the horizontal demand at
+each x. Across the 50 um strip M2, M4 and M6 offer about 2,260 tracks after
+the held-back share (2,930 in all); over the partitions M6 offers another
+1,350, which the partitions leave free. At the worst cut of attempt 6 the
+strip asked for 5,650.
+
+2. Attempts
+===========
+
+Each attempt was placed anew from the same netlist with the flow's settings
+but for what the table says, with 4 threads. Overflow is the global
+router's total after its last round against the adjusted capacity, Edges
+the gcell edges over that capacity, Short the edges whose demand exceeds all
+their tracks, Repair the buffers that placement repair added (port buffers,
+about 3,570, not counted), and WNS the placed setup slack at SS with ideal
+clocks. Attempt 0 ran on the RTL with the 907-bit bus and the partition
+views of the landed flow, attempts 1 to 17 on the 454-bit bus with the
+views of the placed partition, attempt 18 on the partition's final views.
+Commit 9efd0aa holds the scripts of attempts 17 and 18; attempts 2 to 16
+are variants of its datapath and placement scripts, described in the table,
+that were taken back.
+
+====  =================================================  =========  =======  =======  ======  ======  ========
+No.   Change and reason                                  Overflow   Edges    Short    Repair  WNS     Commit
+                                                         (tracks)                             (ps)
+====  =================================================  =========  =======  =======  ======  ======  ========
+0     The landed flow on the 52% outline                 261,303    123,390  84,025   12,178  +45.2   86df7e5
+1     454-bit bus; partition pins on M5, command pins    87,832     51,240   11,389   9,840   +64.3   e66e1a8
+      west, return pins east (M6 over the partitions
+      reaches them)
+2     Banks at the die ends; four columns (decode,       1,092,817  252,314  175,654  18,739  -579.2  variant
+      write, command, request) as regions holding the
+      registers and the gates that feed one column
+3     Every gate in a column (by its neighbours), since  273,482    118,937  33,153   10,868  +73.4   variant
+      the placer keeps other cells out of regions;
+      regions released after global placement
+4     One pipeline column over the centre, directory     115,283    75,294   1,850    10,346  -116.4  variant
+      entries 0 to 15 west and 16 to 31 east of it
+5     The whole directory and S0/S1 at the west end,     330,039    109,145  56,436   12,792  -33.6   variant
+      bank 0 between it and the pipeline
+6     Banks at the die ends; request column beside       56,561     28,484   6,149    7,307   +78.0   variant
+      bank 0, pipeline beside bank 1
+7     6, with the base file in the pipeline              26,581     17,315   627      7,138   +56.2   variant
+8     7, each directory entry a region, 8 by 4           173,052    68,059   25,381   10,815  +21.2   variant
+9     7, each directory entry a region one row high      153,900    68,201   16,501   9,448   +76.1   variant
+10    7, entries 0 to 15 a column of their own           86,533     49,463   2,122    8,459   +54.2   variant
+11    7, regions above the 2.16 um band and sized        30,435     21,065   603      7,723   +48.6   variant
+      after the gates join; routability-driven
+12    11 without routability, request column at 70%      35,936     23,562   919      7,399   +60.9   variant
+13    11 without routability (reference)                 28,923     19,045   888      7,037   +59.8   variant
+14    13, gates by their neighbours alone                101,979    39,930   15,674   7,168   +82.3   variant
+15    13, a second global placement without regions      46,835     30,240   10,509   8,691   +51.7   variant
+16    13, gates with the column of their sources         169,305    58,840   26,021   6,780   +71.7   variant
+17    13, gates by fan-in, then moved to the column of   8,147      7,354    0        6,949   +63.2   9efd0aa
+      most of their neighbours
+18    17 on the partition's final views (the flow)       12,716     11,345   0        7,676   +53.9   9efd0aa
+====  =================================================  =========  =======  =======  ======  ======  ========
+
+What each attempt showed, and why the next one followed:
+
+- 1: halving the bus and moving every partition pin to M5 cut the short
+  edges by 86%. What was left lay where the strip crosses the banks.
+- 2: the placer keeps every cell outside a group out of the regions, so the
+  2,960 gates that fed several columns and the port buffers were pushed
+  into the pair channels and the die ends, far from their logic.
+- 3: with every gate in a column, timing recovered, but bank 1's slots
+  crossed three columns to the decode adders at the west end, and the write
+  data crossed the decode column to the command register.
+- 4: putting the decode, write and command logic into one pipeline column
+  removed most short edges, but split the S1 loop (request address, tag
+  compare, match, decision and pending bits) across the pipeline, 116 ps
+  short.
+- 5: the whole request block at the west end kept S1 together, but its
+  traffic to the pipeline and the buses to partitions 0 and 1, with their
+  repeaters, all had to cross bank 0.
+- 6: with the request column between bank 0 and the pipeline, only bank 0's
+  slots cross it, on all the horizontal layers. A cut at its east edge still
+  crossed 3,421 nets, 1,337 of them from the directory's and the base file's
+  registers to their read muxes.
+- 7: the base file and its two read muxes in the pipeline, as a block of
+  their own, halved the overflow in the request column.
+- 8 to 10: each directory entry's 84 registers were spread over 50 to 90 um,
+  so the entries were held as regions. In a grid the broadcast and select
+  nets crossed every region; in rows one entry high, each entry's own
+  wiring ran along its row; a column of half the entries cut the select
+  trees. All three were worse than leaving the directory free.
+- 11 to 13: routability-driven placement and a denser request column
+  changed little; the stripe of overflow stayed at the boundary between the
+  columns. There, 858 to 894 nets ran from the directory's tag registers to
+  the 32-way tag read mux, which the first rule had given to the pipeline
+  because only the command path reads it.
+- 14 to 16: three other rules for the gates. By neighbours alone the
+  columns took the wrong sizes; a second placement without regions spread
+  the cells into the pair channels and the ends; by sources, the
+  directory's write muxes went to the pipeline with the records that feed
+  them.
+- 17: the first rule, then rounds in which a gate moves to the column of
+  most of its neighbours where they outvote its own (1,212 moves), took the
+  tag read mux back to the tags. No edge is short of tracks; what overflows
+  the held-back share lies in the west part of the request column and over
+  the bank pairs next to the columns (map below).
+- 18: the same scripts on the partition's final views give the flow's
+  placement exactly (the DEF of the trial and of the flow are the same byte
+  for byte at 4 threads), again with no edge short of tracks.
+
+The picture ``runs/woodstock_bdc_outline_congestion.png`` is the overflow
+of attempt 18 (red horizontal, blue vertical) over the outlines of the
+partitions and the SRAMs; ``scripts/congestion_map.py`` draws it from the
+router's congestion report and gives it by region:
+
+======================================  ==========  ========
+Region                                  Horizontal  Vertical
+======================================  ==========  ========
+Band over the partitions, banks         495         0
+Band over the partitions, columns       1,017       0
+SRAM level, banks                       1,483       0
+SRAM level, columns                     6,147       0
+Over the partitions, all                190         1,011
+North margin, all                       532         0
+======================================  ==========  ========
+
+3. The flow on this outline
+===========================
+
+The flow (commit 9efd0aa, with the cell counts of each repair pass added)
+took the placed top through the clock tree and the global route with repair
+under the flow constraints, then through the repair passes of each sign-off
+mode, on the partition's final views. Every global route ended within the
+adjusted capacity, as the make rule requires.
+
+The stages follow, setup at SS and hold at FF. Hold under the flow
+constraints reads -4.9 ns at the fclk and cfg_clk test muxes, a
+clock-gating check against scan_mode that the flow constraints leave free
+and no sign-off mode has, as in the first build.
+
+====================  =========  ==========  ========  ========  ============================
+Stage                 Setup WNS  Setup TNS   Hold WNS  Overflow  Note
+                      (ps)       (ps)        (ps)
+====================  =========  ==========  ========  ========  ============================
+Placement             +53.9      0           --        12,716    route trial, no edge short
+Clock tree            +47.8      0           --        --        flow constraints
+Global route          -113.8     -7,208      --        0         after repair
+scan_shift pass       --         --          -19.1     0         hold repair
+func_hi pass          -111.3     -7,140      +3.1      0         setup and hold repair
+func_lo pass          -162.0     -14,684     -1.5      0         setup and hold repair
+scan_shift pass       --         --          -20.0     0         hold repair
+====================  =========  ==========  ========  ========  ============================
+
+The worst setup path after the global route runs from the command path's
+second-beat register (``second_q``), which selects between the two halves
+of the record for all 454 bus bits, through those multiplexers to partition
+0, 200 um away. The first build's top read -277.2 ps at the same stage on
+its 100 um strip, -218.4 and -204.6 ps after the mode passes.
+
+Scan shift misses hold by 20 ps on the paths from the partitions' return
+pins to the bank write arbiter's stage registers. In scan shift the
+partitions' registers take ``scan_clk`` at about 215 ps, the top's through
+the fclk test mux and the fclk tree at about 570 ps, so these paths need
+some 350 ps of delay; the hold passes stopped 20 ps short (13,119 hold
+buffers at the end). The first build ended this pass at +11.3 ps.
+
+4. Cells by origin
+==================
+
+The table gives the cells of each level by origin at each stage
+(``flow_report_cell_groups``): synthesized cells, the buffers that
+``buffer_ports`` puts on every port, placement and routed repair, hold
+buffers, the clock trees (buffers, clock gate copies and delay buffers),
+and taps and ties. The partition's figures are of its final views, the
+top's of the flow above.
+
+Total counts the standard cells without fill (the partition's final
+database also holds 112,175 fill cells), Growth the total over the
+synthesized cells. The partition's global route row is before its repair
+passes by mode, which its final row includes; the top's last row is after
+its four passes.
+
+=============  =======================  ===========  =======  =======  ======  =======  =======  =======  ======
+Level          Stage                    Synthesized  Port     Repair   Hold    Clock    Taps,    Total    Growth
+                                                     buffers                   tree     ties
+=============  =======================  ===========  =======  =======  ======  =======  =======  =======  ======
+bdc_channel    Synthesis                24,513                                                   24,513   1.00
+bdc_channel    Floorplan                24,511       0        0        0       0        1,293    25,804   1.05
+bdc_channel    Placement                24,265       1,334    2,226    0       0        1,296    29,121   1.19
+bdc_channel    Clock tree               24,251       1,334    2,490    3,190   372      1,296    32,933   1.34
+bdc_channel    Global route             24,244       1,332    2,532    3,708   371      1,296    33,483   1.37
+bdc_channel    Detailed route and fill  24,237       1,330    2,705    7,193   367      1,296    37,128   1.51
+woodstock_bdc  Synthesis                36,097                                                   36,097   1.00
+woodstock_bdc  Floorplan                36,095       0        0        0       0        2,619    38,714   1.07
+woodstock_bdc  Placement                35,661       3,586    7,676    0       0        2,625    49,548   1.37
+woodstock_bdc  Clock tree               35,559       3,585    7,613    3,518   314      2,625    53,214   1.47
+woodstock_bdc  Global route             35,525       3,585    12,830   6,574   313      2,625    61,452   1.70
+woodstock_bdc  Mode passes              35,509       3,585    12,861   13,119  313      2,625    68,012   1.88
+=============  =======================  ===========  =======  =======  ======  =======  =======  =======  ======
+
+The top's cells grow 1.88 times from synthesis to the end of its repair
+passes, against 1.51 in the partition. Most of it is repair on the global
+routes (5,154 cells between placement and the global route) and hold
+buffers, which doubled in the four passes by mode (6,574 to 13,119). At
+placement the top now holds 7,676 repair buffers and 3,586 port buffers in
+49,548 cells; on the 100 um strip with the 907-bit bus it placed 67,777
+cells, 31,500 of them repair buffers on the buses.
+
+5. Not checked
+==============
+
+No detailed route was run on this outline, and no sign-off; the
+``signoff/pending`` entries for the die area, the top utilization and the
+outline stand until a sign-off run on it. The bump rows follow the die
+(three a rail instead of four), and the static IR drop on them has not been
+computed. Timing after the global route is read on estimated wires and
+misses setup (section 3).

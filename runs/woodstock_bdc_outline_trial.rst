@@ -14,7 +14,7 @@ start), and each attempt was judged by a global route of the placed top
 (the route trial, capacity held back 25% on M2 to M5 and 15% on M6 and M7).
 Three changes made it route: the 454-bit command bus, the partitions' pins
 on M5, and a strip arranged from the data flow, with the banks at the die
-ends and two placement columns between them. The last attempt leaves no
+ends and two placement columns between them. The adopted attempt leaves no
 gcell edge short of its tracks, and the flow now builds this outline.
 
 1. Cause
@@ -38,8 +38,9 @@ vertical lines through the strip:
 A profile of the guides of one global route gives the horizontal demand at
 each x. Across the 50 um strip M2, M4 and M6 offer about 2,260 tracks after
 the held-back share (2,930 in all); over the partitions M6 offers another
-1,350, which the partitions leave free. At the worst cut of attempt 6 the
-strip asked for 5,650.
+1,350, which the partitions leave free. At the worst cut of attempt 6
+(x = 195 um) the strip asked for about 4,780 and the partitions' M6
+carried 850.
 
 2. Attempts
 ===========
@@ -53,9 +54,9 @@ about 3,570, not counted), and WNS the placed setup slack at SS with ideal
 clocks. Attempt 0 ran on the RTL with the 907-bit bus and the partition
 views of the landed flow, attempts 1 to 17 on the 454-bit bus with the
 views of the placed partition, attempt 18 on the partition's final views.
-Commit 9efd0aa holds the scripts of attempts 17 and 18; attempts 2 to 16
-are variants of its datapath and placement scripts, described in the table,
-that were taken back.
+Commit 9efd0aa holds the scripts of attempts 17 and 18; attempts 2 to 16,
+19 and 20 are variants of its datapath and placement scripts, described in
+the table, that were taken back.
 
 ====  =================================================  =========  =======  =======  ======  ======  ========
 No.   Change and reason                                  Overflow   Edges    Short    Repair  WNS     Commit
@@ -91,6 +92,10 @@ No.   Change and reason                                  Overflow   Edges    Sho
 17    13, gates by fan-in, then moved to the column of   8,147      7,354    0        6,949   +63.2   9efd0aa
       most of their neighbours
 18    17 on the partition's final views (the flow)       12,716     11,345   0        7,676   +53.9   9efd0aa
+19    18, command register and arbiter held centred on   17,652     15,361   20       7,855   +57.6   variant
+      the die at the foot of the strip (80 rows), the
+      request column widened by what it lost to them
+20    19 with 120 rows, the columns as in 18             28,188     22,335   20       8,050   +28.2   variant
 ====  =================================================  =========  =======  =======  ======  ======  ========
 
 What each attempt showed, and why the next one followed:
@@ -138,7 +143,18 @@ What each attempt showed, and why the next one followed:
   the bank pairs next to the columns (map below).
 - 18: the same scripts on the partition's final views give the flow's
   placement exactly (the DEF of the trial and of the flow are the same byte
-  for byte at 4 threads), again with no edge short of tracks.
+  for byte at 4 threads), again with no edge short of tracks. Here the
+  command register lies at x = 284 um (median of its registers), 78 um
+  east of the die centre, drawn by the write data from S2, and the worst
+  path on the global routes runs from it to partition 0 (-354.9 ps before
+  repair).
+- 19, 20: the command register and the bank write arbiter were held in a
+  block centred on the die at the foot of the strip, as the plan had them.
+  On the global routes before repair the worst slack rose to -300.3 ps and
+  the total halved (-36,910 against -70,762 ps), but the write data and the
+  slots now converge on the block from the pipeline above and beside it,
+  and 20 edges fell short of tracks there; a taller, narrower block was
+  worse on both counts. Neither was adopted; the flow keeps attempt 18.
 
 The picture ``runs/woodstock_bdc_outline_congestion.png`` is the overflow
 of attempt 18 (red horizontal, blue vertical) over the outlines of the
@@ -159,7 +175,7 @@ North margin, all                       532         0
 3. The flow on this outline
 ===========================
 
-The flow (commit 9efd0aa, with the cell counts of each repair pass added)
+The flow (commit 44e26ee)
 took the placed top through the clock tree and the global route with repair
 under the flow constraints, then through the repair passes of each sign-off
 mode, on the partition's final views. Every global route ended within the
@@ -186,7 +202,7 @@ scan_shift pass       --         --          -20.0     0         hold repair
 The worst setup path after the global route runs from the command path's
 second-beat register (``second_q``), which selects between the two halves
 of the record for all 454 bus bits, through those multiplexers to partition
-0, 200 um away. The first build's top read -277.2 ps at the same stage on
+0, whose command pins lie 220 to 280 um west of the command register. The first build's top read -277.2 ps at the same stage on
 its 100 um strip, -218.4 and -204.6 ps after the mode passes.
 
 Scan shift misses hold by 20 ps on the paths from the partitions' return

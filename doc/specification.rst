@@ -629,10 +629,14 @@ SRAM only M6 runs across, so no bank stands between the request column and
 the pipeline: what they exchange (the S1 result, about 100 wires, and the
 records that update the directory, about 110) stays beside the boundary,
 and bank 0's slots (about 540 wires) cross the request column on every
-horizontal layer instead. The pipeline column holds the die centre, where
-the command register drives the bus to all four partitions and the four
-return buses meet at the bank write arbiter, and reads and writes both
-banks. The S1 stage, the top's longest, stays within the request column.
+horizontal layer instead. The pipeline column, which holds the die centre,
+reads and writes both banks; at its foot the command register drives the
+bus to all four partitions and the four return buses meet at the bank
+write arbiter. The command register stands in the column's east part,
+beside the write data that fill most of it; held at the die centre, it
+gave better timing on the bus but left gcell edges short of tracks (outline
+trial record). The S1 stage, the top's longest, stays within the request
+column.
 The L2 request pins stand over the request column, the response pins over
 the middle of the pipeline column and the write data and byte mask pins on
 either side of them, so that the S0 and S5 registers stand under their

@@ -101,7 +101,16 @@ No.   Change and reason                                  Overflow   Edges    Sho
 What each attempt showed, and why the next one followed:
 
 - 1: halving the bus and moving every partition pin to M5 cut the short
-  edges by 86%. What was left lay where the strip crosses the banks.
+  edges by 86%. What was left lay where the strip crosses the banks. With
+  all four partitions upright (a mirrored one cannot have its M5 pins on
+  the top's tracks at a multiple of 0.144 um), the command bus spans the
+  same length wherever its pins lie on the edge (311 um from partition 0
+  to partition 3, plus the spread of the pins), and the return buses the
+  same total length, so the pins stand over the FIFOs that they feed:
+  command pins on the west part, return pins on the east part, which puts
+  partition 1's return pins at the pipeline column. The channels stay at
+  2.196 um: under the die area goal each um of the three channels costs
+  1.1 um of strip height.
 - 2: the placer keeps every cell outside a group out of the regions, so the
   2,960 gates that fed several columns and the port buffers were pushed
   into the pair channels and the die ends, far from their logic.

@@ -252,7 +252,9 @@ lengths are those of the Interface Datasheet, section 6, which also states what
 each reset alone loses. ``f_rst_n`` needs four stages, the gate opening and one
 edge of ``mclk_lo`` (10 ns) and gets 16 ``fclk`` cycles. ``m_rst_n`` needs the
 mux's return to ``mclk_hi`` (about three cycles of each source, 8 ns) and then
-six ``mclk_hi`` cycles, and gets 16 ``mclk_lo`` cycles (26.7 ns). ``cfg_rst_n``
+six ``mclk_hi`` cycles, and it also clears ``rate_lo`` through a synchronizer
+on ``cfg_clk``, so it gets eight ``cfg_clk`` cycles (80 ns), the length that
+the Interface Datasheet gives and the bench applies. ``cfg_rst_n``
 needs six ``cfg_clk`` cycles and gets eight.
 
 5. Units and Pipeline
@@ -284,7 +286,12 @@ the write down the pipeline and leaves the command bus free for the WRITE
 record's second beat: a request in the next slot could otherwise push a
 FETCH or a WRITE in the same cycle. The split engine does not inject into
 the slot behind a WRITE push either: its ``slot_free`` is low while S2 holds
-a WRITE push. Directory
+a WRITE push. A bubble that the bank write arbiter or the split engine
+claims in the cycle in which a write is accepted would fall on the write's
+bubble, which the engine cannot use; the port then stays closed for one
+more cycle, so the claim gets a slot of its own and a split ends under any
+request stream. ``l2_req_ready`` is therefore low for two cycles in a row at
+most outside reset, and only behind a write. Directory
 changes made in S1 are seen by the next cycle's request, so a read right after
 a write to its line gets RETRY. For a write, S2 and S3 fetch the line's current
 slot, and S4 builds the WRITE record from it. A MISS assembles a FETCH record.
@@ -322,7 +329,8 @@ partition's ``cmd_space`` alike, so a WRITE's second beat changes neither
 count. S1 reserves for an ACK or a MISS when the count is above zero and
 otherwise answers RETRY. The engine reserves only an entry that is left after
 S1's claim in the same cycle, so S1 wins the last entry, and it reserves before
-it reads the SRAM. Pushes from S4 take priority, and the engine's pushes wait.
+it reads the SRAM. Pushes from S4 take priority: the engine injects only into
+an S2 slot that no request uses and that does not follow a WRITE push.
 
 5.3 Bandwidth
 -------------
@@ -336,11 +344,11 @@ Hit rate                   64 bytes per ``fclk`` cycle                     64 GB
 Bank rate                  4 SRAMs x 64 bits x 1.0 GHz, read or write      32 GB/s, one slot a cycle
 Bank writes per cycle      Banks that S2 does not read                     2 idle, 1 under hits
 DFI rate per channel       256 bits per channel-clock cycle                32 GB/s hi, 19.2 GB/s lo
-Write round trip           S1, S4 push, FIFO crossing, re-encode, return   About 15 ``fclk`` cycles
-                           crossing, bank write
+Write round trip           S1, S4 push, second beat, FIFO crossing,        About 16 ``fclk`` cycles
+                           re-encode, return crossing, bank write
 Writes per channel         4 credits per round trip                        About one per 4 cycles
-Writes at the L2 port      Each accepted write lowers ``l2_req_ready`` for  500 per 1,000 cycles
-                           the next cycle (section 5.1)                    at most
+Writes at the L2 port      Each accepted write closes the port for the     500 per 1,000 cycles
+                           next cycle (section 5.1)                        at most
 
 =========================  ==============================================  ===========================
 
@@ -373,9 +381,17 @@ registers directly, at least one per cycle.
 After waiting 16 cycles, a record forces ``l2_req_ready`` low for one cycle.
 The empty slot reaches S2 two cycles later and leaves both banks free.
 Split-engine reads that have waited 16 cycles do likewise. Under same-bank hits
-with returning traffic, the hit stream gives up at most one cycle in 17, and no
-record waits longer than about 18 cycles. A split therefore completes whatever
-the hit stream, its 16 reads taking at most about 300 cycles.
+with returning traffic, the hit stream gives up at most one cycle in 17. The
+split engine injects into any free slot ahead of the arbiter, so it can take
+a slot that the arbiter claimed, which must then claim again: the pipeline
+model's longest bank write wait is 22 cycles (at its reduced sizes, with the
+S0 register and the engine's slot check folded; the RTL's waits run a few
+cycles longer). A split therefore completes whatever the request stream,
+its 16 reads taking at most about 300 cycles. The engine's wait for a free
+command entry is bounded by the credits and the FIFO's drain, not by the
+claims: writes to the channel's other groups and a FETCH can hold all four
+entries for a while, since S1 wins the last entry; the models do not cover
+that wait at the design's sizes.
 
 7. Channel Partition
 ====================
@@ -437,6 +453,20 @@ next beat the second; a second beat is always present in the cycle after the
 first (the top sends it unless the channel went down in between, and a
 partition reset clears the flag). ``cmd_space`` counts the entry from the
 first beat.
+
+The second beat needs no handshake, because four facts hold: (i) ``ch_ready``
+falls at once with either raw reset; (ii) the top pushes only while its
+registered copy of ``ch_ready`` (``channel_up``) is high; (iii) the
+partition closes its write port with the raw reset's assertion (its
+``fclk`` port reset), so a first beat without its second leaves a half
+entry that is never published, and the timed reset clears it; (iv)
+``ch_ready`` rises no earlier than the write side leaves reset, and the
+first push follows at least six edges later, so no second beat can meet a
+write side that has just left reset and be taken as a first. Bits 906:454
+of a one-beat record's entry keep an older WRITE's data, or are unknown,
+and no unit reads them. The top drives the bus straight from a 454-bit beat
+register, which loads a record's low bits from S2 and, in the next cycle,
+a WRITE's high bits from a 453-bit register beside it.
 
 The return FIFO has eight entries, which covers the pointer round trip, so a
 channel can deliver a record per cycle to a top that pops one per cycle. It
@@ -772,17 +802,21 @@ Model             Scope and checks
 ================  =============================================================================
 Message model     Directory states, pending bits, credits and free command entries, and one
                   channel with its FIFOs, fill parser, re-encoder, split queue and an in-order
-                  scheduler, with every command and record, ``f_rst_n`` and ``m_rst_n``. Two
-                  groups of two lines, two credits, FIFOs of two and one data bit per line.
+                  scheduler, with every command and record, a WRITE's two beats, ``f_rst_n``
+                  and ``m_rst_n``. Two groups of two lines, two credits, FIFOs of two and one
+                  data bit per line.
                   A message that a state does not expect is an error. Checks one owner of
                   each line's latest value, HIT data equal to the latest ACKed value, memory
                   equal to the L2's view after quiescence, old lines before ACKed writes in
-                  ACK order after a split, and a return to idle with all credits and entries
-Pipeline model    S1 to S5 cycle by cycle with the directory, pending bits, credits, the
-                  free-entry count with S1's priority on the last entry, the split engine and
-                  the arbiter's 16-cycle bubble, and only the stalls and bypasses stated here.
-                  Checks that a reserved command finds room, that format, pending and VALID
-                  change only with the bank write, and that a split ends under a hit stream
+                  ACK order after a split, no record published half-written or from a lone
+                  second beat, and a return to idle with all credits and entries
+Pipeline model    The L2 port and S1 to S5 cycle by cycle with the directory, pending bits,
+                  credits, the free-entry count with S1's priority on the last entry, the
+                  split engine with its free-slot rule, the claimed bubbles with their hold,
+                  the command bus beats, and only the stalls and bypasses stated here.
+                  Checks that a reserved command finds room, that no push meets a second
+                  beat, that format, pending and VALID change only with the bank write, and
+                  that a split ends under any request stream
 ================  =============================================================================
 
 The state counts, run times, the decisions that the models forced and each

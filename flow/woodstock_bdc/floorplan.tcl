@@ -409,10 +409,10 @@ foreach index {0 1 2 3} {
 # the response in the middle of the pipeline column, over the decode adders
 # and the S5 registers, the write data and byte mask, low half and high
 # half, on either side of it, and the rest of the request over the request
-# column, over the lookup and the directory. fclk and f_rst_n at the die centre; register and scan ports on
-# the west edge of the strip, but for the chains of partitions 2 and 3 on
-# the east edge; the channel clocks and their reset in the channel between
-# partitions 1 and 2.
+# column, over the lookup and the directory. fclk and f_rst_n at the die
+# centre; register and scan ports on the west edge of the strip, but for
+# the chains of partitions 2 and 3 on the east edge; the channel clocks and
+# their reset in the channel between partitions 1 and 2.
 set l2_sets {
   request    {l2_req_valid l2_req_ready l2_req_write l2_req_id* l2_req_addr*}  request  0.00 1.00
   write_low  {l2_req_wdata[*] l2_req_wmask[*]}                                 pipeline 0.00 0.28
@@ -463,10 +463,16 @@ set south_end   [lindex $partition_x 2]
 
 set_io_pin_constraint -pin_names $north_ports \
   -region [format "top:%.3f-%.3f" [expr {$centre - 2}] [expr {$centre + 2}]]
+# The side ports keep to the lower half of the strip. Their wires cross a
+# bank to the request column, on M6 over the SRAMs or in the rows under
+# them; from the upper half they ran along the 1.08 um margin over the
+# banks, where the register port's read data (cfg_rdata) ran 10 tracks
+# over the margin's capacity and one gcell edge short of its tracks.
+set side_top [expr {$partition_top + ($die_height - $core_margin - $partition_top) / 2}]
 set_io_pin_constraint -pin_names $west_ports \
-  -region [format "left:%.3f-%.3f" $partition_top $die_height]
+  -region [format "left:%.3f-%.3f" $partition_top $side_top]
 set_io_pin_constraint -pin_names $east_ports \
-  -region [format "right:%.3f-%.3f" $partition_top $die_height]
+  -region [format "right:%.3f-%.3f" $partition_top $side_top]
 set_io_pin_constraint -pin_names $south_ports \
   -region [format "bottom:%.3f-%.3f" $south_begin $south_end]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1.0

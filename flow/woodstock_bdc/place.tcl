@@ -27,6 +27,34 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 buffer_ports -inputs -outputs
 top_adopt_cells
 
+# The DFI port buffers are held in the rows under the partitions at global
+# placement, like the datapath's columns: left free, one of them stood in
+# the strip over partition 3, 106 um from its port and its partition pin,
+# and its path missed setup by 230 ps at the global route.
+set block       [ord::get_db_block]
+set rows_top    [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bdc_channel"} {
+    set rows_top [expr {min($rows_top, [[$inst getBBox] yMin])}]
+  }
+}
+set dfi_region  [odb::dbRegion_create $block dfi_ports]
+$dfi_region setRegionType INCLUSIVE
+odb::dbBox_create $dfi_region 0 0 [[$block getDieArea] xMax] $rows_top
+set dfi_group   [odb::dbGroup_create $dfi_region dfi_ports]
+foreach bterm [$block getBTerms] {
+  if {![string match dfi* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
+      $dfi_group addInst $inst
+    }
+  }
+}
+puts "place: [llength [$dfi_group getInsts]] DFI port buffers held in the rows under the partitions"
+
 # ---------------------------------------------------------------- global placement
 # The datapath's regions (floorplan.tcl) hold each column's cells at a
 # little over the 60% at which the columns were sized, and are released

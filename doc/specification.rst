@@ -627,7 +627,7 @@ Strip height          154.98 - 1.08 north margin - 101.52 - 2.16        50.22 um
 Port buffer rows      four rows and the 1.08 um that rows keep from     2.16 um
                       a macro, under the partitions
 Die                   413.1 x 154.98 um                                 64,023 um\ :sup:`2` (2.67:1)
-Top utilization       (6,011 + 5,618) / (413.1 x (50.22 + 2.16) + 3     52.1%
+Top utilization       (5,958 + 5,618) / (413.1 x (50.22 + 2.16) + 3     51.9%
                       x 2.196 x 101.52)
 ====================  ================================================  =======================
 
@@ -719,9 +719,10 @@ DFI of channel *n* (586 each)   South edge, below the partition's own pins, on t
                                 and track, each with a buffer in the rows under the partition
 ``mclk_hi``, ``mclk_lo``,       South edge, in the gap between partitions 1 and 2
 ``m_rst_n``
-Register port and scan (148)    West edge of the strip (50 um), on M4 and M6; the scan bits of
-                                partitions 2 and 3 (20 to 31) on the east edge
-``cfg_clk``, ``scan_clk``,      West edge of the strip
+Register port and scan (148)    West edge, lower half of the strip (25 um), on M4 and M6; the
+                                scan bits of partitions 2 and 3 (20 to 31) on the east edge,
+                                also in the lower half
+``cfg_clk``, ``scan_clk``,      West edge, lower half of the strip
 ``cfg_rst_n``
 ==============================  =============================================================
 

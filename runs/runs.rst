@@ -48,15 +48,15 @@ release_signoff (--record)         woodstock_bdc  SIGNOFF PASS        +49.4     
 handoff_views                      bdc_channel    hand-off views      +3.8      0          +10.5     0           0       --
 handoff_views                      woodstock_bdc  hand-off views      +49.4     0          +8.8      0           0       --
 woodstock_bdc_outline_trial (0)    woodstock_bdc  global route trial  +45.2     0          --        261,303     --      --
-woodstock_bdc_outline_trial (18)   woodstock_bdc  global route trial  +53.9     0          --        12,716      --      --
-woodstock_bdc_outline_trial        woodstock_bdc  global route        -162.0    -14,684    -20.0     0           --      8,667
+woodstock_bdc_outline_trial (24)   woodstock_bdc  global route trial  +58.3     0          --        12,986      --      --
+woodstock_bdc_outline_trial        woodstock_bdc  global route        -127.9    -2,366     +0.2      0           --      8,636
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
 The woodstock_bdc_outline_trial rows are the top on the 52% outline: the
-landed flow (attempt 0) and the adopted floorplan (attempt 18) in the route
+landed flow (attempt 0) and the adopted floorplan (attempt 24) in the route
 trial, and the flow through the global route and its repair passes by
-mode, whose WNS is that of the func_hi and func_lo passes and whose hold is
-that of the last scan shift pass. The handoff_views rows are the release
+mode, whose WNS and TNS are the worse of the func_hi and func_lo passes and
+whose hold is that of the last scan shift pass. The handoff_views rows are the release
 layouts rebuilt at four threads, byte for byte, with their hand-off views
 and the views' own check. The release_signoff rows are ``make signoff`` from a clean checkout; the
 top's verdict failed on its record check alone (a power figure that an earlier run had recorded without the partitions), and a whole run

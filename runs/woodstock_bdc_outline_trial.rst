@@ -9,7 +9,7 @@ Run record: the top on the 52% outline
 ===========================================
 
 The top was placed on the outline that the die area goal allows, 413.1 x
-154.98 um (64,023 um\ :sup:`2`, 2.67:1, a 50.22 um strip, 52.1% at the
+154.98 um (64,023 um\ :sup:`2`, 2.67:1, a 50.22 um strip, 51.9% at the
 start), and each attempt was judged by a global route of the placed top
 (the route trial, capacity held back 25% on M2 to M5 and 15% on M6 and M7).
 Three changes made it route: the 454-bit command bus, the partitions' pins
@@ -53,10 +53,14 @@ their tracks, Repair the buffers that placement repair added (port buffers,
 about 3,570, not counted), and WNS the placed setup slack at SS with ideal
 clocks. Attempt 0 ran on the RTL with the 907-bit bus and the partition
 views of the landed flow, attempts 1 to 17 on the 454-bit bus with the
-views of the placed partition, attempt 18 on the partition's final views.
-Commit 9efd0aa holds the scripts of attempts 17 and 18; attempts 2 to 16,
-19 and 20 are variants of its datapath and placement scripts, described in
-the table, that were taken back.
+views of the placed partition, attempts 18 to 24 on the partition's final
+views.
+Commit 9efd0aa holds the scripts of attempts 17 and 18, e2f0f70 those of
+attempt 22 and 02c9239 those of attempt 24; attempts 2 to 16, 19, 20 and 23
+are variants of their datapath
+and placement scripts, described in the table, that were taken back.
+Attempts 21 to 24 ran on the RTL that drives the command bus from a beat
+register, with the partition rebuilt on it.
 
 ====  =================================================  =========  =======  =======  ======  ======  ========
 No.   Change and reason                                  Overflow   Edges    Short    Repair  WNS     Commit
@@ -96,6 +100,13 @@ No.   Change and reason                                  Overflow   Edges    Sho
       the die at the foot of the strip (80 rows), the
       request column widened by what it lost to them
 20    19 with 120 rows, the columns as in 18             28,188     22,335   20       8,050   +28.2   variant
+21    18 after the merge of the command bus from a       9,156      8,155    1        7,883   +40.7   3ad65e4
+      beat register (RTL), partition rebuilt
+22    21, register and scan ports in the lower half of   13,092     11,329   0        7,877   +39.8   e2f0f70
+      the strip's side edges
+23    22, command block centred as in 19                 31,800     24,692   41       7,872   +54.7   variant
+24    22, the DFI port buffers held in the rows under    12,986     11,372   0        8,189   +58.3   02c9239
+      the partitions at global placement
 ====  =================================================  =========  =======  =======  ======  ======  ========
 
 What each attempt showed, and why the next one followed:
@@ -164,31 +175,56 @@ What each attempt showed, and why the next one followed:
   slots now converge on the block from the pipeline above and beside it,
   and 20 edges fell short of tracks there; a taller, narrower block was
   worse on both counts. Neither was adopted; the flow keeps attempt 18.
+- 21: main then drove the command bus straight from a beat register and
+  changed the partition's port reset; both levels were rebuilt. One gcell
+  edge fell short of tracks, in the 1.08 um margin over the east end of
+  bank 0, where the register port's read data (``cfg_rdata``) ran from the
+  upper half of the west edge to the request column.
+- 22: with the side ports in the lower half of the strip their wires cross
+  bank 0 on M6 or in the rows under it, and no edge is short of tracks.
+- 23: on the new RTL the centred command block again left edges short of
+  tracks (41), and its routed worst slack was no better (-484.2 against
+  -450.2 ps before repair, TNS -71,562 against -122,556 ps).
+- 24: the flow's run of attempt 22 missed setup by 230 ps in func_hi on a
+  DFI read path of partition 3, whose port buffer global placement had put
+  in the strip over the partition, 106 um from its port and its pin (one
+  to three of the 2,344 DFI port buffers stood there in each run since
+  attempt 18). Held in the rows under the partitions like the columns, all
+  stand there; the routed worst slack before repair rose to -372.0 ps (TNS
+  -64,685 ps). This is the flow's placement.
 
 The picture ``runs/woodstock_bdc_outline_congestion.png`` is the overflow
-of attempt 18 (red horizontal, blue vertical) over the outlines of the
+of attempt 24 (red horizontal, blue vertical) over the outlines of the
 partitions and the SRAMs; ``scripts/congestion_map.py`` draws it from the
-router's congestion report and gives it by region:
+router's congestion report and gives it by region, in tracks over the
+held-back capacity:
 
 ======================================  ==========  ========
 Region                                  Horizontal  Vertical
 ======================================  ==========  ========
-Band over the partitions, banks         495         0
-Band over the partitions, columns       1,017       0
-SRAM level, banks                       1,483       0
-SRAM level, columns                     6,147       0
-Over the partitions, all                190         1,011
-North margin, all                       532         0
+SRAM level, between the banks           5,459       0
+SRAM level, over the banks              2,771       0
+Band over the partitions, columns       1,113       0
+Band over the partitions, banks         1,175       0
+North margin                            542         0
+Over the partitions                     112         1,680
 ======================================  ==========  ========
+
+The strip between the banks carries most of it, at the SRAM level: there
+the request and pipeline columns' own wiring, bank 0's slots and the
+buses' repeaters share M2, M4 and M6. The vertical overflow over the
+partitions lies at their north edges under the columns, where the buses
+turn down to the pins.
 
 3. The flow on this outline
 ===========================
 
-The flow (commit 44e26ee)
-took the placed top through the clock tree and the global route with repair
-under the flow constraints, then through the repair passes of each sign-off
-mode, on the partition's final views. Every global route ended within the
-adjusted capacity, as the make rule requires.
+The flow (commit 02c9239, on the beat register RTL) took the placed top
+through the clock tree and the global route with repair under the flow
+constraints, then through the repair passes of each sign-off mode, on the
+partition's final views. Every global route ended within the adjusted
+capacity, as the make rule requires, and the placement is that of
+attempt 24 byte for byte.
 
 The stages follow, setup at SS and hold at FF. Hold under the flow
 constraints reads -4.9 ns at the fclk and cfg_clk test muxes, a
@@ -199,27 +235,36 @@ and no sign-off mode has, as in the first build.
 Stage                 Setup WNS  Setup TNS   Hold WNS  Overflow  Note
                       (ps)       (ps)        (ps)
 ====================  =========  ==========  ========  ========  ============================
-Placement             +53.9      0           --        12,716    route trial, no edge short
-Clock tree            +47.8      0           --        --        flow constraints
-Global route          -113.8     -7,208      --        0         after repair
-scan_shift pass       --         --          -19.1     0         hold repair
-func_hi pass          -111.3     -7,140      +3.1      0         setup and hold repair
-func_lo pass          -162.0     -14,684     -1.5      0         setup and hold repair
-scan_shift pass       --         --          -20.0     0         hold repair
+Placement             +58.3      0           --        12,986    route trial, no edge short
+Clock tree            +60.3      0           --        --        flow constraints
+Global route          -307.4     -16,370     --        0         after repair
+scan_shift pass       --         --          -0.4      0         hold repair
+func_hi pass          -122.6     -985        +4.6      0         setup and hold repair
+func_lo pass          -127.9     -2,366      +5.3      0         setup and hold repair
+scan_shift pass       --         --          +0.2      0         hold repair
 ====================  =========  ==========  ========  ========  ============================
 
-The worst setup path after the global route runs from the command path's
-second-beat register (``second_q``), which selects between the two halves
-of the record for all 454 bus bits, through those multiplexers to partition
-0, whose command pins lie 220 to 280 um west of the command register. The first build's top read -277.2 ps at the same stage on
-its 100 um strip, -218.4 and -204.6 ps after the mode passes.
+The first build's top, on its 100 um strip, read -277.2 ps at the global
+route and -218.4 ps (TNS -18,708) and -204.6 ps (TNS -15,635) after the
+functional passes, with +11.3 ps of hold in scan shift.
 
-Scan shift misses hold by 20 ps on the paths from the partitions' return
-pins to the bank write arbiter's stage registers. In scan shift the
-partitions' registers take ``scan_clk`` at about 215 ps, the top's through
-the fclk test mux and the fclk tree at about 570 ps, so these paths need
-some 350 ps of delay; the hold passes stopped 20 ps short (13,119 hold
-buffers at the end). The first build ended this pass at +11.3 ps.
+What misses setup are the buses to and from partition 0, the farthest from
+the pipeline column: the command bus from the beat register, which stands
+in the east part of the pipeline column beside the write data, to
+partition 0's command pins 220 to 280 um west of it (-122.6 and -127.9 ps),
+and partition 0's return bus into the bank write arbiter (-102.0 ps in
+func_hi); the repair left weak repeaters (INVx1, BUFx2, slews of 200 to
+300 ps) on the latter. Holding the command register and the arbiter at the
+die centre shortened these paths but left edges short of tracks (attempts
+19, 20 and 23).
+
+Scan shift holds by 0.2 ps on the paths from the partitions' return pins
+to the bank write arbiter's stage registers: in scan shift the partitions'
+registers take ``scan_clk`` at about 215 ps, the top's through the fclk test
+mux and the fclk tree at about 570 ps, so these paths need some 350 ps of
+delay (14,158 hold buffers at the end). On commit 44e26ee, before the merge,
+the same passes ended at -111.3 and -162.0 ps of setup and -20.0 ps of
+hold in scan shift.
 
 4. Cells by origin
 ==================
@@ -241,27 +286,27 @@ its four passes.
 Level          Stage                    Synthesized  Port     Repair   Hold    Clock    Taps,    Total    Growth
                                                      buffers                   tree     ties
 =============  =======================  ===========  =======  =======  ======  =======  =======  =======  ======
-bdc_channel    Synthesis                24,513                                                   24,513   1.00
-bdc_channel    Floorplan                24,511       0        0        0       0        1,293    25,804   1.05
-bdc_channel    Placement                24,265       1,334    2,226    0       0        1,296    29,121   1.19
-bdc_channel    Clock tree               24,251       1,334    2,490    3,190   372      1,296    32,933   1.34
-bdc_channel    Global route             24,244       1,332    2,532    3,708   371      1,296    33,483   1.37
-bdc_channel    Detailed route and fill  24,237       1,330    2,705    7,193   367      1,296    37,128   1.51
-woodstock_bdc  Synthesis                36,097                                                   36,097   1.00
-woodstock_bdc  Floorplan                36,095       0        0        0       0        2,619    38,714   1.07
-woodstock_bdc  Placement                35,661       3,586    7,676    0       0        2,625    49,548   1.37
-woodstock_bdc  Clock tree               35,559       3,585    7,613    3,518   314      2,625    53,214   1.47
-woodstock_bdc  Global route             35,525       3,585    12,830   6,574   313      2,625    61,452   1.70
-woodstock_bdc  Mode passes              35,509       3,585    12,861   13,119  313      2,625    68,012   1.88
+bdc_channel    Synthesis                24,588                                                   24,588   1.00
+bdc_channel    Floorplan                24,586       0        0        0       0        1,293    25,879   1.05
+bdc_channel    Placement                24,363       1,335    2,156    0       0        1,296    29,150   1.19
+bdc_channel    Clock tree               24,323       1,335    2,547    2,920   371      1,296    32,792   1.33
+bdc_channel    Global route             24,323       1,335    2,548    3,640   371      1,296    33,513   1.36
+bdc_channel    Detailed route and fill  24,313       1,334    2,662    7,162   371      1,296    37,138   1.51
+woodstock_bdc  Synthesis                36,120                                                   36,120   1.00
+woodstock_bdc  Floorplan                36,118       0        0        0       0        2,619    38,737   1.07
+woodstock_bdc  Placement                35,587       3,592    8,189    0       0        2,626    49,994   1.38
+woodstock_bdc  Clock tree               35,302       3,592    8,099    3,509   247      2,626    53,375   1.48
+woodstock_bdc  Global route             35,267       3,592    11,197   7,915   246      2,626    60,843   1.68
+woodstock_bdc  Mode passes              35,216       3,592    14,784   14,158  246      2,626    70,622   1.96
 =============  =======================  ===========  =======  =======  ======  =======  =======  =======  ======
 
-The top's cells grow 1.88 times from synthesis to the end of its repair
+The top's cells grow 1.96 times from synthesis to the end of its repair
 passes, against 1.51 in the partition. Most of it is repair on the global
-routes (5,154 cells between placement and the global route) and hold
-buffers, which doubled in the four passes by mode (6,574 to 13,119). At
-placement the top now holds 7,676 repair buffers and 3,586 port buffers in
-49,548 cells; on the 100 um strip with the 907-bit bus it placed 67,777
-cells, 31,500 of them repair buffers on the buses.
+routes (6,595 cells between placement and the last pass) and hold
+buffers, which almost doubled in the four passes by mode (7,915 to
+14,158). At placement the top holds 8,189 repair buffers and 3,592 port
+buffers in 49,994 cells; on the 100 um strip with the 907-bit bus it
+placed 67,777 cells, 31,500 of them repair buffers on the buses.
 
 5. Not checked
 ==============
@@ -271,4 +316,4 @@ No detailed route was run on this outline, and no sign-off; the
 outline stand until a sign-off run on it. The bump rows follow the die
 (three a rail instead of four), and the static IR drop on them has not been
 computed. Timing after the global route is read on estimated wires and
-misses setup (section 3).
+misses setup by up to 128 ps on the buses of partition 0 (section 3).

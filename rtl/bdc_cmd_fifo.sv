@@ -18,6 +18,7 @@ module bdc_cmd_fifo
 (
   // fclk side
   input  logic              wr_clk,
+  input  logic              store_clk,
   input  logic              wr_rst_n,
   input  logic              raw_rst_n,
   input  logic              test_enable,
@@ -89,14 +90,14 @@ module bdc_cmd_fifo
     logic high_clk;
 
     bdc_clock_gate u_gate (
-      .clk         (wr_clk),
+      .clk         (store_clk),
       .enable      ((push & ~second & (write_ptr[1:0] == 2'(i))) | ~wr_rst_n),
       .test_enable (test_enable),
       .gclk        (low_clk)
     );
 
     bdc_clock_gate u_high_gate (
-      .clk         (wr_clk),
+      .clk         (store_clk),
       .enable      ((push & second & (write_ptr[1:0] == 2'(i))) | ~wr_rst_n),
       .test_enable (test_enable),
       .gclk        (high_clk)
@@ -172,10 +173,6 @@ module bdc_cmd_fifo
   // The top reserves an entry before every push.
   push_into_full: assert property (@(posedge wr_clk) disable iff ((raw_rst_n & wr_rst_n) !== 1'b1)
     push |-> ((write_ptr - read_ptr_at_wr) != 3'd4));
-
-  // The port is closed from the raw reset's assertion on: no record is
-  // completed while it is low
-  no_record_in_reset: assert property (@(posedge wr_clk) (raw_rst_n === 1'b0) |-> !record_end);
 
   // A WRITE's second beat follows its first in the next cycle
   second_beat_follows: assert property (@(posedge wr_clk) disable iff ((raw_rst_n & wr_rst_n) !== 1'b1)

@@ -112,6 +112,11 @@ module woodstock_bdc
   logic                              cfg_mrst_n;
   logic                              cfg_port_mrst_n;
   logic                              dp_clk;
+  logic                              table_clk;
+  logic                              table_enable;
+  logic                              write_clk;
+  logic                              write_enable;
+  logic                              arbiter_busy;
 
   logic [CHANNELS-1:0]               ch_ready;
   logic [CHANNELS-1:0]               channel_up;
@@ -276,6 +281,30 @@ module woodstock_bdc
     .gclk        (dp_clk)
   );
 
+  // Request pipeline root gate: S1 and the directory and base file, which
+  // load only behind an S0 request, an S1 operation, a staged or recorded
+  // return, or a channel going down. Each term leaves a register, so the
+  // enable is settled long before the gate's early clock.
+  assign table_enable = s0_valid | s1_valid | arbiter_busy | ~(&channel_up);
+
+  bdc_clock_gate u_request_root_gate (
+    .clk         (fclk_root),
+    .enable      (table_enable | ~fclk_rst_n),
+    .test_enable (scan_en),
+    .gclk        (table_clk)
+  );
+
+  // Bank write path root gate: the arbiter stages and records only a valid
+  // FIFO head
+  assign write_enable = |ret_valid;
+
+  bdc_clock_gate u_write_root_gate (
+    .clk         (fclk_root),
+    .enable      (write_enable | ~fclk_rst_n),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
   // ---------------------------------------------------------------- channel state on fclk
   always_ff @(posedge fclk_root) begin
     if (!fclk_rst_n) begin
@@ -328,7 +357,7 @@ module woodstock_bdc
 
   // ---------------------------------------------------------------- directory and base file
   bdc_directory u_directory (
-    .clk                 (fclk_root),
+    .clk                 (table_clk),
     .rst_n               (fclk_rst_n),
     .test_enable         (scan_en),
     .lookup_tag          (s0_addr[39:10]),
@@ -361,7 +390,7 @@ module woodstock_bdc
   );
 
   bdc_base_file u_base_file (
-    .clk          (fclk_root),
+    .clk          (table_clk),
     .rst_n        (fclk_rst_n),
     .test_enable  (scan_en),
     .write_valid  (record_header),
@@ -375,7 +404,7 @@ module woodstock_bdc
 
   // ---------------------------------------------------------------- S1 lookup
   bdc_lookup u_lookup (
-    .clk           (fclk_root),
+    .clk           (table_clk),
     .rst_n         (fclk_rst_n),
     .test_enable   (scan_en),
     .s0_valid      (s0_valid),
@@ -453,6 +482,8 @@ module woodstock_bdc
   bdc_split_engine u_split_engine (
     .clk             (fclk_root),
     .rst_n           (fclk_rst_n),
+    .raw_rst_n       (f_rst_n),
+    .test_enable     (scan_en),
     .channel_up      (channel_up),
     .split_valid     (record_split),
     .split_channel   (record_channel),
@@ -476,6 +507,7 @@ module woodstock_bdc
     .clk            (fclk_root),
     .dp_clk         (dp_clk),
     .rst_n          (fclk_rst_n),
+    .raw_rst_n      (f_rst_n),
     .test_enable    (scan_en),
     .channel_up     (channel_up),
     .s1_valid       (s1_valid),
@@ -576,6 +608,7 @@ module woodstock_bdc
   // ---------------------------------------------------------------- bank write arbiter
   bdc_bank_arbiter u_arbiter (
     .clk             (fclk_root),
+    .store_clk       (write_clk),
     .rst_n           (fclk_rst_n),
     .raw_rst_n       (f_rst_n),
     .test_enable     (scan_en),
@@ -586,6 +619,7 @@ module woodstock_bdc
     .bank_busy       (bank_read),
     .engine_starving (engine_starving),
     .bubble          (bubble),
+    .busy            (arbiter_busy),
     .write_valid     (write_valid),
     .write_channel   (write_channel),
     .write_entry     (write_entry),
@@ -657,6 +691,19 @@ module woodstock_bdc
       end
     end
   end
+
+  // ---------------------------------------------------------------- root gate checks
+  // Every load behind the request pipeline's and the bank write path's root
+  // gates falls in a cycle that their registered enable terms cover: S1
+  // updates, directory line writes and commands, base writes, and pops.
+  // The raw reset also gates the checks, because the timed reset holds a
+  // random value until the raw one has reached it.
+  request_root_covers: assert property (@(posedge fclk_root) disable iff ((f_rst_n & fclk_rst_n) !== 1'b1)
+    (s0_valid | s1_push | s1_read | s1_line_valid | (|alloc) | (|pending_set) | (|line_write_valid)
+     | command_valid | record_header) |-> table_enable);
+
+  write_root_covers: assert property (@(posedge fclk_root) disable iff ((f_rst_n & fclk_rst_n) !== 1'b1)
+    (|ret_pop) |-> write_enable);
 
   // ---------------------------------------------------------------- counters
   always_comb begin

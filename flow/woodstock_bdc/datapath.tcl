@@ -262,7 +262,8 @@ foreach {group column pattern} $datapath_groups {
 
 # ---------------------------------------------------------------- regions
 # Called once the clock root region stands. A column that holds that region
-# leaves it out, as up to four boxes around it. Any cell still outside a
+# leaves it out, as up to four boxes around it, and the clock root cells stay
+# in their own group. Any cell still outside a
 # group then joins that of its neighbours (top_adopt_cells), since the
 # placer keeps every cell outside a group out of the regions.
 proc datapath_boxes {box hole} {
@@ -292,7 +293,9 @@ proc datapath_regions {hole} {
     }
     set db_group [odb::dbGroup_create $region $group]
     foreach inst [dict get $members $group] {
-      $db_group addInst $inst
+      if {[$inst getGroup] eq "NULL"} {
+        $db_group addInst $inst
+      }
     }
   }
   top_adopt_cells

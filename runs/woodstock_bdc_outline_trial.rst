@@ -308,12 +308,43 @@ buffers, which almost doubled in the four passes by mode (7,915 to
 buffers in 49,994 cells; on the 100 um strip with the 907-bit bus it
 placed 67,777 cells, 31,500 of them repair buffers on the buses.
 
-5. Not checked
+5. Detailed route
+=================
+
+One detailed route of this outline was run, in an integration build that
+merged the root clock gates (commit 6b1ee10) and the floorplan of commit
+44e26ee into the flow of commit b49bc4f (beat register RTL, ECO stage), at
+8 threads; the build was not kept as a commit. Its partition was the
+signed-off one's (the same figures, +4.5 ps setup). The global route and
+its passes ended at -119.8 ps (func_hi) and -130.6 ps (func_lo) of setup
+and +8.8 ps of hold in scan shift, within the adjusted capacity. The
+detailed route then ended with 7,220 router violations and 51 wiring
+faults, and the ECO stage stopped on the extractor, which refuses a layout
+with shorts (RCX-0577). The worst setup paths were those of section 3: the
+beat register, clocked 519 ps after the fclk pin behind the test mux, the
+datapath root gate and a copy of the payload gate, drove partition 0's
+command pins through repeaters of INVx2 with slews of 100 to 150 ps.
+
+6. What limits the outline
+==========================
+
+Three kinds of attempt were made at the cause that the route trial record
+named: narrowing what crosses the strip (the command record in two beats,
+907 to 454 bits), reaching the partitions from above (every partition pin
+on M5, the buses on M6 over the partitions), and placing the datapath from
+the data flow (24 placements, section 2). Together they took the 52%
+outline from 84,025 gcell edges short of tracks to none at global route.
+What limits it now is timing and detailed routing on a 50 um strip: the
+buses between the pipeline column and partition 0 are 200 to 280 um long,
+the repair leaves weak repeaters on them, and the crowded band over the
+partitions does not route in detail. The flow therefore keeps the 100 um
+strip, whose layout closes (runs/closure_signoff.rst), and the die area
+goal, the 52% start and the 3:1 outline stand in signoff/pending with the
+figures of that layout.
+
+7. Not checked
 ==============
 
-No detailed route was run on this outline, and no sign-off; the
-``signoff/pending`` entries for the die area, the top utilization and the
-outline stand until a sign-off run on it. The bump rows follow the die
-(three a rail instead of four), and the static IR drop on them has not been
-computed. Timing after the global route is read on estimated wires and
-misses setup by up to 128 ps on the buses of partition 0 (section 3).
+No sign-off was run on this outline. The bump rows follow the die (three a
+rail instead of four), and the static IR drop on them has not been
+computed. Timing after the global route is read on estimated wires.

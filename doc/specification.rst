@@ -702,12 +702,15 @@ the north through the re-encoder lanes to the DFI write registers. Fills flow
 north along the east half, from the DFI read registers through the fill parser
 to the return FIFO. The clock mux is at the middle of the north edge.
 
-The partition's north edge carries 1,206 pins and its south edge 586. About 41
-um of the north edges of partitions 0 and 3 and 24 um of those of 1 and 2 lie
-under an SRAM, which blocks M1 to M4 only. Pins there are on M5 and are reached
-over the macro. With M5 pins every second track (0.096 um) along the whole edge
-and M3 pins every third track (0.108 um) where the edge faces logic, partition
-0 has 958 + 472 = 1,430 sites for its 1,206 pins. The block's 3,648 pins are
+The partition's north edge carries 753 pins and its south edge 586. Every
+partition pin is on M5, every second track (0.096 um): the top runs its
+buses on M6 over the partitions and reaches an M5 pin by a via from there,
+where an M3 pin could only be reached from the top's rows above the edge
+(outline trial record, attempt 1). The command bus (``cmd_*``) stands on
+the west part of the north edge, over the command FIFO, and the return bus
+and the other ports on the east part, over the return FIFO; the clocks
+stand in the middle. Partitions' edges that lie under an SRAM are reached
+over the macro, which blocks M1 to M4 only. The block's 3,648 pins are
 placed as below.
 
 ==============================  =============================================================

@@ -403,7 +403,9 @@ row names what is still missing.
      - Bench case: a split on one channel while the L2 offers ACKed writes to
        the other three every cycle, at both accept parities; pipeline model
        (row 34)
-     - open: the fix is in the RTL and every bench run passes; the directed case is not yet written
+     - open: the fix is in the RTL, every bench run passes, and the pipeline
+       model's fault with the claim not held reports the engine waiting
+       past its bound (row 34); the directed bench case is not yet written
    * - 34
      - The pipeline model gives a claimed bubble to its owner and has no write
        bubble and no rule that keeps the engine out of the slot behind a WRITE
@@ -460,7 +462,9 @@ row names what is still missing.
        each followed by a write in the first cycle after ``l2_req_ready``
        rises; the rate-switch probe, which rebuilds every record from its beats
        and compares it with the FIFO head
-     - open: the probe passes in the rate-switch check; the directed resets are not yet written
+     - open: the message model's beat checks hold and their three faults
+       fail (model README); the rate-switch probe rebuilds every record from
+       its beats; the directed resets in the bench are not yet written
    * - 39
      - The bus was driven through a 2:1 mux whose select fanned out to 454 bits
        ahead of a 310 um route, a path the port budgets were not derived for.
@@ -469,7 +473,9 @@ row names what is still missing.
        WRITE's high bits in a register beside it (7.2).
      - Flat timing across the levels and the partition's port budgets at sign-
        off
-     - open: the layouts of the new RTL are not yet built
+     - closed: flat timing of both levels met (func_hi setup +2.4 ps at SS)
+       and the partition's sign-off passed its port budgets, on the layouts
+       of runs/closure_signoff.rst
    * - 40
      - The gain was not derived: halving the command bus takes away about 315
        to 395 of some 2,360 wires that cross the strip, and the worst overflow
@@ -478,7 +484,9 @@ row names what is still missing.
      - Judge the change at global route with the new partition views on strips
        near the 52% outline, and state the strip it buys in 12.1.
      - Top outline trial record
-     - open: the trials are running
+     - closed: the outline trial record judged the change at global route
+       and in one detailed route; the strip it buys is recorded there
+       (none that routes in detail so far, sections 5 and 6)
    * - 41
      - Text still quoted the 907-bit bus and 1,206 north pins (12.1, 12.3), a
        write round trip of 15 cycles, engine pushes that wait, and reads
@@ -488,7 +496,8 @@ row names what is still missing.
      - 5.2, 5.3 and the Interface Datasheet 2.1 and 7 corrected; 12.1 and 12.3
        follow the outline trials.
      - Document review at the next specification change
-     - open: 12.1 and 12.3 wait for the outline
+     - closed: 5.2, 5.3, 12.3 and the Interface Datasheet corrected; 12.1
+       keeps the 100 um strip that the flow builds
    * - 42
      - The command record's bit table no longer parsed (a paragraph inside the
        table).
@@ -520,4 +529,5 @@ row names what is still missing.
      - Rows 33, 37 and 39 changed the RTL after the review; the model follows
        in row 34.
      - Rows 33 to 44
-     - open while rows 34 and 36 are open
+     - open while rows 33, 36, 38 and 44 are open; row 34 (the model)
+       is closed

@@ -51,11 +51,18 @@ idle_power_trial (root gates)      bdc_channel    GDS and views       +3.3      
 idle_power_trial (root gates)      woodstock_bdc  GDS                 +1.5      0          +12.9     0           0       --
 idle_power_trial (misses only)     woodstock_bdc  GDS, trial          +53.3     0          +9.5      0           0       --
 idle_power_trial (shift 25 ps)     woodstock_bdc  GDS, trial          +47.5     0          +17.3     0           2       --
+woodstock_bdc_outline_trial (0)    woodstock_bdc  global route trial  +45.2     0          --        261,303     --      --
+woodstock_bdc_outline_trial (24)   woodstock_bdc  global route trial  +58.3     0          --        12,986      --      --
+woodstock_bdc_outline_trial        woodstock_bdc  global route        -127.9    -2,366     +0.2      0           --      8,636
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
-The handoff_views rows are the release layouts rebuilt at four threads,
-byte for byte, with their hand-off views and the views' own check. The
-release_signoff rows are ``make signoff`` from a clean checkout; the
+The woodstock_bdc_outline_trial rows are the top on the 52% outline: the
+landed flow (attempt 0) and the adopted floorplan (attempt 24) in the route
+trial, and the flow through the global route and its repair passes by
+mode, whose WNS and TNS are the worse of the func_hi and func_lo passes and
+whose hold is that of the last scan shift pass. The handoff_views rows are the release
+layouts rebuilt at four threads, byte for byte, with their hand-off views
+and the views' own check. The release_signoff rows are ``make signoff`` from a clean checkout; the
 top's verdict failed on its record check alone (a power figure that an earlier run had recorded without the partitions), and a whole run
 with --record on the same build then passed. The
 idle_power_trial rows are the top rebuilt without copies of its leaf

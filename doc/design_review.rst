@@ -155,9 +155,10 @@ row names what is still missing.
      - Four-state reset simulation, bench run resets on the netlist from a
        random start
      - closed: the four-state run passes, and the bench's resets run passes
-       on the final netlists of both levels of commit c19e5c6 from three
-       random starts (make bench-random-start), whose fault case, the
-       counters' gates closed through reset, fails in every draw
+       on the final netlists of both levels of commit 1b20c16 (root gates
+       for every unit) from three random starts (make bench-random-start),
+       whose fault case, the counters' gates closed through reset, fails in
+       every draw
    * - 11
      - With 58% in the partitions, 52% at the top and a 3:1 outline, the strip
        for the top comes to about 38 um, less than the 42 um height of an upright
@@ -255,7 +256,7 @@ row names what is still missing.
        (4.3).
      - Bench run resets (minimum length, in each cycle of a transfer between
        clocks), four-state reset simulation, sign-off crossing check
-     - closed: on the layouts of commit c19e5c6 the partition's crossing
+     - closed: on the layouts of commit 1b20c16 the partition's crossing
        check finds each raw reset reaching only the first stages of its
        reset and select synchronizers (12 crossings); the top's check sees
        only the top's four reset synchronizers (8 crossings) and takes the

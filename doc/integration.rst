@@ -381,8 +381,8 @@ Die                            413.1 x 154.98 um (64,023 um\ :sup:`2`, 2.67:1)
 Partitions                     as in section 1, R0, all pins on M5
 SRAMs                          lower edge at y = 111.792 um; bank 0 from x = 4.32
                                to 92.80 um, bank 1 from x = 320.30 to 408.78 um
-L2 ports                       x = 93.42 to 317.29 um: request address and control
-                               to 194.99 um, response 229.93 to 284.82 um, write
+L2 ports                       x = 93.42 to 317.07 um: request address and control
+                               to 194.45 um, response 229.55 to 284.65 um, write
                                data and byte mask on either side of the response
 Register and scan ports        west and east edges, y = 103.70 to 128.75 um
 DFI ports                      on M5, under the partitions' M5 pins

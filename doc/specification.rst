@@ -657,7 +657,7 @@ Strip height          154.98 - 1.08 north margin - 101.52 - 2.16        50.22 um
 Port buffer rows      four rows and the 1.08 um that rows keep from     2.16 um
                       a macro, under the partitions
 Die                   413.1 x 154.98 um                                 64,023 um\ :sup:`2` (2.67:1)
-Top utilization       (5,958 + 5,618) / (413.1 x (50.22 + 2.16) + 3     51.9%
+Top utilization       (5,949 + 5,618) / (413.1 x (50.22 + 2.16) + 3     51.9%
                       x 2.196 x 101.52)
 ====================  ================================================  =======================
 

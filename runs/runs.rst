@@ -52,12 +52,12 @@ idle_power_trial (root gates)      woodstock_bdc  GDS                 +1.5      
 idle_power_trial (misses only)     woodstock_bdc  GDS, trial          +53.3     0          +9.5      0           0       --
 idle_power_trial (shift 25 ps)     woodstock_bdc  GDS, trial          +47.5     0          +17.3     0           2       --
 woodstock_bdc_outline_trial (0)    woodstock_bdc  global route trial  +45.2     0          --        261,303     --      --
-woodstock_bdc_outline_trial (24)   woodstock_bdc  global route trial  +58.3     0          --        12,986      --      --
-woodstock_bdc_outline_trial        woodstock_bdc  global route        -127.9    -2,366     +0.2      0           --      8,636
+woodstock_bdc_outline_trial (25)   woodstock_bdc  global route trial  +79.5     0          --        7,633       --      --
+woodstock_bdc_outline_trial        woodstock_bdc  global route        -84.0     -1,083     +4.5      0           --      8,462
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
 The woodstock_bdc_outline_trial rows are the top on the 52% outline: the
-landed flow (attempt 0) and the adopted floorplan (attempt 24) in the route
+landed flow (attempt 0) and the adopted floorplan (attempt 25) in the route
 trial, and the flow through the global route and its repair passes by
 mode, whose WNS and TNS are the worse of the func_hi and func_lo passes and
 whose hold is that of the last scan shift pass. The handoff_views rows are the release

@@ -10,7 +10,7 @@ Run record: the top on the 52% outline
 
 The top was placed on the outline that the die area goal allows, 413.1 x
 154.98 um (64,023 um\ :sup:`2`, 2.67:1, a 50.22 um strip, 51.9% at the
-start), and each attempt was judged by a global route of the placed top
+start on the final RTL), and each attempt was judged by a global route of the placed top
 (the route trial, capacity held back 25% on M2 to M5 and 15% on M6 and M7).
 Three changes made it route: the 454-bit command bus, the partitions' pins
 on M5, and a strip arranged from the data flow, with the banks at the die
@@ -53,14 +53,15 @@ their tracks, Repair the buffers that placement repair added (port buffers,
 about 3,570, not counted), and WNS the placed setup slack at SS with ideal
 clocks. Attempt 0 ran on the RTL with the 907-bit bus and the partition
 views of the landed flow, attempts 1 to 17 on the 454-bit bus with the
-views of the placed partition, attempts 18 to 24 on the partition's final
+views of the placed partition, attempts 18 to 25 on the partition's final
 views.
 Commit 9efd0aa holds the scripts of attempts 17 and 18, e2f0f70 those of
-attempt 22 and 02c9239 those of attempt 24; attempts 2 to 16, 19, 20 and 23
-are variants of their datapath
+attempt 22, 02c9239 those of attempt 24 and 90879d9 those of attempt 25;
+attempts 2 to 16, 19, 20 and 23 are variants of their datapath
 and placement scripts, described in the table, that were taken back.
-Attempts 21 to 24 ran on the RTL that drives the command bus from a beat
-register, with the partition rebuilt on it.
+Attempts 21 to 25 ran on the RTL that drives the command bus from a beat
+register, attempt 25 also with the root clock gates, each with the
+partition rebuilt on it.
 
 ====  =================================================  =========  =======  =======  ======  ======  ========
 No.   Change and reason                                  Overflow   Edges    Short    Repair  WNS     Commit
@@ -107,6 +108,8 @@ No.   Change and reason                                  Overflow   Edges    Sho
 23    22, command block centred as in 19                 31,800     24,692   41       7,872   +54.7   variant
 24    22, the DFI port buffers held in the rows under    12,986     11,372   0        8,189   +58.3   02c9239
       the partitions at global placement
+25    24 after the merge of the root clock gates (RTL),  7,633      7,251    0        7,471   +79.5   90879d9
+      partition rebuilt; the flow's placement
 ====  =================================================  =========  =======  =======  ======  ======  ========
 
 What each attempt showed, and why the next one followed:
@@ -191,10 +194,16 @@ What each attempt showed, and why the next one followed:
   to three of the 2,344 DFI port buffers stood there in each run since
   attempt 18). Held in the rows under the partitions like the columns, all
   stand there; the routed worst slack before repair rose to -372.0 ps (TNS
-  -64,685 ps). This is the flow's placement.
+  -64,685 ps).
+- 25: main then added a root clock gate for each unit, whose gates join
+  the clock root region at the die centre, and moved the split engine's
+  gate into the engine. On the rebuilt partition the same scripts leave
+  7,633 tracks over the held-back capacity and no edge short of tracks,
+  and the routed worst slack before repair is -339.6 ps (TNS -30,361 ps).
+  This is the flow's placement.
 
 The picture ``runs/woodstock_bdc_outline_congestion.png`` is the overflow
-of attempt 24 (red horizontal, blue vertical) over the outlines of the
+of attempt 25 (red horizontal, blue vertical) over the outlines of the
 partitions and the SRAMs; ``scripts/congestion_map.py`` draws it from the
 router's congestion report and gives it by region, in tracks over the
 held-back capacity:
@@ -202,12 +211,12 @@ held-back capacity:
 ======================================  ==========  ========
 Region                                  Horizontal  Vertical
 ======================================  ==========  ========
-SRAM level, between the banks           5,459       0
-SRAM level, over the banks              2,771       0
-Band over the partitions, columns       1,113       0
-Band over the partitions, banks         1,175       0
-North margin                            542         0
-Over the partitions                     112         1,680
+SRAM level, between the banks           3,068       0
+SRAM level, over the banks              1,343       1
+Band over the partitions, columns       556         0
+Band over the partitions, banks         484         0
+North margin                            323         0
+Over the partitions                     155         740
 ======================================  ==========  ========
 
 The strip between the banks carries most of it, at the SRAM level: there
@@ -219,12 +228,12 @@ turn down to the pins.
 3. The flow on this outline
 ===========================
 
-The flow (commit 02c9239, on the beat register RTL) took the placed top
-through the clock tree and the global route with repair under the flow
-constraints, then through the repair passes of each sign-off mode, on the
-partition's final views. Every global route ended within the adjusted
-capacity, as the make rule requires, and the placement is that of
-attempt 24 byte for byte.
+The flow (commit 90879d9, on the RTL with the command bus from a beat
+register and the root clock gates) took the placed top through the clock
+tree and the global route with repair under the flow constraints, then
+through the repair passes of each sign-off mode, on the partition's final
+views. Every global route ended within the adjusted capacity, as the make
+rule requires, and the placement is that of attempt 25 byte for byte.
 
 The stages follow, setup at SS and hold at FF. Hold under the flow
 constraints reads -4.9 ns at the fclk and cfg_clk test muxes, a
@@ -235,36 +244,35 @@ and no sign-off mode has, as in the first build.
 Stage                 Setup WNS  Setup TNS   Hold WNS  Overflow  Note
                       (ps)       (ps)        (ps)
 ====================  =========  ==========  ========  ========  ============================
-Placement             +58.3      0           --        12,986    route trial, no edge short
-Clock tree            +60.3      0           --        --        flow constraints
-Global route          -307.4     -16,370     --        0         after repair
-scan_shift pass       --         --          -0.4      0         hold repair
-func_hi pass          -122.6     -985        +4.6      0         setup and hold repair
-func_lo pass          -127.9     -2,366      +5.3      0         setup and hold repair
-scan_shift pass       --         --          +0.2      0         hold repair
+Placement             +79.5      0           --        7,633     route trial, no edge short
+Clock tree            +23.9      0           --        --        flow constraints
+Global route          -217.3     -3,696      --        0         after repair
+scan_shift pass       --         --          -5.9      0         hold repair
+func_hi pass          -84.0      -1,083      +5.8      0         setup and hold repair
+func_lo pass          -37.2      -119        +7.1      0         setup and hold repair
+scan_shift pass       --         --          +4.5      0         hold repair
 ====================  =========  ==========  ========  ========  ============================
 
 The first build's top, on its 100 um strip, read -277.2 ps at the global
 route and -218.4 ps (TNS -18,708) and -204.6 ps (TNS -15,635) after the
 functional passes, with +11.3 ps of hold in scan shift.
 
-What misses setup are the buses to and from partition 0, the farthest from
-the pipeline column: the command bus from the beat register, which stands
-in the east part of the pipeline column beside the write data, to
-partition 0's command pins 220 to 280 um west of it (-122.6 and -127.9 ps),
-and partition 0's return bus into the bank write arbiter (-102.0 ps in
-func_hi); the repair left weak repeaters (INVx1, BUFx2, slews of 200 to
-300 ps) on the latter. Holding the command register and the arbiter at the
-die centre shortened these paths but left edges short of tracks (attempts
-19, 20 and 23).
+What misses setup lies mostly on the return paths of partition 0, the
+farthest from the pipeline column: its return bus into the bank write
+arbiter's stage registers (-84.0 ps in func_hi) and the arbiter's
+``ret_pop`` back to it (-60.1 and -37.2 ps), and one S1 path into the
+command reservation (-60.2 ps). Holding the command register and the
+arbiter at the die centre shortened the paths of partition 0 but left
+edges short of tracks (attempts 19, 20 and 23).
 
-Scan shift holds by 0.2 ps on the paths from the partitions' return pins
-to the bank write arbiter's stage registers: in scan shift the partitions'
-registers take ``scan_clk`` at about 215 ps, the top's through the fclk test
-mux and the fclk tree at about 570 ps, so these paths need some 350 ps of
-delay (14,158 hold buffers at the end). On commit 44e26ee, before the merge,
-the same passes ended at -111.3 and -162.0 ps of setup and -20.0 ps of
-hold in scan shift.
+In scan shift the partitions' registers take ``scan_clk`` at about 215 ps,
+the top's through the fclk test mux and the fclk tree at about 570 ps, so
+the paths from the partitions' return pins to the arbiter's stage
+registers need some 350 ps of delay; the last pass holds them with 4.5 ps
+to spare (13,639 hold buffers at the end). On the earlier RTL the same
+passes ended at -122.6 and -127.9 ps of setup and +0.2 ps of hold (commit
+02c9239), and at -111.3 and -162.0 ps and -20.0 ps of hold before the beat
+register (commit 44e26ee).
 
 4. Cells by origin
 ==================
@@ -286,26 +294,26 @@ its four passes.
 Level          Stage                    Synthesized  Port     Repair   Hold    Clock    Taps,    Total    Growth
                                                      buffers                   tree     ties
 =============  =======================  ===========  =======  =======  ======  =======  =======  =======  ======
-bdc_channel    Synthesis                24,588                                                   24,588   1.00
-bdc_channel    Floorplan                24,586       0        0        0       0        1,293    25,879   1.05
-bdc_channel    Placement                24,363       1,335    2,156    0       0        1,296    29,150   1.19
-bdc_channel    Clock tree               24,323       1,335    2,547    2,920   371      1,296    32,792   1.33
-bdc_channel    Global route             24,323       1,335    2,548    3,640   371      1,296    33,513   1.36
-bdc_channel    Detailed route and fill  24,313       1,334    2,662    7,162   371      1,296    37,138   1.51
-woodstock_bdc  Synthesis                36,120                                                   36,120   1.00
-woodstock_bdc  Floorplan                36,118       0        0        0       0        2,619    38,737   1.07
-woodstock_bdc  Placement                35,587       3,592    8,189    0       0        2,626    49,994   1.38
-woodstock_bdc  Clock tree               35,302       3,592    8,099    3,509   247      2,626    53,375   1.48
-woodstock_bdc  Global route             35,267       3,592    11,197   7,915   246      2,626    60,843   1.68
-woodstock_bdc  Mode passes              35,216       3,592    14,784   14,158  246      2,626    70,622   1.96
+bdc_channel    Synthesis                24,486                                                   24,486   1.00
+bdc_channel    Floorplan                24,484       0        0        0       0        1,293    25,777   1.05
+bdc_channel    Placement                24,330       1,335    1,932    0       0        1,296    28,893   1.18
+bdc_channel    Clock tree               24,215       1,335    2,267    2,320   397      1,296    31,830   1.30
+bdc_channel    Global route             24,215       1,335    2,287    2,831   397      1,296    32,361   1.32
+bdc_channel    Detailed route and fill  24,209       1,333    2,295    6,500   397      1,296    36,030   1.47
+woodstock_bdc  Synthesis                35,742                                                   35,742   1.00
+woodstock_bdc  Floorplan                35,740       0        0        0       0        2,619    38,359   1.07
+woodstock_bdc  Placement                35,105       3,584    7,471    0       0        2,625    48,785   1.36
+woodstock_bdc  Clock tree               34,992       3,584    7,360    4,234   253      2,625    53,048   1.48
+woodstock_bdc  Global route             34,961       3,584    10,750   8,137   253      2,625    60,310   1.69
+woodstock_bdc  Mode passes              34,937       3,584    10,797   13,639  253      2,625    65,835   1.84
 =============  =======================  ===========  =======  =======  ======  =======  =======  =======  ======
 
-The top's cells grow 1.96 times from synthesis to the end of its repair
-passes, against 1.51 in the partition. Most of it is repair on the global
-routes (6,595 cells between placement and the last pass) and hold
-buffers, which almost doubled in the four passes by mode (7,915 to
-14,158). At placement the top holds 8,189 repair buffers and 3,592 port
-buffers in 49,994 cells; on the 100 um strip with the 907-bit bus it
+The top's cells grow 1.84 times from synthesis to the end of its repair
+passes, against 1.47 in the partition. Most of it is repair on the global
+routes (3,326 cells between placement and the last pass) and hold
+buffers, which grew by two thirds in the four passes by mode (8,137 to
+13,639). At placement the top holds 7,471 repair buffers and 3,584 port
+buffers in 48,785 cells; on the 100 um strip with the 907-bit bus it
 placed 67,777 cells, 31,500 of them repair buffers on the buses.
 
 5. Not checked
@@ -316,4 +324,5 @@ No detailed route was run on this outline, and no sign-off; the
 outline stand until a sign-off run on it. The bump rows follow the die
 (three a rail instead of four), and the static IR drop on them has not been
 computed. Timing after the global route is read on estimated wires and
-misses setup by up to 128 ps on the buses of partition 0 (section 3).
+misses setup by up to 84 ps, mostly on the return paths of partition 0
+(section 3).

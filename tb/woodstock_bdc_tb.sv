@@ -202,6 +202,11 @@ module woodstock_bdc_tb;
   real phase_cfg;
   bit  phases_drawn = 1'b0;
 
+  // A held source stops low after its current high phase, and resumes on
+  // its own phase grid
+  bit  mclk_hi_held;
+  bit  mclk_lo_held;
+
   initial begin
     wait (phases_drawn);
     #(phase_f - $realtime);
@@ -211,13 +216,19 @@ module woodstock_bdc_tb;
   initial begin
     wait (phases_drawn);
     #(phase_hi - $realtime);
-    forever #(MCLK_HI_NS / 2.0) mclk_hi = ~mclk_hi;
+    forever begin
+      #(MCLK_HI_NS / 2.0);
+      if (mclk_hi || !mclk_hi_held) mclk_hi = ~mclk_hi;
+    end
   end
 
   initial begin
     wait (phases_drawn);
     #(phase_lo - $realtime);
-    forever #(MCLK_LO_NS / 2.0) mclk_lo = ~mclk_lo;
+    forever begin
+      #(MCLK_LO_NS / 2.0);
+      if (mclk_lo || !mclk_lo_held) mclk_lo = ~mclk_lo;
+    end
   end
 
   initial begin
@@ -480,10 +491,13 @@ module woodstock_bdc_tb;
       if (do_cfg && !cfg_rst_n && cfg_end < release_at) release_at = cfg_end;
       if (release_at > $realtime) #(release_at - $realtime);
 
-      // delays round to the 1 ps precision, so compare with half of it
-      if (do_f && !f_rst_n && f_end <= $realtime + 0.0005)       f_rst_n = 1'b1;
-      if (do_m && !m_rst_n && m_end <= $realtime + 0.0005)       m_rst_n = 1'b1;
-      if (do_cfg && !cfg_rst_n && cfg_end <= $realtime + 0.0005) cfg_rst_n = 1'b1;
+      // The wait may end a fraction of the 1 ps precision early or late,
+      // depending on how the simulator rounds it, so the earliest release
+      // is made whatever $realtime reads; a comparison with $realtime
+      // could wait again by nothing and never advance.
+      if (do_f && !f_rst_n && f_end <= release_at)       f_rst_n = 1'b1;
+      if (do_m && !m_rst_n && m_end <= release_at)       m_rst_n = 1'b1;
+      if (do_cfg && !cfg_rst_n && cfg_end <= release_at) cfg_rst_n = 1'b1;
     end
   endtask
 
@@ -546,9 +560,15 @@ module woodstock_bdc_tb;
 
   // ---------------------------------------------------------------- rate switch
   task automatic rate_switch(bit to_lo);
-    int        polls;
-    int        waited;
-    bit [31:0] status;
+    stop_dfi();
+    u_cfg.write_reg(REG_CONTROL, {24'd0, fill_enable, 3'd0, to_lo});
+    await_rate(to_lo);
+  endtask
+
+  // Step 1 of the switch procedure: no new DFI traffic, and every
+  // outstanding beat completed
+  task automatic stop_dfi();
+    int waited;
     quiet  = 1'b1;
     waited = 0;
     while (sched_busy[0] + sched_busy[1] + sched_busy[2] + sched_busy[3] != 0) begin
@@ -559,7 +579,12 @@ module woodstock_bdc_tb;
         abort();
       end
     end
-    u_cfg.write_reg(REG_CONTROL, {24'd0, fill_enable, 3'd0, to_lo});
+  endtask
+
+  // Steps 3 and 4: STATUS polled until every channel runs at the new rate
+  task automatic await_rate(bit to_lo);
+    int        polls;
+    bit [31:0] status;
     polls = 0;
     do begin
       u_cfg.read_reg(REG_STATUS, status);
@@ -1004,7 +1029,70 @@ module woodstock_bdc_tb;
       random_traffic(tags, 600, 40, 0);
       drain("traffic after the rate switch");
     end
+    held_source_switches(tags);
     finish_run();
+  endtask
+
+  // ---------------------------------------------------------------- switches with a source stopped
+  // Neither side of a clock mux may be enabled before the other side's
+  // enable has been seen low, which takes edges of the other side's clock.
+  // At the nominal rates the old side always drops its enable long before
+  // the new side could rise without waiting for it, so a mux without the
+  // handshake still switches cleanly. With the old source stopped, only the
+  // handshake holds the new side back.
+  task automatic held_source_switches(tag_t tags[$]);
+    tag_t      absent[4];
+    bit [31:0] status;
+    real       frozen_until;
+
+    for (int c = 0; c < 4; c++) absent[c] = add_group(c, 0);
+    print_image_of('{absent[0], absent[1], absent[2], absent[3]});
+
+    // mclk_hi stopped: the mclk_hi side keeps its enable, so STATUS must
+    // not show mclk_lo on any channel until mclk_hi runs again
+    stop_dfi();
+    mclk_hi_held = 1'b1;
+    #(2.0 * MCLK_HI_NS);
+    u_cfg.write_reg(REG_CONTROL, {24'd0, fill_enable, 3'd0, 1'b1});
+    repeat (4) begin
+      u_cfg.read_reg(REG_STATUS, status);
+      if (status[3:0] != 4'h0)
+        fail($sformatf("STATUS reads %08h: a channel runs from mclk_lo while mclk_hi, stopped, still holds its enable", status));
+    end
+    mclk_hi_held = 1'b0;
+    await_rate(1'b1);
+    random_traffic(tags, 100, 40, 0);
+    drain("traffic after the switch that waited for mclk_hi");
+
+    // mclk_lo stopped: the mux cannot leave mclk_lo, so every channel clock
+    // stays stopped and a miss on each channel must reach no DFI port.
+    // m_rst_n then returns the muxes to mclk_hi with mclk_lo still stopped.
+    stop_dfi();
+    mclk_lo_held = 1'b1;
+    #(2.0 * MCLK_LO_NS);
+    u_cfg.write_reg(REG_CONTROL, {24'd0, fill_enable, 3'd0, 1'b0});
+    for (int c = 0; c < 4; c++) void'(push_read(line_addr(absent[c], rnd(16))));
+    frozen_until = $realtime + 400.0;
+    while ($realtime < frozen_until) begin
+      @(negedge fclk);
+      for (int c = 0; c < 4; c++) begin
+        if (dfi_cmd_valid[c] !== 1'b0) begin
+          fail($sformatf("channel %0d issued a DFI command while mclk_lo, stopped, still held its mux", c));
+          frozen_until = $realtime;
+        end
+      end
+    end
+    u_cfg.read_reg(REG_STATUS, status);
+    if (status[3:0] != 4'hF) fail($sformatf("STATUS reads %08h while mclk_lo, stopped, still holds every mux", status));
+    pulse_resets(1'b0, 1'b1, 1'b0, 0.0, m_min_ns(), 0.0);
+    quiet = 1'b0;
+    expect_ready_after_reset("m_rst_n with mclk_lo stopped");
+    settle("m_rst_n with mclk_lo stopped", 1'b0);
+    u_cfg.read_reg(REG_STATUS, status);
+    if (status[3:0] != 4'h0) fail($sformatf("STATUS reads %08h after m_rst_n with mclk_lo stopped", status));
+    mclk_lo_held = 1'b0;
+    random_traffic(tags, 100, 40, 0);
+    drain("traffic after mclk_lo restarts");
   endtask
 
   function automatic void print_image_of_headers(tag_t tags[$]);
@@ -1180,6 +1268,30 @@ module woodstock_bdc_tb;
     drain("reads of the new groups");
     foreach (serials[g]) expect_first(serials[g], ST_HIT, $sformatf("new group %0d after 32 misses", g));
 
+    // a write and then a read of its line in every entry: the read comes
+    // in the first slot after the write's bubble, so it must find the line
+    // pending and get RETRY, and then return the new line
+    for (int g = 0; g < new_groups.size(); g += 4) begin
+      int unsigned writes[4];
+      int unsigned reads [4];
+      for (int i = 0; i < 4; i++) begin
+        tag_t  tag;
+        int    line;
+        line_t data;
+        tag  = new_groups[g + i];
+        line = rnd(16);
+        data = make_data(tag, 0);
+        if (data == view[{tag, 4'(line)}]) data[0] = ~data[0];
+        writes[i] = push_write(line_addr(tag, line), data, '1);
+        reads[i]  = push_read(line_addr(tag, line));
+      end
+      drain("a write and a read in every entry");
+      for (int i = 0; i < 4; i++) begin
+        expect_first(writes[i], ST_ACK, $sformatf("write to new group %0d", g + i));
+        expect_first(reads[i], ST_RETRY, $sformatf("read right after a write to new group %0d", g + i));
+      end
+    end
+
     // every split group has lost its entry, so it is fetched again
     serials.delete();
     foreach (old_groups[g]) begin
@@ -1347,7 +1459,8 @@ module woodstock_bdc_tb;
   // Every request of the stream reads a stored line of bank 0, so the fill
   // lines, the UPDATE and the split reads that need that bank only reach it
   // through ready bubbles. The fills on channel 0 also keep its return FIFO
-  // full while its four splits end one after the other.
+  // full while its four splits end one after the other, and a fill on each
+  // other channel competes for the same bank.
   function automatic tag_t dense_group(int channel);
     tag_t tag;
     tag = new_tag(channel);
@@ -1375,11 +1488,16 @@ module woodstock_bdc_tb;
       resident.push_back(splitting[g]);
     end
     for (int g = 0; g < 3; g++) fresh.push_back(dense_group(0));
+    for (int c = 1; c < 4; c++) fresh.push_back(dense_group(c));
     print_image_of({resident, fresh});
     fetch_groups(resident);
 
-    // A long read latency keeps each fill's return entries reserved
-    set_scheduler(0, 100, 50, 80, 100);
+    // A long read latency keeps each fill's return entries reserved. It is
+    // fixed, so the reserved beats come back as close together as they were
+    // issued, and the fills on the other channels share bank 0's writes, so
+    // channel 0's FIFO pops slowly: a record written into an entry that a
+    // fill reserved finds the FIFO full before the top can pop a slot free.
+    set_scheduler(0, 100, 70, 70, 100);
 
     // four splits on channel 0, each queued behind the one before, so
     // that every SPLIT_DONE is followed at once by the next group's SPLIT
@@ -1396,7 +1514,7 @@ module woodstock_bdc_tb;
     for (int n = 0; n < 3000; n++) begin
       case (n)
         0:       update_probes.push_back(push_read(line_addr(written, written_line)));
-        1, 2, 3: fresh_probes.push_back(push_read(line_addr(fresh[n - 1], 2 * rnd(8))));
+        1, 2, 3, 4, 5, 6: fresh_probes.push_back(push_read(line_addr(fresh[n - 1], 2 * rnd(8))));
         default: void'(push_read(line_addr(hot, 2 * rnd(8))));
       endcase
     end
@@ -1514,6 +1632,8 @@ module woodstock_bdc_tb;
     phase_hi  = 0.05 + 0.01 * rnd(90);
     phase_lo  = 0.05 + 0.01 * rnd(150);
     phase_cfg = 0.05 + 0.1 * rnd(90);
+    mclk_hi_held = 1'b0;
+    mclk_lo_held = 1'b0;
     phases_drawn = 1'b1;
     $display("TRACE test %s seed %0d fclk %0.3f ns", test_name, seed, fclk_ns);
 

@@ -54,6 +54,8 @@ idle_power_trial (shift 25 ps)     woodstock_bdc  GDS, trial          +47.5     
 woodstock_bdc_outline_trial (0)    woodstock_bdc  global route trial  +45.2     0          --        261,303     --      --
 woodstock_bdc_outline_trial (25)   woodstock_bdc  global route trial  +79.5     0          --        7,633       --      --
 woodstock_bdc_outline_trial        woodstock_bdc  global route        -84.0     -1,083     +4.5      0           --      8,462
+closure_signoff (--record)         bdc_channel    SIGNOFF PASS        +12.2     0          +7.1      0           0       --
+closure_signoff (--record)         woodstock_bdc  GDS, sign-off run   +2.4      0          +12.8     0           0       --
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
 The woodstock_bdc_outline_trial rows are the top on the 52% outline: the

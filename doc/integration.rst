@@ -347,28 +347,33 @@ does.
 9. Changes After the Built Views
 ================================
 
-The Interface Datasheet already gives three changes that the built views do
-not yet carry, because the RTL frozen at commit a9ad731 predates them. The
-table shows each, as the datasheet states it and as the views of
-release_signoff hold it.
+The figures of sections 1 to 8 are those of release_signoff (RTL frozen at
+commit a9ad731). The build of commit 1b20c16 (closure_signoff) carries the
+changes below; its outline, partition positions and bump sites are those
+of release_signoff, since the top keeps its 100 um strip.
 
 =============================  ===================================  ==============================
-Item                           Interface Datasheet                  Views of release_signoff
+Item                           closure_signoff                      release_signoff
 =============================  ===================================  ==============================
 ``l2_req_ready`` after a       Low in the cycle after each          Not lowered; writes may
 write                          accepted write, whatever its         follow each other in
-                               status (section 2.1), so at most     consecutive cycles
-                               500 writes in 1,000 cycles
+                               status (Interface Datasheet 2.1),    consecutive cycles
+                               so at most 500 writes in 1,000
+                               cycles; a request behind a write
+                               waits a cycle
 Partition ``cmd_data``         454 bits, a WRITE in two beats       907 bits, one beat a record
-                               (section 7.1)
-Partition pins                 1,339                                1,792
+                               (Interface Datasheet 7.1)
+Partition pins                 1,339, all on M5; command bus on     1,792, on M3 and M5
+                               the west part of the north edge
+Root clock gates               one for each unit in each domain     datapath and channel only
+Idle over full-load power      11.20%                               18.94%
+Partition sign-off             SIGNOFF PASS (--record), setup       SIGNOFF PASS, setup +4.7 ps
+                               +12.2 ps, hold +7.1 ps
 =============================  ===================================  ==============================
 
-The narrower command bus is the step toward the specification's die area
-goal of 64,120 um\ :sup:`2` (section 1), so the outline, the partition
-positions, the pin spans of section 2 and the bump sites of section 3 will
-change with it. Every figure of sections 1 to 4 is then taken again from
-the new layout's run.
+The die area goal of 64,120 um\ :sup:`2` (section 1) is not met; the 52%
+outline that would meet it is recorded in the outline trial record and
+does not yet close.
 
 10. Open Items
 ==============

@@ -86,9 +86,16 @@ passed, drc, lvs, ir and sdc passed. Its report is what the top's levels
 check reads (build/signoff/bdc_channel).
 
 The top's run (``signoff run signoff/woodstock_bdc.toml --record``):
-still running when this record was written; the checks it had finished
-(lock, size, structure, design, bench, coverage, equiv, rtl, crossings,
-gatesim, mutants, placement, lvs) had passed.
+it had not ended when this record was written (its timing audits run
+longest). The 22 checks it had finished had passed and none had failed:
+lock, size, structure, design, bench, coverage, equiv, rtl, crossings,
+gatesim (18 of 18), mutants, placement (4 of 4), lvs, power, grid, macros,
+drc, parasitics, electrical, slack (66 of 66; setup +15.5 ps at SS in
+func_hi, hold +12.5 ps at FF), corners and ir (2.42% on VDD, 2.15% on
+VSS, limit 2.5%). Not reported: clocks, sdc, constrained, exceptions,
+routing, antenna, levels, goals, faults, record. The goals check cannot
+pass while the die area goal (84,657 against 64,120 um2) is missed; it is
+listed in signoff/pending, so the verdict can at best be SIGNOFF OPEN.
 
 4. Not run
 ==========

@@ -66,13 +66,16 @@ test: test-python test-function ci-place test-own
 # sign-off command on each level, the partition first, since the top's
 # check of its levels reads the partition's verdict. Each level's verdict
 # is printed; the target fails if any level or own check fails.
-SIGNOFF_OUT := $(BUILD)/signoff
+# SIGNOFF_FLAGS passes options to each run, such as --record, which writes
+# the run's figures to the run table.
+SIGNOFF_OUT   := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: bdc_channel-layout woodstock_bdc-layout
 	@status=0; \
 	$(MAKE) -k own-checks own-faults || status=1; \
 	for level in bdc_channel woodstock_bdc; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	exit $$status

@@ -88,7 +88,8 @@ lassign [master_size fakeram_256x64] sram_width sram_height
 
 set channel         2.160
 set core_margin     1.080
-set partition_y     2.160
+set core_south      0.540
+set partition_y     2.700
 set top_util        0.52
 set top_strip       100.0
 set sram_clearance  2.160
@@ -132,22 +133,27 @@ if {$strip < $strip_min} {
 set partition_top [expr {$partition_y + $partition_height}]
 set die_height [expr {ceil(($partition_top + $strip + $core_margin) / $row_height - 1e-6) * $row_height}]
 set built_strip [expr {$die_height - $core_margin - $partition_top}]
-set start_util  [expr {($std_area + $sram_area) / ($die_width * ($built_strip + $partition_y) + $channels * $partition_height)}]
+set start_util  [expr {($std_area + $sram_area) / ($die_width * ($built_strip + $partition_y - $core_south) + $channels * $partition_height)}]
 puts [format "floorplan: standard cells %.0f um2, SRAMs %.0f um2, strip %.2f um (%.2f um at %.0f%%), die %.3f x %.3f um, top utilization %.1f%%" \
   $std_area $sram_area $built_strip $planned_strip [expr {100 * $top_util}] $die_width $die_height [expr {100 * $start_util}]]
 
-# The core reaches the south, west and east edges, where the partitions
-# stand; a margin on the north edge keeps cells clear of the L2 pins.
+# The core reaches the west and east edges, where the partitions stand; a
+# margin on the north edge keeps cells clear of the L2 pins. On the south
+# edge the core starts two rows (0.54 um, 15 M2 tracks, so the rows keep
+# their parity against the tracks) above the die edge: with rows on the
+# edge, the bottom row's rails, its cells' own shapes and the straps' vias
+# reached up to 23 nm past the die in the GDS.
 initialize_floorplan \
   -site      $kit::site \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width [expr {$die_height - $core_margin}]]
+  -core_area [list 0 $core_south $die_width [expr {$die_height - $core_margin}]]
 source [file join $kit::platform openRoad make_tracks.tcl]
 
 # ---------------------------------------------------------------- partitions
-# Partition 0 at the west, all four upright (R0), their south edges 2.16 um
+# Partition 0 at the west, all four upright (R0), their south edges 2.70 um
 # above the die edge. The band below them holds a buffer for each DFI port
-# (four rows of cells, and the 1.08 um that rows keep from a macro): the
+# (four rows of cells above the 0.54 um south margin, and the 1.08 um that
+# rows keep from a macro): the
 # sign-off puts a buffer between every port that switches and what it
 # meets, and a port drawn straight over a partition pin also had no wire,
 # hence no parasitics. A mirrored copy cannot have both its M3 and its M5 pins on the
@@ -219,7 +225,33 @@ for {set offset 0} {$offset < $m6_step} {incr offset} {
 if {[llength $m6_feasible] == 0} {
   error "floorplan: no M6 track offset puts a track through every partition edge pin on M5"
 }
-set m6_track_offset [expr {[lindex $m6_feasible [expr {[llength $m6_feasible] / 2}]] / double($dbu)}]
+# The offsets that fit form runs on a circle of one pitch: take the middle
+# of the longest run, counted across the wrap from the last offset to 0.
+# (The middle of the sorted list lies off the run's centre when the run
+# wraps, as it does with the partitions 2.70 um above the die edge: 50 nm
+# against 52, and the router then left two end-of-line faults on M6 at a
+# north pin.)
+set run_start  -1
+set run_length 0
+foreach offset $m6_feasible {
+  if {[lsearch -exact $m6_feasible [expr {($offset - 1 + $m6_step) % $m6_step}]] >= 0} {
+    continue
+  }
+  set length 1
+  while {[lsearch -exact $m6_feasible [expr {($offset + $length) % $m6_step}]] >= 0 && $length < $m6_step} {
+    incr length
+  }
+  if {$length > $run_length} {
+    set run_start  $offset
+    set run_length $length
+  }
+}
+if {$run_start < 0} {
+  # Every offset fits: the run has no start.
+  set run_start  0
+  set run_length $m6_step
+}
+set m6_track_offset [expr {(($run_start + ($run_length - 1) / 2) % $m6_step) / double($dbu)}]
 if {[info exists ::env(TOP_M6_TRACK_OFFSET)]} {
   set m6_track_offset $::env(TOP_M6_TRACK_OFFSET)
 }

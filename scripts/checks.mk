@@ -37,6 +37,7 @@ own-checks: own-xcheck own-rate-switch own-rate-switch-netlist own-slvt own-scan
             own-scan-top own-top-utilization own-top-utilization-final own-hier-timing \
             own-idle-power own-handoff
 own-faults: own-xcheck-fault own-rate-switch-fault own-slvt-fault own-scan-fault bench-root-gates-fault \
+            bench-faults \
             own-top-utilization-fault own-hier-timing-fault own-idle-power-fault \
             own-handoff-fault
 

@@ -143,3 +143,35 @@ bench-random-start-fault: $(OWN_CELLS)
 	  > $(BENCH_RANDOM_DIR)/fault/run.log 2>&1 || status=$$?; \
 	cat $(BENCH_RANDOM_DIR)/fault/run.log; cat $(BENCH_RANDOM_DIR)/fault/*_draw*.log >> $(BENCH_RANDOM_DIR)/fault/run.log; \
 	$(call own_expect,$(BENCH_RANDOM_CASE),$(BENCH_RANDOM_DIR)/fault/run.log,$$status)
+
+# ---------------------------------------------------------------- bench checks, bad inputs
+# Each case in tests/cases/NAME holds a sed script for one RTL file, the
+# plusargs of the bench run that must catch it, and the lines that the run
+# must print. The bench is built on the edited copy in the build folder,
+# and the target passes only when that run fails with those lines.
+BENCH_FAULT_CASES := split_claim
+BENCH_FAULT_DIR   := $(BENCH_OUT)/faults
+
+.PHONY: bench-faults
+bench-faults: $(addprefix bench-fault-,$(BENCH_FAULT_CASES))
+
+bench-fault-%:
+	@case=$(OWN_CASES)/$*; dir=$(BENCH_FAULT_DIR)/$*; \
+	sed_file=$$(ls $$case/*.sed 2>/dev/null | head -n 1); \
+	[ -n "$$sed_file" ] || { echo "$@: $$case holds no sed script, so the check cannot run"; exit 1; }; \
+	file=rtl/$$(basename $$sed_file .sed).sv; copy=$$dir/$$(basename $$file); \
+	for need in $$file $$case/expected.txt $$case/plusargs.txt; do \
+	  [ -f $$need ] || { echo "$@: $$need is missing, so the check cannot run"; exit 1; }; \
+	done; \
+	mkdir -p $$dir; \
+	sed -f $$sed_file $$file > $$copy; \
+	if cmp -s $$file $$copy; then echo "$@: $$sed_file changed nothing"; exit 1; fi; \
+	rtl=$$(echo " $(BENCH_RTL) " | sed "s# $$file # $$copy #"); \
+	$(VERILATOR) $(BENCH_VFLAGS) --cc --main --exe --top-module woodstock_bdc_tb -o bench \
+	  --Mdir $$dir/obj $(BENCH_CELLS) $$rtl $(BENCH_FILES) > $$dir/verilate.log 2>&1; \
+	$(MAKE) -s -C $$dir/obj -f Vwoodstock_bdc_tb.mk -j $(BENCH_JOBS) > $$dir/make.log 2>&1; \
+	$$dir/obj/bench $$(grep -v '^#' $$case/plusargs.txt) +period_ns=1.0 > $$dir/run.log 2>&1 || true; \
+	last=$$(grep -v '^- ' $$dir/run.log | tail -n 1); status=1; [ "$$last" != "BENCH PASS" ] || status=0; \
+	echo "$@: $$(grep -v '^#' $$case/plusargs.txt) on $$copy: $$last"; \
+	grep -m 5 "^ERROR" $$dir/run.log || true; \
+	$(call own_expect,$$case,$$dir/run.log,$$status)

@@ -842,7 +842,85 @@ module woodstock_bdc_tb;
                             && last_status_time[probes[i]] < stream_end) ended = 1'b1;
     if (!ended) fail("split did not finish under a sustained same-bank hit stream");
     replay_delay_max = 6;
+    split_under_writes();
     finish_run();
+  endtask
+
+  // ---------------------------------------------------------------- split under a write stream
+  // A split on one channel while the L2 offers an ACKed write to one of the
+  // other three channels in every cycle. The port then takes a write every
+  // second cycle, and the slot behind each one carries its second beat, so
+  // no slot is free and the split engine gets each slot only through its
+  // claim. The stream starts at four successive cycles after the split's
+  // write, so that its accepts fall both on the engine's claim pulses and
+  // between them.
+  //
+  // Bound, from the overflowing write's accept to the split flag's
+  // WRITE_HEADER at the scheduler, in fclk cycles:
+  //   write round trip to the SPLIT record (section 5.3)           16
+  //   17 engine slots (16 WRITEBACK, SPLIT_END), each at most:
+  //     reservation 1, wait limit 16, claim 1, held port behind
+  //     an accepted write 1, claimed slot down to S2 2 (5.1, 6)    17 x 21 = 357
+  //   SPLIT_END through the command FIFO and the partition, then
+  //   the parked line and the header at the scheduler, one more
+  //   round trip and two command and beat pairs                    16 + 4
+  // which gives 393 cycles.
+  localparam int SPLIT_WRITE_BOUND = 16 + 17 * 21 + 16 + 4;
+
+  task automatic split_under_writes();
+    for (int offset = 0; offset < 4; offset++) begin
+      int          split_channel;
+      tag_t        splitting;
+      tag_t        writers[$];
+      int unsigned overflow;
+      int unsigned stream[$];
+      longint      accepted;
+      longint      ended;
+      int          sent;
+
+      split_channel = (offset + 1) % 4;
+      splitting     = add_group(split_channel, 0);
+      for (int c = 0; c < 4; c++) begin
+        if (c == split_channel) continue;
+        writers.push_back(add_group(c, 0));
+        writers.push_back(add_group(c, 0));
+      end
+      print_image_of({splitting, writers});
+      fetch_groups({splitting, writers});
+      for (int c = 0; c < 4; c++) set_scheduler(c, 100, 1, 4, 100);
+
+      overflow = random_write(splitting, rnd(16), 1'b1);
+      wait_accepted(overflow);
+      accepted = accepted_cycle[overflow];
+      while (fclk_cycle < accepted + 1 + offset) @(negedge fclk);
+
+      // writes to the other channels in turn, no line again within 96 writes
+      sent  = 0;
+      ended = 0;
+      while (ended == 0 && fclk_cycle < accepted + SPLIT_WRITE_BOUND + 200) begin
+        while (op_queue.size() < 4) begin
+          tag_t tag;
+          tag = writers[sent % writers.size()];
+          stream.push_back(push_write(line_addr(tag, (sent / writers.size()) % 16), make_data(tag, rnd(2)), '1));
+          sent++;
+        end
+        @(negedge fclk);
+        if (first_status.exists(overflow) && split_queue[split_channel].size() == 0) ended = fclk_cycle;
+      end
+      while (op_queue.size() > 0) @(negedge fclk);
+      drain("split under a write stream");
+
+      expect_first(overflow, ST_ACK, "overflowing write under a write stream");
+      if (ended == 0)
+        fail($sformatf("split on channel %0d did not end within %0d cycles under a write stream (offset %0d)",
+                       split_channel, SPLIT_WRITE_BOUND + 200, offset));
+      else if (ended - accepted > SPLIT_WRITE_BOUND)
+        fail($sformatf("split on channel %0d took %0d cycles under a write stream (offset %0d), over the bound of %0d",
+                       split_channel, ended - accepted, offset, SPLIT_WRITE_BOUND));
+      else
+        $display("split under a write stream, offset %0d: %0d cycles, %0d writes offered", offset, ended - accepted, sent);
+      foreach (stream[i]) if (!last_status.exists(stream[i])) fail("write of the stream never answered");
+    end
   endtask
 
   task automatic probe_writes(tag_t tag, string what);

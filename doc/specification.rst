@@ -349,7 +349,9 @@ Write round trip           S1, S4 push, second beat, FIFO crossing,        About
 Writes per channel         4 credits per round trip                        About one per 4 cycles
 Writes at the L2 port      Each accepted write closes the port for the     500 per 1,000 cycles
                            next cycle (section 5.1)                        at most
-
+ACKed writes, 4 channels   Port rate over four channels, one write in 8    500 per 1,000 cycles
+                           cycles each, which 4 credits cover while the    at both channel rates
+                           round trip is 32 cycles or less
 =========================  ==============================================  ===========================
 
 A hit needs one slot from one bank per cycle, which leaves the other bank to
@@ -364,6 +366,21 @@ section 5.1 leaves is measured by the bench as
 window of a phase in which the L2 offers a write every cycle; it must be 500.
 Four channels with four credits each sustain about one write per cycle, so
 the port rule, not the credits, sets the block's write rate.
+
+The ACKed rate is derived here, since the credit figures above are
+approximate. With the port's 500 writes spread evenly over the four
+channels, each channel takes one write in 8 ``fclk`` cycles and has four
+credits out over a round trip, so it ACKs every write while the round trip
+is at most 32 cycles. The round trip is about 16 cycles with both clocks at
+1.0 GHz. At ``mclk_lo`` only its channel side slows, and even a trip spent
+wholly on ``mclk_lo`` would take 27 ``fclk`` cycles. The re-encoder's one
+write in three channel cycles (section 7.1) is 5 ``fclk`` cycles at
+``mclk_lo``. Every accepted write of such a stream is therefore ACKed at
+both rates. The bench's write phase sends the writes to the four channels in
+turn, with schedulers that accept at once, and reports
+``write_acks_per_1000_cycles_hi`` and ``write_acks_per_1000_cycles_lo``, the
+fewest ACKs in a 1,000-cycle window while the L2 offers a write every cycle,
+before and after a rate switch. Each must be 500.
 
 6. Bank Write Arbiter
 =====================

@@ -407,6 +407,8 @@ package bdc_tb_pkg;
   longint      fclk_cycle;
   bit          hit_phase;
   longint      hit_cycles[$];
+  bit          ack_phase;
+  longint      ack_cycles[$];
 
   function automatic int unsigned push_read(bit [39:0] addr);
     return tb_lib::push_read(addr);
@@ -486,6 +488,7 @@ package bdc_tb_pkg;
     quiet               = 1'b0;
     quiet_inputs        = 1'b0;
     hit_phase           = 1'b0;
+    ack_phase           = 1'b0;
     fclk_cycle          = 0;
     serial_next         = 1;
     issue_gap_pct       = 0;

@@ -95,6 +95,7 @@ module bdc_tb_scoreboard (
       end
       ST_ACK: begin
         count_ack++;
+        if (ack_phase && entry.op.write) ack_cycles.push_back(entry.cycle);
         if (!entry.op.write) begin
           fail($sformatf("%s: ACK for a read", where));
         end else if (affected) begin

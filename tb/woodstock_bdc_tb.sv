@@ -676,34 +676,20 @@ module woodstock_bdc_tb;
     $display("FIGURE hit_lines_per_1000_cycles %0d", fewest);
     if (fewest < 1000) fail($sformatf("sustained hits: %0d lines in the worst 1000-cycle window", fewest));
 
-    // write rate: the L2 offers a write in every cycle, and the port rule
-    // leaves one accept in two cycles
+    // write rate at both channel clock rates
     begin
       int most;
-      int saved_gap;
-      saved_gap     = issue_gap_pct;
-      issue_gap_pct = 0;
-      write_cycles.delete();
-      write_phase = 1'b1;
-      for (int n = 0; n < 2400; n++) begin
-        tag_t tag;
-        tag = resident[rnd(resident.size())];
-        void'(random_write(tag, rnd(16), 1'b0));
-        while (op_queue.size() > 48) @(negedge fclk);
-      end
-      while (op_queue.size() > 0) @(negedge fclk);
-      write_phase = 1'b0;
-      issue_gap_pct = saved_gap;
-      most  = 0;
-      index = 0;
-      for (int low = 0; low < write_cycles.size(); low++) begin
-        while (index < write_cycles.size() && write_cycles[index] < write_cycles[low] + 1000) index++;
-        if (index - low > most) most = index - low;
-      end
+      int fewest_acks;
+      write_rate_phase(resident, most, fewest_acks);
       $display("FIGURE write_accepts_per_1000_cycles %0d", most);
-      if (most > 500) fail($sformatf("write rate: %0d writes accepted in a 1000-cycle window, above the port rule's 500", most));
-      if (most < 500) fail($sformatf("write rate: at most %0d writes accepted in a 1000-cycle window, below the port rule's 500", most));
-      drain("write rate");
+      $display("FIGURE write_acks_per_1000_cycles_hi %0d", fewest_acks);
+      check_write_rate("mclk_hi", most, fewest_acks);
+      rate_switch(1'b1);
+      write_rate_phase(resident, most, fewest_acks);
+      $display("FIGURE write_accepts_per_1000_cycles_lo %0d", most);
+      $display("FIGURE write_acks_per_1000_cycles_lo %0d", fewest_acks);
+      check_write_rate("mclk_lo", most, fewest_acks);
+      rate_switch(1'b0);
     end
 
     // full load on all four channels
@@ -721,6 +707,92 @@ module woodstock_bdc_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     quiet_inputs = 1'b0;
     finish_run();
+  endtask
+
+  // ---------------------------------------------------------------- write rate
+  // The L2 offers a write in every cycle, so the port rule of section 5.1
+  // accepts one in two cycles, 500 in any 1,000. The writes go to the four
+  // channels in turn, 125 a channel in 1,000 cycles or one every 8 cycles,
+  // and no line is written again within 384 writes, so none meets a line
+  // still pending.
+  //
+  // ACK floor. A channel ACKs a write only with a free credit, and each of
+  // its four credits comes back one write round trip R after it was taken
+  // (section 5.3), so a channel sustains 4 writes in R cycles and keeps up
+  // with one write in 8 while R is at most 32 fclk cycles. Section 5.3 gives
+  // R as about 16 fclk cycles with both clocks at 1.0 GHz. At mclk_lo only
+  // the channel side of the trip slows, and even a trip spent wholly on
+  // mclk_lo would take 16 x 1.666 = 27 fclk cycles. The re-encoder's limit
+  // of one write in three channel cycles (section 7.1) is 5 fclk cycles at
+  // mclk_lo. The specification states no ACK figure; from these, every
+  // accepted write must be ACKed at both rates, and the floor is the port
+  // rule's 500 ACKs in every 1,000-cycle window of the phase. The
+  // schedulers take every command and beat at once, so that the figure is
+  // the block's and not the memory's.
+  localparam int WRITE_ACK_FLOOR = 500;
+
+  task automatic write_rate_phase(tag_t resident[$], output int most, output int fewest_acks);
+    int     per_channel;
+    int     saved_gap;
+    int     index;
+    int     high;
+    longint stream_end;
+    per_channel = resident.size() / 4;
+    saved_gap   = issue_gap_pct;
+    issue_gap_pct = 0;
+    for (int c = 0; c < 4; c++) set_scheduler(c, 100, 1, 4, 100);
+    write_cycles.delete();
+    ack_cycles.delete();
+    write_phase = 1'b1;
+    ack_phase   = 1'b1;
+    for (int n = 0; n < 2400; n++) begin
+      int channel;
+      int group;
+      int line;
+      channel = n % 4;
+      group   = (n / 4) % per_channel;
+      line    = (n / (4 * per_channel)) % 16;
+      void'(random_write(resident[channel * per_channel + group], line, 1'b0));
+      while (op_queue.size() > 48) @(negedge fclk);
+    end
+    while (op_queue.size() > 0) @(negedge fclk);
+    stream_end    = fclk_cycle;
+    write_phase   = 1'b0;
+    issue_gap_pct = saved_gap;
+    drain("write rate");
+    ack_phase = 1'b0;
+
+    // most accepts in any window
+    most  = 0;
+    index = 0;
+    for (int low = 0; low < write_cycles.size(); low++) begin
+      while (index < write_cycles.size() && write_cycles[index] < write_cycles[low] + 1000) index++;
+      if (index - low > most) most = index - low;
+    end
+
+    // fewest ACKs in any window between the first accept and the stream's end
+    fewest_acks = 0;
+    if (write_cycles.size() > 0 && stream_end - write_cycles[0] >= 1000) begin
+      fewest_acks = 1000;
+      index = 0;
+      high  = 0;
+      for (longint start = write_cycles[0]; start + 999 <= stream_end; start++) begin
+        while (index < ack_cycles.size() && ack_cycles[index] < start) index++;
+        while (high < ack_cycles.size() && ack_cycles[high] <= start + 999) high++;
+        if (high - index < fewest_acks) fewest_acks = high - index;
+      end
+    end else begin
+      fail("write rate: the write stream lasted less than 1000 cycles");
+    end
+  endtask
+
+  task automatic check_write_rate(string clock, int most, int fewest_acks);
+    if (most != 500)
+      fail($sformatf("write rate at %s: at most %0d writes accepted in a 1000-cycle window, not the port rule's 500",
+                     clock, most));
+    if (fewest_acks < WRITE_ACK_FLOOR)
+      fail($sformatf("write rate at %s: %0d ACKs in the worst 1000-cycle window, below the floor of %0d",
+                     clock, fewest_acks, WRITE_ACK_FLOOR));
   endtask
 
   // ---------------------------------------------------------------- random

@@ -87,17 +87,22 @@ module bdc_tb_scheduler #(
   // ---------------------------------------------------------------- write matching
   // The first write whose header is not yet issued is the one the partition
   // works on. Writes left over from before a fabric reset may be skipped.
+  // A left-over write whose slot has not been written cannot own a header,
+  // since a line's slot comes ahead of its header, so a later write of the
+  // same group may own it.
   function automatic int next_write(tag_t tag, bit [3:0] line, bit header_op);
     int index;
     index = 0;
     while (index < pending_writes[CHANNEL].size()) begin
       write_t write;
+      bit     slot_owed;
       write = pending_writes[CHANNEL][index];
       if (write.header_issued) begin
         index++;
         continue;
       end
-      if (write.tag == tag && (header_op || write.line == line)) return index;
+      slot_owed = header_op && write.optional && !write.slot_done && write.format != FMT_ZERO;
+      if (write.tag == tag && (header_op || write.line == line) && !slot_owed) return index;
       if (!write.optional) return -1;
       pending_writes[CHANNEL].delete(index);
     end

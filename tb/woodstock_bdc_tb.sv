@@ -1014,6 +1014,7 @@ module woodstock_bdc_tb;
   endtask
 
   task automatic test_resets();
+    string       resets_case;
     tag_t        tags[$];
     tag_t        spare[4];
     int unsigned serial;
@@ -1024,6 +1025,12 @@ module woodstock_bdc_tb;
     print_image();
     random_schedulers();
     fill_groups(tags);
+
+    // +case=behind_writes runs the directed resets behind a write alone
+    if ($value$plusargs("case=%s", resets_case) && resets_case == "behind_writes") begin
+      resets_behind_writes(tags);
+      finish_run();
+    end
 
     // each reset alone in mid-traffic, then all together, at minimum length
     for (int kind = 0; kind < 4; kind++) begin
@@ -1135,10 +1142,77 @@ module woodstock_bdc_tb;
       settle("UPDATE in flight at m_rst_n", 1'b0);
     end
 
+    resets_behind_writes(tags);
+
     fill_groups(tags);
     random_schedulers();
     background(tags, 400);
     finish_run();
+  endtask
+
+  // ---------------------------------------------------------------- resets behind a write's beats
+  // A reset asserted just after the Nth fclk edge that follows a write's
+  // accept, for N = 2 to 6, at both channel clock rates, so that it falls
+  // before the write's first command beat, between its two beats, and
+  // after both. The first request once l2_req_ready rises is a write to
+  // another line of the same group, in the cycle in which ready rises. The
+  // write misses, since either reset invalidates the group, so its FETCH
+  // and then its WRITE are the channel's first records after the reset,
+  // and a half entry left by the interrupted write must not join them. The
+  // write's ACK, a read of its line and the memory check at the end show
+  // that it was executed whole. The interrupted write is never ZERO, so
+  // that its header, if it still reaches memory, follows its slot and
+  // cannot be taken for the new write's.
+  bit          ready_watch;
+  longint      ready_rise_cycle;
+
+  always @(posedge fclk) begin
+    if (ready_watch && l2_req_ready === 1'b1) begin
+      ready_rise_cycle <= fclk_cycle;
+      ready_watch      <= 1'b0;
+    end
+  end
+
+  task automatic resets_behind_writes(tag_t tags[$]);
+    for (int slow = 0; slow < 2; slow++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int offset = 2; offset <= 6; offset++) begin
+          tag_t        tag;
+          int          line;
+          int          next_line;
+          int unsigned cut;
+          int unsigned first;
+          int unsigned probe;
+          string       what;
+          what = $sformatf("%s %0d edges after a write's accept at %s", kind == 0 ? "f_rst_n" : "m_rst_n", offset,
+                           slow ? "mclk_lo" : "mclk_hi");
+          for (int c = 0; c < 4; c++) set_scheduler(c, 100, 1, 6, 100);
+          if (slow && !rate_lo) rate_switch(1'b1);
+          tag       = tags[rnd(tags.size())];
+          line      = rnd(16);
+          next_line = (line + 1 + rnd(15)) % 16;
+          fill_groups('{tag});
+          cut = push_write(line_addr(tag, line), make_data(tag, rnd(2)), '1);
+          wait_accepted(cut);
+          while (fclk_cycle < accepted_cycle[cut] + offset) @(negedge fclk);
+          if (kind == 0) pulse_resets(1'b1, 1'b0, 1'b0, f_min_ns(), 0.0, 0.0);
+          else           pulse_resets(1'b0, 1'b1, 1'b0, 0.0, m_min_ns(), 0.0);
+          ready_watch = 1'b1;
+          first = random_write(tag, next_line, 1'b0);
+          expect_ready_after_reset(what);
+          wait_accepted(first);
+          if (accepted_cycle[first] != ready_rise_cycle)
+            fail($sformatf("%s: the first write was accepted at cycle %0d, not at cycle %0d where l2_req_ready rose",
+                           what, accepted_cycle[first], ready_rise_cycle));
+          settle(what, kind == 0);
+          expect_last(first, ST_ACK, {what, ", first write after the reset"});
+          probe = push_read(line_addr(tag, next_line));
+          drain(what);
+          expect_last(probe, ST_HIT, {what, ", read of the first write's line"});
+        end
+      end
+    end
+    if (rate_lo) rate_switch(1'b0);
   endtask
 
   // Waits until the channel has written every pending header beat
@@ -1766,6 +1840,7 @@ module woodstock_bdc_tb;
   initial begin
     init_state();
     bubble_watch  = 1'b0;
+    ready_watch   = 1'b0;
     ready_was_low = 1'b0;
     bubbles_seen  = 0;
     scan_mode     = 1'b0;

@@ -175,3 +175,63 @@ bench-fault-%:
 	echo "$@: $$(grep -v '^#' $$case/plusargs.txt) on $$copy: $$last"; \
 	grep -m 5 "^ERROR" $$dir/run.log || true; \
 	$(call own_expect,$$case,$$dir/run.log,$$status)
+
+# ---------------------------------------------------------------- four-state runs
+# The bench's command entry case in four states, in which no X may reach an
+# L2 or DFI output. The run takes the command FIFO from a copy whose high
+# words start unknown and stay so until a WRITE's second beat writes them
+# (tests/cases/four_state). The fault case also lets the re-encoder merge
+# the data field of every record, so that a WRITEBACK takes the unknown
+# high half of an entry that no WRITE has written.
+BENCH_FOUR_TEST  ?= entries
+BENCH_FOUR_SEEDS ?= 1 2 3
+BENCH_FOUR_DIR   := $(BENCH_OUT)/four_state
+BENCH_FOUR_START := $(OWN_CASES)/four_state/bdc_cmd_fifo.sed
+BENCH_FOUR_FIFO  := rtl/bdc_cmd_fifo.sv
+BENCH_FOUR_UNSET := $(BENCH_FOUR_DIR)/bdc_cmd_fifo.sv
+BENCH_FOUR_RTL   := $(patsubst $(BENCH_FOUR_FIFO),$(BENCH_FOUR_UNSET),$(BENCH_RTL))
+BENCH_FOUR_CASE  := $(OWN_CASES)/high_half
+BENCH_FOUR_SED   := $(wildcard $(BENCH_FOUR_CASE)/*.sed)
+BENCH_FOUR_FILE  := rtl/$(basename $(notdir $(BENCH_FOUR_SED))).sv
+BENCH_FOUR_COPY  := $(BENCH_FOUR_DIR)/fault/$(notdir $(BENCH_FOUR_FILE))
+
+# $(call bench_four,DIR,DESIGN_FILES,SEEDS) runs each seed into DIR and
+# fails unless every run exits 0 and ends in BENCH PASS. It is one shell
+# command.
+define bench_four
+for file in $(2) $(BENCH_FILES) $(BENCH_CELLS); do \
+	  [ -f "$$file" ] || { echo "$@: $$file is missing, so the run cannot start"; exit 1; }; \
+	done; \
+	failed=0; \
+	for seed in $(3); do \
+	  log=$(1)/$(BENCH_FOUR_TEST)_seed$$seed.log; \
+	  status=0; \
+	  $(SIM_FOURSTATE) $$log woodstock_bdc_tb $$seed $(BENCH_CELLS) $(2) $(BENCH_FILES) \
+	    +test=$(BENCH_FOUR_TEST) +seed=$$seed +period_ns=1.0 || status=$$?; \
+	  last=$$(grep -v '^[[:space:]]*$$' $$log | grep -v '^poppy:' | tail -n 1); \
+	  echo "$(BENCH_FOUR_TEST) seed $$seed in four states: $$last (exit $$status, $$log)"; \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then grep -E "^ERROR" $$log | head -5; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: bench-four-state bench-four-state-fault bench-four-state-start
+
+bench-four-state-start:
+	$(call own_need,$(BENCH_FOUR_FIFO) $(BENCH_FOUR_START))
+	@mkdir -p $(BENCH_FOUR_DIR)
+	sed -f $(BENCH_FOUR_START) $(BENCH_FOUR_FIFO) > $(BENCH_FOUR_UNSET)
+	@if cmp -s $(BENCH_FOUR_FIFO) $(BENCH_FOUR_UNSET); then echo "$@: $(BENCH_FOUR_START) changed nothing"; exit 1; fi
+
+bench-four-state: bench-four-state-start
+	@$(call bench_four,$(BENCH_FOUR_DIR),$(BENCH_FOUR_RTL),$(BENCH_FOUR_SEEDS))
+
+bench-four-state-fault: bench-four-state-start
+	$(call own_need,$(BENCH_FOUR_FILE) $(BENCH_FOUR_CASE)/expected.txt)
+	@mkdir -p $(dir $(BENCH_FOUR_COPY))
+	sed -f $(BENCH_FOUR_SED) $(BENCH_FOUR_FILE) > $(BENCH_FOUR_COPY)
+	@if cmp -s $(BENCH_FOUR_FILE) $(BENCH_FOUR_COPY); then echo "$@: $(BENCH_FOUR_SED) changed nothing"; exit 1; fi
+	@status=0; ( $(call bench_four,$(BENCH_FOUR_DIR)/fault,$(patsubst $(BENCH_FOUR_FILE),$(BENCH_FOUR_COPY),$(BENCH_FOUR_RTL)),1) ) \
+	  > $(BENCH_FOUR_DIR)/fault/run.log 2>&1 || status=$$?; \
+	cat $(BENCH_FOUR_DIR)/fault/run.log; cat $(BENCH_FOUR_DIR)/fault/*_seed*.log >> $(BENCH_FOUR_DIR)/fault/run.log; \
+	$(call own_expect,$(BENCH_FOUR_CASE),$(BENCH_FOUR_DIR)/fault/run.log,$$status)

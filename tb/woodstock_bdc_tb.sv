@@ -337,6 +337,42 @@ module woodstock_bdc_tb;
     end
   end
 
+  // ---------------------------------------------------------------- unknown outputs
+  // In a four-state run, no output of the L2 and DFI ports may be X or Z
+  // once the resets have acted. Each output is reported once.
+  bit xwatch;
+  bit xreported [string];
+
+  function automatic void x_output(bit unknown, string name);
+    if (unknown && !xreported.exists(name)) begin
+      xreported[name] = 1'b1;
+      fail($sformatf("%s is unknown", name));
+    end
+  endfunction
+
+  always @(negedge fclk) begin
+    if (xwatch && f_rst_n && m_rst_n) begin
+      x_output($isunknown(l2_req_ready), "l2_req_ready");
+      x_output($isunknown(l2_rsp_valid), "l2_rsp_valid");
+      x_output($isunknown(l2_rsp_status), "l2_rsp_status");
+      x_output($isunknown(l2_rsp_id), "l2_rsp_id");
+      x_output($isunknown(l2_rsp_data), "l2_rsp_data");
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_xwatch
+    always @(negedge sched_clk) begin
+      if (xwatch && f_rst_n && m_rst_n) begin
+        x_output($isunknown(dfi_cmd_valid[c]), $sformatf("dfi%0d_cmd_valid", c));
+        x_output($isunknown(dfi_cmd_op[c]), $sformatf("dfi%0d_cmd_op", c));
+        x_output($isunknown(dfi_cmd_addr[c]), $sformatf("dfi%0d_cmd_addr", c));
+        x_output($isunknown(dfi_wrdata_en[c]), $sformatf("dfi%0d_wrdata_en", c));
+        x_output($isunknown(dfi_wrdata[c]), $sformatf("dfi%0d_wrdata", c));
+        x_output($isunknown(dfi_wrdata_mask[c]), $sformatf("dfi%0d_wrdata_mask", c));
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- helpers
   task automatic fcycles(int count);
     repeat (count) @(negedge fclk);
@@ -1770,6 +1806,39 @@ module woodstock_bdc_tb;
     return 1'b1;
   endfunction
 
+  // ---------------------------------------------------------------- command entries from reset
+  // Meant for a four-state run, in which the command FIFO's entries start
+  // unknown. The first record of each channel after reset is a FETCH, the
+  // next an overflowing WRITE, and the split's first WRITEBACK records
+  // then fill the two entries that no WRITE has written, whose high halves
+  // are still unknown. No unit may read those bits, so no X may reach an
+  // output, and the split's lines must reach memory intact.
+  task automatic test_entries();
+    tag_t        tags[$];
+    tag_t        later[$];
+    int unsigned serials[$];
+
+    for (int c = 0; c < 4; c++) tags.push_back(add_group(c, 0));
+    for (int c = 0; c < 4; c++) later.push_back(add_group(c, 0));
+    print_image();
+    xwatch = 1'b1;
+
+    foreach (tags[g]) serials.push_back(push_read(line_addr(tags[g], rnd(16))));
+    drain("first fetch on each channel");
+    foreach (serials[g]) expect_first(serials[g], ST_MISS, $sformatf("first read on channel %0d", g));
+    serials.delete();
+    foreach (tags[g]) serials.push_back(random_write(tags[g], rnd(16), 1'b1));
+    drain("split on each channel");
+    foreach (serials[g]) expect_first(serials[g], ST_ACK, $sformatf("overflowing write on channel %0d", g));
+    serials.delete();
+    foreach (tags[g]) serials.push_back(push_read(line_addr(tags[g], rnd(16))));
+    fetch_groups(later);
+    for (int n = 0; n < 40; n++) void'(random_write(later[n % 4], (n / 4) % 16, 1'b0));
+    drain("writes after the splits");
+    foreach (serials[g]) expect_last(serials[g], ST_BYPASS, $sformatf("split group on channel %0d", g));
+    finish_run();
+  endtask
+
   // ---------------------------------------------------------------- scan mode
   // With scan_mode high and scan_en low, every clock root takes scan_clk
   // while fclk and both channel clocks keep running at their pins. The
@@ -1840,6 +1909,7 @@ module woodstock_bdc_tb;
   initial begin
     init_state();
     bubble_watch  = 1'b0;
+    xwatch        = 1'b0;
     ready_watch   = 1'b0;
     ready_was_low = 1'b0;
     bubbles_seen  = 0;
@@ -1888,6 +1958,7 @@ module woodstock_bdc_tb;
       "victims":   test_victims();
       "order":     test_split_order();
       "scan":      test_scan();
+      "entries":   test_entries();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         abort();

@@ -1064,7 +1064,7 @@ module woodstock_bdc_tb;
 
     // +case=behind_writes runs the directed resets behind a write alone
     if ($value$plusargs("case=%s", resets_case) && resets_case == "behind_writes") begin
-      resets_behind_writes(tags);
+      resets_behind_writes();
       finish_run();
     end
 
@@ -1178,7 +1178,7 @@ module woodstock_bdc_tb;
       settle("UPDATE in flight at m_rst_n", 1'b0);
     end
 
-    resets_behind_writes(tags);
+    resets_behind_writes();
 
     fill_groups(tags);
     random_schedulers();
@@ -1209,7 +1209,12 @@ module woodstock_bdc_tb;
     end
   end
 
-  task automatic resets_behind_writes(tag_t tags[$]);
+  // Groups of their own, which only full-mask writes that fit their base
+  // reach, so that none is split by an earlier case
+  task automatic resets_behind_writes();
+    tag_t tags[$];
+    for (int c = 0; c < 4; c++) tags.push_back(add_group(c, 0));
+    print_image_of(tags);
     for (int slow = 0; slow < 2; slow++) begin
       for (int kind = 0; kind < 2; kind++) begin
         for (int offset = 2; offset <= 6; offset++) begin

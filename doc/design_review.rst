@@ -413,9 +413,13 @@ row names what is still missing.
      - Bench case: a split on one channel while the L2 offers ACKed writes to
        the other three every cycle, at both accept parities; pipeline model
        (row 34)
-     - open: the fix is in the RTL, every bench run passes, and the pipeline
-       model's fault with the claim not held reports the engine waiting
-       past its bound (row 34); the directed bench case is not yet written
+     - closed: the splits run (``make bench-quick BENCH_TEST=splits
+       BENCH_SEED=3``, and seeds 11 and 12 alike) starts the write stream
+       at four successive cycles after the split's write, and each split
+       ends in 370 or 387 cycles against the bound of 393 derived in the
+       bench. With the held claim taken out of a copy of the port
+       (``make bench-fault-split_claim``), the splits at the two offsets
+       whose accepts meet the claims do not end
    * - 34
      - The pipeline model gives a claimed bubble to its owner and has no write
        bubble and no rule that keeps the engine out of the slot behind a WRITE
@@ -447,7 +451,13 @@ row names what is still missing.
        spread over four channels, at both clock rates, against a figure derived
        from the credit round trip (5.3).
      - Bench write phase with both figures
-     - open: the handshake figure reads 500 (workload run); the ACK figure is not yet in the bench
+     - closed: the workload run (``make bench-quick BENCH_TEST=workload
+       BENCH_SEED=1``, also seeds 21 and 22) reads
+       ``write_accepts_per_1000_cycles`` 500 and
+       ``write_acks_per_1000_cycles_hi`` and ``_lo`` 500 each, against the
+       floor of 500 derived in 5.3 from the credit round trip. With one
+       credit a channel (``make bench-fault-write_credits``) the ACK
+       figures fall to 196 and 160 and the run fails
    * - 37
      - The partition took beats for one or two edges after a raw reset was
        asserted, because only the top's registered ``channel_up`` closed the
@@ -472,9 +482,16 @@ row names what is still missing.
        each followed by a write in the first cycle after ``l2_req_ready``
        rises; the rate-switch probe, which rebuilds every record from its beats
        and compares it with the FIFO head
-     - open: the message model's beat checks hold and their three faults
+     - closed: the message model's beat checks hold and their three faults
        fail (model README); the rate-switch probe rebuilds every record from
-       its beats; the directed resets in the bench are not yet written
+       its beats. The resets run (``make bench-quick BENCH_TEST=resets
+       BENCH_SEED=4``, also seeds 31 to 38) asserts ``f_rst_n`` and
+       ``m_rst_n`` 2 to 6 edges after a write's accept at both rates, and
+       the write in the cycle in which ready rises is ACKed and read back
+       intact. A copy whose second-beat flag survives the reset, without the
+       partition's assertion (``make bench-fault-second_beat``), completes
+       the half entry with the first FETCH after an ``f_rst_n`` 4 edges
+       after the accept, and the run fails on the WRITE_LINE that follows
    * - 39
      - The bus was driven through a 2:1 mux whose select fanned out to 454 bits
        ahead of a 310 um route, a path the port budgets were not derived for.
@@ -531,7 +548,12 @@ row names what is still missing.
        7.1; 7.2).
      - Four-state simulation with a FETCH and a WRITEBACK into an entry that no
        WRITE has written
-     - open: no such four-state case yet
+     - closed: ``make bench-four-state`` runs the bench's entries case in
+       four states (seeds 1 to 3), with the entries' high halves unknown
+       from reset, and no L2 or DFI output is X. A re-encoder that merges
+       every record's data (``make bench-four-state-fault``) puts X on
+       ``dfi0_wrdata``. The case is not a sign-off run, since the sign-off
+       bench runs in two states
    * - 45
      - The RTL of the change was committed while this review was under way and
        before the protocol models covered the new stall.
@@ -539,5 +561,5 @@ row names what is still missing.
      - Rows 33, 37 and 39 changed the RTL after the review; the model follows
        in row 34.
      - Rows 33 to 44
-     - open while rows 33, 36, 38 and 44 are open; row 34 (the model)
-       is closed
+     - closed: rows 33, 36, 38 and 44 are closed by their bench runs and
+       row 34 by the model; row 43 (integration notes) stays open by itself

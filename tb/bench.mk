@@ -208,7 +208,7 @@ for file in $(2) $(BENCH_FILES) $(BENCH_CELLS); do \
 	  status=0; \
 	  $(SIM_FOURSTATE) $$log woodstock_bdc_tb $$seed $(BENCH_CELLS) $(2) $(BENCH_FILES) \
 	    +test=$(BENCH_FOUR_TEST) +seed=$$seed +period_ns=1.0 || status=$$?; \
-	  last=$$(grep -v '^[[:space:]]*$$' $$log | grep -v '^poppy:' | tail -n 1); \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
 	  echo "$(BENCH_FOUR_TEST) seed $$seed in four states: $$last (exit $$status, $$log)"; \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then grep -E "^ERROR" $$log | head -5; failed=1; fi; \
 	done; \

@@ -143,3 +143,95 @@ bench-random-start-fault: $(OWN_CELLS)
 	  > $(BENCH_RANDOM_DIR)/fault/run.log 2>&1 || status=$$?; \
 	cat $(BENCH_RANDOM_DIR)/fault/run.log; cat $(BENCH_RANDOM_DIR)/fault/*_draw*.log >> $(BENCH_RANDOM_DIR)/fault/run.log; \
 	$(call own_expect,$(BENCH_RANDOM_CASE),$(BENCH_RANDOM_DIR)/fault/run.log,$$status)
+
+# ---------------------------------------------------------------- bench checks, bad inputs
+# Each case in tests/cases/NAME holds a sed script for one RTL file, the
+# plusargs of the bench run that must catch it, and the lines that the run
+# must print. The bench is built on the edited copy in the build folder,
+# and the target passes only when that run fails with those lines.
+BENCH_FAULT_CASES := split_claim write_credits second_beat
+BENCH_FAULT_DIR   := $(BENCH_OUT)/faults
+
+.PHONY: bench-faults
+bench-faults: $(addprefix bench-fault-,$(BENCH_FAULT_CASES))
+
+bench-fault-%:
+	@case=$(OWN_CASES)/$*; dir=$(BENCH_FAULT_DIR)/$*; \
+	sed_file=$$(ls $$case/*.sed 2>/dev/null | head -n 1); \
+	[ -n "$$sed_file" ] || { echo "$@: $$case holds no sed script, so the check cannot run"; exit 1; }; \
+	file=rtl/$$(basename $$sed_file .sed).sv; copy=$$dir/$$(basename $$file); \
+	for need in $$file $$case/expected.txt $$case/plusargs.txt; do \
+	  [ -f $$need ] || { echo "$@: $$need is missing, so the check cannot run"; exit 1; }; \
+	done; \
+	mkdir -p $$dir; \
+	sed -f $$sed_file $$file > $$copy; \
+	if cmp -s $$file $$copy; then echo "$@: $$sed_file changed nothing"; exit 1; fi; \
+	rtl=$$(echo " $(BENCH_RTL) " | sed "s# $$file # $$copy #"); \
+	$(VERILATOR) $(BENCH_VFLAGS) --cc --main --exe --top-module woodstock_bdc_tb -o bench \
+	  --Mdir $$dir/obj $(BENCH_CELLS) $$rtl $(BENCH_FILES) > $$dir/verilate.log 2>&1; \
+	$(MAKE) -s -C $$dir/obj -f Vwoodstock_bdc_tb.mk -j $(BENCH_JOBS) > $$dir/make.log 2>&1; \
+	$$dir/obj/bench $$(grep -v '^#' $$case/plusargs.txt) +period_ns=1.0 > $$dir/run.log 2>&1 || true; \
+	last=$$(grep -v '^- ' $$dir/run.log | tail -n 1); status=1; [ "$$last" != "BENCH PASS" ] || status=0; \
+	echo "$@: $$(grep -v '^#' $$case/plusargs.txt) on $$copy: $$last"; \
+	grep -m 5 "^ERROR" $$dir/run.log || true; \
+	$(call own_expect,$$case,$$dir/run.log,$$status)
+
+# ---------------------------------------------------------------- four-state runs
+# The bench's command entry case in four states, in which no X may reach an
+# L2 or DFI output. The run takes the command FIFO from a copy whose high
+# words start unknown and stay so until a WRITE's second beat writes them
+# (tests/cases/four_state). The fault case also lets the re-encoder merge
+# the data field of every record, so that a WRITEBACK takes the unknown
+# high half of an entry that no WRITE has written.
+BENCH_FOUR_TEST  ?= entries
+BENCH_FOUR_SEEDS ?= 1 2 3
+BENCH_FOUR_DIR   := $(BENCH_OUT)/four_state
+BENCH_FOUR_START := $(OWN_CASES)/four_state/bdc_cmd_fifo.sed
+BENCH_FOUR_FIFO  := rtl/bdc_cmd_fifo.sv
+BENCH_FOUR_UNSET := $(BENCH_FOUR_DIR)/bdc_cmd_fifo.sv
+BENCH_FOUR_RTL   := $(patsubst $(BENCH_FOUR_FIFO),$(BENCH_FOUR_UNSET),$(BENCH_RTL))
+BENCH_FOUR_CASE  := $(OWN_CASES)/high_half
+BENCH_FOUR_SED   := $(wildcard $(BENCH_FOUR_CASE)/*.sed)
+BENCH_FOUR_FILE  := rtl/$(basename $(notdir $(BENCH_FOUR_SED))).sv
+BENCH_FOUR_COPY  := $(BENCH_FOUR_DIR)/fault/$(notdir $(BENCH_FOUR_FILE))
+
+# $(call bench_four,DIR,DESIGN_FILES,SEEDS) runs each seed into DIR and
+# fails unless every run exits 0 and ends in BENCH PASS. It is one shell
+# command.
+define bench_four
+for file in $(2) $(BENCH_FILES) $(BENCH_CELLS); do \
+	  [ -f "$$file" ] || { echo "$@: $$file is missing, so the run cannot start"; exit 1; }; \
+	done; \
+	failed=0; \
+	for seed in $(3); do \
+	  log=$(1)/$(BENCH_FOUR_TEST)_seed$$seed.log; \
+	  status=0; \
+	  $(SIM_FOURSTATE) $$log woodstock_bdc_tb $$seed $(BENCH_CELLS) $(2) $(BENCH_FILES) \
+	    +test=$(BENCH_FOUR_TEST) +seed=$$seed +period_ns=1.0 || status=$$?; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  echo "$(BENCH_FOUR_TEST) seed $$seed in four states: $$last (exit $$status, $$log)"; \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then grep -E "^ERROR" $$log | head -5; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: bench-four-state bench-four-state-fault bench-four-state-start
+
+bench-four-state-start:
+	$(call own_need,$(BENCH_FOUR_FIFO) $(BENCH_FOUR_START))
+	@mkdir -p $(BENCH_FOUR_DIR)
+	sed -f $(BENCH_FOUR_START) $(BENCH_FOUR_FIFO) > $(BENCH_FOUR_UNSET)
+	@if cmp -s $(BENCH_FOUR_FIFO) $(BENCH_FOUR_UNSET); then echo "$@: $(BENCH_FOUR_START) changed nothing"; exit 1; fi
+
+bench-four-state: bench-four-state-start
+	@$(call bench_four,$(BENCH_FOUR_DIR),$(BENCH_FOUR_RTL),$(BENCH_FOUR_SEEDS))
+
+bench-four-state-fault: bench-four-state-start
+	$(call own_need,$(BENCH_FOUR_FILE) $(BENCH_FOUR_CASE)/expected.txt)
+	@mkdir -p $(dir $(BENCH_FOUR_COPY))
+	sed -f $(BENCH_FOUR_SED) $(BENCH_FOUR_FILE) > $(BENCH_FOUR_COPY)
+	@if cmp -s $(BENCH_FOUR_FILE) $(BENCH_FOUR_COPY); then echo "$@: $(BENCH_FOUR_SED) changed nothing"; exit 1; fi
+	@status=0; ( $(call bench_four,$(BENCH_FOUR_DIR)/fault,$(patsubst $(BENCH_FOUR_FILE),$(BENCH_FOUR_COPY),$(BENCH_FOUR_RTL)),1) ) \
+	  > $(BENCH_FOUR_DIR)/fault/run.log 2>&1 || status=$$?; \
+	cat $(BENCH_FOUR_DIR)/fault/run.log; cat $(BENCH_FOUR_DIR)/fault/*_seed*.log >> $(BENCH_FOUR_DIR)/fault/run.log; \
+	$(call own_expect,$(BENCH_FOUR_CASE),$(BENCH_FOUR_DIR)/fault/run.log,$$status)

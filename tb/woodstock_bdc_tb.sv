@@ -337,6 +337,42 @@ module woodstock_bdc_tb;
     end
   end
 
+  // ---------------------------------------------------------------- unknown outputs
+  // In a four-state run, no output of the L2 and DFI ports may be X or Z
+  // once the resets have acted. Each output is reported once.
+  bit xwatch;
+  bit xreported [string];
+
+  function automatic void x_output(bit unknown, string name);
+    if (unknown && !xreported.exists(name)) begin
+      xreported[name] = 1'b1;
+      fail($sformatf("%s is unknown", name));
+    end
+  endfunction
+
+  always @(negedge fclk) begin
+    if (xwatch && f_rst_n && m_rst_n) begin
+      x_output($isunknown(l2_req_ready), "l2_req_ready");
+      x_output($isunknown(l2_rsp_valid), "l2_rsp_valid");
+      x_output($isunknown(l2_rsp_status), "l2_rsp_status");
+      x_output($isunknown(l2_rsp_id), "l2_rsp_id");
+      x_output($isunknown(l2_rsp_data), "l2_rsp_data");
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_xwatch
+    always @(negedge sched_clk) begin
+      if (xwatch && f_rst_n && m_rst_n) begin
+        x_output($isunknown(dfi_cmd_valid[c]), $sformatf("dfi%0d_cmd_valid", c));
+        x_output($isunknown(dfi_cmd_op[c]), $sformatf("dfi%0d_cmd_op", c));
+        x_output($isunknown(dfi_cmd_addr[c]), $sformatf("dfi%0d_cmd_addr", c));
+        x_output($isunknown(dfi_wrdata_en[c]), $sformatf("dfi%0d_wrdata_en", c));
+        x_output($isunknown(dfi_wrdata[c]), $sformatf("dfi%0d_wrdata", c));
+        x_output($isunknown(dfi_wrdata_mask[c]), $sformatf("dfi%0d_wrdata_mask", c));
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- helpers
   task automatic fcycles(int count);
     repeat (count) @(negedge fclk);
@@ -676,34 +712,20 @@ module woodstock_bdc_tb;
     $display("FIGURE hit_lines_per_1000_cycles %0d", fewest);
     if (fewest < 1000) fail($sformatf("sustained hits: %0d lines in the worst 1000-cycle window", fewest));
 
-    // write rate: the L2 offers a write in every cycle, and the port rule
-    // leaves one accept in two cycles
+    // write rate at both channel clock rates
     begin
       int most;
-      int saved_gap;
-      saved_gap     = issue_gap_pct;
-      issue_gap_pct = 0;
-      write_cycles.delete();
-      write_phase = 1'b1;
-      for (int n = 0; n < 2400; n++) begin
-        tag_t tag;
-        tag = resident[rnd(resident.size())];
-        void'(random_write(tag, rnd(16), 1'b0));
-        while (op_queue.size() > 48) @(negedge fclk);
-      end
-      while (op_queue.size() > 0) @(negedge fclk);
-      write_phase = 1'b0;
-      issue_gap_pct = saved_gap;
-      most  = 0;
-      index = 0;
-      for (int low = 0; low < write_cycles.size(); low++) begin
-        while (index < write_cycles.size() && write_cycles[index] < write_cycles[low] + 1000) index++;
-        if (index - low > most) most = index - low;
-      end
+      int fewest_acks;
+      write_rate_phase(resident, most, fewest_acks);
       $display("FIGURE write_accepts_per_1000_cycles %0d", most);
-      if (most > 500) fail($sformatf("write rate: %0d writes accepted in a 1000-cycle window, above the port rule's 500", most));
-      if (most < 500) fail($sformatf("write rate: at most %0d writes accepted in a 1000-cycle window, below the port rule's 500", most));
-      drain("write rate");
+      $display("FIGURE write_acks_per_1000_cycles_hi %0d", fewest_acks);
+      check_write_rate("mclk_hi", most, fewest_acks);
+      rate_switch(1'b1);
+      write_rate_phase(resident, most, fewest_acks);
+      $display("FIGURE write_accepts_per_1000_cycles_lo %0d", most);
+      $display("FIGURE write_acks_per_1000_cycles_lo %0d", fewest_acks);
+      check_write_rate("mclk_lo", most, fewest_acks);
+      rate_switch(1'b0);
     end
 
     // full load on all four channels
@@ -721,6 +743,92 @@ module woodstock_bdc_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     quiet_inputs = 1'b0;
     finish_run();
+  endtask
+
+  // ---------------------------------------------------------------- write rate
+  // The L2 offers a write in every cycle, so the port rule of section 5.1
+  // accepts one in two cycles, 500 in any 1,000. The writes go to the four
+  // channels in turn, 125 a channel in 1,000 cycles or one every 8 cycles,
+  // and no line is written again within 384 writes, so none meets a line
+  // still pending.
+  //
+  // ACK floor. A channel ACKs a write only with a free credit, and each of
+  // its four credits comes back one write round trip R after it was taken
+  // (section 5.3), so a channel sustains 4 writes in R cycles and keeps up
+  // with one write in 8 while R is at most 32 fclk cycles. Section 5.3 gives
+  // R as about 16 fclk cycles with both clocks at 1.0 GHz. At mclk_lo only
+  // the channel side of the trip slows, and even a trip spent wholly on
+  // mclk_lo would take 16 x 1.666 = 27 fclk cycles. The re-encoder's limit
+  // of one write in three channel cycles (section 7.1) is 5 fclk cycles at
+  // mclk_lo. The specification states no ACK figure; from these, every
+  // accepted write must be ACKed at both rates, and the floor is the port
+  // rule's 500 ACKs in every 1,000-cycle window of the phase. The
+  // schedulers take every command and beat at once, so that the figure is
+  // the block's and not the memory's.
+  localparam int WRITE_ACK_FLOOR = 500;
+
+  task automatic write_rate_phase(tag_t resident[$], output int most, output int fewest_acks);
+    int     per_channel;
+    int     saved_gap;
+    int     index;
+    int     high;
+    longint stream_end;
+    per_channel = resident.size() / 4;
+    saved_gap   = issue_gap_pct;
+    issue_gap_pct = 0;
+    for (int c = 0; c < 4; c++) set_scheduler(c, 100, 1, 4, 100);
+    write_cycles.delete();
+    ack_cycles.delete();
+    write_phase = 1'b1;
+    ack_phase   = 1'b1;
+    for (int n = 0; n < 2400; n++) begin
+      int channel;
+      int group;
+      int line;
+      channel = n % 4;
+      group   = (n / 4) % per_channel;
+      line    = (n / (4 * per_channel)) % 16;
+      void'(random_write(resident[channel * per_channel + group], line, 1'b0));
+      while (op_queue.size() > 48) @(negedge fclk);
+    end
+    while (op_queue.size() > 0) @(negedge fclk);
+    stream_end    = fclk_cycle;
+    write_phase   = 1'b0;
+    issue_gap_pct = saved_gap;
+    drain("write rate");
+    ack_phase = 1'b0;
+
+    // most accepts in any window
+    most  = 0;
+    index = 0;
+    for (int low = 0; low < write_cycles.size(); low++) begin
+      while (index < write_cycles.size() && write_cycles[index] < write_cycles[low] + 1000) index++;
+      if (index - low > most) most = index - low;
+    end
+
+    // fewest ACKs in any window between the first accept and the stream's end
+    fewest_acks = 0;
+    if (write_cycles.size() > 0 && stream_end - write_cycles[0] >= 1000) begin
+      fewest_acks = 1000;
+      index = 0;
+      high  = 0;
+      for (longint start = write_cycles[0]; start + 999 <= stream_end; start++) begin
+        while (index < ack_cycles.size() && ack_cycles[index] < start) index++;
+        while (high < ack_cycles.size() && ack_cycles[high] <= start + 999) high++;
+        if (high - index < fewest_acks) fewest_acks = high - index;
+      end
+    end else begin
+      fail("write rate: the write stream lasted less than 1000 cycles");
+    end
+  endtask
+
+  task automatic check_write_rate(string clock, int most, int fewest_acks);
+    if (most != 500)
+      fail($sformatf("write rate at %s: at most %0d writes accepted in a 1000-cycle window, not the port rule's 500",
+                     clock, most));
+    if (fewest_acks < WRITE_ACK_FLOOR)
+      fail($sformatf("write rate at %s: %0d ACKs in the worst 1000-cycle window, below the floor of %0d",
+                     clock, fewest_acks, WRITE_ACK_FLOOR));
   endtask
 
   // ---------------------------------------------------------------- random
@@ -842,7 +950,85 @@ module woodstock_bdc_tb;
                             && last_status_time[probes[i]] < stream_end) ended = 1'b1;
     if (!ended) fail("split did not finish under a sustained same-bank hit stream");
     replay_delay_max = 6;
+    split_under_writes();
     finish_run();
+  endtask
+
+  // ---------------------------------------------------------------- split under a write stream
+  // A split on one channel while the L2 offers an ACKed write to one of the
+  // other three channels in every cycle. The port then takes a write every
+  // second cycle, and the slot behind each one carries its second beat, so
+  // no slot is free and the split engine gets each slot only through its
+  // claim. The stream starts at four successive cycles after the split's
+  // write, so that its accepts fall both on the engine's claim pulses and
+  // between them.
+  //
+  // Bound, from the overflowing write's accept to the split flag's
+  // WRITE_HEADER at the scheduler, in fclk cycles:
+  //   write round trip to the SPLIT record (section 5.3)           16
+  //   17 engine slots (16 WRITEBACK, SPLIT_END), each at most:
+  //     reservation 1, wait limit 16, claim 1, held port behind
+  //     an accepted write 1, claimed slot down to S2 2 (5.1, 6)    17 x 21 = 357
+  //   SPLIT_END through the command FIFO and the partition, then
+  //   the parked line and the header at the scheduler, one more
+  //   round trip and two command and beat pairs                    16 + 4
+  // which gives 393 cycles.
+  localparam int SPLIT_WRITE_BOUND = 16 + 17 * 21 + 16 + 4;
+
+  task automatic split_under_writes();
+    for (int offset = 0; offset < 4; offset++) begin
+      int          split_channel;
+      tag_t        splitting;
+      tag_t        writers[$];
+      int unsigned overflow;
+      int unsigned stream[$];
+      longint      accepted;
+      longint      ended;
+      int          sent;
+
+      split_channel = (offset + 1) % 4;
+      splitting     = add_group(split_channel, 0);
+      for (int c = 0; c < 4; c++) begin
+        if (c == split_channel) continue;
+        writers.push_back(add_group(c, 0));
+        writers.push_back(add_group(c, 0));
+      end
+      print_image_of({splitting, writers});
+      fetch_groups({splitting, writers});
+      for (int c = 0; c < 4; c++) set_scheduler(c, 100, 1, 4, 100);
+
+      overflow = random_write(splitting, rnd(16), 1'b1);
+      wait_accepted(overflow);
+      accepted = accepted_cycle[overflow];
+      while (fclk_cycle < accepted + 1 + offset) @(negedge fclk);
+
+      // writes to the other channels in turn, no line again within 96 writes
+      sent  = 0;
+      ended = 0;
+      while (ended == 0 && fclk_cycle < accepted + SPLIT_WRITE_BOUND + 200) begin
+        while (op_queue.size() < 4) begin
+          tag_t tag;
+          tag = writers[sent % writers.size()];
+          stream.push_back(push_write(line_addr(tag, (sent / writers.size()) % 16), make_data(tag, rnd(2)), '1));
+          sent++;
+        end
+        @(negedge fclk);
+        if (first_status.exists(overflow) && split_queue[split_channel].size() == 0) ended = fclk_cycle;
+      end
+      while (op_queue.size() > 0) @(negedge fclk);
+      drain("split under a write stream");
+
+      expect_first(overflow, ST_ACK, "overflowing write under a write stream");
+      if (ended == 0)
+        fail($sformatf("split on channel %0d did not end within %0d cycles under a write stream (offset %0d)",
+                       split_channel, SPLIT_WRITE_BOUND + 200, offset));
+      else if (ended - accepted > SPLIT_WRITE_BOUND)
+        fail($sformatf("split on channel %0d took %0d cycles under a write stream (offset %0d), over the bound of %0d",
+                       split_channel, ended - accepted, offset, SPLIT_WRITE_BOUND));
+      else
+        $display("split under a write stream, offset %0d: %0d cycles, %0d writes offered", offset, ended - accepted, sent);
+      foreach (stream[i]) if (!last_status.exists(stream[i])) fail("write of the stream never answered");
+    end
   endtask
 
   task automatic probe_writes(tag_t tag, string what);
@@ -864,6 +1050,7 @@ module woodstock_bdc_tb;
   endtask
 
   task automatic test_resets();
+    string       resets_case;
     tag_t        tags[$];
     tag_t        spare[4];
     int unsigned serial;
@@ -874,6 +1061,12 @@ module woodstock_bdc_tb;
     print_image();
     random_schedulers();
     fill_groups(tags);
+
+    // +case=behind_writes runs the directed resets behind a write alone
+    if ($value$plusargs("case=%s", resets_case) && resets_case == "behind_writes") begin
+      resets_behind_writes();
+      finish_run();
+    end
 
     // each reset alone in mid-traffic, then all together, at minimum length
     for (int kind = 0; kind < 4; kind++) begin
@@ -985,10 +1178,82 @@ module woodstock_bdc_tb;
       settle("UPDATE in flight at m_rst_n", 1'b0);
     end
 
+    resets_behind_writes();
+
     fill_groups(tags);
     random_schedulers();
     background(tags, 400);
     finish_run();
+  endtask
+
+  // ---------------------------------------------------------------- resets behind a write's beats
+  // A reset asserted just after the Nth fclk edge that follows a write's
+  // accept, for N = 2 to 6, at both channel clock rates, so that it falls
+  // before the write's first command beat, between its two beats, and
+  // after both. The first request once l2_req_ready rises is a write to
+  // another line of the same group, in the cycle in which ready rises. The
+  // write misses, since either reset invalidates the group, so its FETCH
+  // and then its WRITE are the channel's first records after the reset,
+  // and a half entry left by the interrupted write must not join them. The
+  // write's ACK, a read of its line and the memory check at the end show
+  // that it was executed whole. The interrupted write is never ZERO, so
+  // that its header, if it still reaches memory, follows its slot and
+  // cannot be taken for the new write's.
+  bit          ready_watch;
+  longint      ready_rise_cycle;
+
+  always @(posedge fclk) begin
+    if (ready_watch && l2_req_ready === 1'b1) begin
+      ready_rise_cycle <= fclk_cycle;
+      ready_watch      <= 1'b0;
+    end
+  end
+
+  // Groups of their own, which only full-mask writes that fit their base
+  // reach, so that none is split by an earlier case
+  task automatic resets_behind_writes();
+    tag_t tags[$];
+    for (int c = 0; c < 4; c++) tags.push_back(add_group(c, 0));
+    print_image_of(tags);
+    for (int slow = 0; slow < 2; slow++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int offset = 2; offset <= 6; offset++) begin
+          tag_t        tag;
+          int          line;
+          int          next_line;
+          int unsigned cut;
+          int unsigned first;
+          int unsigned probe;
+          string       what;
+          what = $sformatf("%s %0d edges after a write's accept at %s", kind == 0 ? "f_rst_n" : "m_rst_n", offset,
+                           slow ? "mclk_lo" : "mclk_hi");
+          for (int c = 0; c < 4; c++) set_scheduler(c, 100, 1, 6, 100);
+          if (slow && !rate_lo) rate_switch(1'b1);
+          tag       = tags[rnd(tags.size())];
+          line      = rnd(16);
+          next_line = (line + 1 + rnd(15)) % 16;
+          fill_groups('{tag});
+          cut = push_write(line_addr(tag, line), make_data(tag, rnd(2)), '1);
+          wait_accepted(cut);
+          while (fclk_cycle < accepted_cycle[cut] + offset) @(negedge fclk);
+          if (kind == 0) pulse_resets(1'b1, 1'b0, 1'b0, f_min_ns(), 0.0, 0.0);
+          else           pulse_resets(1'b0, 1'b1, 1'b0, 0.0, m_min_ns(), 0.0);
+          ready_watch = 1'b1;
+          first = random_write(tag, next_line, 1'b0);
+          expect_ready_after_reset(what);
+          wait_accepted(first);
+          if (accepted_cycle[first] != ready_rise_cycle)
+            fail($sformatf("%s: the first write was accepted at cycle %0d, not at cycle %0d where l2_req_ready rose",
+                           what, accepted_cycle[first], ready_rise_cycle));
+          settle(what, kind == 0);
+          expect_last(first, ST_ACK, {what, ", first write after the reset"});
+          probe = push_read(line_addr(tag, next_line));
+          drain(what);
+          expect_last(probe, ST_HIT, {what, ", read of the first write's line"});
+        end
+      end
+    end
+    if (rate_lo) rate_switch(1'b0);
   endtask
 
   // Waits until the channel has written every pending header beat
@@ -1546,6 +1811,39 @@ module woodstock_bdc_tb;
     return 1'b1;
   endfunction
 
+  // ---------------------------------------------------------------- command entries from reset
+  // Meant for a four-state run, in which the command FIFO's entries start
+  // unknown. The first record of each channel after reset is a FETCH, the
+  // next an overflowing WRITE, and the split's first WRITEBACK records
+  // then fill the two entries that no WRITE has written, whose high halves
+  // are still unknown. No unit may read those bits, so no X may reach an
+  // output, and the split's lines must reach memory intact.
+  task automatic test_entries();
+    tag_t        tags[$];
+    tag_t        later[$];
+    int unsigned serials[$];
+
+    for (int c = 0; c < 4; c++) tags.push_back(add_group(c, 0));
+    for (int c = 0; c < 4; c++) later.push_back(add_group(c, 0));
+    print_image();
+    xwatch = 1'b1;
+
+    foreach (tags[g]) serials.push_back(push_read(line_addr(tags[g], rnd(16))));
+    drain("first fetch on each channel");
+    foreach (serials[g]) expect_first(serials[g], ST_MISS, $sformatf("first read on channel %0d", g));
+    serials.delete();
+    foreach (tags[g]) serials.push_back(random_write(tags[g], rnd(16), 1'b1));
+    drain("split on each channel");
+    foreach (serials[g]) expect_first(serials[g], ST_ACK, $sformatf("overflowing write on channel %0d", g));
+    serials.delete();
+    foreach (tags[g]) serials.push_back(push_read(line_addr(tags[g], rnd(16))));
+    fetch_groups(later);
+    for (int n = 0; n < 40; n++) void'(random_write(later[n % 4], (n / 4) % 16, 1'b0));
+    drain("writes after the splits");
+    foreach (serials[g]) expect_last(serials[g], ST_BYPASS, $sformatf("split group on channel %0d", g));
+    finish_run();
+  endtask
+
   // ---------------------------------------------------------------- scan mode
   // With scan_mode high and scan_en low, every clock root takes scan_clk
   // while fclk and both channel clocks keep running at their pins. The
@@ -1616,6 +1914,8 @@ module woodstock_bdc_tb;
   initial begin
     init_state();
     bubble_watch  = 1'b0;
+    xwatch        = 1'b0;
+    ready_watch   = 1'b0;
     ready_was_low = 1'b0;
     bubbles_seen  = 0;
     scan_mode     = 1'b0;
@@ -1663,6 +1963,7 @@ module woodstock_bdc_tb;
       "victims":   test_victims();
       "order":     test_split_order();
       "scan":      test_scan();
+      "entries":   test_entries();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         abort();

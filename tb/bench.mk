@@ -121,7 +121,7 @@ for file in $(2) $(BENCH_FILES) $(OWN_SRAM_MODEL); do \
 	  status=0; \
 	  $(SIM_RANDOM_START) $$log woodstock_bdc_tb woodstock_bdc $$draw $(OWN_RTL_CELLS) $(2) $(BENCH_FILES) \
 	    +test=$(BENCH_RANDOM_TEST) +seed=$(BENCH_RANDOM_SEED) +notrace +period_ns=1.0 || status=$$?; \
-	  last=$$(grep -v '^[[:space:]]*$$' $$log | grep -v '^poppy:' | tail -n 1); \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
 	  echo "$(BENCH_RANDOM_TEST) from draw $$draw: $$last (exit $$status, $$log)"; \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then grep -E "ERROR|FAIL" $$log | head -5; failed=1; fi; \
 	done; \

@@ -62,9 +62,10 @@ test: test-python test-function ci-place test-own
 	@echo "make test: every CI step passed"
 
 # ---------------------------------------------------------------- sign-off
-# Every level from its sources to GDS, the project's own checks, then the
-# sign-off command on each level, the partition first, since the top's
-# check of its levels reads the partition's verdict. Each level's verdict
+# Every level from its sources to GDS, then the sign-off command on each
+# level, the partition first, since the top's check of its levels reads the
+# partition's verdict, while the project's own checks run beside them (their
+# log is printed at the end). Each level's verdict
 # is printed; the target fails if any level or own check fails.
 # SIGNOFF_FLAGS passes options to each run, such as --record, which writes
 # the run's figures to the run table.
@@ -73,9 +74,11 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: bdc_channel-layout woodstock_bdc-layout
-	@status=0; \
-	$(MAKE) -k own-checks own-faults || status=1; \
+	@status=0; mkdir -p $(SIGNOFF_OUT); \
+	$(MAKE) -k own-checks own-faults > $(SIGNOFF_OUT)/own_checks.log 2>&1 & own=$$!; \
 	for level in bdc_channel woodstock_bdc; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
+	wait $$own || { status=1; echo "signoff: an own check failed ($(SIGNOFF_OUT)/own_checks.log)"; }; \
+	cat $(SIGNOFF_OUT)/own_checks.log; \
 	exit $$status

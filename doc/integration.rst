@@ -15,12 +15,12 @@ L2 slice. The block contains four copies of the hardened channel partition
 ``bdc_channel`` along its south edge and eight ``fakeram_256x64`` SRAMs in
 the strip above them.
 
-The figures below belong to the layout that ``make signoff`` built from a
-clean checkout of commit 42cb888, with the RTL frozen at commit a9ad731,
-unless a row names another run. Runs are named as in the Record column of
-the Run Table, and ``release_signoff`` is that build. The rebuild of
-``handoff_views``, at four threads, reproduced both of its layouts byte for
-byte. Section 9 lists the figures that the next layout will change.
+The figures below belong to release 1.0: the layout that ``make signoff``
+built from a clean checkout of the release commit, unless a row names
+another run. Runs are named as in the Record column of the Run Table, and
+``release_1_0`` is that build. Earlier builds, such as ``release_signoff``
+(RTL frozen at commit a9ad731) and ``closure_signoff``, are named where a
+figure compares with them.
 
 1. Outline and Placement
 ========================
@@ -30,18 +30,20 @@ The block's outline and the macros inside it are given below.
 =========================  ==============================================  ================
 Item                       Value                                           Run
 =========================  ==============================================  ================
-Die                        413.1 x 204.93 um (84,657 um\ :sup:`2`),         release_signoff
+Die                        413.1 x 205.47 um (84,880 um\ :sup:`2`),         release_1_0
                            origin at the lower left corner
-Aspect ratio               2.0:1 (planned about 3:1)                       release_signoff
-Die area goal              at most 64,120 um\ :sup:`2`, not met            none
-Partitions ``u_ch0`` to    101.628 x 101.52 um each, R0, lower left        release_signoff
+Core                       x = 0 to 413.1 um, y = 0.54 to 204.39 um        release_1_0
+Aspect ratio               2.0:1 (planned about 3:1)                       release_1_0
+Die area goal              at most 64,120 um\ :sup:`2`, not met            release_1_0
+Partitions ``u_ch0`` to    101.628 x 101.52 um each, R0, lower left        release_1_0
 ``u_ch3``                  corners at x = 0, 103.824, 207.648 and
-                           311.472 um, y = 2.16 um
-Channels between           2.196 um, hard placement blockage               release_signoff
+                           311.472 um, y = 2.70 um
+Channels between           2.196 um, hard placement blockage               release_1_0
 partitions
-SRAMs                      16.72 x 42 um each, lower edge at y = 161.76    release_signoff
-                           um; bank 0 from x = 107.27 to 195.75 um,
-                           bank 1 from x = 217.35 to 305.83 um
+SRAMs                      16.72 x 42 um each, lower edge at y =           release_1_0
+                           162.288 um; bank 0 from x = 107.27 to
+                           195.75 um, bank 1 from x = 217.35 to
+                           305.83 um
 =========================  ==============================================  ================
 
 The SRAMs must not be turned by 90 degrees in a FinFET kit, so an instance of
@@ -50,36 +52,35 @@ routes signals on M1 to M7 (M1 for pin access only) and carries its supply
 mesh on M8 and M9. It uses every routing layer of the kit, so no chip-level
 wire may cross it.
 
-The layout's shapes stay within the die on the north, west and east edges.
-On the south edge the first row of cells starts on the die edge, and the
-GDS reaches 23 nm below it: the M5 supply straps by 23 nm, the cells'
-gate-cut shapes by 22 nm, and the rails, M3, M4 and M9 by 9 to 17 nm. Chip
-integration must keep that strip free until the floorplan moves the rows
-(section 10).
+Every shape of the layout lies within the die: the GDS's extent equals the
+DEF's die area at both levels (hand-off check). The core starts two rows
+(0.54 um) above the south edge, so that the bottom row's rails and cells
+and the straps' vias stay inside; with rows on the edge, the GDS of
+``release_signoff`` and ``closure_signoff`` reached 23 nm below it.
 
 2. Pins
 =======
 
 The ports are specified in the Interface Datasheet, section 2. The table
 below gives the edge, count and layers of the 3,648 pins, counted on the
-layout of release_signoff. Positions are pin centres.
+layout of release_1_0. Positions are pin centres.
 
 =====  ==========================================  =====  ===================  ======================================
 Edge   Ports                                       Pins   Layers (pins)        Span
 =====  ==========================================  =====  ===================  ======================================
-North  ``l2_*`` (1,151), ``fclk``, ``f_rst_n``     1,153  M5 (665), M7 (488)   L2 ports at x = 11.63 to 328.21 um;
-                                                                               ``fclk`` (M5) at 206.80 um,
+North  ``l2_*`` (1,151), ``fclk``, ``f_rst_n``     1,153  M5 (657), M7 (496)   L2 ports at x = 11.63 to 351.25 um;
+                                                                               ``fclk`` (M5) at 205.71 um,
                                                                                ``f_rst_n`` (M7) at 204.56 um
-South  ``dfi0_`` to ``dfi3_`` (586 each),          2,347  M3 (1,360),          ``dfin_`` below partition *n*: x =
-       ``mclk_hi``, ``mclk_lo``, ``m_rst_n``              M5 (986), M7 (1)     9.23 to 83.44, 113.05 to 187.26,
-                                                                               216.88 to 291.08, 320.70 to 394.91 um;
+South  ``dfi0_`` to ``dfi3_`` (586 each),          2,347  M5 (2,346), M7 (1)   ``dfin_`` below partition *n*: x =
+       ``mclk_hi``, ``mclk_lo``, ``m_rst_n``                                   10.86 to 90.35, 114.68 to 194.17,
+                                                                               218.51 to 298.00, 322.33 to 401.82 um;
                                                                                the clocks and ``m_rst_n`` at x =
-                                                                               205.45 to 206.89 um
-West   Register port (79), ``cfg_clk``,            124    M4 (73), M6 (51)     y = 103.70 to 203.82 um
+                                                                               205.45 to 207.63 um
+West   Register port (79), ``cfg_clk``,            124    M4 (65), M6 (59)     y = 104.24 to 204.40 um
        ``cfg_rst_n``, ``scan_in`` and
        ``scan_out`` bits 0 to 19, ``scan_clk``,
        ``scan_mode``, ``scan_en``
-East   ``scan_in`` and ``scan_out`` bits 20 to 31  24     M4 (13), M6 (11)     y = 103.70 to 104.98 um
+East   ``scan_in`` and ``scan_out`` bits 20 to 31  24     M4 (13), M6 (11)     y = 104.24 to 105.52 um
 =====  ==========================================  =====  ===================  ======================================
 
 The L2 ports may stand anywhere in x = 11.55 to 401.55 um, which the
@@ -99,9 +100,9 @@ top's power-grid script places and the sign-off's IR-drop check uses.
 Rail  Pad             Centres (um)                                 Bumps  Feed points
 ====  ==============  ===========================================  =====  ==================================
 VDD   16 x 16 um, on  x = 25 + 50\ *i* (*i* = 0 to 7),             32     Three on each M9 VDD strap under
-      M9              y = 14.965 + 50\ *j* (*j* = 0 to 3)                 the pad, 192 in all
+      M9              y = 15.235 + 50\ *j* (*j* = 0 to 3)                 the pad, 192 in all
 VSS   16 x 16 um, on  x = 50 + 50\ *i* (*i* = 0 to 7),             32     Three on each M9 VSS strap under
-      M9              y = 39.965 + 50\ *j* (*j* = 0 to 3)                 the pad, 192 in all
+      M9              y = 40.235 + 50\ *j* (*j* = 0 to 3)                 the pad, 192 in all
 ====  ==============  ===========================================  =====  ==================================
 
 Each VSS bump stands between four VDD bumps, and the rows are centred on the
@@ -113,8 +114,8 @@ Layer  Direction   Width            Place (each rail every pitch)               
 =====  ==========  ===============  ===========================================  =======================
 M9     vertical    1.6 um           VSS at x = 12.5\ *k* um, VDD 6.25 um east    Top, 32 a rail
                                     of each, pitch 12.5 um
-M8     horizontal  1.6 um           VSS at y = 10.8\ *k* um, VDD 5.4 um north     Top, 18 VSS and 19 VDD
-                                    of each, pitch 10.8 um
+M8     horizontal  1.6 um           VDD at y = 5.94 + 10.8\ *k* um, VSS 5.4 um    Top, 19 VDD and 18 VSS
+                                    north of each, pitch 10.8 um
 M5     vertical    0.12 um          Pitch 4.32 um in the top's rows, 2.16 um     Top
                                     over the SRAMs
 M5     vertical    0.12 um          VDD and VSS in pairs, pitch 5.4 um           Partition, its supply

@@ -656,9 +656,11 @@ where the 907-bit command bus to all four partitions and the four 270-bit
 return buses run to about 1,200 pins on each edge, and at the ends of the SRAM
 row. No strip under 100 um routed in the trials of the route trial record. The
 block is therefore built as below, and both the 3:1 outline and the 52% start
-are missed. The partitions stand 2.16 um above the south edge: the rows below
+are missed. The partitions stand 2.70 um above the south edge: the rows below
 them hold a buffer for each DFI port, since every port that switches meets a
-buffer of its own (section 12.3).
+buffer of its own (section 12.3), and the core starts two rows (0.54 um) above
+the edge, so that the bottom row's rails, its cells' shapes and the straps'
+vias stay inside the die.
 
 ====================  ================================================  =======================
 Item                  Derivation                                        Value
@@ -666,9 +668,10 @@ Item                  Derivation                                        Value
 Partition outline     376 rows of 0.27 um, 1,882 sites of 0.054 um       101.628 x 101.52 um
 Channel width         a whole number of sites and of M3 and M5 tracks   2.16 um
 Strip height          from the route trials                             100.17 um
-Port buffer rows      four rows and the 1.08 um that rows keep from     2.16 um
-                      a macro, under the partitions
-Die                   (4 x 101.628 + 3 x 2.196) by (2.16 + 101.52 +     413.1 x 204.93 um
+Port buffer rows      a south margin of 0.54 um, four rows and the      2.70 um
+                      1.08 um that rows keep from a macro, under the
+                      partitions
+Die                   (4 x 101.628 + 3 x 2.196) by (2.70 + 101.52 +     413.1 x 205.47 um
                       100.17 + 1.08 north margin)                       (2.0:1)
 Top utilization       (5,972 + 5,618) / (413.1 x (100.17 + 2.16)        27.0%
                       + 3 x 2.196 x 101.52)

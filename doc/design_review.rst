@@ -24,8 +24,9 @@ called for (12.1, 12.3). Rows 33 to 45 come from a fourth review, of the
 command record in two beats and the L2 port rule that frees the bus for the
 second beat (3.1, 5.1 to 5.3, 7.1, 7.2); the reviewer had no part in the
 change and worked each case cycle by cycle from the requirements and the
-changed sections. Section numbers refer to the Woodstock-BDC
-Specification.
+changed sections. Rows 46 and 47 come from the hand-off check and the
+detailed route of the floorplan change that row 46 called for. Section
+numbers refer to the Woodstock-BDC Specification.
 
 A finding is high when it loses or corrupts data, deadlocks, or cannot be
 built, and medium when it fails a check or a target without losing data.
@@ -539,7 +540,9 @@ row names what is still missing.
      - medium
      - State it as a figure in the integration notes.
      - Integration notes
-     - open: the integration notes are not yet updated
+     - closed: Integration Notes, section 6, gives the rule and its figures
+       (at most 500 writes accepted and 500 ACKed in 1,000 cycles, a request
+       behind a write waits a cycle, at most two low cycles in a row)
    * - 44
      - A one-beat record leaves the entry's high half as an older WRITE left
        it, or unknown, at the read side.
@@ -549,8 +552,11 @@ row names what is still missing.
      - Four-state simulation with a FETCH and a WRITEBACK into an entry that no
        WRITE has written
      - closed: ``make bench-four-state`` runs the bench's entries case in
-       four states (seeds 1 to 3), with the entries' high halves unknown
-       from reset, and no L2 or DFI output is X. A re-encoder that merges
+       four states (seeds 1 to 3) and no L2 or DFI output is X. The RTL
+       loads every FIFO word from the bus during reset, so its high halves
+       are never unknown there; the run therefore takes the command FIFO
+       from a copy whose high words skip that load and stay unknown until a
+       WRITE's second beat writes them (tests/cases/four_state). A re-encoder that merges
        every record's data (``make bench-four-state-fault``) puts X on
        ``dfi0_wrdata``. The case is not a sign-off run, since the sign-off
        bench runs in two states
@@ -561,5 +567,29 @@ row names what is still missing.
      - Rows 33, 37 and 39 changed the RTL after the review; the model follows
        in row 34.
      - Rows 33 to 44
-     - closed: rows 33, 36, 38 and 44 are closed by their bench runs and
-       row 34 by the model; row 43 (integration notes) stays open by itself
+     - closed: rows 33, 36, 38 and 44 are closed by their bench runs,
+       row 34 by the model and row 43 by the integration notes
+   * - 46
+     - The top's GDS reached 23 nm below its die's south edge: the core
+       started on the edge, so the bottom row's M1 and M2 rails, its cells'
+       gate-cut shapes and the M5 straps' vias lay partly outside the die,
+       where a neighbouring block may draw.
+     - medium
+     - The core starts two rows (0.54 um) above the south edge and the
+       partitions 0.54 um higher (2.70 um), so that the rows keep their
+       parity against the M2 tracks (12.1).
+     - Hand-off check of the GDS's extent against the die area
+     - closed: the hand-off check passes, 18 of 18 items, with the top's
+       GDS from (0, 0) to (413.1, 205.47) um, the DEF's die area
+   * - 47
+     - With the partitions moved, the offsets of the M6 tracks that put a
+       track through every partition pin on M5 ran across the end of the
+       pitch (39 to 63 and 0 to 1 nm); the floorplan took the middle of
+       the sorted list, 50 nm, 2 nm off the run's centre, and the router
+       left two end-of-line faults on M6 at a north pin of partition 2.
+     - medium
+     - The floorplan takes the middle of the longest run of offsets that
+       fit, counted round the pitch: 52 nm, the same place against the
+       pins as the 24 nm of the earlier floorplan (12.3).
+     - Detailed route of the top
+     - closed: the top routed with no violation on the new floorplan

@@ -265,6 +265,27 @@ budgets, release_signoff measured a setup slack of +56.7 ps at SS and a hold
 slack of +10.4 ps at FF at the top (sign-off), and +49.4 ps and +8.8 ps in
 flat timing across both levels.
 
+The L2 slice sees one rule at the request port beyond the handshake: a
+WRITE's command record crosses the bus to the partitions in two beats, so
+``l2_req_ready`` is low in the cycle after each accepted write, whatever
+its status (Interface Datasheet, sections 2.1 and 4.3). The figures that
+the slice must allow for follow; the bench measures the first three in
+every workload run.
+
+===========================================  ===============================  ================
+Figure                                       Value                            Run
+===========================================  ===============================  ================
+Writes accepted, any 1,000 ``fclk`` cycles   at most 500 (RETRY and BYPASS    bench, workload
+                                             writes included)
+ACKed writes, fewest over 1,000 cycles,      500 with ``mclk_hi``, 500 with   bench, workload
+writes spread over four channels             ``mclk_lo`` (Specification 5.3)
+Read hits, fewest over 1,000 cycles          1,000 lines (one a cycle)        bench, workload
+A request behind an accepted write           waits one cycle                  bench, every run
+``l2_req_ready`` low in a row outside reset  at most two cycles, only when    bench, every run
+                                             the split engine's claim meets
+                                             an accepted write
+===========================================  ===============================  ================
+
 7. Scan
 =======
 

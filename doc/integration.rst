@@ -132,9 +132,9 @@ block's budget.
 =========  =======  ===================  ================
 Level      Share    Measured             Run
 =========  =======  ===================  ================
-Top        2.5%     2.41% (16.9 mV)      release_signoff
-Partition  0.5%     0.22% (1.5 mV)       release_signoff
-Block      3.0%     2.63% at most
+Top        2.5%     2.39% (16.8 mV)      release_1_0
+Partition  0.5%     0.22% (1.5 mV)       release_1_0
+Block      3.0%     2.61% at most
 =========  =======  ===================  ================
 
 4. Clocks
@@ -159,11 +159,11 @@ parasitics of both levels (flat timing).
 =============================================  ==========  ========  ================
 Figure                                         Measured    Limit     Run
 =============================================  ==========  ========  ================
-``fclk`` insertion, pin to flop, both levels   507.1 ps    600 ps    release_signoff
-Channel clock insertion, pin through the mux   470.3 ps    600 ps    release_signoff
-``fclk`` skew within the top                   45.5 ps     80 ps     release_signoff
-``fclk`` skew across top and partitions        69.6 ps     100 ps    release_signoff
-Skew within the partition (sign-off, SS)       29.9 ps     80 ps     release_signoff
+``fclk`` insertion, pin to flop, both levels   497.6 ps    600 ps    release_1_0
+Channel clock insertion, pin through the mux   447.2 ps    600 ps    release_1_0
+``fclk`` skew within the top                   56.1 ps     80 ps     release_1_0
+``fclk`` skew across top and partitions        56.9 ps     100 ps    release_1_0
+Skew within the partition (sign-off, SS)       28.0 ps     80 ps     release_1_0
 =============================================  ==========  ========  ================
 
 Inside each partition the clocks reach the registers after the mean
@@ -174,9 +174,9 @@ the DFI registers. The hand-off's insertion files carry the same figures.
 ===========  =========  =========  =========  ================
 Clock        SS (ps)    TT (ps)    FF (ps)    Run
 ===========  =========  =========  =========  ================
-``fclk``     267.7      193.7      151.4      release_signoff
-``mclk_hi``  263.6      198.2      161.6      release_signoff
-``mclk_lo``  266.4      200.2      163.1      release_signoff
+``fclk``     263.0      194.3      155.2      release_1_0
+``mclk_hi``  268.9      201.3      163.7      release_1_0
+``mclk_lo``  272.4      203.5      165.4      release_1_0
 ===========  =========  =========  =========  ================
 
 Each partition selects its channel clock with a glitch-free mux of two ICG
@@ -186,7 +186,7 @@ domains, and a side's enable rises only after the other side's has been seen
 low, so no output pulse is shorter than a phase of either source. The
 shortest, 500 ps, was measured in a rate switch with beats in the FIFOs, on
 RTL and on the routed netlists, with no beat lost or repeated
-(release_signoff). All four channels switch together, by this procedure
+(release_1_0). All four channels switch together, by this procedure
 (Interface Datasheet, section 5):
 
 1. The memory controller stops DFI traffic on all four channels and waits
@@ -261,9 +261,10 @@ ps on the DFI ports. The constraints drive every input with
 ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF, and the DFI outputs
 with 10 fF, since they cross the beachfront. A stronger driver or a smaller
 load at the chip leaves more margin. With the timing closed on these
-budgets, release_signoff measured a setup slack of +56.7 ps at SS and a hold
-slack of +10.4 ps at FF at the top (sign-off), and +49.4 ps and +8.8 ps in
-flat timing across both levels.
+budgets, release_1_0 measured a setup slack of +7.9 ps at SS and a hold
+slack of +12.8 ps at FF at the top (sign-off), +12.2 ps and +7.1 ps in the
+partition (sign-off), and +5.6 ps and +11.2 ps in flat timing across both
+levels.
 
 The L2 slice sees one rule at the request port beyond the handshake: a
 WRITE's command record crosses the bus to the partitions in two beats, so
@@ -297,7 +298,7 @@ root of the block takes ``scan_clk``, and ``scan_en`` high shifts. In
 functional operation ``scan_mode`` and ``scan_en`` are tied low and ``scan_in``
 may be left at any constant. The chain lengths are those of the stitched
 hand-off netlist, and a shift through every chain passed on the routed
-netlists of release_signoff.
+netlists of release_1_0.
 
 8. Hand-off Views
 =================
@@ -366,57 +367,50 @@ its DEF or GDS, whose die area section 1 gives, and time it flat from the
 netlists, SPEF and SDC of both levels, as the project's flat timing check
 does.
 
-9. Changes After the Built Views
-================================
+9. Changes from the Earlier Release Run
+=======================================
 
-The figures of sections 1 to 8 are those of release_signoff (RTL frozen at
-commit a9ad731). The build of commit 1b20c16 (closure_signoff) carries the
-changes below; its outline, partition positions and bump sites are those
-of release_signoff, since the top keeps its 100 um strip.
+Chip integration may hold views of release_signoff (RTL frozen at commit
+a9ad731). Release 1.0 differs from it as below; every other figure of
+this document is that of release 1.0.
 
 =============================  ===================================  ==============================
-Item                           closure_signoff                      release_signoff
+Item                           release_1_0                          release_signoff
 =============================  ===================================  ==============================
 ``l2_req_ready`` after a       Low in the cycle after each          Not lowered; writes may
 write                          accepted write, whatever its         follow each other in
                                status (Interface Datasheet 2.1),    consecutive cycles
                                so at most 500 writes in 1,000
                                cycles; a request behind a write
-                               waits a cycle
+                               waits a cycle (section 6)
 Partition ``cmd_data``         454 bits, a WRITE in two beats       907 bits, one beat a record
                                (Interface Datasheet 7.1)
 Partition pins                 1,339, all on M5; command bus on     1,792, on M3 and M5
                                the west part of the north edge
+DFI port pins                  M5 (2,346) and M7 (1)                M3 (1,360), M5 (986), M7 (1)
+Die                            413.1 x 205.47 um; partitions at     413.1 x 204.93 um; partitions
+                               y = 2.70 um; the GDS within the die  at y = 2.16 um; the GDS 23 nm
+                                                                    below the south edge
+Bump rows                      VDD from y = 15.235 um, VSS from     VDD from y = 14.965 um, VSS
+                               y = 40.235 um                        from y = 39.965 um
 Root clock gates               one for each unit in each domain     datapath and channel only
-Idle over full-load power      11.20%                               18.94%
-Partition sign-off             SIGNOFF PASS (--record), setup       SIGNOFF PASS, setup +4.7 ps
-                               +12.2 ps, hold +7.1 ps
+Idle over full-load power      11.34%                               18.94%
 =============================  ===================================  ==============================
-
-The die area goal of 64,120 um\ :sup:`2` (section 1) is not met; the 52%
-outline that would meet it is recorded in the outline trial record and
-does not yet close.
 
 10. Open Items
 ==============
 
-The items below are open. All but the die area stand in the sign-off's
-pending list with these figures. The die area goal was added to the limits
-after the release run, so that run's goals check did not judge it.
+The items below are open. Each stands in the sign-off's pending list with
+this figure.
 
 ========================  ==========================================  ===========================================  ========================
 Item                      Figure                                      Cause                                        Run
 ========================  ==========================================  ===========================================  ========================
-Idle power (func_hi)      18.94% of full load (6.604 of 34.864 mW)    Clock buffers take 4.40 mW of the idle       release_signoff,
-                          against 15%; best trial 16.24% with 2.8     figure; each of three attempts lost setup    idle_power_trial
-                          ps of setup left                            on the return paths
-Top utilization at start  26.9% against 52%                           No strip under 100 um routed: the buses      woodstock_bdc_route_trial
-                                                                      along the partitions' north edges need
-                                                                      more horizontal tracks
-Outline aspect            2.0:1 against about 3:1                     The same strip of 100 um                     release_signoff
-Die area                  84,657 um\ :sup:`2` against at most         The same strip of 100 um; the goal           release_signoff
-                          64,120 um\ :sup:`2`                         followed that run
-GDS beyond the die        The top's GDS reaches 23 nm below its       The DFI port rows start on the die edge,     handoff_views
-                          south edge                                  and their rails and the M5 straps reach
-                                                                      past it
+Die area                  84,880 um\ :sup:`2` against at most         No strip under 100 um closed: the 52%        release_1_0,
+                          64,120 um\ :sup:`2`                         outline routes globally with no edge short   outline trial record
+                                                                      of tracks but misses setup by 84.0 ps on
+                                                                      partition 0's return paths after its
+                                                                      repair passes, and did not route in detail
+Top utilization at start  26.9% against 52%                           The same strip of 100 um                     release_1_0
+Outline aspect            2.0:1 against about 3:1                     The same strip of 100 um                     release_1_0
 ========================  ==========================================  ===========================================  ========================

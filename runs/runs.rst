@@ -56,8 +56,16 @@ woodstock_bdc_outline_trial (25)   woodstock_bdc  global route trial  +79.5     
 woodstock_bdc_outline_trial        woodstock_bdc  global route        -84.0     -1,083     +4.5      0           --      8,462
 closure_signoff (--record)         bdc_channel    SIGNOFF PASS        +12.2     0          +7.1      0           0       --
 closure_signoff (--record)         woodstock_bdc  GDS, sign-off run   +2.4      0          +12.8     0           0       --
+release_1_0 (offset 50 nm)         woodstock_bdc  GDS, route dirty    +0.7      0          +13.0     0           2       --
+release_1_0 (--record)             bdc_channel    SIGNOFF PASS        +12.2     0          +7.1      0           0       --
+release_1_0 (--record)             woodstock_bdc  SIGNOFF OPEN        +7.9      0          +12.8     0           0       --
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
+The release_1_0 rows are ``make signoff`` from a clean checkout of the
+release commit, each level's sign-off with ``--record``, and before it the
+top's first build with the core two rows above the south edge, whose M6
+track offset lay 2 nm off the centre of the offsets that fit (two
+end-of-line faults on M6). The sign-off rows give the sign-off's slack.
 The woodstock_bdc_outline_trial rows are the top on the 52% outline: the
 landed flow (attempt 0) and the adopted floorplan (attempt 25) in the route
 trial, and the flow through the global route and its repair passes by

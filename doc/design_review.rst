@@ -361,8 +361,8 @@ row names what is still missing.
        partition pin with no buffer, and 2,344 nets had no wire and so no
        parasitics, which sign-off fails (electrical, parasitics).
      - high
-     - The partitions stand 2.16 um above the die edge, with rows below
-       them for a buffer at each DFI port; every port gets a buffer, the M5
+     - The partitions stand 2.16 um above the die edge (2.70 um since row
+       46), with rows below them for a buffer at each DFI port; every port gets a buffer, the M5
        straps there stop 1 um short of the partitions and the nets up to the
        partitions keep to M2 to M5 (12.1, 12.3).
      - Sign-off electrical and parasitics at the top

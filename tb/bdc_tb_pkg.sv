@@ -284,7 +284,16 @@ package bdc_tb_pkg;
   int unsigned latency_max [4] = '{8, 8, 8, 8};
   int unsigned wrreq_pct   [4] = '{80, 80, 80, 80};
   bit          hold_ready  [4];
+  bit          hold_wrreq  [4];
+  bit          hold_read   [4];
+  int unsigned split_stop  [4];
   bit          quiet;
+
+  // Values of split_stop: write data requests stop once the split's last
+  // old line is accepted, or once the first beat of that line is requested
+  localparam int STOP_NONE        = 0;
+  localparam int STOP_AT_ACCEPT   = 1;
+  localparam int STOP_AFTER_FIRST = 2;
 
   // Per-channel activity that the drain waits for
   int unsigned sched_busy   [4];
@@ -509,6 +518,9 @@ package bdc_tb_pkg;
       latency_max[c]   = 8;
       wrreq_pct[c]     = 80;
       hold_ready[c]    = 1'b0;
+      hold_wrreq[c]    = 1'b0;
+      hold_read[c]     = 1'b0;
+      split_stop[c]    = STOP_NONE;
       sched_busy[c]    = 0;
       sched_command[c] = 1'b0;
       sched_owed[c]    = 0;

@@ -50,6 +50,7 @@ module bdc_tb_scheduler #(
     slot_t       expected;
     bit   [1:0]  format;
     longint      accepted;
+    bit          last_old;
   } wbeat_t;
 
   beat_t       beats[$];
@@ -143,6 +144,7 @@ module bdc_tb_scheduler #(
     beat.expected = expected;
     beat.format   = format;
     beat.accepted = cycle;
+    beat.last_old = 1'b0;
     wbeats.push_back(beat);
     write_beats_accepted++;
   endfunction
@@ -244,7 +246,9 @@ module bdc_tb_scheduler #(
         int    split_index;
         line_t value;
         bit    known;
-        known = 1'b0;
+        bit    last_old;
+        known    = 1'b0;
+        last_old = 1'b0;
         value = '0;
         split_index = split_head(tag);
         if (split_index < 0) begin
@@ -254,6 +258,7 @@ module bdc_tb_scheduler #(
           split_queue[CHANNEL][0].old_seen[line] = 1'b1;
           value = split_old[{tag, line}];
           known = 1'b1;
+          last_old = split_queue[CHANNEL][0].old_seen == 16'hFFFF;
         end else begin
           int index;
           index = first_split_write(tag);
@@ -270,6 +275,13 @@ module bdc_tb_scheduler #(
         end
         push_wbeat(known ? W_LINE_LOW : W_UNKNOWN, op, tag, line, value[255:0], FMT_ZERO);
         push_wbeat(known ? W_LINE_HIGH : W_UNKNOWN, op, tag, line, value[511:256], FMT_ZERO);
+        if (last_old) begin
+          wbeats[wbeats.size() - 2].last_old = 1'b1;
+          if (split_stop[CHANNEL] == STOP_AT_ACCEPT) begin
+            hold_wrreq[CHANNEL] = 1'b1;
+            split_stop[CHANNEL] = STOP_NONE;
+          end
+        end
       end
       default: fail($sformatf("%s: operation code not in the datasheet", where));
     endcase
@@ -409,7 +421,7 @@ module bdc_tb_scheduler #(
       ready_now = !hold_ready[CHANNEL] && !quiet && chance(ready_pct[CHANNEL]);
       cmd_ready = ready_now;
 
-      if (beats.size() > 0 && beats[0].due <= cycle && write_beats_captured >= beats[0].writes_before) begin
+      if (!hold_read[CHANNEL] && beats.size() > 0 && beats[0].due <= cycle && write_beats_captured >= beats[0].writes_before) begin
         beat_t beat;
         beat = beats.pop_front();
         rddata_valid = 1'b1;
@@ -422,9 +434,15 @@ module bdc_tb_scheduler #(
         if (!quiet_inputs) rddata = noise[255:0];
       end
 
-      req_now = wbeats.size() > 0 && wbeats[0].accepted < cycle && chance(wrreq_pct[CHANNEL]);
+      req_now = !hold_wrreq[CHANNEL] && wbeats.size() > 0 && wbeats[0].accepted < cycle && chance(wrreq_pct[CHANNEL]);
       wrdata_req = req_now;
-      if (req_now) requested.push_back(wbeats.pop_front());
+      if (req_now) begin
+        if (wbeats[0].last_old && split_stop[CHANNEL] == STOP_AFTER_FIRST) begin
+          hold_wrreq[CHANNEL] = 1'b1;
+          split_stop[CHANNEL] = STOP_NONE;
+        end
+        requested.push_back(wbeats.pop_front());
+      end
 
       if (debug_dfi) $display("D %0.3f ch%0d req %0d en %0d hist %0d%0d%0d valid %0d ready %0d rd %0d", $realtime, CHANNEL,
                               req_now, wrdata_en, req_history[2], req_history[1], req_history[0], cmd_valid, ready_now, rddata_valid);

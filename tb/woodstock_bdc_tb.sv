@@ -1717,6 +1717,8 @@ module woodstock_bdc_tb;
       expect_queued("second split after a reset");
     end
     congested_splits();
+    split_behind_held_beats(1);
+    drain_behind_held_returns(2);
     finish_run();
   endtask
 
@@ -1800,6 +1802,218 @@ module woodstock_bdc_tb;
     if (bubbles_seen == 0) fail("no ready bubble while records waited for a bank under the same-bank stream");
     $display("congested splits: %0d ready bubbles", bubbles_seen);
     set_scheduler(0, 90, 1, 8, 80);
+  endtask
+
+  // ---------------------------------------------------------------- split steps that need one resource
+  // Of a split's steps after SPLIT_END, a parked line needs only command and
+  // beat entries, the header needs those and a return entry, and the SPLIT
+  // of a group queued behind needs only a return entry (section 8). Each case
+  // below holds one resource at the scheduler, which may withhold write-data
+  // requests and read beats for any time (Interface Datasheet, section 2.2),
+  // and bounds the steps that do not need it.
+
+  // The SPLIT behind a SPLIT_DONE while the beat queue is full. The first
+  // group has one parked line, and the scheduler stops asking for write data
+  // after the first beat of the split's last old line, so that line's second
+  // beat, the parked line and the header fill the four beat entries.
+  //
+  // Bound, in fclk cycles at mclk_hi, from the first read that finds the
+  // first group BYPASS to the earliest read of the queued group that must
+  // find it SPLITTING:
+  //   the SPLIT needs only a return entry, so it follows SPLIT_DONE
+  //   in the next channel cycle (sections 7.2 and 8)                  1
+  //   the two pointer updates can cross the synchronizer one
+  //   fclk cycle further apart                                        1
+  //   the top applies one such record a cycle (section 6)             1
+  //   a read decided in the cycle of the update sees the old state    1
+  localparam int SPLIT_NEXT_BOUND = 4;
+
+  task automatic split_behind_held_beats(int channel);
+    tag_t        first;
+    tag_t        queued;
+    int          first_line;
+    int          queued_line;
+    int unsigned writes[2];
+    int unsigned first_probes[$];
+    int unsigned queued_probes[$];
+    longint      held_at;
+    longint      bypass_at;
+    longint      splitting_at;
+    int          checked;
+    int          waited;
+    int unsigned probe;
+
+    first  = add_group(channel, 0);
+    queued = add_group(channel, 0);
+    print_image_of({first, queued});
+    fetch_groups({first, queued});
+    set_scheduler(channel, 100, 1, 4, 100);
+
+    first_line          = rnd(16);
+    queued_line         = rnd(16);
+    split_stop[channel] = STOP_AFTER_FIRST;
+    writes[0] = random_write(first, first_line, 1'b1);
+    writes[1] = random_write(queued, queued_line, 1'b1);
+
+    // reads of both groups in turn, away from the written lines, until the
+    // write data has been held for 200 cycles; replays come long after
+    replay_delay_max = 2000;
+    held_at = 0;
+    waited  = 0;
+    while (held_at == 0 || fclk_cycle < held_at + 200) begin
+      if (op_queue.size() < 2) begin
+        first_probes.push_back(push_read(line_addr(first, (first_line + 1 + rnd(15)) % 16)));
+        queued_probes.push_back(push_read(line_addr(queued, (queued_line + 1 + rnd(15)) % 16)));
+      end
+      @(negedge fclk);
+      if (held_at == 0 && hold_wrreq[channel]) held_at = fclk_cycle;
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("channel %0d: the split never reached its last old line", channel));
+        abort();
+      end
+    end
+    while (op_queue.size() > 0) @(negedge fclk);
+    fcycles(20);
+
+    bypass_at = -1;
+    foreach (first_probes[i]) begin
+      probe = first_probes[i];
+      if (first_status.exists(probe) && first_status[probe] == ST_BYPASS
+          && (bypass_at < 0 || accepted_cycle[probe] < bypass_at))
+        bypass_at = accepted_cycle[probe];
+    end
+    checked      = 0;
+    splitting_at = -1;
+    if (bypass_at < 0) begin
+      fail($sformatf("channel %0d: the first group's SPLIT_DONE did not reach the top while write data was held", channel));
+    end else begin
+      foreach (queued_probes[i]) begin
+        probe = queued_probes[i];
+        if (first_status.exists(probe) && first_status[probe] == ST_RETRY && accepted_cycle[probe] >= bypass_at
+            && (splitting_at < 0 || accepted_cycle[probe] < splitting_at))
+          splitting_at = accepted_cycle[probe];
+      end
+      foreach (queued_probes[i]) begin
+        probe = queued_probes[i];
+        if (!first_status.exists(probe) || accepted_cycle[probe] < bypass_at + SPLIT_NEXT_BOUND) continue;
+        checked++;
+        if (first_status[probe] != ST_RETRY) begin
+          fail($sformatf("channel %0d: a read %0d cycles after the first group's SPLIT_DONE found the queued group still VALID while write data was held, over the bound of %0d",
+                         channel, accepted_cycle[probe] - bypass_at, SPLIT_NEXT_BOUND));
+          break;
+        end
+      end
+      if (checked == 0) fail($sformatf("channel %0d: no read of the queued group after the first group's SPLIT_DONE", channel));
+    end
+
+    hold_wrreq[channel] = 1'b0;
+    replay_delay_max    = 6;
+    drain("split behind held write data");
+    foreach (writes[i]) expect_first(writes[i], ST_ACK, $sformatf("split behind held write data, write %0d", i));
+    probe = push_read(line_addr(queued, queued_line));
+    drain("queued group after held write data");
+    expect_last(probe, ST_BYPASS, "queued group after held write data");
+    $display("split behind held write data: queued group SPLITTING %0d cycles after the first group's SPLIT_DONE, %0d reads checked",
+             splitting_at - bypass_at, checked);
+    set_scheduler(channel, 90, 1, 8, 80);
+  endtask
+
+  // Parked lines while a fill holds every return entry. The fill's header
+  // beat waits until the split's last old line is accepted, and the write
+  // data waits from then until the fill has reserved all eight return
+  // entries with its slot reads. Those beats are then held, and the write
+  // data is released: the remaining parked lines need only DFI entries.
+  //
+  // Bound, in fclk cycles at mclk_hi, from the release of the write data to
+  // the scheduler's acceptance of the last parked line:
+  //   four beats queued and four parked lines of two beats pass
+  //   the write-data port, one request a cycle                       12
+  //   a requested beat is sent three cycles later (Interface
+  //   Datasheet, section 2.2), which frees its entry                  3
+  //   the last line's command reaches the port register and is
+  //   accepted                                                        2
+  //   the release at an fclk edge meets the next channel edge,
+  //   and the acceptance is seen at the next fclk edge                2
+  localparam int SPLIT_DRAIN_BOUND = 19;
+
+  task automatic drain_behind_held_returns(int channel);
+    tag_t        splitting;
+    tag_t        filling;
+    int unsigned miss;
+    int unsigned probe;
+    longint      released;
+    longint      done_at;
+    int          waited;
+    bit          parked;
+
+    splitting = add_group(channel, 0);
+    filling   = dense_group(channel);
+    print_image_of({splitting, filling});
+    fetch_groups({splitting});
+    set_scheduler(channel, 100, 1, 4, 100);
+
+    // The miss follows the writes, so that the splitting group, whose lines
+    // are then pending, cannot be the fill's victim. Its FETCH still enters
+    // the command FIFO well ahead of the split's WRITEBACK records.
+    hold_read[channel]  = 1'b1;
+    split_stop[channel] = STOP_AT_ACCEPT;
+    queued_split(splitting);
+    miss   = push_read(line_addr(filling, rnd(16)));
+    waited = 0;
+    while (!hold_wrreq[channel]) begin
+      @(negedge fclk);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("channel %0d: the split never reached its last old line", channel));
+        abort();
+      end
+    end
+    if (!(fill[channel].active && fill[channel].tag == filling)) begin
+      fail($sformatf("channel %0d: the fill's header read came after the split's last old line", channel));
+      abort();
+    end
+
+    // The slot beats cannot come back while write data is held, since they
+    // follow the held write commands in the scheduler's order
+    hold_read[channel] = 1'b0;
+    waited = 0;
+    while ($countones(fill[channel].asked) < 8) begin
+      @(negedge fclk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("channel %0d: the fill did not reserve every return entry", channel));
+        abort();
+      end
+    end
+    hold_read[channel]  = 1'b1;
+    released            = fclk_cycle;
+    hold_wrreq[channel] = 1'b0;
+
+    done_at = 0;
+    while (fclk_cycle < released + 200) begin
+      @(negedge fclk);
+      parked = 1'b0;
+      foreach (split_writes[channel][i]) if (split_writes[channel][i].tag == splitting) parked = 1'b1;
+      if (done_at == 0 && !parked) done_at = fclk_cycle;
+    end
+    hold_read[channel] = 1'b0;
+    drain("parked lines behind held return entries");
+
+    expect_queued("parked lines behind held return entries");
+    expect_last(miss, ST_HIT, "fill that held the return entries");
+    probe = push_read(line_addr(splitting, rnd(16)));
+    drain("split group after held return entries");
+    expect_last(probe, ST_BYPASS, "split group after held return entries");
+    if (done_at == 0)
+      fail($sformatf("channel %0d: parked lines not at the scheduler 200 cycles after write data was released, while a fill held every return entry",
+                     channel));
+    else if (done_at - released > SPLIT_DRAIN_BOUND)
+      fail($sformatf("channel %0d: parked lines at the scheduler %0d cycles after write data was released, over the bound of %0d, while a fill held every return entry",
+                     channel, done_at - released, SPLIT_DRAIN_BOUND));
+    else
+      $display("parked lines behind held return entries: %0d cycles", done_at - released);
+    set_scheduler(channel, 90, 1, 8, 80);
   endtask
 
   // True when every request was last answered with the status by the time

@@ -1717,8 +1717,11 @@ module woodstock_bdc_tb;
       expect_queued("second split after a reset");
     end
     congested_splits();
-    split_behind_held_beats(1);
-    drain_behind_held_returns(2);
+    // On every channel, since a fault may sit in one partition alone
+    for (int c = 0; c < 4; c++) begin
+      split_behind_held_beats(c);
+      drain_behind_held_returns(c);
+    end
     finish_run();
   endtask
 

@@ -521,6 +521,16 @@ is queued, and its SPLIT is sent after the first group's SPLIT_DONE. Four queue
 entries suffice, because each queued line holds one of the channel's four
 credits.
 
+Each step of a split in the partition waits only for the entries it uses: a
+SPLIT record for a return entry alone, a parked line's WRITE_LINE and the
+header for command and write-beat entries alone. So a queued group's SPLIT
+follows the first group's SPLIT_DONE in the next channel cycle even while
+the scheduler takes no write data, and the parked lines go out while every
+return entry is held. Per channel, SPLIT and SPLIT_END records alternate,
+and each SPLIT is written while the split queue is idle, so a SPLIT_END
+never reaches the dispatcher while a drain runs; an assertion in the split
+queue checks that in every bench run.
+
 9. Register Port
 ================
 

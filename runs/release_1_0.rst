@@ -191,8 +191,13 @@ utilization fails (section 3), as signoff/pending lists.
   and a split queue slot's gate, whose registers load again before any
   use; the DFI read path's busy stuck at 1, which only keeps a root gate
   open; the dispatcher's wait before SPLIT_END, which the top never
-  reaches while a drain runs), and two (17 and 107) only delay a split
-  step, which the bench's bounds on a split's length do not resolve.
+  reaches while a drain runs), and two (17 and 107) delay a split step,
+  which the release's bench did not resolve. Commits after the release
+  add two cases to the order run that bound those steps (a queued
+  group's SPLIT while the scheduler takes no write data; parked lines
+  while a fill holds every return entry), each with a bad input that
+  applies the mutant and fails; the release's sign-off runs did not read
+  them.
 - The sign-off bench runs in two states; the four-state entries case runs
   in the own checks, on a copy of the command FIFO whose high words skip
   their load in reset (design review row 44).

@@ -174,14 +174,41 @@ taking 49 minutes of it).
 ``make signoff`` ended with exit status 2: the own check of the top
 utilization fails (section 3), as signoff/pending lists.
 
-6. What was not run or stays open
+6. Plain whole runs
+===================
+
+After the recording runs, ``signoff run`` without ``--record`` ran on the
+same build and commit, each level into an output folder of its own, the
+partition from 18:02 and the top from 18:27 UTC:
+
+::
+
+   SIGNOFF PASS bdc_channel: 27 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, goals, faults
+
+The partition's record check passed: every figure of the run agreed
+with the run table that the recording run had written.
+
+::
+
+   SIGNOFF OPEN woodstock_bdc (not signed off): 29 passed; open: goals;
+   not applicable: frozen, antenna, rebuilt, faults
+
+   PASS  record       25 of 25 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+         fail die_area_um2: 84880 (at most 64120) [open: ...]
+
+The top's record check passed on all 25 figures, every other check
+passed as in the recording run, and the goals check stays open on the
+die area goal alone (5,262 s to the last check, with the partition's run
+and CI beside it).
+
+7. What was not run or stays open
 =================================
 
-- No plain whole run followed the recording runs: the partition's takes
-  about 40 minutes and the top's about two hours, and both levels'
-  figures had moved. CI (``make test``) passed on commit 3cd16cb in
-  1,163 s, which runs the lock, design, bench, mutant and coverage checks
-  of both levels and the early sign-off.
+- CI (``make test``) passed on commit 3cd16cb in 1,163 s, which runs the
+  lock, design, bench, mutant and coverage checks of both levels and the
+  early sign-off.
 - The die area goal, the 52% start and the 3:1 outline stay missed, as
   signoff/pending gives; the floorplan change of this release adds 0.54 um
   to the die's height (84,880 um\ :sup:`2` against 84,657).

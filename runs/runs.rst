@@ -59,10 +59,13 @@ closure_signoff (--record)         woodstock_bdc  GDS, sign-off run   +2.4      
 release_1_0 (offset 50 nm)         woodstock_bdc  GDS, route dirty    +0.7      0          +13.0     0           2       --
 release_1_0 (--record)             bdc_channel    SIGNOFF PASS        +12.2     0          +7.1      0           0       --
 release_1_0 (--record)             woodstock_bdc  SIGNOFF OPEN        +7.9      0          +12.8     0           0       --
+release_1_0 (plain)                bdc_channel    SIGNOFF PASS        +12.2     0          +7.1      0           0       --
+release_1_0 (plain)                woodstock_bdc  SIGNOFF OPEN        +7.9      0          +12.8     0           0       --
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
 The release_1_0 rows are ``make signoff`` from a clean checkout of the
-release commit, each level's sign-off with ``--record``, and before it the
+release commit, each level's sign-off with ``--record`` and then without
+it on the same build, and before them the
 top's first build with the core two rows above the south edge, whose M6
 track offset lay 2 nm off the centre of the offsets that fit (two
 end-of-line faults on M6). The sign-off rows give the sign-off's slack.

@@ -125,12 +125,21 @@ proc eco_slacks {slow fast} {
 # named PREFIX* that lie on both its worst setup path and its worst hold
 # path at FAST are removed, nearest the endpoint first, as long as the delay
 # they add on the hold path stays within the hold slack less MARGIN. The
-# names go to remove_buffers as a list that is never empty.
+# names go to remove_buffers as a list that is never empty. The endpoints
+# are listed first and each one's paths are found again after the removals
+# before it: a path found earlier may run through a buffer removed since.
 proc eco_hold_buffers_on_setup_paths {slow fast prefix margin} {
   set removed {}
+  set endpoints {}
   foreach path [find_timing_paths -path_delay max -corner $slow -slack_max 0 \
                   -group_path_count 1000 -endpoint_path_count 1] {
-    set endpoint [get_property $path endpoint]
+    lappend endpoints [get_property $path endpoint]
+  }
+  foreach endpoint $endpoints {
+    set path [lindex [find_timing_paths -path_delay max -corner $slow -to $endpoint] 0]
+    if {$path eq "" || [get_property $path slack] >= 0} {
+      continue
+    }
     set on_setup {}
     foreach point [get_property $path points] {
       lappend on_setup [get_full_name [get_property $point pin]]

@@ -235,3 +235,86 @@ bench-four-state-fault: bench-four-state-start
 	  > $(BENCH_FOUR_DIR)/fault/run.log 2>&1 || status=$$?; \
 	cat $(BENCH_FOUR_DIR)/fault/run.log; cat $(BENCH_FOUR_DIR)/fault/*_seed*.log >> $(BENCH_FOUR_DIR)/fault/run.log; \
 	$(call own_expect,$(BENCH_FOUR_CASE),$(BENCH_FOUR_DIR)/fault/run.log,$$status)
+
+# ---------------------------------------------------------------- clock gate rules
+# The bench with the clock gate rules of the Woodstock-BDC Specification,
+# section 10, bound inside both levels (tb/own/gate_rules_tb.sv): every
+# clock gate is open while the reset of its domain is asserted, and every
+# root gate is closed in the workload's idle window. Each run must end in
+# BENCH PASS and then GATE RULES PASS. The sign-off bench files stay as
+# they are. The model is built without C++ optimization, which takes about
+# 40 s against the bench build's 3 minutes, and each test then runs about
+# four times slower.
+#
+# Each bad input in tests/cases/NAME holds a sed script for one RTL file,
+# the plusargs of the run that must catch it, and the lines that the run
+# must print. own-gate-rules-all runs the check and its bad inputs side by
+# side, with BENCH_JOBS jobs shared by their builds and runs.
+GATE_RULES_DIR   := $(OWN_DIR)/gate_rules
+GATE_RULES_FILES := tb/own/gate_rules_pkg.sv tb/own/gate_rules_checkers.sv tb/own/gate_rules_table.sv \
+                    tb/own/gate_rules_tb.sv
+GATE_RULES_RUNS  ?= +test=workload,+seed=1,+require_idle +test=resets,+seed=4 +test=rate,+seed=5
+GATE_RULES_OPT   ?= -O0
+GATE_RULES_JOBS  ?= $(BENCH_JOBS)
+GATE_RULES_CASES := merge_gate_reset split_slot_reset read_busy_idle unnamed_gate
+
+# $(call gate_rules_build,DIR,DESIGN_FILES) builds the wrapped bench in
+# DIR/obj. It is one shell command.
+define gate_rules_build
+{ mkdir -p $(1) && \
+	  $(VERILATOR) $(BENCH_VFLAGS) --cc --main --exe --top-module gate_rules_tb -o bench --Mdir $(1)/obj \
+	    $(BENCH_CELLS) $(2) $(BENCH_FILES) $(GATE_RULES_FILES) > $(1)/verilate.log 2>&1 && \
+	  $(MAKE) -s -C $(1)/obj -f Vgate_rules_tb.mk $(if $(GATE_RULES_JOBS),-j $(GATE_RULES_JOBS)) OPT_FAST=$(GATE_RULES_OPT) \
+	    OPT_GLOBAL=$(GATE_RULES_OPT) > $(1)/make.log 2>&1; }
+endef
+
+# $(call gate_rules_verdict,LOG) sets bench and last to the bench's verdict
+# and the log's last line. It is one shell command.
+define gate_rules_verdict
+bench=$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -n 1 || true); \
+	last=$$(grep -v '^- ' $(1) | tail -n 1 || true)
+endef
+
+.PHONY: own-gate-rules own-gate-rules-faults own-gate-rules-all
+
+own-gate-rules:
+	$(call own_need,$(BENCH_RTL) $(BENCH_FILES) $(BENCH_CELLS) $(GATE_RULES_FILES))
+	@rm -rf $(GATE_RULES_DIR)/clean
+	@+$(call gate_rules_build,$(GATE_RULES_DIR)/clean,$(BENCH_RTL)) \
+	  || { echo "$@: the build failed, see $(GATE_RULES_DIR)/clean"; exit 1; }
+	@failed=0; \
+	for run in $(GATE_RULES_RUNS); do \
+	  log=$(GATE_RULES_DIR)/clean/$$(echo $$run | tr -d + | tr , _).log; \
+	  $(GATE_RULES_DIR)/clean/obj/bench $$(echo $$run | tr ',' ' ') +notrace +period_ns=1.0 > $$log 2>&1 || true; \
+	  $(call gate_rules_verdict,$$log); \
+	  echo "$@: $$run: $$bench, $$last ($$log)"; \
+	  if [ "$$bench" != "BENCH PASS" ] || [ "$$last" != "GATE RULES PASS" ]; then \
+	    grep -E "ERROR" $$log | head -10 || true; failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+own-gate-rules-faults: $(addprefix own-gate-rules-fault-,$(GATE_RULES_CASES))
+
+own-gate-rules-fault-%:
+	@+case=$(OWN_CASES)/$*; dir=$(GATE_RULES_DIR)/$*; \
+	sed_file=$$(ls $$case/*.sed 2>/dev/null | head -n 1 || true); \
+	[ -n "$$sed_file" ] || { echo "$@: $$case holds no sed script, so the check cannot run"; exit 1; }; \
+	file=rtl/$$(basename $$sed_file .sed).sv; copy=$$dir/$$(basename $$file); \
+	for need in $$file $$case/expected.txt $$case/plusargs.txt $(GATE_RULES_FILES); do \
+	  [ -f $$need ] || { echo "$@: $$need is missing, so the check cannot run"; exit 1; }; \
+	done; \
+	rm -rf $$dir; mkdir -p $$dir; \
+	sed -f $$sed_file $$file > $$copy; \
+	if cmp -s $$file $$copy; then echo "$@: $$sed_file changed nothing"; exit 1; fi; \
+	rtl=$$(echo " $(BENCH_RTL) " | sed "s# $$file # $$copy #"); \
+	$(call gate_rules_build,$$dir,$$rtl) || { echo "$@: the build failed, see $$dir"; exit 1; }; \
+	$$dir/obj/bench $$(grep -v '^#' $$case/plusargs.txt) +notrace +period_ns=1.0 > $$dir/run.log 2>&1 || true; \
+	$(call gate_rules_verdict,$$dir/run.log); \
+	status=1; if [ "$$bench" = "BENCH PASS" ] && [ "$$last" = "GATE RULES PASS" ]; then status=0; fi; \
+	echo "$@: $$(grep -v '^#' $$case/plusargs.txt) on $$copy: $$bench, $$last"; \
+	grep -m 5 "GATE RULES ERROR" $$dir/run.log || true; \
+	$(call own_expect,$$case,$$dir/run.log,$$status)
+
+own-gate-rules-all:
+	@$(MAKE) --no-print-directory -j $(BENCH_JOBS) -O GATE_RULES_JOBS= own-gate-rules own-gate-rules-faults

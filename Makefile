@@ -51,9 +51,10 @@ test-python:
 	$(PYTHON) -m pytest -q tests
 
 # The project's own checks that need no routed layout, each with its bad
-# input, which must fail
+# input, which must fail. The clock gate rules and their bad inputs run
+# side by side in about 2.7 minutes.
 test-own: own-xcheck own-rate-switch own-scan own-xcheck-fault own-rate-switch-fault \
-          own-slvt-fault own-scan-fault own-top-utilization-fault route-check-fault
+          own-slvt-fault own-scan-fault own-top-utilization-fault route-check-fault own-gate-rules-all
 
 # The early sign-off of the top runs on the partition views made from its
 # placed database, since CI takes the partition only through placement.

@@ -280,7 +280,7 @@ endef
 own-gate-rules:
 	$(call own_need,$(BENCH_RTL) $(BENCH_FILES) $(BENCH_CELLS) $(GATE_RULES_FILES))
 	@rm -rf $(GATE_RULES_DIR)/clean
-	@+$(call gate_rules_build,$(GATE_RULES_DIR)/clean,$(BENCH_RTL)) \
+	@$(call gate_rules_build,$(GATE_RULES_DIR)/clean,$(BENCH_RTL)) \
 	  || { echo "$@: the build failed, see $(GATE_RULES_DIR)/clean"; exit 1; }
 	@failed=0; \
 	for run in $(GATE_RULES_RUNS); do \
@@ -297,7 +297,7 @@ own-gate-rules:
 own-gate-rules-faults: $(addprefix own-gate-rules-fault-,$(GATE_RULES_CASES))
 
 own-gate-rules-fault-%:
-	@+case=$(OWN_CASES)/$*; dir=$(GATE_RULES_DIR)/$*; \
+	@case=$(OWN_CASES)/$*; dir=$(GATE_RULES_DIR)/$*; \
 	sed_file=$$(ls $$case/*.sed 2>/dev/null | head -n 1 || true); \
 	[ -n "$$sed_file" ] || { echo "$@: $$case holds no sed script, so the check cannot run"; exit 1; }; \
 	file=rtl/$$(basename $$sed_file .sed).sv; copy=$$dir/$$(basename $$file); \

@@ -8,13 +8,6 @@
 # eco_setup_margin, eco_area_per_period, eco_top_layer and the level's
 # hold_margin and hold_buffer_share.
 
-# A level may ask for hold repair below a floor of some ps (eco_hold_floor),
-# where sign-off's own extraction reads hold a little worse than the
-# flow's; the default is 0.
-if {![info exists eco_hold_floor]} {
-  set eco_hold_floor 0
-}
-
 # ---------------------------------------------------------------- repair step
 proc eco_repair_step {} {
   uplevel #0 {
@@ -28,15 +21,11 @@ proc eco_repair_step {} {
     flow_hook repair $eco_area_per_period
     # Setup repair may remove buffers, hold buffers among them; hold is then
     # repaired in every mode that asks for it where it misses now.
-    # Removing hold buffers leaves their driver the whole wire, so slew
-    # and load are repaired before setup.
     if {"setup" in $repair} {
-      if {[llength [eco_hold_buffers_on_setup_paths $slow_corner $fast_corner hold $hold_margin]] > 0} {
-        repair_design
-      }
+      eco_hold_buffers_on_setup_paths $slow_corner $fast_corner hold $hold_margin
       repair_timing -setup -setup_margin $eco_setup_margin
     }
-    if {"hold" in $::env(ECO_REPAIR) && [sta::worst_slack -min -corner $fast_corner] < $eco_hold_floor} {
+    if {"hold" in $::env(ECO_REPAIR) && [sta::worst_slack -min -corner $fast_corner] < 0} {
       repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
     }
     eco_legalize $before
@@ -79,7 +68,7 @@ if {$step eq "measure"} {
   lassign [eco_slacks $slow_corner $fast_corner] setup hold
   set repair {}
   if {"setup" in $::env(ECO_REPAIR) && $setup < 0} { lappend repair setup }
-  if {"hold" in $::env(ECO_REPAIR) && $hold < $eco_hold_floor} { lappend repair hold }
+  if {"hold" in $::env(ECO_REPAIR) && $hold < 0}   { lappend repair hold }
   set channel [open $slack_file w]
   puts $channel [format "%s setup %.1f hold %.1f repair {%s}" $mode $setup $hold $repair]
   close $channel

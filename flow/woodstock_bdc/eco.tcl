@@ -26,11 +26,6 @@ set eco_setup_margin 5
 # up to 100% of the area that the repair touches
 set eco_area_per_period 100
 
-# Hold is repaired in an ECO pass below 5 ps: on a trial top of a 75 um
-# strip the flow read 0.3 ps of hold in scan shift where the sign-off read
-# -2.7 ps on the same layout.
-set eco_hold_floor 5
-
 # The extractor drops the router's patches from the database it works on,
 # so one session (ECO_STEP measure) extracts, writes the parasitics and the
 # slacks, and saves nothing; a second (ECO_STEP repair) reads the routed

@@ -148,7 +148,9 @@ flow_report_clocks $report_dir 4_cts_built $corners
 flow_hook repair
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_share
+if {$flow_constraints_hold} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+}
 detailed_placement
 check_placement -verbose
 flow_check_supplies {VDD VSS}

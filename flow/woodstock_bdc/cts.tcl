@@ -148,9 +148,7 @@ flow_report_clocks $report_dir 4_cts_built $corners
 flow_hook repair
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-if {$flow_constraints_hold} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
-}
+repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
 check_placement -verbose
 flow_check_supplies {VDD VSS}

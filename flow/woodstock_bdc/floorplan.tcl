@@ -91,7 +91,7 @@ set core_margin     1.080
 set core_south      0.540
 set partition_y     2.700
 set top_util        0.52
-set top_strip       75.0
+set top_strip       100.0
 set sram_clearance  2.160
 set row_height      0.270
 set site_width      0.054

@@ -26,9 +26,7 @@ flow_report_timing $report_dir 5_grt_before $slow_corner
 flow_hook repair
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-if {$flow_constraints_hold} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
-}
+repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
 check_placement -verbose
 

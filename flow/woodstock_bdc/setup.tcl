@@ -82,13 +82,6 @@ set hold_margin            10
 set hold_buffer_share      40
 set repair_area_per_period 10
 
-# Hold is repaired in the passes of each sign-off mode on the global route
-# and in the ECO stage, not under the flow constraints: those time every
-# mode at once but not as the sign-off modes do, and a hold buffer that
-# they add stays through every later setup repair, also on paths whose
-# setup the global route then makes tight.
-set flow_constraints_hold 0
-
 # ---------------------------------------------------------------- routing
 # Global route capacity held back for the detailed router: a quarter on the
 # layers that reach the standard cells' and the partitions' pins (M2 to

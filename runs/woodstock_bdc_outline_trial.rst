@@ -351,7 +351,9 @@ the earlier floorplan of commit 44e26ee; no detailed route of the latest
 one was run). The flow therefore keeps the 100 um
 strip, whose layout closes (runs/closure_signoff.rst), and the die area
 goal, the 52% start and the 3:1 outline stand in signoff/pending with the
-figures of that layout.
+figures of that layout. A strip of 75 um between the two routed clean but
+missed sign-off's IR drop, scan-shift hold and slew checks
+(runs/woodstock_bdc_strip_trial.rst).
 
 7. Not checked
 ==============

@@ -407,10 +407,14 @@ this figure.
 Item                      Figure                                      Cause                                        Run
 ========================  ==========================================  ===========================================  ========================
 Die area                  84,880 um\ :sup:`2` against at most         No strip under 100 um closed: the 52%        release_1_0,
-                          64,120 um\ :sup:`2`                         outline routes globally with no edge short   outline trial record
-                                                                      of tracks but misses setup by 84.0 ps on
+                          64,120 um\ :sup:`2`                         outline routes globally with no edge short   outline trial record,
+                                                                      of tracks but misses setup by 84.0 ps on     strip trial record
                                                                       partition 0's return paths after its
-                                                                      repair passes, and did not route in detail
+                                                                      repair passes, and did not route in detail;
+                                                                      a 75 um strip (74,507 um\ :sup:`2`) routes
+                                                                      clean but misses IR drop on VSS (its last
+                                                                      VSS bump row lies 34 um below the north
+                                                                      edge), scan-shift hold and slew
 Top utilization at start  26.9% against 52%                           The same strip of 100 um                     release_1_0
 Outline aspect            2.0:1 against about 3:1                     The same strip of 100 um                     release_1_0
 ========================  ==========================================  ===========================================  ========================

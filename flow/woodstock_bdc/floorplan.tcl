@@ -75,11 +75,13 @@ foreach inst $srams {
 # sites and of M3 and M5 tracks). Height: the partition height plus a strip
 # of core for the top. The strip that the planned 52% utilization gives
 # (about 52 um for the top's standard cells, scan flops included, and its
-# SRAMs) is printed, but the outline is built with a strip of 100 um: no
-# strip under 100 um routed without the global router running short of
-# tracks along the partitions' north edges, where the command and return
-# buses run, and at the ends of the SRAM row (route trial record). The
-# strip, the share of its free height south of the SRAMs, the gap between
+# SRAMs) is printed, but the outline is built with a strip of 86 um. The
+# 52% outline (a strip of about 50 um) routes globally but misses setup on
+# partition 0's return paths (outline trial record); a strip of 75 um gives
+# a die of 180.36 um, whose bump rows (50 um a rail, centred on the die's
+# height) leave one rail three rows and 40 um from the edges, and VSS then
+# dropped 3.15% (strip trial record). A strip of 86 um gives a die of
+# 191.43 um, which holds four bump rows of each rail. The strip, the share of its free height south of the SRAMs, the gap between
 # the banks, the band kept free above the partitions and the span of the L2
 # pins may be set from the environment (TOP_STRIP, TOP_SOUTH_SHARE,
 # TOP_BANK_GAP, TOP_PIN_BAND, TOP_L2_SPAN) for trials of the floorplan.
@@ -91,7 +93,7 @@ set core_margin     1.080
 set core_south      0.540
 set partition_y     2.700
 set top_util        0.52
-set top_strip       100.0
+set top_strip       86.0
 set sram_clearance  2.160
 set row_height      0.270
 set site_width      0.054

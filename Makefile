@@ -15,6 +15,7 @@ all: test
 help:
 	@echo "make test       CI suite: lock, design, bench, mutants, placed partition, equivalence, early sign-off, floorplan check"
 	@echo "make model      Murphi protocol models (outside CI)"
+	@echo "make formal-split-end   split ordering proof; -faults and -reach outside CI"
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
 	@echo "make handoff    every level to GDS, then the hand-off views in build/handoff"
 
@@ -25,6 +26,7 @@ include scripts/top_utilization.mk
 include scripts/hier_timing.mk
 include scripts/idle_power.mk
 include tb/bench.mk
+include tests/formal/formal.mk
 include model/model.mk
 include flow/bdc_channel/level.mk
 include flow/woodstock_bdc/level.mk
@@ -53,7 +55,8 @@ test-python:
 # The project's own checks that need no routed layout, each with its bad
 # input, which must fail
 test-own: own-xcheck own-rate-switch own-scan own-xcheck-fault own-rate-switch-fault \
-          own-slvt-fault own-scan-fault own-top-utilization-fault route-check-fault
+          own-slvt-fault own-scan-fault own-top-utilization-fault route-check-fault \
+          formal-split-end formal-split-end-fault-split_end_second_split
 
 # The early sign-off of the top runs on the partition views made from its
 # placed database, since CI takes the partition only through placement.

@@ -35,11 +35,12 @@ OWN_RATE_BENCH := tb/own/rate_switch_pkg.sv tb/own/rate_switch_scheduler.sv \
 
 own-checks: own-xcheck own-rate-switch own-rate-switch-netlist own-slvt own-scan own-scan-final \
             own-scan-top own-top-utilization own-top-utilization-final own-hier-timing \
-            own-idle-power own-handoff bench-four-state bench-random-start
+            own-idle-power own-handoff bench-four-state bench-random-start \
+            formal-split-end formal-split-end-reach
 own-faults: own-xcheck-fault own-rate-switch-fault own-slvt-fault own-scan-fault bench-root-gates-fault \
             bench-faults bench-four-state-fault bench-random-start-fault \
             own-top-utilization-fault own-hier-timing-fault own-idle-power-fault \
-            own-handoff-fault
+            own-handoff-fault formal-split-end-faults
 
 # ---------------------------------------------------------------- helpers
 # $(call own_need,FILES) fails when an input is missing

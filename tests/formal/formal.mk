@@ -1,13 +1,13 @@
 # ============================================================================
 # formal.mk
-# Split ordering proof, its bad inputs and its reach run
+# Split ordering proof, its bad inputs and its reach runs
 # ============================================================================
 
 FORMAL_OUT    := $(BUILD)/formal
 FORMAL_RUN    := tests/formal/split_end.sh
 FORMAL_FAULTS := split_end_request split_end_second_split
 
-.PHONY: formal-split-end formal-split-end-faults formal-split-end-reach
+.PHONY: formal-split-end formal-split-end-faults formal-split-end-reach formal-split-end-window
 
 # k-induction over the top's split path and one partition (Split Ordering
 # Proof, section 1); in CI with the second-split bad input
@@ -41,3 +41,14 @@ formal-split-end-reach:
 	  echo "$@: no trace reached a queued group's SPLIT (exit $$status, $(FORMAL_OUT)/reach/sby.log)"; exit 1; \
 	fi; \
 	echo "$@: a queued group's SPLIT reached at $$(grep -o 'queued_split_sent.* step [0-9]*' $(FORMAL_OUT)/reach/sby.log | grep -o '[0-9]*$$')"
+
+# A bounded search, with free clocks, for a SPLIT_END that no push carried at
+# the command FIFO head while the channel side still acts; it must find one,
+# since the proof's property leaves out exactly that case (Split Ordering
+# Proof, section 1). Outside CI (about a minute).
+formal-split-end-window:
+	@status=0; $(FORMAL_RUN) window $(FORMAL_OUT)/window || status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q "failed assertion split_end_formal.reloaded_split_end" $(FORMAL_OUT)/window/sby.log; then \
+	  echo "$@: no trace reached a reloaded SPLIT_END (exit $$status, $(FORMAL_OUT)/window/sby.log)"; exit 1; \
+	fi; \
+	echo "$@: a reloaded SPLIT_END at the head at $$(grep -o 'reloaded_split_end.* step [0-9]*' $(FORMAL_OUT)/window/sby.log | grep -o '[0-9]*$$')"

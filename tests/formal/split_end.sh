@@ -17,7 +17,7 @@ task=$1
 dir=$2
 fault=${3:-}
 limit=${FORMAL_LIMIT:-1800}
-files="bdc_pkg bdc_sync bdc_clock_gate bdc_cmd_fifo bdc_ret_fifo bdc_dispatcher bdc_split_queue
+files="bdc_pkg bdc_sync bdc_reset_sync bdc_clock_gate bdc_cmd_fifo bdc_ret_fifo bdc_dispatcher bdc_split_queue
        bdc_write_issue bdc_split_engine bdc_command_path bdc_cmd_reserve bdc_bank_arbiter"
 
 command -v sby > /dev/null || { echo "split_end: sby is not installed, so the proof cannot run"; exit 1; }

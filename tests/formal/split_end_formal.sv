@@ -67,7 +67,12 @@ module split_end_formal
   input  logic [2:0]                    cmd_free,
   input  logic [2:0]                    beat_free,
   input  logic                          dfi_write_busy,
-  input  logic                          dfi_read_busy
+  input  logic                          dfi_read_busy,
+
+  // channel 0: its own raw reset (m_rst_n) and the read path's discard of
+  // owed beats after it
+  input  logic                          channel_reset_n,
+  input  logic                          stale_clear
 );
 
   // ---------------------------------------------------------------- steps and reset
@@ -120,7 +125,7 @@ module split_end_formal
   assign fclk_inputs = 64'({other_ret_valid, other_ret_fields});
   assign cclk_inputs = 64'({reencoder_take_in, reencoder_out_in, reencoder_busy_in, result_writeback, result_entry,
                         result_format, result_overflow, fill_busy, fill_request, fill_ret_write, fill_ret_line,
-                        fill_ret_fields, cmd_free, beat_free, dfi_write_busy, dfi_read_busy});
+                        fill_ret_fields, cmd_free, beat_free, dfi_write_busy, dfi_read_busy, stale_clear});
 
   always_ff @(posedge formal_clock) begin
     fclk_inputs_before <= fclk_inputs;
@@ -136,9 +141,155 @@ module split_end_formal
     end
   end
 
+  // ---------------------------------------------------------------- channel 0 resets
+  // As in the partition: the raw resets reach the fclk side and the channel
+  // side through their own synchronizers, ch_ready falls with them at once
+  // and rises once both sides and the read path are ready, and the top
+  // takes ch_ready into channel_up a cycle later. The top's own reset is
+  // the start-up one.
+  logic both_rst_n;
+  logic dfi_raw_rst_n;
+  logic fclk_port_rst_n;
+  logic fclk_rst_n;
+  logic channel_rst_n;
+  logic dfi_port_rst_n;
+  logic dfi_rst_n;
+  logic channel_ready;
+  logic channel_ready_at_fclk;
+  logic ch_ready;
+
+  assign both_rst_n    = rst_n & channel_reset_n;
+  assign dfi_raw_rst_n = rst_n & channel_reset_n;
+
+  bdc_reset_sync u_fclk_reset_sync (
+    .clk        (fclk),
+    .rst_n_in   (both_rst_n),
+    .port_rst_n (fclk_port_rst_n),
+    .rst_n      (fclk_rst_n)
+  );
+
+  bdc_reset_sync u_channel_reset_sync (
+    .clk        (cclk),
+    .rst_n_in   (both_rst_n),
+    .port_rst_n (),
+    .rst_n      (channel_rst_n)
+  );
+
+  bdc_reset_sync u_dfi_reset_sync (
+    .clk        (cclk),
+    .rst_n_in   (dfi_raw_rst_n),
+    .port_rst_n (dfi_port_rst_n),
+    .rst_n      (dfi_rst_n)
+  );
+
+  always_ff @(posedge cclk) begin
+    channel_ready <= channel_rst_n & dfi_rst_n & stale_clear;
+  end
+
+  // The read path starts discarding owed beats only in the channel side's
+  // reset, and then clears its count, so stale_clear falls only there
+  logic channel_rst_n_before;
+  logic stale_clear_before;
+
+  always_ff @(posedge formal_clock) begin
+    channel_rst_n_before <= channel_rst_n;
+    stale_clear_before   <= stale_clear;
+  end
+
+  always_comb begin
+    if (rst_n && channel_rst_n_before) begin
+      assume (stale_clear || !stale_clear_before);
+    end
+  end
+
+  bdc_sync u_ready_sync (
+    .clk (fclk),
+    .d   (channel_ready),
+    .q   (channel_ready_at_fclk)
+  );
+
+  assign ch_ready = fclk_port_rst_n & fclk_rst_n & channel_ready_at_fclk;
+
   logic [CHANNELS-1:0] channel_up;
 
-  assign channel_up = {CHANNELS{rst_n}};
+  always_ff @(posedge fclk) begin
+    if (!rst_n) begin
+      channel_up[0] <= 1'b0;
+    end else begin
+      channel_up[0] <= ch_ready;
+    end
+  end
+
+  assign channel_up[CHANNELS-1:1] = {(CHANNELS - 1){rst_n}};
+
+  // ---------------------------------------------------------------- reset length
+  // Edges of each clock while the channel's raw reset is low, and edges of
+  // each clock after the other side's reset has acted. The raw reset rises
+  // only after every stage on both sides has been cleared, which the
+  // specification's minimum length gives at the block's clock rates.
+  logic       both_before      = 1'b0;
+  logic [3:0] fclk_reset_edges = 4'd0;
+  logic [3:0] cclk_reset_edges = 4'd0;
+  logic [3:0] cclk_after_fclk  = 4'd0;
+  logic [3:0] fclk_after_cclk  = 4'd0;
+  logic [3:0] fclk_reset_edges_now;
+  logic [3:0] cclk_reset_edges_now;
+  logic [3:0] cclk_after_fclk_now;
+  logic [3:0] fclk_after_cclk_now;
+  logic       window;
+
+  assign window = ~both_rst_n;
+
+  function automatic logic [3:0] saturate(input logic [3:0] count, input logic step);
+    return (step && (count != 4'd15)) ? count + 4'd1 : count;
+  endfunction
+
+  assign fclk_reset_edges_now = saturate(fclk_reset_edges, window & ~both_before & fclk_rises);
+  assign cclk_reset_edges_now = saturate(cclk_reset_edges, window & ~both_before & cclk_rises);
+  assign cclk_after_fclk_now  = saturate(cclk_after_fclk, window & ~both_before & cclk_rises & (fclk_reset_edges >= 4'd3));
+  assign fclk_after_cclk_now  = saturate(fclk_after_cclk, window & ~both_before & fclk_rises & (cclk_reset_edges >= 4'd3));
+
+  always_ff @(posedge formal_clock) begin
+    both_before <= both_rst_n;
+    if (!window) begin
+      fclk_reset_edges <= '0;
+      cclk_reset_edges <= '0;
+      cclk_after_fclk  <= '0;
+      fclk_after_cclk  <= '0;
+    end else begin
+      fclk_reset_edges <= fclk_reset_edges_now;
+      cclk_reset_edges <= cclk_reset_edges_now;
+      cclk_after_fclk  <= cclk_after_fclk_now;
+      fclk_after_cclk  <= fclk_after_cclk_now;
+    end
+  end
+
+  // A new reset of the channel starts once the last one has been released
+  // through every stage on both sides.
+  logic released;
+
+  assign released = u_fclk_reset_sync.timed_stage2 & u_fclk_reset_sync.timed_stage1
+                  & u_fclk_reset_sync.async_stage2 & u_fclk_reset_sync.async_stage1
+                  & u_channel_reset_sync.timed_stage2 & u_channel_reset_sync.timed_stage1
+                  & u_channel_reset_sync.async_stage2 & u_channel_reset_sync.async_stage1
+                  & u_dfi_reset_sync.timed_stage2 & u_dfi_reset_sync.timed_stage1
+                  & u_dfi_reset_sync.async_stage2 & u_dfi_reset_sync.async_stage1;
+
+  logic released_before = 1'b0;
+
+  always_ff @(posedge formal_clock) begin
+    released_before <= released;
+  end
+
+  always_comb begin
+    if (rst_n && !both_before && both_rst_n) begin
+      assume ((fclk_reset_edges >= 4'd3) && (cclk_reset_edges >= 4'd3)
+              && (cclk_after_fclk >= 4'd2) && (fclk_after_cclk >= 4'd2));
+    end
+    if (rst_n && both_before && !both_rst_n) begin
+      assume (released_before);
+    end
+  end
 
   // ---------------------------------------------------------------- S0 claims and S1
   // The port closes for the cycle after each accepted write. A claim
@@ -435,14 +586,14 @@ module split_end_formal
 
   bdc_clock_gate u_fclk_root_gate (
     .clk         (fclk),
-    .enable      (cmd_push[0] | ret_stored | ~rst_n),
+    .enable      (cmd_push[0] | ret_stored | ~fclk_rst_n),
     .test_enable (1'b0),
     .gclk        (fifo_clk)
   );
 
   bdc_clock_gate u_root_gate (
     .clk         (cclk),
-    .enable      (datapath_enable | ~rst_n),
+    .enable      (datapath_enable | ~channel_rst_n | ~dfi_rst_n),
     .test_enable (1'b0),
     .gclk        (datapath_clk)
   );
@@ -461,14 +612,14 @@ module split_end_formal
   bdc_cmd_fifo u_cmd_fifo (
     .wr_clk      (fclk),
     .store_clk   (fifo_clk),
-    .wr_rst_n    (rst_n),
-    .raw_rst_n   (rst_n),
+    .wr_rst_n    (fclk_rst_n),
+    .raw_rst_n   (both_rst_n),
     .test_enable (1'b0),
-    .push        (cmd_push[0]),
+    .push        (cmd_push[0] & fclk_port_rst_n),
     .push_data   (cmd_data),
     .space       (channel_space),
     .rd_clk      (cclk),
-    .rd_rst_n    (rst_n),
+    .rd_rst_n    (channel_rst_n),
     .rd_valid    (fifo_valid),
     .rd_data     (fifo_data),
     .pop         (fifo_pop)
@@ -500,7 +651,7 @@ module split_end_formal
   assign result_valid   = (reencoder_count != 2'd0) & reencoder_out_in;
 
   always_ff @(posedge cclk) begin
-    if (!rst_n) begin
+    if (!channel_rst_n) begin
       reencoder_count <= '0;
     end else begin
       reencoder_count <= reencoder_count + {1'b0, write_taken} - {1'b0, result_ready};
@@ -545,8 +696,8 @@ module split_end_formal
 
   bdc_split_queue u_split_queue (
     .clk               (datapath_clk),
-    .rst_n             (rst_n),
-    .raw_rst_n         (rst_n),
+    .rst_n             (channel_rst_n),
+    .raw_rst_n         (both_rst_n),
     .test_enable       (1'b0),
     .query_entry       (result_entry),
     .held              (held),
@@ -573,7 +724,7 @@ module split_end_formal
   );
 
   bdc_write_issue u_write_issue (
-    .rst_n              (rst_n),
+    .rst_n              (channel_rst_n),
     .result_valid       (result_valid),
     .result_writeback   (result_writeback),
     .result_entry       (result_entry),
@@ -625,8 +776,8 @@ module split_end_formal
   bdc_ret_fifo u_ret_fifo (
     .wr_clk         (cclk),
     .store_clk      (datapath_clk),
-    .wr_rst_n       (rst_n),
-    .raw_rst_n      (rst_n),
+    .wr_rst_n       (channel_rst_n),
+    .raw_rst_n      (both_rst_n),
     .test_enable    (1'b0),
     .reserve        (ret_reserve),
     .write          (ret_write),
@@ -635,8 +786,8 @@ module split_end_formal
     .free           (ret_free),
     .rd_clk         (fclk),
     .rd_store_clk   (fifo_clk),
-    .rd_rst_n       (rst_n),
-    .rd_port_rst_n  (rst_n),
+    .rd_rst_n       (fclk_rst_n),
+    .rd_port_rst_n  (fclk_port_rst_n),
     .rd_stored      (ret_stored),
     .rd_valid       (channel_ret_valid),
     .rd_data        (channel_ret_data),
@@ -713,6 +864,37 @@ module split_end_formal
   // the return FIFO, its output register, the record stage, the engine's
   // request or current split, S2, the command register or the command FIFO.
   // Each must name the split queue's active group.
+  // In a reset window, once either side of the FIFOs has been cleared,
+  // their pointers no longer describe their contents until the window ends
+  // In a reset window no record crosses to the top and no command reaches
+  // the partition, so the return FIFO's tokens are no longer counted. The
+  // command FIFO's entries are counted up to the write pointer that the
+  // window found until either side has been cleared. The fclk side's reset
+  // opens the entries' clock gates, so they then take whatever the command
+  // bus carries, while the channel side may read them for an edge or two.
+  logic       queue_cleared;
+  logic       command_counted;
+  logic [2:0] cmd_write_ptr_kept;
+  logic [2:0] cmd_limit;
+  logic [2:0] cmd_counted;
+
+  // A push can still complete at an fclk edge in the step that the raw
+  // reset falls, but at no counted edge
+  logic window_writes_closed;
+
+  assign window_writes_closed = window & (fclk_reset_edges_now != 4'd0);
+
+  always_ff @(posedge formal_clock) begin
+    if (!window_writes_closed) begin
+      cmd_write_ptr_kept <= cmd_write_ptr;
+    end
+  end
+
+  assign queue_cleared   = window & (cclk_reset_edges_now >= 4'd3);
+  assign command_counted = ~(window & ((fclk_reset_edges_now >= 4'd3) | (cclk_reset_edges_now >= 4'd3)));
+  assign cmd_limit       = window_writes_closed ? cmd_write_ptr_kept : cmd_write_ptr;
+  assign cmd_counted     = cmd_limit - cmd_read_ptr;
+
   logic [ENTRY_W-1:0] active_entry;
   logic [3:0]         return_fifo_tokens;
   logic               head_token;
@@ -726,7 +908,7 @@ module split_end_formal
   logic               entries_match;
 
   assign active_entry  = u_split_queue.active_entry;
-  assign head_token    = u_ret_fifo.head_valid && (u_ret_fifo.head_data[RET_KIND_LO +: 3] == RET_SPLIT);
+  assign head_token    = !window && u_ret_fifo.head_valid && (u_ret_fifo.head_data[RET_KIND_LO +: 3] == RET_SPLIT);
   assign record_token  = u_arbiter.record_q && (record_kind == RET_SPLIT) && (record_channel == 2'd0);
   assign request_token = u_split_engine.request[0];
   assign engine_token  = u_split_engine.active && (engine_channel == 2'd0);
@@ -743,7 +925,7 @@ module split_end_formal
 
     for (int i = 0; i < RET_DEPTH; i++) begin
       index3 = ret_read_ptr[2:0] + 3'(i);
-      if ((4'(i) < ret_used) && (u_ret_fifo.storage[index3][RET_KIND_LO +: 3] == RET_SPLIT)) begin
+      if (!window && (4'(i) < ret_used) && (u_ret_fifo.storage[index3][RET_KIND_LO +: 3] == RET_SPLIT)) begin
         return_fifo_tokens = return_fifo_tokens + 4'd1;
         if (u_ret_fifo.storage[index3][RET_ENTRY_LO +: ENTRY_W] != active_entry) entries_match = 1'b0;
       end
@@ -751,7 +933,7 @@ module split_end_formal
 
     for (int i = 0; i < CMD_DEPTH; i++) begin
       index2 = cmd_read_ptr[1:0] + 2'(i);
-      if ((3'(i) < cmd_used) && (u_cmd_fifo.storage[index2][CMD_KIND_LO +: 2] == CMD_SPLIT_END)) begin
+      if (command_counted && (3'(i) < cmd_counted) && (u_cmd_fifo.storage[index2][CMD_KIND_LO +: 2] == CMD_SPLIT_END)) begin
         command_fifo_tokens = command_fifo_tokens + 3'd1;
         if (u_cmd_fifo.storage[index2][CMD_ENTRY_LO +: ENTRY_W] != active_entry) entries_match = 1'b0;
       end
@@ -788,6 +970,26 @@ module split_end_formal
   // step: SPLIT, sixteen WRITEBACK records and SPLIT_END through both
   // FIFOs, the drain, SPLIT_DONE, and then the SPLIT of a group queued
   // behind it. A proof on a model that never gets there would be empty.
+`ifdef REACH_WINDOW
+  // Window runs fail here once a SPLIT_END that no push carried stands at
+  // the head while the channel side still acts: no split has run, and the
+  // fclk side's reset has reloaded the entries from the command bus.
+  logic split_end_pushed = 1'b0;
+
+  always_ff @(posedge formal_clock) begin
+    if (cmd_push[0] && !u_command_path.second_q[0] && (cmd_data[CMD_KIND_LO +: 2] == CMD_SPLIT_END)) begin
+      split_end_pushed <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (checking) begin
+      reloaded_split_end: assert (!(channel_rst_n && fifo_valid && (fifo_data[CMD_KIND_LO +: 2] == CMD_SPLIT_END)
+                                    && !split_end_pushed));
+    end
+  end
+`endif
+
 `ifdef REACH
   always_comb begin
     if (checking) begin
@@ -799,16 +1001,22 @@ module split_end_formal
   always_comb begin
     if (checking) begin
       // the result: a SPLIT_END at the FIFO head finds the split queue idle
-      no_split_end_at_drain: assert (!(fifo_valid && (fifo_data[CMD_KIND_LO +: 2] == CMD_SPLIT_END)) || !split_busy);
+      // (while the channel side is in reset, its units take no command; in
+      // a reset window whose fclk side has been cleared the entries hold
+      // bus data)
+      no_split_end_at_drain: assert (!channel_rst_n || !(fifo_valid && (fifo_data[CMD_KIND_LO +: 2] == CMD_SPLIT_END))
+                                     || !split_busy || (window && (fclk_reset_edges_now >= 4'd3)));
 
       // the split queue's own checks, restated
-      split_end_of_active_group: assert (!split_end || (split_active && (fifo_data[CMD_ENTRY_LO +: ENTRY_W] == active_entry)));
-      insert_while_idle: assert (!insert || queue_idle);
+      split_end_of_active_group: assert (!(both_rst_n && channel_rst_n) || !split_end
+                                         || (split_active && (fifo_data[CMD_ENTRY_LO +: ENTRY_W] == active_entry)));
+      insert_while_idle: assert (!(both_rst_n && channel_rst_n) || !insert || queue_idle);
 
       // the FIFOs' own checks, restated
-      cmd_push_with_room: assert (!cmd_push[0] || ((cmd_write_ptr - cmd_read_seen2) != 3'd4));
-      cmd_second_beat: assert (!cmd_second || cmd_push[0]);
-      ret_write_with_room: assert (!ret_write || (u_ret_fifo.used != 4'd8));
+      cmd_push_with_room: assert (!(both_rst_n && fclk_rst_n) || !(cmd_push[0] && fclk_port_rst_n)
+                                  || ((cmd_write_ptr - cmd_read_seen2) != 3'd4));
+      cmd_second_beat: assert (!(both_rst_n && fclk_rst_n) || !cmd_second || (cmd_push[0] && fclk_port_rst_n));
+      ret_write_with_room: assert (!(both_rst_n && channel_rst_n) || !ret_write || (u_ret_fifo.used != 4'd8));
 
       // the command path's own checks, restated
       one_beat_a_cycle: assert ((u_command_path.push_q & (u_command_path.push_q - 4'd1)) == '0);
@@ -818,9 +1026,9 @@ module split_end_formal
 
       // split tokens
       one_token: assert (tokens <= 5'd1);
-      token_names_idle_queue: assert ((tokens == 5'd0) || (split_active && queue_idle));
-      token_entries: assert (entries_match);
-      drain_of_active_group: assert ((u_split_queue.state == 2'd0) || (split_active == (u_split_queue.state != 2'd3)));
+      token_names_idle_queue: assert (!command_counted || (tokens == 5'd0) || (split_active && queue_idle));
+      token_entries: assert (!command_counted || entries_match);
+      drain_of_active_group: assert (!command_counted || (u_split_queue.state == 2'd0) || (split_active == (u_split_queue.state != 2'd3)));
       writes_only_while_idle: assert ((reencoder_count == 2'd0) || queue_idle);
 
       // command FIFO pointers and space
@@ -828,17 +1036,30 @@ module split_end_formal
                         && (u_cmd_fifo.write_ptr_ahead == cmd_write_ptr + 3'd1)
                         && (u_cmd_fifo.write_gray_ahead == ((cmd_write_ptr + 3'd1) ^ ((cmd_write_ptr + 3'd1) >> 1)))
                         && (u_cmd_fifo.read_gray == (cmd_read_ptr ^ (cmd_read_ptr >> 1))));
-      cmd_occupancy: assert (({1'b0, cmd_used} + {3'd0, cmd_second}) <= 4'd4);
-      cmd_write_seen: assert (((cmd_write_seen2 - cmd_read_ptr) <= (cmd_write_seen1 - cmd_read_ptr))
-                              && ((cmd_write_seen1 - cmd_read_ptr) <= cmd_used));
-      cmd_read_seen: assert (((cmd_write_ptr - cmd_read_seen2) <= 3'd4)
-                             && ((cmd_write_ptr - cmd_read_seen1) <= (cmd_write_ptr - cmd_read_seen2))
-                             && (cmd_used <= (cmd_write_ptr - cmd_read_seen1)));
-      cmd_space_bound: assert (({1'b0, channel_space} + {1'b0, cmd_write_ptr - cmd_read_seen2} + {3'd0, cmd_second}) <= 4'd4);
-      cmd_reserved_bound: assert (u_reserve.reserved[0] <= channel_space);
+      cmd_occupancy: assert (window || (({1'b0, cmd_used} + {3'd0, cmd_second}) <= 4'd4));
+      cmd_write_seen: assert (window || (((cmd_write_seen2 - cmd_read_ptr) <= (cmd_write_seen1 - cmd_read_ptr))
+                                         && ((cmd_write_seen1 - cmd_read_ptr) <= cmd_used)));
+      cmd_read_seen: assert (window || (((cmd_write_ptr - cmd_read_seen2) <= 3'd4)
+                                        && ((cmd_write_ptr - cmd_read_seen1) <= (cmd_write_ptr - cmd_read_seen2))
+                                        && (cmd_used <= (cmd_write_ptr - cmd_read_seen1))));
+      cmd_space_bound: assert (window
+                               || (({1'b0, channel_space} + {1'b0, cmd_write_ptr - cmd_read_seen2} + {3'd0, cmd_second}) <= 4'd4));
+
+      // in a window, the channel side reads only entries the window found
+      window_write_frozen: assert (!window_writes_closed || (fclk_reset_edges_now >= 4'd3)
+                                   || (cmd_write_ptr == cmd_write_ptr_kept));
+      window_entries: assert (!command_counted || (cmd_counted <= 3'd4));
+      window_write_seen: assert (!(window && command_counted)
+                                 || ((cclk_after_fclk_now == 4'd0)
+                                     && ((cmd_write_seen2 - cmd_read_ptr) <= (cmd_write_seen1 - cmd_read_ptr))
+                                     && ((cmd_write_seen1 - cmd_read_ptr) <= cmd_counted))
+                                 || ((cclk_after_fclk_now == 4'd1) && ((cmd_write_seen2 - cmd_read_ptr) <= cmd_counted))
+                                 || (cclk_after_fclk_now >= 4'd2));
+      window_channel_side: assert (!(window && channel_rst_n) || (cclk_reset_edges_now <= 4'd1));
+      cmd_reserved_bound: assert (window || (u_reserve.reserved[0] <= channel_space));
       cmd_reserved_count: assert (u_reserve.reserved[0] == claims_on_way);
       cmd_partial_write: assert (!cmd_second || (u_cmd_fifo.storage[cmd_write_ptr[1:0]][CMD_KIND_LO +: 2] == CMD_WRITE));
-      cmd_second_pending: assert (cmd_second == (u_command_path.push_q[0] && u_command_path.second_q[0]));
+      cmd_second_pending: assert (window || cmd_second == (u_command_path.push_q[0] && u_command_path.second_q[0]));
       second_with_push: assert ((u_command_path.second_q & ~u_command_path.push_q) == '0);
       first_write_kind: assert (!(|(u_command_path.push_q & ~u_command_path.second_q))
                                 || (u_command_path.first_write_q == (cmd_data[CMD_KIND_LO +: 2] == CMD_WRITE)));
@@ -848,14 +1069,126 @@ module split_end_formal
 
       // return FIFO pointers and space
       ret_gray: assert (u_ret_fifo.write_gray == (ret_write_ptr ^ (ret_write_ptr >> 1)));
-      ret_occupancy: assert (ret_used <= 4'd8);
-      ret_write_seen: assert (((ret_write_seen2 - ret_read_ptr) <= (ret_write_seen1 - ret_read_ptr))
-                              && ((ret_write_seen1 - ret_read_ptr) <= ret_used));
-      ret_read_seen: assert (((ret_write_ptr - ret_read_seen2) <= 4'd8)
-                             && ((ret_write_ptr - ret_read_seen1) <= (ret_write_ptr - ret_read_seen2))
-                             && (ret_used <= (ret_write_ptr - ret_read_seen1)));
-      ret_space_bound: assert (({2'b00, ret_free} + {2'b00, u_ret_fifo.reserved} + {2'b00, ret_write_ptr - ret_read_seen2}) <= 6'd8);
+      ret_occupancy: assert (window || (ret_used <= 4'd8));
+      ret_write_seen: assert (window || (((ret_write_seen2 - ret_read_ptr) <= (ret_write_seen1 - ret_read_ptr))
+                                         && ((ret_write_seen1 - ret_read_ptr) <= ret_used)));
+      ret_read_seen: assert (window || (((ret_write_ptr - ret_read_seen2) <= 4'd8)
+                                        && ((ret_write_ptr - ret_read_seen1) <= (ret_write_ptr - ret_read_seen2))
+                                        && (ret_used <= (ret_write_ptr - ret_read_seen1))));
+      ret_space_bound: assert (window
+                               || (({2'b00, ret_free} + {2'b00, u_ret_fifo.reserved} + {2'b00, ret_write_ptr - ret_read_seen2}) <= 6'd8));
+
+      // outside a window, each reset synchronizer only shifts in its release
+      release_order: assert (window
+                             || ((!u_fclk_reset_sync.timed_stage2 || u_fclk_reset_sync.timed_stage1)
+                                 && (!u_fclk_reset_sync.timed_stage1 || u_fclk_reset_sync.async_stage2)
+                                 && (!u_fclk_reset_sync.async_stage2 || u_fclk_reset_sync.async_stage1)
+                                 && (!u_channel_reset_sync.timed_stage2 || u_channel_reset_sync.timed_stage1)
+                                 && (!u_channel_reset_sync.timed_stage1 || u_channel_reset_sync.async_stage2)
+                                 && (!u_channel_reset_sync.async_stage2 || u_channel_reset_sync.async_stage1)
+                                 && (!u_dfi_reset_sync.timed_stage2 || u_dfi_reset_sync.timed_stage1)
+                                 && (!u_dfi_reset_sync.timed_stage1 || u_dfi_reset_sync.async_stage2)
+                                 && (!u_dfi_reset_sync.async_stage2 || u_dfi_reset_sync.async_stage1)));
+
+      // after a window, a side still held in reset keeps its cleared state
+      release_fclk_side: assert (window || fclk_rst_n
+                                 || ((cmd_write_ptr == 3'd0) && (u_cmd_fifo.write_ptr_ahead == 3'd1) && !cmd_second
+                                     && (channel_space == 3'd0) && (cmd_read_ptr == 3'd0)
+                                     && (cmd_write_seen1 == 3'd0) && (cmd_write_seen2 == 3'd0)
+                                     && (cmd_read_seen1 == 3'd0) && (cmd_read_seen2 == 3'd0)
+                                     && (u_ret_fifo.read_gray == 4'd0) && !u_ret_fifo.head_valid
+                                     && (ret_read_seen1 == 4'd0) && (ret_read_seen2 == 4'd0)
+                                     && queue_idle && !split_active && (u_split_queue.count == 3'd0)
+                                     && (reencoder_count == 2'd0)));
+      release_cclk_side: assert (window || channel_rst_n
+                                 || ((cmd_read_ptr == 3'd0) && (ret_write_ptr == 4'd0) && (u_ret_fifo.reserved == 4'd0)
+                                     && (ret_free == 4'd0) && queue_idle && !split_active
+                                     && (u_split_queue.count == 3'd0) && (reencoder_count == 2'd0)
+                                     && (cmd_write_ptr == 3'd0) && !cmd_second
+                                     && (cmd_write_seen1 == 3'd0) && (cmd_write_seen2 == 3'd0)
+                                     && (cmd_read_seen1 == 3'd0) && (cmd_read_seen2 == 3'd0)
+                                     && (u_ret_fifo.read_gray == 4'd0) && !u_ret_fifo.head_valid
+                                     && (ret_write_seen1 == 4'd0) && (ret_write_seen2 == 4'd0)
+                                     && (ret_read_seen1 == 4'd0) && (ret_read_seen2 == 4'd0)));
+
+      // outside a window, the channel's readiness only rises
+      ready_chain: assert (window
+                           || ((!u_ready_sync.stage2 || u_ready_sync.stage1) && (!u_ready_sync.stage1 || channel_ready)
+                               && (!channel_ready || (stale_clear && channel_rst_n && dfi_rst_n))
+                               && (!channel_up[0] || u_ready_sync.stage2)));
+
+      // the channel is up only with both sides out of reset
+      ready_needs_channel: assert (window
+                                   || ((!channel_ready || channel_rst_n) && (!u_ready_sync.stage1 || channel_rst_n)
+                                       && (!u_ready_sync.stage2 || channel_rst_n)
+                                       && (!channel_up[0] || (fclk_rst_n && fclk_port_rst_n && channel_rst_n))));
     end
+  end
+
+  // The reset window's facts hold from the start, the start-up reset being
+  // a window too
+  always_comb begin
+      // the window's edge counts
+      counts_start_clear: assert (!both_before || ((fclk_reset_edges == 4'd0) && (cclk_reset_edges == 4'd0)
+                                                   && (cclk_after_fclk == 4'd0) && (fclk_after_cclk == 4'd0)));
+      counts_in_order: assert ((cclk_after_fclk <= cclk_reset_edges) && (fclk_after_cclk <= fclk_reset_edges)
+                               && ((cclk_after_fclk == 4'd0) || (fclk_reset_edges >= 4'd3))
+                               && ((fclk_after_cclk == 4'd0) || (cclk_reset_edges >= 4'd3)));
+
+      // the start-up window's counts, with both clocks toggling in every step
+      start_counts: assert (rst_n
+                            || ((fclk_reset_edges == {1'b0, steps[3:1]}) && (cclk_reset_edges == {1'b0, steps[3:1]})
+                                && (cclk_after_fclk == ((steps >= 4'd6) ? {1'b0, 3'(steps[3:1] - 3'd3)} : 4'd0))
+                                && (fclk_after_cclk == ((steps >= 4'd6) ? {1'b0, 3'(steps[3:1] - 3'd3)} : 4'd0))));
+
+      // a later window starts with every synchronizer stage released, so
+      // its first two edges shift the reset into the timed stages
+      window_start_fclk: assert (!(rst_n && window)
+                                 || ((fclk_reset_edges_now != 4'd0) || (u_fclk_reset_sync.timed_stage1 && u_fclk_reset_sync.timed_stage2))
+                                    && ((fclk_reset_edges_now != 4'd1) || (!u_fclk_reset_sync.timed_stage1 && u_fclk_reset_sync.timed_stage2)));
+      window_start_cclk: assert (!(rst_n && window)
+                                 || ((cclk_reset_edges_now != 4'd0)
+                                     || (u_channel_reset_sync.timed_stage1 && u_channel_reset_sync.timed_stage2
+                                         && u_dfi_reset_sync.timed_stage1 && u_dfi_reset_sync.timed_stage2))
+                                    && ((cclk_reset_edges_now != 4'd1)
+                                     || (!u_channel_reset_sync.timed_stage1 && u_channel_reset_sync.timed_stage2
+                                         && !u_dfi_reset_sync.timed_stage1 && u_dfi_reset_sync.timed_stage2)));
+
+      // the channel's reset window, edge by edge
+      reset_channel_down: assert (!(window && (fclk_reset_edges_now >= 4'd1)) || !channel_up[0]);
+      reset_fclk_stages: assert (!(window && (fclk_reset_edges_now >= 4'd2))
+                                 || (!u_fclk_reset_sync.timed_stage1 && !u_fclk_reset_sync.timed_stage2));
+      reset_cclk_stages: assert (!(window && (cclk_reset_edges_now >= 4'd2))
+                                 || (!u_channel_reset_sync.timed_stage1 && !u_channel_reset_sync.timed_stage2
+                                     && !u_dfi_reset_sync.timed_stage1 && !u_dfi_reset_sync.timed_stage2));
+      reset_top_clear: assert (!(window && (fclk_reset_edges_now >= 4'd2))
+                               || ((u_reserve.reserved[0] == 3'd0) && !u_split_engine.request[0]
+                                   && !(u_split_engine.active && (engine_channel == 2'd0))
+                                   && !(s1_push && (s1_channel == 2'd0))
+                                   && !(s2_push && (u_command_path.s2_channel == 2'd0))
+                                   && !u_command_path.push_q[0] && !u_command_path.second_q[0]
+                                   && !(u_arbiter.record_q && (record_channel == 2'd0))));
+      reset_fclk_side: assert (!(window && (fclk_reset_edges_now >= 4'd3))
+                               || ((cmd_write_ptr == 3'd0) && (u_cmd_fifo.write_ptr_ahead == 3'd1) && !cmd_second
+                                   && (channel_space == 3'd0) && (u_ret_fifo.read_gray == 4'd0)
+                                   && !u_ret_fifo.head_valid));
+      reset_cclk_side: assert (!(window && (cclk_reset_edges_now >= 4'd3))
+                               || ((cmd_read_ptr == 3'd0) && (ret_write_ptr == 4'd0) && (u_ret_fifo.reserved == 4'd0)
+                                   && (ret_free == 4'd0) && queue_idle && !split_active
+                                   && (u_split_queue.count == 3'd0) && (reencoder_count == 2'd0) && !channel_ready));
+      reset_first_seen_at_cclk: assert (!(window && (cclk_after_fclk_now >= 4'd1))
+                                        || ((u_cmd_fifo.u_write_sync.stage1 == 3'd0) && (u_ret_fifo.u_read_sync.stage1 == 4'd0)));
+      reset_first_seen_at_fclk: assert (!(window && (fclk_after_cclk_now >= 4'd1))
+                                        || ((u_cmd_fifo.u_read_sync.stage1 == 3'd0) && (u_ret_fifo.u_write_sync.stage1 == 4'd0)
+                                            && !u_ready_sync.stage1));
+      reset_seen_at_cclk: assert (!(window && (cclk_after_fclk_now >= 4'd2))
+                                  || ((u_cmd_fifo.u_write_sync.stage1 == 3'd0) && (u_cmd_fifo.write_gray_at_rd == 3'd0)
+                                      && (u_ret_fifo.u_read_sync.stage1 == 4'd0) && (u_ret_fifo.read_gray_at_wr == 4'd0)));
+      reset_seen_at_fclk: assert (!(window && (fclk_after_cclk_now >= 4'd2))
+                                  || ((u_cmd_fifo.u_read_sync.stage1 == 3'd0) && (u_cmd_fifo.read_gray_at_wr == 3'd0)
+                                      && (u_ret_fifo.u_write_sync.stage1 == 4'd0) && (u_ret_fifo.write_gray_at_rd == 4'd0)
+                                      && !u_ready_sync.stage1 && !u_ready_sync.stage2));
+
   end
 
 endmodule

@@ -527,9 +527,14 @@ header for command and write-beat entries alone. So a queued group's SPLIT
 follows the first group's SPLIT_DONE in the next channel cycle even while
 the scheduler takes no write data, and the parked lines go out while every
 return entry is held. Per channel, SPLIT and SPLIT_END records alternate,
-and each SPLIT is written while the split queue is idle, so a SPLIT_END
-never reaches the dispatcher while a drain runs; an assertion in the split
-queue checks that in every bench run.
+and each SPLIT is written while the split queue is idle, so outside a reset
+of the channel a SPLIT_END never reaches the dispatcher while a drain runs.
+An assertion in the split queue checks that in every bench run, and the
+Split Ordering Proof proves it for the top's split path and one partition
+with free clocks and channel resets. In a reset window the command FIFO's
+entries take the command bus while the fclk side is held in reset, and the
+channel side, whose reset arrives up to two of its edges later, can still
+read them.
 
 9. Register Port
 ================

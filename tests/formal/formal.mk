@@ -34,9 +34,9 @@ formal-split-end-fault-%:
 
 # A bounded search for a trace that takes a split through every step and
 # then sends the SPLIT of a group queued behind it; it must find one, or
-# the proof's model would never get there. Outside CI (minutes).
+# the proof's model would never get there. Outside CI (about half an hour).
 formal-split-end-reach:
-	@status=0; $(FORMAL_RUN) reach $(FORMAL_OUT)/reach || status=$$?; \
+	@status=0; FORMAL_LIMIT=3600 $(FORMAL_RUN) reach $(FORMAL_OUT)/reach || status=$$?; \
 	if [ $$status -ne 2 ] || ! grep -q "failed assertion split_end_formal.queued_split_sent" $(FORMAL_OUT)/reach/sby.log; then \
 	  echo "$@: no trace reached a queued group's SPLIT (exit $$status, $(FORMAL_OUT)/reach/sby.log)"; exit 1; \
 	fi; \

@@ -10,7 +10,7 @@ prove: depth 8
 faults: mode bmc
 faults: depth 60
 reach: mode bmc
-reach: depth 160
+reach: depth 200
 window: mode bmc
 window: depth 60
 multiclock on

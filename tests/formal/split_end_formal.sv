@@ -864,15 +864,13 @@ module split_end_formal
   // the return FIFO, its output register, the record stage, the engine's
   // request or current split, S2, the command register or the command FIFO.
   // Each must name the split queue's active group.
-  // In a reset window, once either side of the FIFOs has been cleared,
-  // their pointers no longer describe their contents until the window ends
+  //
   // In a reset window no record crosses to the top and no command reaches
   // the partition, so the return FIFO's tokens are no longer counted. The
   // command FIFO's entries are counted up to the write pointer that the
   // window found until either side has been cleared. The fclk side's reset
   // opens the entries' clock gates, so they then take whatever the command
   // bus carries, while the channel side may read them for an edge or two.
-  logic       queue_cleared;
   logic       command_counted;
   logic [2:0] cmd_write_ptr_kept;
   logic [2:0] cmd_limit;
@@ -890,7 +888,6 @@ module split_end_formal
     end
   end
 
-  assign queue_cleared   = window & (cclk_reset_edges_now >= 4'd3);
   assign command_counted = ~(window & ((fclk_reset_edges_now >= 4'd3) | (cclk_reset_edges_now >= 4'd3)));
   assign cmd_limit       = window_writes_closed ? cmd_write_ptr_kept : cmd_write_ptr;
   assign cmd_counted     = cmd_limit - cmd_read_ptr;
@@ -991,6 +988,13 @@ module split_end_formal
 `endif
 
 `ifdef REACH
+  // the channel stays out of reset after the start, which shortens the search
+  always_comb begin
+    if (rst_n) begin
+      assume (channel_reset_n);
+    end
+  end
+
   always_comb begin
     if (checking) begin
       queued_split_sent: assert (!(split_grant && (u_split_queue.state == 2'd3) && (u_split_queue.count != 3'd0)));

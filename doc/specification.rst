@@ -669,9 +669,14 @@ of about 35,900 cells (5,970 um\ :sup:`2`), for which 52% asks a strip of
 global route runs out of horizontal tracks along the partitions' north edges,
 where the 907-bit command bus to all four partitions and the four 270-bit
 return buses run to about 1,200 pins on each edge, and at the ends of the SRAM
-row. No strip under 100 um routed in the trials of the route trial record. The
-block is therefore built as below, and both the 3:1 outline and the 52% start
-are missed. The partitions stand 2.70 um above the south edge: the rows below
+row. No strip under 100 um routed in the trials of the route trial record.
+With the command bus narrowed to 454 bits and every partition pin on M5 the
+52% outline routed globally but missed setup on partition 0's return paths
+(outline trial record). A strip of 75 um routed and met setup, but its die of
+180.36 um holds only three rows of VSS bumps (section 12.3) and VSS dropped
+3.15% (strip trial record). The block is therefore built on a strip of
+86.13 um, whose die holds four bump rows of each rail, as below, and both the
+3:1 outline and the 52% start are missed. The partitions stand 2.70 um above the south edge: the rows below
 them hold a buffer for each DFI port, since every port that switches meets a
 buffer of its own (section 12.3), and the core starts two rows (0.54 um) above
 the edge, so that the bottom row's rails, its cells' shapes and the straps'
@@ -682,13 +687,14 @@ Item                  Derivation                                        Value
 ====================  ================================================  =======================
 Partition outline     376 rows of 0.27 um, 1,882 sites of 0.054 um       101.628 x 101.52 um
 Channel width         a whole number of sites and of M3 and M5 tracks   2.16 um
-Strip height          from the route trials                             100.17 um
+Strip height          a die that holds four bump rows of each rail      86.13 um
+                      (section 12.3)
 Port buffer rows      a south margin of 0.54 um, four rows and the      2.70 um
                       1.08 um that rows keep from a macro, under the
                       partitions
-Die                   (4 x 101.628 + 3 x 2.196) by (2.70 + 101.52 +     413.1 x 205.47 um
-                      100.17 + 1.08 north margin)                       (2.0:1)
-Top utilization       (5,972 + 5,618) / (413.1 x (100.17 + 2.16)        27.0%
+Die                   (4 x 101.628 + 3 x 2.196) by (2.70 + 101.52 +     413.1 x 191.43 um
+                      86.13 + 1.08 north margin)                        (2.16:1)
+Top utilization       (5,949 + 5,618) / (413.1 x (86.13 + 2.16)         31.1%
                       + 3 x 2.196 x 101.52)
 ====================  ================================================  =======================
 
@@ -758,7 +764,7 @@ DFI of channel *n* (586 each)   South edge, below the partition's own pins, on t
                                 and track, each with a buffer in the rows under the partition
 ``mclk_hi``, ``mclk_lo``,       South edge, in the gap between partitions 1 and 2
 ``m_rst_n``
-Register port and scan (148)    West edge of the strip (100 um), on M4 and M6; the scan bits of
+Register port and scan (148)    West edge of the strip (86 um), on M4 and M6; the scan bits of
                                 partitions 2 and 3 (20 to 31) on the east edge
 ``cfg_clk``, ``scan_clk``,      West edge of the strip
 ``cfg_rst_n``

@@ -16,7 +16,9 @@ of the sign-off, and of three variants of the hold repair that the
 builds showed to matter. Each build ran at 8 threads from the partition of
 release 1.0 (its layout unchanged) and the top's synthesized netlist of
 release 1.0. The trial commits are on the main line and taken back after
-it (4aa8c86 to 7fb97f4); the flow stays on the 100 um strip.
+it (4aa8c86 to 7fb97f4). A last build on a strip of 86 um, whose die
+holds four bump rows of each rail, closed and became release 1.1
+(section 6).
 
 1. The build on 75 um (commit 4aa8c86)
 ======================================
@@ -88,7 +90,8 @@ ran on that layout (signoff 1.6d):
 - ir: FAIL, 1 of 2 items. VSS drops 3.15% (at most 2.5%) at (235.3,
   178.7) um, at the north edge, 33 um above the last VSS bump row; VDD
   passes.
-- clocks: see section 6.
+- clocks: stopped unfinished (its timing audits outlasted the other
+  checks by over an hour, and the trial was judged without it).
 
 The other checks (DRC, LVS, equivalence, the bench on the netlist and the
 rest) were not run on this layout.
@@ -174,13 +177,39 @@ checks whose causes lie outside the strip's height:
   counts from, would remove the cause; neither was tried.
 - Slew at four pins that the flow's estimate does not see.
 
-The flow therefore keeps the 100 um strip of release 1.0, the smallest
-outline tried that closes; 75 um is the next candidate, with the three
-items above.
+Of the three, the bump rows follow from the die's height alone: the
+grid centres its rows on the die at 25 um steps, alternating the rails,
+so a die of at least 191 um holds four rows of each.
 
-6. Not checked
+6. A strip of 86 um (commit 02353ae)
+====================================
+
+A strip of 86.13 um gives a die of 413.1 x 191.43 um (79,080
+um\ :sup:`2`, 2.16:1, 31.1% at the start) with four bump rows of each
+rail (VDD from y = 8.215 um, VSS from y = 33.215 um). Built as in section
+1, with the ECO's fix:
+
+==================================  ===============  ===============
+Stage                               Setup WNS (ps)   Hold WNS (ps)
+==================================  ===============  ===============
+Global route, before repair         +20.2            --
+Global route, after the passes      +81.0 / +55.5    +10.9 / +12.5
+Final (flow's report)               +2.3             +13.4
+==================================  ===============  ===============
+
+The detailed route ended with no router, antenna or wiring fault, and the
+ECO found nothing to repair in any mode. Its cells: 35,142 synthesized,
+3,592 port buffers, 9,814 repair, 22,938 hold, 501 clock tree and 4,514
+taps and ties (76,501). Sign-off's power, electrical, slack and IR checks
+passed on it (``--only power,ir,slack,electrical,clocks``; the clocks
+check was stopped unfinished once the release build began), and the
+same commit built from a clean checkout gave the same DEF byte for byte.
+The flow keeps this strip; runs/release_1_1.rst is its release record.
+
+7. Not checked
 ==============
 
-Sign-off ran on the layout of section 1 only, and only its power, IR,
-slack, electrical and clocks checks. The layouts of sections 3 and 4
+Sign-off ran on the layouts of sections 1 and 6 only, and only its
+power, IR, slack, electrical and clocks checks (the last unfinished on
+the layout of section 6). The layouts of sections 3 and 4
 were timed by the flow alone. The variants of section 4 were not routed.

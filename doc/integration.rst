@@ -15,10 +15,10 @@ L2 slice. The block contains four copies of the hardened channel partition
 ``bdc_channel`` along its south edge and eight ``fakeram_256x64`` SRAMs in
 the strip above them.
 
-The figures below belong to release 1.0: the layout that ``make signoff``
-built from a clean checkout of the release commit, unless a row names
-another run. Runs are named as in the Record column of the Run Table, and
-``release_1_0`` is that build. Earlier builds, such as ``release_signoff``
+The figures below belong to release 1.1: the layout built from a clean
+checkout of the release commit, unless a row names another run. Runs are
+named as in the Record column of the Run Table, and ``release_1_1`` is
+that build. Earlier builds, such as ``release_1_0``, ``release_signoff``
 (RTL frozen at commit a9ad731) and ``closure_signoff``, are named where a
 figure compares with them.
 
@@ -30,18 +30,18 @@ The block's outline and the macros inside it are given below.
 =========================  ==============================================  ================
 Item                       Value                                           Run
 =========================  ==============================================  ================
-Die                        413.1 x 205.47 um (84,880 um\ :sup:`2`),         release_1_0
+Die                        413.1 x 191.43 um (79,080 um\ :sup:`2`),         release_1_1
                            origin at the lower left corner
-Core                       x = 0 to 413.1 um, y = 0.54 to 204.39 um        release_1_0
-Aspect ratio               2.0:1 (planned about 3:1)                       release_1_0
-Die area goal              at most 64,120 um\ :sup:`2`, not met            release_1_0
-Partitions ``u_ch0`` to    101.628 x 101.52 um each, R0, lower left        release_1_0
+Core                       x = 0 to 413.1 um, y = 0.54 to 190.35 um        release_1_1
+Aspect ratio               2.16:1 (planned about 3:1)                      release_1_1
+Die area goal              at most 64,120 um\ :sup:`2`, not met            release_1_1
+Partitions ``u_ch0`` to    101.628 x 101.52 um each, R0, lower left        release_1_1
 ``u_ch3``                  corners at x = 0, 103.824, 207.648 and
                            311.472 um, y = 2.70 um
-Channels between           2.196 um, hard placement blockage               release_1_0
+Channels between           2.196 um, hard placement blockage               release_1_1
 partitions
-SRAMs                      16.72 x 42 um each, lower edge at y =           release_1_0
-                           162.288 um; bank 0 from x = 107.27 to
+SRAMs                      16.72 x 42 um each, lower edge at y =           release_1_1
+                           148.272 um; bank 0 from x = 107.27 to
                            195.75 um, bank 1 from x = 217.35 to
                            305.83 um
 =========================  ==============================================  ================
@@ -63,20 +63,20 @@ and the straps' vias stay inside; with rows on the edge, the GDS of
 
 The ports are specified in the Interface Datasheet, section 2. The table
 below gives the edge, count and layers of the 3,648 pins, counted on the
-layout of release_1_0. Positions are pin centres.
+layout of release_1_1. Positions are pin centres.
 
 =====  ==========================================  =====  ===================  ======================================
 Edge   Ports                                       Pins   Layers (pins)        Span
 =====  ==========================================  =====  ===================  ======================================
-North  ``l2_*`` (1,151), ``fclk``, ``f_rst_n``     1,153  M5 (657), M7 (496)   L2 ports at x = 11.63 to 351.25 um;
-                                                                               ``fclk`` (M5) at 205.71 um,
+North  ``l2_*`` (1,151), ``fclk``, ``f_rst_n``     1,153  M5 (660), M7 (493)   L2 ports at x = 11.63 to 360.49 um;
+                                                                               ``fclk`` (M7) at 205.20 um,
                                                                                ``f_rst_n`` (M7) at 204.56 um
 South  ``dfi0_`` to ``dfi3_`` (586 each),          2,347  M5 (2,346), M7 (1)   ``dfin_`` below partition *n*: x =
        ``mclk_hi``, ``mclk_lo``, ``m_rst_n``                                   10.86 to 90.35, 114.68 to 194.17,
                                                                                218.51 to 298.00, 322.33 to 401.82 um;
                                                                                the clocks and ``m_rst_n`` at x =
                                                                                205.45 to 207.63 um
-West   Register port (79), ``cfg_clk``,            124    M4 (65), M6 (59)     y = 104.24 to 204.40 um
+West   Register port (79), ``cfg_clk``,            124    M4 (78), M6 (46)     y = 104.24 to 190.39 um
        ``cfg_rst_n``, ``scan_in`` and
        ``scan_out`` bits 0 to 19, ``scan_clk``,
        ``scan_mode``, ``scan_en``
@@ -99,10 +99,10 @@ top's power-grid script places and the sign-off's IR-drop check uses.
 ====  ==============  ===========================================  =====  ==================================
 Rail  Pad             Centres (um)                                 Bumps  Feed points
 ====  ==============  ===========================================  =====  ==================================
-VDD   16 x 16 um, on  x = 25 + 50\ *i* (*i* = 0 to 7),             32     Three on each M9 VDD strap under
-      M9              y = 15.235 + 50\ *j* (*j* = 0 to 3)                 the pad, 192 in all
-VSS   16 x 16 um, on  x = 50 + 50\ *i* (*i* = 0 to 7),             32     Three on each M9 VSS strap under
-      M9              y = 40.235 + 50\ *j* (*j* = 0 to 3)                 the pad, 192 in all
+VDD   16 x 16 um, on  x = 25 + 50\ *i* (*i* = 0 to 7),             32     Three on each of the two M9 VDD
+      M9              y = 8.215 + 50\ *j* (*j* = 0 to 3)                  straps under the pad, 192 in all
+VSS   16 x 16 um, on  x = 50 + 50\ *i* (*i* = 0 to 7),             32     Three on the M9 VSS strap under
+      M9              y = 33.215 + 50\ *j* (*j* = 0 to 3)                 the pad, 96 in all
 ====  ==============  ===========================================  =====  ==================================
 
 Each VSS bump stands between four VDD bumps, and the rows are centred on the
@@ -114,7 +114,7 @@ Layer  Direction   Width            Place (each rail every pitch)               
 =====  ==========  ===============  ===========================================  =======================
 M9     vertical    1.6 um           VSS at x = 12.5\ *k* um, VDD 6.25 um east    Top, 32 a rail
                                     of each, pitch 12.5 um
-M8     horizontal  1.6 um           VDD at y = 5.94 + 10.8\ *k* um, VSS 5.4 um    Top, 19 VDD and 18 VSS
+M8     horizontal  1.6 um           VDD at y = 5.94 + 10.8\ *k* um, VSS 5.4 um    Top, 18 VDD and 17 VSS
                                     north of each, pitch 10.8 um
 M5     vertical    0.12 um          Pitch 4.32 um in the top's rows, 2.16 um     Top
                                     over the SRAMs
@@ -132,9 +132,9 @@ block's budget.
 =========  =======  ===================  ================
 Level      Share    Measured             Run
 =========  =======  ===================  ================
-Top        2.5%     2.39% (16.8 mV)      release_1_0
-Partition  0.5%     0.22% (1.5 mV)       release_1_0
-Block      3.0%     2.61% at most
+Top        2.5%     2.42% (17.0 mV)      release_1_1
+Partition  0.5%     0.22% (1.5 mV)       release_1_1
+Block      3.0%     2.64% at most
 =========  =======  ===================  ================
 
 4. Clocks
@@ -159,11 +159,11 @@ parasitics of both levels (flat timing).
 =============================================  ==========  ========  ================
 Figure                                         Measured    Limit     Run
 =============================================  ==========  ========  ================
-``fclk`` insertion, pin to flop, both levels   497.6 ps    600 ps    release_1_0
-Channel clock insertion, pin through the mux   447.2 ps    600 ps    release_1_0
-``fclk`` skew within the top                   56.1 ps     80 ps     release_1_0
-``fclk`` skew across top and partitions        56.9 ps     100 ps    release_1_0
-Skew within the partition (sign-off, SS)       28.0 ps     80 ps     release_1_0
+``fclk`` insertion, pin to flop, both levels   504.9 ps    600 ps    release_1_1
+Channel clock insertion, pin through the mux   451.1 ps    600 ps    release_1_1
+``fclk`` skew within the top                   72.5 ps     80 ps     release_1_1
+``fclk`` skew across top and partitions        58.6 ps     100 ps    release_1_1
+Skew within the partition (sign-off, SS)       28.0 ps     80 ps     release_1_1
 =============================================  ==========  ========  ================
 
 Inside each partition the clocks reach the registers after the mean
@@ -174,9 +174,9 @@ the DFI registers. The hand-off's insertion files carry the same figures.
 ===========  =========  =========  =========  ================
 Clock        SS (ps)    TT (ps)    FF (ps)    Run
 ===========  =========  =========  =========  ================
-``fclk``     263.0      194.3      155.2      release_1_0
-``mclk_hi``  268.9      201.3      163.7      release_1_0
-``mclk_lo``  272.4      203.5      165.4      release_1_0
+``fclk``     263.0      194.3      155.2      release_1_1
+``mclk_hi``  268.9      201.3      163.7      release_1_1
+``mclk_lo``  272.4      203.5      165.4      release_1_1
 ===========  =========  =========  =========  ================
 
 Each partition selects its channel clock with a glitch-free mux of two ICG
@@ -186,7 +186,7 @@ domains, and a side's enable rises only after the other side's has been seen
 low, so no output pulse is shorter than a phase of either source. The
 shortest, 500 ps, was measured in a rate switch with beats in the FIFOs, on
 RTL and on the routed netlists, with no beat lost or repeated
-(release_1_0). All four channels switch together, by this procedure
+(release_1_1). All four channels switch together, by this procedure
 (Interface Datasheet, section 5):
 
 1. The memory controller stops DFI traffic on all four channels and waits
@@ -261,9 +261,9 @@ ps on the DFI ports. The constraints drive every input with
 ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF, and the DFI outputs
 with 10 fF, since they cross the beachfront. A stronger driver or a smaller
 load at the chip leaves more margin. With the timing closed on these
-budgets, release_1_0 measured a setup slack of +7.9 ps at SS and a hold
-slack of +12.8 ps at FF at the top (sign-off), +12.2 ps and +7.1 ps in the
-partition (sign-off), and +5.6 ps and +11.2 ps in flat timing across both
+budgets, release_1_1 measured a setup slack of +10.5 ps at SS and a hold
+slack of +13.2 ps at FF at the top (sign-off), +12.2 ps and +7.1 ps in the
+partition (sign-off), and +2.8 ps and +11.2 ps in flat timing across both
 levels.
 
 The L2 slice sees one rule at the request port beyond the handshake: a
@@ -298,7 +298,7 @@ root of the block takes ``scan_clk``, and ``scan_en`` high shifts. In
 functional operation ``scan_mode`` and ``scan_en`` are tied low and ``scan_in``
 may be left at any constant. The chain lengths are those of the stitched
 hand-off netlist, and a shift through every chain passed on the routed
-netlists of release_1_0.
+netlists of release_1_1.
 
 8. Hand-off Views
 =================
@@ -367,34 +367,30 @@ its DEF or GDS, whose die area section 1 gives, and time it flat from the
 netlists, SPEF and SDC of both levels, as the project's flat timing check
 does.
 
-9. Changes from the Earlier Release Run
-=======================================
+9. Changes from Release 1.0
+===========================
 
-Chip integration may hold views of release_signoff (RTL frozen at commit
-a9ad731). Release 1.0 differs from it as below; every other figure of
-this document is that of release 1.0.
+Chip integration may hold views of release 1.0 (commit 96d84d3). Release
+1.1 differs from it in the top's outline alone: the RTL, the partition's
+layout and every port are those of release 1.0. The differences follow;
+release 1.0's own notes (at commit 96d84d3, section 9) list its changes
+from release_signoff.
 
 =============================  ===================================  ==============================
-Item                           release_1_0                          release_signoff
+Item                           release_1_1                          release_1_0
 =============================  ===================================  ==============================
-``l2_req_ready`` after a       Low in the cycle after each          Not lowered; writes may
-write                          accepted write, whatever its         follow each other in
-                               status (Interface Datasheet 2.1),    consecutive cycles
-                               so at most 500 writes in 1,000
-                               cycles; a request behind a write
-                               waits a cycle (section 6)
-Partition ``cmd_data``         454 bits, a WRITE in two beats       907 bits, one beat a record
-                               (Interface Datasheet 7.1)
-Partition pins                 1,339, all on M5; command bus on     1,792, on M3 and M5
-                               the west part of the north edge
-DFI port pins                  M5 (2,346) and M7 (1)                M3 (1,360), M5 (986), M7 (1)
-Die                            413.1 x 205.47 um; partitions at     413.1 x 204.93 um; partitions
-                               y = 2.70 um; the GDS within the die  at y = 2.16 um; the GDS 23 nm
-                                                                    below the south edge
-Bump rows                      VDD from y = 15.235 um, VSS from     VDD from y = 14.965 um, VSS
-                               y = 40.235 um                        from y = 39.965 um
-Root clock gates               one for each unit in each domain     datapath and channel only
-Idle over full-load power      11.34%                               18.94%
+Die                            413.1 x 191.43 um (79,080            413.1 x 205.47 um (84,880
+                               um\ :sup:`2`), 2.16:1                 um\ :sup:`2`), 2.0:1
+Strip above the partitions     86.13 um                             100.17 um
+SRAMs' lower edge              y = 148.272 um                       y = 162.288 um
+Bump rows                      VDD from y = 8.215 um, VSS from      VDD from y = 15.235 um, VSS
+                               y = 33.215 um, four rows each        from y = 40.235 um, four rows
+                                                                    each
+North pins                     ``fclk`` on M7 at x = 205.20 um;     ``fclk`` on M5 at x = 205.71
+                               L2 ports to x = 360.49 um            um; L2 ports to x = 351.25 um
+West pins                      y = 104.24 to 190.39 um              y = 104.24 to 204.40 um
+Top cells (without fill)       76,501, 22,938 of them hold          74,263, 20,310 of them hold
+                               buffers                              buffers
 =============================  ===================================  ==============================
 
 10. Open Items
@@ -406,15 +402,15 @@ this figure.
 ========================  ==========================================  ===========================================  ========================
 Item                      Figure                                      Cause                                        Run
 ========================  ==========================================  ===========================================  ========================
-Die area                  84,880 um\ :sup:`2` against at most         No strip under 100 um closed: the 52%        release_1_0,
-                          64,120 um\ :sup:`2`                         outline routes globally with no edge short   outline trial record,
-                                                                      of tracks but misses setup by 84.0 ps on     strip trial record
-                                                                      partition 0's return paths after its
-                                                                      repair passes, and did not route in detail;
-                                                                      a 75 um strip (74,507 um\ :sup:`2`) routes
-                                                                      clean but misses IR drop on VSS (its last
-                                                                      VSS bump row lies 34 um below the north
-                                                                      edge), scan-shift hold and slew
-Top utilization at start  26.9% against 52%                           The same strip of 100 um                     release_1_0
-Outline aspect            2.0:1 against about 3:1                     The same strip of 100 um                     release_1_0
+Die area                  79,080 um\ :sup:`2` against at most         The 52% outline routes globally with no      release_1_1,
+                          64,120 um\ :sup:`2`                         edge short of tracks but misses setup by     outline trial record,
+                                                                      84.0 ps on partition 0's return paths        strip trial record
+                                                                      after its repair passes, and did not route
+                                                                      in detail; a 75 um strip (74,507
+                                                                      um\ :sup:`2`) routes clean but its die
+                                                                      holds three VSS bump rows, and VSS drops
+                                                                      3.15%; the 86 um strip is the smallest
+                                                                      tried that closes
+Top utilization at start  31.1% against 52%                           The same strip of 86 um                      release_1_1
+Outline aspect            2.16:1 against about 3:1                    The same strip of 86 um                      release_1_1
 ========================  ==========================================  ===========================================  ========================

@@ -64,6 +64,8 @@ release_1_0 (plain)                woodstock_bdc  SIGNOFF OPEN        +7.9      
 woodstock_bdc_strip_trial (75)     woodstock_bdc  GDS, sign-off part  -1.2      -1.2       -2.7      0           0       --
 woodstock_bdc_strip_trial (ECO)    woodstock_bdc  GDS, trial          -33.0     -457.9     +12.2     0           0       --
 woodstock_bdc_strip_trial (hold)   woodstock_bdc  global route        stopped   --         --        0           --      --
+release_1_1 (plain)                bdc_channel    SIGNOFF PASS        +12.2     0          +7.1      0           0       --
+release_1_1 (--record)             woodstock_bdc  SIGNOFF OPEN        +10.5     0          +13.2     0           0       --
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
 The woodstock_bdc_strip_trial rows are the top on a strip of 75 um: the
@@ -71,7 +73,10 @@ build with the ECO's fix for removed buffers (the flow's final setup, and
 the sign-off's hold in scan shift from its slack check, which passed
 setup), the same with an ECO hold floor of 5 ps, and the same without hold
 repair under the flow constraints, whose first scan-shift pass stopped at
-the buffer limit. None was adopted. The release_1_0 rows are ``make signoff`` from a clean checkout of the
+the buffer limit. None was adopted. The release_1_1 rows are the top on the strip of 86 um
+built from a clean checkout of the release commit, the partition's plain
+whole run (its figures those of release 1.0) and the top's recording run;
+the sign-off rows give the sign-off's slack. The release_1_0 rows are ``make signoff`` from a clean checkout of the
 release commit, each level's sign-off with ``--record`` and then without
 it on the same build, and before them the
 top's first build with the core two rows above the south edge, whose M6

@@ -32,16 +32,16 @@ woodstock_bdc,bench_write_accepts_per_1000_cycles,500
 woodstock_bdc,bench_write_accepts_per_1000_cycles_lo,500
 woodstock_bdc,bench_write_acks_per_1000_cycles_hi,500
 woodstock_bdc,bench_write_acks_per_1000_cycles_lo,500
-woodstock_bdc,cell_area_um2,8859.3
-woodstock_bdc,core_area_um2,84210.4
-woodstock_bdc,die_area_um2,84879.7
+woodstock_bdc,cell_area_um2,9162.52
+woodstock_bdc,core_area_um2,78410.5
+woodstock_bdc,die_area_um2,79079.7
 woodstock_bdc,excepted_endpoints,684
 woodstock_bdc,exceptions,16
-woodstock_bdc,hold_slack_ns,0.012764
+woodstock_bdc,hold_slack_ns,0.013168
 woodstock_bdc,max_delays_ns,1.75
 woodstock_bdc,period_ns,1
-woodstock_bdc,power_mw,95.2256
-woodstock_bdc,setup_slack_ns,0.007927
+woodstock_bdc,power_mw,96.5947
+woodstock_bdc,setup_slack_ns,0.01048
 woodstock_bdc,synth_cells,35742
-woodstock_bdc,timed_endpoints,71307
-woodstock_bdc,wire_length_um,933458
+woodstock_bdc,timed_endpoints,71343
+woodstock_bdc,wire_length_um,998700

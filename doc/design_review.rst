@@ -580,7 +580,8 @@ row names what is still missing.
        parity against the M2 tracks (12.1).
      - Hand-off check of the GDS's extent against the die area
      - closed: the hand-off check passes, 18 of 18 items, with the top's
-       GDS from (0, 0) to (413.1, 205.47) um, the DEF's die area
+       GDS from (0, 0) to (413.1, 205.47) um, the DEF's die area (release
+       1.0; 191.43 um on release 1.1)
    * - 47
      - With the partitions moved, the offsets of the M6 tracks that put a
        track through every partition pin on M5 ran across the end of the
@@ -593,3 +594,35 @@ row names what is still missing.
        pins as the 24 nm of the earlier floorplan (12.3).
      - Detailed route of the top
      - closed: the top routed with no violation on the new floorplan
+   * - 48
+     - While the partition's fclk side is held in reset, its command FIFO's
+       entry gates are open and the entries load whatever the command bus
+       carries, and the channel side reads them until its own reset arrives,
+       up to two of its edges later. A SPLIT_END that no push carried can
+       then stand at the head (Split Ordering Proof, ``make
+       formal-split-end-window``, a trace at step 40). With the channel
+       clock running, the channel side acts on such an entry for one edge
+       at most, and every grant of the write issue unit waits for its
+       reset's release, so by reading nothing reaches a port. If the
+       channel clock pauses as the reset is asserted (during a rate
+       switch), the channel side meets two such edges, and a spurious
+       FETCH_HEADER or a parked line's WRITE_LINE could reach the
+       scheduler under ``f_rst_n``.
+     - low
+     - None made. A fix closes the entries' gates for the channel side's
+       last edges before its reset (an RTL change after the freeze), or
+       the Interface Datasheet states that such a command may reach the
+       scheduler in those edges; neither is done.
+     - Split Ordering Proof (outside reset windows); no bench run covers
+       the paused-clock case
+     - open: by reading only, not by proof or bench run
+   * - 49
+     - The 75 um strip's die (180.36 um) holds three VSS bump rows, since
+       the grid centres its rows on the die at 25 um steps, alternating the
+       rails; its north edge lies 34 um beyond the last VSS row, and VSS
+       dropped 3.15% there against 2.5%.
+     - medium
+     - The strip is 86.13 um, whose die of 191.43 um holds four rows of
+       each rail (12.1).
+     - Sign-off's IR check on the layouts of both strips
+     - closed: IR drop 2.42% on the layout of release 1.1

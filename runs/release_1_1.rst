@@ -174,7 +174,9 @@ and was still running when this record was written (section 7).
 - The own checks ran at the release commit, before the split ordering
   proof joined them; on the main line (commit 28d5869) the proof passed
   and its two bad inputs failed as they must (``make formal-split-end
-  formal-split-end-faults``, 405 s).
+  formal-split-end-faults``, 405 s), and its reach run found a full split
+  followed by the queued group's SPLIT at step 155 (``make
+  formal-split-end-reach``, 2,278 s).
 
 - The die area goal, the 52% start and the 3:1 outline stay missed, as
   signoff/pending gives: 79,080 um\ :sup:`2` against at most 64,120.

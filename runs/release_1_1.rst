@@ -165,8 +165,21 @@ figures to runs/signoff.csv, which is committed as the run wrote it.
 6. Plain whole run of the top
 =============================
 
-The plain whole run of the top started at 00:29 UTC on the same build
-and was still running when this record was written (section 7).
+After the recording run, ``signoff run`` without ``--record`` ran on the
+same build, from 00:29 UTC:
+
+::
+
+   SIGNOFF OPEN woodstock_bdc (not signed off): 29 passed; open: goals;
+   not applicable: frozen, antenna, rebuilt, faults
+
+   PASS  record       25 of 25 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+         fail die_area_um2: 79080 (at most 64120) [open: 79,080 um2 ...]
+
+The record check passed on all 25 figures, every other check passed as in
+the recording run, and the goals check stays open on the die area goal
+alone, now with the renewed pending reason (5,211 s).
 
 7. What was not run or stays open
 =================================

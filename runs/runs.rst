@@ -66,6 +66,7 @@ woodstock_bdc_strip_trial (ECO)    woodstock_bdc  GDS, trial          -33.0     
 woodstock_bdc_strip_trial (hold)   woodstock_bdc  global route        stopped   --         --        0           --      --
 release_1_1 (plain)                bdc_channel    SIGNOFF PASS        +12.2     0          +7.1      0           0       --
 release_1_1 (--record)             woodstock_bdc  SIGNOFF OPEN        +10.5     0          +13.2     0           0       --
+release_1_1 (plain)                woodstock_bdc  SIGNOFF OPEN        +10.5     0          +13.2     0           0       --
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
 The woodstock_bdc_strip_trial rows are the top on a strip of 75 um: the
@@ -75,7 +76,8 @@ setup), the same with an ECO hold floor of 5 ps, and the same without hold
 repair under the flow constraints, whose first scan-shift pass stopped at
 the buffer limit. None was adopted. The release_1_1 rows are the top on the strip of 86 um
 built from a clean checkout of the release commit, the partition's plain
-whole run (its figures those of release 1.0) and the top's recording run;
+whole run (its figures those of release 1.0), the top's recording run and
+its plain whole run on the same build;
 the sign-off rows give the sign-off's slack. The release_1_0 rows are ``make signoff`` from a clean checkout of the
 release commit, each level's sign-off with ``--record`` and then without
 it on the same build, and before them the

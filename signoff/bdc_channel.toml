@@ -44,12 +44,12 @@ input_ns = [0.0, 0.57]
 [[timing.port]]
 name     = ["ret_pop"]
 modes    = ["func_hi", "func_lo"]
-input_ns = [0.0, 0.74]
+input_ns = [0.0, 0.75]
 
 [[timing.port]]
 name      = ["ret_valid", "ret_data*"]
 modes     = ["func_hi", "func_lo"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.74]
 
 [[timing.port]]
 name      = ["cmd_space*", "ch_ready"]

@@ -46,6 +46,7 @@ Port                   Dir    Width  Description
 A request is accepted at a rising edge of ``fclk`` at which both
 ``l2_req_valid`` and ``l2_req_ready`` are high. If it is accepted at edge
 *k*, its response is present at edge *k* + 6 with ``l2_rsp_valid`` high.
+A request that has not been accepted may be withdrawn or changed.
 Exactly one response is given for every accepted request, in acceptance
 order. The response has no ready signal. ``l2_req_ready`` does not depend
 combinationally on ``l2_req_valid``.
@@ -112,8 +113,10 @@ Op    Name              Beats  Use
 0     FETCH_HEADER      1 rd   Read the group's 32-byte header
 1     FETCH_SLOT        1 rd   Read line *i*'s 32-byte compressed slot
 2     WRITE_SLOT        1 wr   Write line *i*'s slot (mask ``0000FFFF`` for D8, all ones for D16)
-3     WRITE_HEADER      1 wr   Write header bytes selected by the mask
-4     WRITE_LINE        2 wr   Write line *i* uncompressed in the split layout, low half first
+3     WRITE_HEADER      1 wr   Write header bytes selected by the mask: byte 4 + *i* for a write
+                               of line *i*, byte 24 for a split
+4     WRITE_LINE        2 wr   Write line *i* uncompressed in the split layout, low half first,
+                               mask all ones
 ====  ================  =====  ===============================================================
 
 A command is accepted at a rising edge where ``dfin_cmd_valid`` and
@@ -137,9 +140,11 @@ cycles, with every output registered).
 Requests may come on consecutive cycles.
 
 The header beat holds the base in bytes 0 to 3, one format byte per line in
-bytes 4 to 19 (the format code in bits 1:0), the group tag (``addr[39:10]``,
-upper two bits zero) in bytes 20 to 23, and the flags in byte 24 (bit 0 set
-for a split group). Every other byte reads as zero.
+bytes 4 to 19 (the format code in bits 1:0), the group tag (``addr[39:10]``;
+upper two bits zero; a header with either set is a tag mismatch) in bytes 20
+to 23, and the flags in byte 24 (bit 0 set for a split group). Every other
+byte reads as zero. The other bits of the format and flags bytes are written
+as zero and ignored when a header is read.
 
 2.3 Register port
 -----------------
@@ -162,7 +167,8 @@ holds them until ``cfg_ack`` is high at an edge. It then lowers ``cfg_req``
 for at least one cycle before the next access. ``cfg_ack`` is high for
 exactly one cycle per access. A register in another clock domain is read
 through an internal request and acknowledge handshake, so the latency of an
-access is between 2 and about 12 ``cfg_clk`` cycles.
+access is between 2 and 12 ``cfg_clk`` cycles, from the edge after which
+``cfg_req`` rises to the edge at which ``cfg_ack`` is high.
 
 2.4 Clocks, resets and scan
 ---------------------------
@@ -204,9 +210,11 @@ Address   Name                Type  Fields
 ========  ==================  ====  =========================================================
 0x000     ID                  RO    ``0x0BDC0100``
 0x004     CONTROL             RW    bit 0 ``rate_lo`` (reset 0, by ``m_rst_n``);
-                                    bits 7:4 ``fill_enable``, one per channel (reset 0xF)
+                                    bits 7:4 ``fill_enable``, one per channel (reset 0xF);
+                                    other bits read as zero and ignore writes
 0x008     STATUS              RO    bits 3:0 channel *n* running from ``mclk_lo``;
-                                    bits 7:4 channel *n* in reset; bit 8 fclk logic in reset
+                                    bits 7:4 channel *n* in reset; bit 8 the top's fclk logic
+                                    in reset
 0x010     HIT_COUNT           RO    HIT responses
 0x014     MISS_COUNT          RO    MISS responses
 0x018     RETRY_COUNT         RO    RETRY responses
@@ -217,7 +225,8 @@ Address   Name                Type  Fields
 ========  ==================  ====  =========================================================
 
 The counters run on ``fclk``, wrap at 2\ :sup:`32`, and are cleared by
-``f_rst_n``. A counter read that meets an fclk reset returns zero. Every
+``f_rst_n``. A counter read whose value is taken while the fclk logic is in
+reset returns zero; one taken before the reset returns the count before it. Every
 CONTROL field other than ``rate_lo`` is reset by ``cfg_rst_n``; ``rate_lo``
 is reset only by ``m_rst_n``, so that a register-port reset never switches a
 channel clock. ``fill_enable`` bit *n* low makes a miss on channel *n*
@@ -271,7 +280,8 @@ Row    Condition                                               Status    Effect
 =====  ======================================================  ========  ===============================
 
 A victim is an entry that is INVALID, VALID or BYPASS with no pending line,
-chosen round-robin. Each channel has four write credits and a command FIFO
+chosen round-robin: the first such entry at or after the one that follows the
+last victim, in entry order. Each channel has four write credits and a command FIFO
 of four entries. An ACKed write holds its credit until its line's new
 encoding is written into the bank (UPDATE), or until the split that took it
 ends (SPLIT_DONE). A line stays pending over the same span.
@@ -282,7 +292,8 @@ ends (SPLIT_DONE). A line stays pending over the same span.
 A MISS sends FETCH to the channel, which reads the header and then one slot
 for each line that is not ZERO. A header whose tag differs from the
 request's group, or whose split flag is set, ends the fill with the entry in
-BYPASS. A format byte holding code 3 also ends the fill with the entry in
+BYPASS; a header tag with either of its upper two bits set is a tag
+mismatch. A format byte holding code 3 also ends the fill with the entry in
 BYPASS, before any slot is fetched. A tag mismatch or a code 3 marks the
 header as corrupt and is counted in FILL_ERROR_COUNT; a split flag alone is
 not an error. Otherwise the entry
@@ -403,17 +414,20 @@ read beats are discarded and ``cfg_ack`` stays low. Each domain leaves reset
 within eight cycles of its slowest clock (``mclk_lo`` for a partition, in
 either rate) after the reset is released, and
 the first access after that is served. After an ``f_rst_n`` a partition
-that still owes read beats stays in reset until the last of them has
-arrived, so ``l2_req_ready`` rises within eight cycles of the slowest clock
+that still owes read beats (of read commands that entered its DFI queue
+before the reset) stays in reset until the last of them has arrived, so ``l2_req_ready`` rises within eight cycles of the slowest clock
 after the later of the release and that beat.
 
 What a reset alone loses:
 
-- ``f_rst_n``: every group in the directory and every outstanding response.
+- ``f_rst_n``: every group in the directory and every outstanding response;
+  those due in the first three fclk cycles of the reset may still be given.
   Writes whose WRITE_SLOT or WRITE_HEADER has been accepted by the scheduler
   are completed with their data; ACKed writes not yet issued are lost. Read
-  beats owed for fetches accepted before the reset are discarded when they
-  arrive, and the block stays in reset until they have.
+  beats of every read command that entered the DFI queue before the reset,
+  taken by the scheduler or not, are discarded when they arrive, and the
+  block stays in reset until they have, so the scheduler must keep taking
+  commands.
 - ``m_rst_n``: ACKed writes of that channel that the PHY had not completed.
   The channel's scheduler and PHY must be reset with ``m_rst_n``, so a write
   that they had accepted may be lost even though its new encoding is already
@@ -444,7 +458,9 @@ Port                         Dir    Width  Clock     Description
 ``ch_ready``                 out    1      fclk      Both sides out of reset, owed beats discarded
 ``mclk_hi``, ``mclk_lo``     in     1                Channel clock sources
 ``rate_lo``                  in     1      async     Rate select from CONTROL
-``rate_lo_active``           out    1      async     The mux runs from ``mclk_lo``
+``rate_lo_active``           out    1      async     The mux runs from ``mclk_lo``; after it falls,
+                                                     the output runs from ``mclk_hi`` within five
+                                                     ``mclk_hi`` cycles
 ``dfi_*``                    --     --     channel   As section 2.2, without the channel digit
 ``scan_clk``                 in     1                Tester clock
 ``scan_mode``, ``scan_en``   in     1                As at the top
@@ -492,8 +508,9 @@ Bits       Field    Use
 7:3        entry    Directory entry
 11:8       line     Line (FILL_LINE, UPDATE)
 13:12      format   Format code (FILL_LINE, UPDATE)
-269:14     payload  Slot (FILL_LINE, UPDATE); header fields (FILL_HEADER); count
-                    (SPLIT_DONE, bits 2:0)
+269:14     payload  Slot (FILL_LINE, UPDATE; for a D8 line, bits 255:128 are
+                    free); header fields (FILL_HEADER); count (SPLIT_DONE, bits
+                    2:0)
 =========  =======  ==============================================================
 
 The FILL_HEADER payload holds the base in bits 31:0, the 16 format codes in

@@ -403,8 +403,12 @@ split engine injects into any free slot ahead of the arbiter, so it can take
 a slot that the arbiter claimed, which must then claim again: the pipeline
 model's longest bank write wait is 22 cycles (at its reduced sizes, with the
 S0 register and the engine's slot check folded; the RTL's waits run a few
-cycles longer). A split therefore completes whatever the request stream,
-its 16 reads taking at most about 300 cycles. The engine's wait for a free
+cycles longer). A split therefore completes whatever the request stream.
+While a command entry is free for each line, a line waits at most 20 cycles
+for a slot once its entry is reserved (16 cycles to the claim, one of low
+``l2_req_ready``, two to reach S2 and one more behind an accepted write),
+so its 16 lines are read within 330 ``fclk`` cycles of the first (315 at
+most in the bench's runs). The engine's wait for a free
 command entry is bounded by the credits and the FIFO's drain, not by the
 claims: writes to the channel's other groups and a FETCH can hold all four
 entries for a while, since S1 wins the last entry; the models do not cover
@@ -543,8 +547,11 @@ Configuration goes through a request and acknowledge port clocked by
 ``cfg_clk``, with 32-bit data at 12-bit addresses. Behind it are CONTROL
 (``rate_lo`` and the fill enables), STATUS and seven event counters, listed in
 the Interface Datasheet, section 3. The 32-bit counters run on ``fclk`` and are
-read through a toggle handshake, so an access takes 2 to about 12 ``cfg_clk``
-cycles. A counter read that meets an ``fclk`` reset completes with zero. STATUS
+read through a toggle handshake, so an access takes 2 to 12 ``cfg_clk``
+cycles, from the edge after which ``cfg_req`` rises to the edge at which
+``cfg_ack`` is high. A counter read whose value is taken while the ``fclk``
+logic is in reset returns zero; one taken before the reset returns the count
+before it. STATUS
 bits reach ``cfg_clk`` through synchronizers, and ``rate_lo`` goes to the four
 muxes, each of which synchronizes it.
 

@@ -57,7 +57,7 @@ test-python:
 # side by side in about 2.7 minutes. The split ordering proof runs here
 # (about 25 s); its bad inputs, which take minutes, run with the own
 # checks of make signoff.
-test-own: own-xcheck own-rate-switch own-scan own-xcheck-fault own-rate-switch-fault \
+test-own: own-xcheck own-rate-switch own-cmd-fifo-reset own-scan own-xcheck-fault own-rate-switch-fault \
           own-slvt-fault own-scan-fault own-top-utilization-fault route-check-fault own-gate-rules-all \
           formal-split-end
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Own checks: reset X, rate switch, SLVT share, scan shift
+# Own checks: reset X, rate switch, partition reset, SLVT share, scan shift
 # ============================================================================
 
 # Each check has a target that must pass on the current design, and a fault
@@ -31,9 +31,9 @@ OWN_RATE_BENCH := tb/own/rate_switch_pkg.sv tb/own/rate_switch_scheduler.sv \
                   tb/own/rate_switch_probe.sv tb/own/rate_switch_tb.sv
 
 .PHONY: own-checks own-faults own-xcheck own-xcheck-fault own-rate-switch own-rate-switch-netlist \
-        own-rate-switch-fault own-slvt own-slvt-fault own-scan own-scan-final own-scan-fault
+        own-rate-switch-fault own-cmd-fifo-reset own-slvt own-slvt-fault own-scan own-scan-final own-scan-fault
 
-own-checks: own-xcheck own-rate-switch own-rate-switch-netlist own-slvt own-scan own-scan-final \
+own-checks: own-xcheck own-rate-switch own-rate-switch-netlist own-cmd-fifo-reset own-slvt own-scan own-scan-final \
             own-scan-top own-top-utilization own-top-utilization-final own-hier-timing \
             own-idle-power own-handoff bench-four-state bench-random-start own-gate-rules \
             formal-split-end formal-split-end-reach
@@ -139,6 +139,23 @@ own-rate-switch-fault: $(OWN_CELLS)
 	  $(patsubst $(OWN_RATE_FILE),$(OWN_RATE_COPY),$(OWN_RTL)) $(OWN_RATE_BENCH) || status=$$?; \
 	grep -E "ERROR|FAIL" $(OWN_DIR)/rate_fault/run.log | head -5 || true; \
 	$(call own_expect,$(OWN_RATE_CASE),$(OWN_DIR)/rate_fault/run.log,$$status)
+
+# ---------------------------------------------------------------- partition reset in a rate switch
+# The partition's RTL alone: f_rst_n asserted while the channel clock may
+# pause in a rate switch, with records waiting in the command FIFO and
+# random bits on cmd_data. Every command that reaches the scheduler must
+# be owed by a pushed record.
+OWN_CH_DESIGN    := designs/bdc_channel.json
+OWN_CH_RTL       := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(OWN_CH_DESIGN)'))['files']))")
+OWN_CMD_BENCH    := tb/own/cmd_fifo_reset_tb.sv
+OWN_CMD_RUNS     := $(addprefix own-cmd-fifo-reset-seed-,$(OWN_SEEDS))
+
+own-cmd-fifo-reset: $(OWN_CMD_RUNS)
+
+own-cmd-fifo-reset-seed-%: $(OWN_CELLS)
+	$(call own_need,$(OWN_CH_RTL) $(OWN_CMD_BENCH))
+	$(call own_sim,$(OWN_DIR)/cmd_fifo_reset/rtl_$*.log,cmd_fifo_reset_tb,$*,CMD FIFO RESET PASS,$(OWN_CELLS) \
+	  $(OWN_CH_RTL) $(OWN_CMD_BENCH))
 
 # ---------------------------------------------------------------- SLVT share
 # Each level alone: the partition's final netlist, and the top's netlist

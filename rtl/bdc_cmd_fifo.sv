@@ -85,20 +85,24 @@ module bdc_cmd_fifo
   end
 
   // ---------------------------------------------------------------- storage words
+  // Unlike the domain's other gates, the word gates stay closed in reset,
+  // because the channel side can read a word for two of its edges after
+  // this side's reset has acted, and a word loaded from the bus would
+  // reach it as a record that was never pushed.
   for (genvar i = 0; i < CMD_DEPTH; i++) begin : g_word
     logic low_clk;
     logic high_clk;
 
     bdc_clock_gate u_gate (
       .clk         (store_clk),
-      .enable      ((push & ~second & (write_ptr[1:0] == 2'(i))) | ~wr_rst_n),
+      .enable      (push & ~second & (write_ptr[1:0] == 2'(i))),
       .test_enable (test_enable),
       .gclk        (low_clk)
     );
 
     bdc_clock_gate u_high_gate (
       .clk         (store_clk),
-      .enable      ((push & second & (write_ptr[1:0] == 2'(i))) | ~wr_rst_n),
+      .enable      (push & second & (write_ptr[1:0] == 2'(i))),
       .test_enable (test_enable),
       .gclk        (high_clk)
     );

@@ -58,8 +58,8 @@ test-python:
 # (about 25 s); its bad inputs, which take minutes, run with the own
 # checks of make signoff.
 test-own: own-xcheck own-rate-switch own-cmd-fifo-reset own-scan own-xcheck-fault own-rate-switch-fault \
-          own-slvt-fault own-scan-fault own-top-utilization-fault route-check-fault own-gate-rules-all \
-          formal-split-end
+          own-cmd-fifo-reset-fault own-slvt-fault own-scan-fault own-top-utilization-fault route-check-fault \
+          own-gate-rules-all formal-split-end
 
 # The early sign-off of the top runs on the partition views made from its
 # placed database, since CI takes the partition only through placement.

@@ -31,13 +31,13 @@ OWN_RATE_BENCH := tb/own/rate_switch_pkg.sv tb/own/rate_switch_scheduler.sv \
                   tb/own/rate_switch_probe.sv tb/own/rate_switch_tb.sv
 
 .PHONY: own-checks own-faults own-xcheck own-xcheck-fault own-rate-switch own-rate-switch-netlist \
-        own-rate-switch-fault own-cmd-fifo-reset own-slvt own-slvt-fault own-scan own-scan-final own-scan-fault
+        own-rate-switch-fault own-cmd-fifo-reset own-cmd-fifo-reset-fault own-slvt own-slvt-fault own-scan own-scan-final own-scan-fault
 
 own-checks: own-xcheck own-rate-switch own-rate-switch-netlist own-cmd-fifo-reset own-slvt own-scan own-scan-final \
             own-scan-top own-top-utilization own-top-utilization-final own-hier-timing \
             own-idle-power own-handoff bench-four-state bench-random-start own-gate-rules \
             formal-split-end formal-split-end-reach
-own-faults: own-xcheck-fault own-rate-switch-fault own-slvt-fault own-scan-fault bench-root-gates-fault \
+own-faults: own-xcheck-fault own-rate-switch-fault own-cmd-fifo-reset-fault own-slvt-fault own-scan-fault bench-root-gates-fault \
             bench-faults bench-four-state-fault bench-random-start-fault \
             own-top-utilization-fault own-hier-timing-fault own-idle-power-fault \
             own-handoff-fault own-gate-rules-faults formal-split-end-faults
@@ -156,6 +156,22 @@ own-cmd-fifo-reset-seed-%: $(OWN_CELLS)
 	$(call own_need,$(OWN_CH_RTL) $(OWN_CMD_BENCH))
 	$(call own_sim,$(OWN_DIR)/cmd_fifo_reset/rtl_$*.log,cmd_fifo_reset_tb,$*,CMD FIFO RESET PASS,$(OWN_CELLS) \
 	  $(OWN_CH_RTL) $(OWN_CMD_BENCH))
+
+# The fault case opens the word gates in reset again
+OWN_CMD_CASE     := $(OWN_CASES)/cmd_fifo_reset
+OWN_CMD_SED      := $(wildcard $(OWN_CMD_CASE)/*.sed)
+OWN_CMD_FILE     := rtl/$(basename $(notdir $(OWN_CMD_SED))).sv
+OWN_CMD_COPY     := $(OWN_DIR)/cmd_fifo_reset_fault/$(notdir $(OWN_CMD_FILE))
+
+own-cmd-fifo-reset-fault: $(OWN_CELLS)
+	$(call own_need,$(OWN_CMD_FILE) $(OWN_CMD_CASE)/expected.txt $(OWN_CMD_BENCH))
+	@mkdir -p $(dir $(OWN_CMD_COPY))
+	sed -f $(OWN_CMD_SED) $(OWN_CMD_FILE) > $(OWN_CMD_COPY)
+	@if cmp -s $(OWN_CMD_FILE) $(OWN_CMD_COPY); then echo "$@: $(OWN_CMD_SED) changed nothing"; exit 1; fi
+	@status=0; $(SIM_FOURSTATE) $(OWN_DIR)/cmd_fifo_reset_fault/run.log cmd_fifo_reset_tb 1 $(OWN_CELLS) \
+	  $(patsubst $(OWN_CMD_FILE),$(OWN_CMD_COPY),$(OWN_CH_RTL)) $(OWN_CMD_BENCH) || status=$$?; \
+	grep -E "ERROR|FAIL" $(OWN_DIR)/cmd_fifo_reset_fault/run.log | head -5 || true; \
+	$(call own_expect,$(OWN_CMD_CASE),$(OWN_DIR)/cmd_fifo_reset_fault/run.log,$$status)
 
 # ---------------------------------------------------------------- SLVT share
 # Each level alone: the partition's final netlist, and the top's netlist

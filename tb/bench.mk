@@ -239,8 +239,9 @@ bench-four-state-fault: bench-four-state-start
 # ---------------------------------------------------------------- clock gate rules
 # The bench with the clock gate rules of the Woodstock-BDC Specification,
 # section 10, bound inside both levels (tb/own/gate_rules_tb.sv): every
-# clock gate is open while the reset of its domain is asserted, and every
-# root gate is closed in the workload's idle window. Each run must end in
+# clock gate is open while the reset of its domain is asserted, except the
+# command FIFO word gates, which are closed while the partition's fclk port
+# reset is, and every root gate is closed in the workload's idle window. Each run must end in
 # BENCH PASS and then GATE RULES PASS. The sign-off bench files stay as
 # they are. The model is built without C++ optimization, which takes about
 # 40 s against the bench build's 3 minutes, and each test then runs about
@@ -256,7 +257,7 @@ GATE_RULES_FILES := tb/own/gate_rules_pkg.sv tb/own/gate_rules_checkers.sv tb/ow
 GATE_RULES_RUNS  ?= +test=workload,+seed=1,+require_idle +test=resets,+seed=4 +test=rate,+seed=5
 GATE_RULES_OPT   ?= -O0
 GATE_RULES_JOBS  ?= $(BENCH_JOBS)
-GATE_RULES_CASES := merge_gate_reset split_slot_reset read_busy_idle unnamed_gate
+GATE_RULES_CASES := merge_gate_reset split_slot_reset read_busy_idle unnamed_gate cmd_word_reset
 
 # $(call gate_rules_build,DIR,DESIGN_FILES) builds the wrapped bench in
 # DIR/obj. It is one shell command.

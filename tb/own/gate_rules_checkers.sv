@@ -22,8 +22,9 @@ endmodule
 
 // ---------------------------------------------------------------- one gate
 // Reset rule: while the reset of the gate's domain is asserted, the enable
-// is high. Idle rule, for a root gate: while the testbench marks the block
-// idle, the enable is low.
+// is high, or low for a gate that must stay closed in reset (CLOSED). Idle
+// rule, for a root gate: while the testbench marks the block idle, the
+// enable is low.
 module gate_rule
   import gate_rules_pkg::*;
 #(
@@ -31,12 +32,15 @@ module gate_rule
   parameter int    INDEX  = -1,
   parameter string SUFFIX = "",
   parameter string RESET  = "",
-  parameter bit    ROOT   = 1'b0
+  parameter bit    ROOT   = 1'b0,
+  parameter bit    CLOSED = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic enable
 );
+
+  localparam logic RESET_LEVEL = CLOSED ? 1'b0 : 1'b1;
 
   int    id = -1;
   string gate;
@@ -49,19 +53,19 @@ module gate_rule
       gate = {gate, $sformatf("[%0d]", INDEX)};
     end
     gate = {gate, SUFFIX};
-    id   = add_rule(gate, RESET, ROOT ? RULE_ROOT : RULE_RESET);
+    id   = add_rule(gate, RESET, ROOT ? RULE_ROOT : (CLOSED ? RULE_CLOSED : RULE_RESET));
   end
 
   // ---------------------------------------------------------------- reset rule
   always @(negedge clk) begin
     if (id >= 0 && rst_n === 1'b0) begin
       reset_samples[id]++;
-      if (enable !== 1'b1) begin
-        if (reset_closed[id] == 0) begin
+      if (enable !== RESET_LEVEL) begin
+        if (reset_wrong[id] == 0) begin
           $display("GATE RULES ERROR reset rule: %s enable is %b at %0.3f ns while %s is asserted",
                    short_name(gate), enable, $realtime, RESET);
         end
-        reset_closed[id]++;
+        reset_wrong[id]++;
       end
     end
   end
@@ -143,20 +147,20 @@ module gate_mux_rule
     if (hi_id >= 0 && rst_n === 1'b0) begin
       reset_samples[lo_id]++;
       if (lo_enable !== 1'b0) begin
-        if (reset_closed[lo_id] == 0) begin
+        if (reset_wrong[lo_id] == 0) begin
           $display("GATE RULES ERROR mux rule: %s enable is %b at %0.3f ns while %s is asserted",
                    short_name(rule_gate[lo_id]), lo_enable, $realtime, RESET);
         end
-        reset_closed[lo_id]++;
+        reset_wrong[lo_id]++;
       end
       if (edges >= RETURN_EDGES) begin
         reset_samples[hi_id]++;
         if (hi_enable !== 1'b1) begin
-          if (reset_closed[hi_id] == 0) begin
+          if (reset_wrong[hi_id] == 0) begin
             $display("GATE RULES ERROR mux rule: %s enable is %b at %0.3f ns, %0d mclk_hi edges into %s",
                      short_name(rule_gate[hi_id]), hi_enable, $realtime, edges, RESET);
           end
-          reset_closed[hi_id]++;
+          reset_wrong[hi_id]++;
         end
       end
     end

@@ -13,6 +13,7 @@ package gate_rules_pkg;
 
   typedef enum int {
     RULE_RESET,
+    RULE_CLOSED,
     RULE_ROOT,
     RULE_MUX
   } rule_kind_t;
@@ -26,13 +27,15 @@ package gate_rules_pkg;
 
   // ---------------------------------------------------------------- counts by rule
   // reset_samples: clock edges seen with the reset asserted
-  // reset_closed:  of those, edges with the enable not high
+  // reset_wrong:   of those, edges with the enable not at the level that
+  //                the rule asks for (high, or low for a gate that stays
+  //                closed in reset)
   // idle_samples:  clock edges seen in the checked idle stretch
   // idle_open:     of those, edges with the enable not low
   // idle_tail:     fclk cycles after the last port event at which the
   //                enable was last seen high before the stretch
   int         reset_samples [$];
-  int         reset_closed  [$];
+  int         reset_wrong   [$];
   int         idle_samples  [$];
   int         idle_open     [$];
   int         idle_tail     [$];
@@ -52,7 +55,7 @@ package gate_rules_pkg;
     rule_reset.push_back(reset);
     rule_kind.push_back(kind);
     reset_samples.push_back(0);
-    reset_closed.push_back(0);
+    reset_wrong.push_back(0);
     idle_samples.push_back(0);
     idle_open.push_back(0);
     idle_tail.push_back(0);

@@ -5,8 +5,9 @@
 
 // One table is bound into each level, woodstock_bdc and every bdc_channel
 // instance, and names each bdc_clock_gate of the level by its path, with
-// the timed reset that the registers of its domain use and the ungated
-// clock of that domain. A rule's name and its enable reference are made
+// the timed reset that the registers of its domain use (for a gate that
+// stays closed in reset, the reset over which it stays closed) and the
+// ungated clock of that domain. A rule's name and its enable reference are made
 // from the same text. The testbench compares the named gates with the
 // gates that the taps report, so a gate that the table misses fails the
 // run, as does a name that matches no gate.
@@ -24,12 +25,20 @@
   );
 
 `define GATE_ARRAY(block, clock, reset, count, array, path) \
+  `GATE_ARRAY_LEVEL(block, clock, reset, count, array, path, 1'b0)
+
+// An array whose gates stay closed while the reset is asserted
+`define GATE_ARRAY_CLOSED(block, clock, reset, count, array, path) \
+  `GATE_ARRAY_LEVEL(block, clock, reset, count, array, path, 1'b1)
+
+`define GATE_ARRAY_LEVEL(block, clock, reset, count, array, path, closed) \
   for (genvar index = 0; index < count; index++) begin : block \
     gate_rule #( \
       .GATE   (`"array`"), \
       .INDEX  (index), \
       .SUFFIX (`".path`"), \
-      .RESET  (`"reset`") \
+      .RESET  (`"reset`"), \
+      .CLOSED (closed) \
     ) u_rule ( \
       .clk    (clock), \
       .rst_n  (reset), \
@@ -101,7 +110,9 @@ endmodule
 // Channel partition: fclk side, channel side and DFI side
 // ============================================================================
 // The channel root gate clocks registers of both channel clock resets, so
-// its reset is asserted while either is (datapath_rst_n).
+// its reset is asserted while either is (datapath_rst_n). The command FIFO
+// word gates stay closed from the raw reset's assertion until the fclk
+// side's release, the span of the fclk port reset (fclk_port_rst_n).
 module gate_rules_channel
   import bdc_pkg::*;
 #(
@@ -109,6 +120,7 @@ module gate_rules_channel
 ) (
   input  logic fclk,
   input  logic cclk,
+  input  logic fclk_port_rst_n,
   input  logic fclk_rst_n,
   input  logic channel_rst_n,
   input  logic dfi_rst_n,
@@ -126,8 +138,8 @@ module gate_rules_channel
   `GATE_RULE(u_root,      cclk, datapath_rst_n, 1'b1, u_root_gate)
 
   // ---------------------------------------------------------------- fclk side
-  `GATE_ARRAY(g_cmd_word, fclk, fclk_rst_n, CMD_DEPTH, u_cmd_fifo.g_word, u_gate)
-  `GATE_ARRAY(g_cmd_high, fclk, fclk_rst_n, CMD_DEPTH, u_cmd_fifo.g_word, u_high_gate)
+  `GATE_ARRAY_CLOSED(g_cmd_word, fclk, fclk_port_rst_n, CMD_DEPTH, u_cmd_fifo.g_word, u_gate)
+  `GATE_ARRAY_CLOSED(g_cmd_high, fclk, fclk_port_rst_n, CMD_DEPTH, u_cmd_fifo.g_word, u_high_gate)
   `GATE_RULE(u_ret_head,  fclk, fclk_rst_n, 1'b0, u_ret_fifo.u_head_gate)
 
   // ---------------------------------------------------------------- channel side
@@ -163,6 +175,8 @@ endmodule
 
 `undef GATE_RULE
 `undef GATE_ARRAY
+`undef GATE_ARRAY_CLOSED
+`undef GATE_ARRAY_LEVEL
 
 // ---------------------------------------------------------------- binds
 bind bdc_clock_gate gate_rules_tap u_tap ();
@@ -175,11 +189,12 @@ bind woodstock_bdc gate_rules_top u_gate_rules (
 bind bdc_channel gate_rules_channel #(
   .LANES (LANES)
 ) u_gate_rules (
-  .fclk           (fclk),
-  .cclk           (cclk),
-  .fclk_rst_n     (fclk_rst_n),
-  .channel_rst_n  (channel_rst_n),
-  .dfi_rst_n      (dfi_rst_n),
-  .datapath_rst_n (channel_rst_n & dfi_rst_n),
-  .m_rst_n        (m_rst_n)
+  .fclk            (fclk),
+  .cclk            (cclk),
+  .fclk_port_rst_n (fclk_port_rst_n),
+  .fclk_rst_n      (fclk_rst_n),
+  .channel_rst_n   (channel_rst_n),
+  .dfi_rst_n       (dfi_rst_n),
+  .datapath_rst_n  (channel_rst_n & dfi_rst_n),
+  .m_rst_n         (m_rst_n)
 );

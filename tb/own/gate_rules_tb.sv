@@ -9,8 +9,10 @@
 //
 // Reset rule. While the reset of a gate's domain is asserted, its enable
 // is high, so that synchronous reset reaches the gated registers from any
-// start state. The channel clock mux's two gates follow the mux's return
-// to mclk_hi instead (section 4.1).
+// start state. The command FIFO's word gates are low instead while the
+// partition's fclk port reset is asserted, so that no word loads the
+// command bus in reset (section 10). The channel clock mux's two gates
+// follow the mux's return to mclk_hi (section 4.1).
 //
 // Idle rule. In the workload's idle window, once no port of the block has
 // moved for IDLE_BOUND fclk cycles, the enable of every root gate is low.
@@ -39,8 +41,10 @@ module gate_rules_tb;
   localparam int IDLE_BOUND      = 4 + 3 + 1 + 4 * (bdc_pkg::RET_DEPTH + 1) + 2;
   localparam int IDLE_MIN_CYCLES = 1000;
 
-  // Four root gates at the top and two in each partition (section 10)
+  // Four root gates at the top and two in each partition, and the low and
+  // high word gates of each command FIFO entry (section 10)
   localparam int ROOT_GATES      = 4 + 2 * bdc_pkg::CHANNELS;
+  localparam int CLOSED_GATES    = 2 * bdc_pkg::CMD_DEPTH * bdc_pkg::CHANNELS;
 
   woodstock_bdc_tb bench ();
 
@@ -76,6 +80,7 @@ module gate_rules_tb;
 
   function automatic void check_table();
     int roots;
+    int closed;
     int muxes;
     foreach (elaborated[path]) begin
       if (!named.exists(path)) begin
@@ -89,29 +94,36 @@ module gate_rules_tb;
         table_errors++;
       end
     end
-    roots = 0;
-    muxes = 0;
+    roots  = 0;
+    closed = 0;
+    muxes  = 0;
     foreach (rule_kind[index]) begin
-      if (rule_kind[index] == RULE_ROOT) roots++;
-      if (rule_kind[index] == RULE_MUX)  muxes++;
+      if (rule_kind[index] == RULE_ROOT)   roots++;
+      if (rule_kind[index] == RULE_CLOSED) closed++;
+      if (rule_kind[index] == RULE_MUX)    muxes++;
     end
     if (roots != ROOT_GATES) begin
       $display("GATE RULES ERROR table: %0d root gates named, the specification lists %0d", roots, ROOT_GATES);
       table_errors++;
     end
-    $display("GATE RULES table: %0d clock gates in the design, %0d named (%0d root gates, %0d clock mux gates), idle bound %0d fclk cycles",
-             elaborated.size(), named.size(), roots, muxes, IDLE_BOUND);
+    if (closed != CLOSED_GATES) begin
+      $display("GATE RULES ERROR table: %0d gates named closed in reset, the specification lists %0d", closed,
+               CLOSED_GATES);
+      table_errors++;
+    end
+    $display("GATE RULES table: %0d clock gates in the design, %0d named (%0d root gates, %0d closed in reset, %0d clock mux gates), idle bound %0d fclk cycles",
+             elaborated.size(), named.size(), roots, closed, muxes, IDLE_BOUND);
   endfunction
 
   // ---------------------------------------------------------------- verdict
   final begin
     int errors;
     int fewest_reset;
-    int closed_gates;
+    int wrong_gates;
     int unseen_gates;
     errors       = table_errors;
     fewest_reset = 32'h7fff_ffff;
-    closed_gates = 0;
+    wrong_gates  = 0;
     unseen_gates = 0;
 
     foreach (rule_gate[index]) begin
@@ -122,15 +134,18 @@ module gate_rules_tb;
       end else if (reset_samples[index] < fewest_reset) begin
         fewest_reset = reset_samples[index];
       end
-      if (reset_closed[index] != 0) begin
-        $display("GATE RULES ERROR reset rule: %s was not open in %0d of %0d edges with %s asserted",
-                 short_name(rule_gate[index]), reset_closed[index], reset_samples[index], rule_reset[index]);
-        closed_gates++;
+      if (reset_wrong[index] != 0) begin
+        string level;
+        level = "open";
+        if (rule_kind[index] == RULE_CLOSED) level = "closed";
+        $display("GATE RULES ERROR reset rule: %s was not %s in %0d of %0d edges with %s asserted",
+                 short_name(rule_gate[index]), level, reset_wrong[index], reset_samples[index], rule_reset[index]);
+        wrong_gates++;
       end
     end
-    errors += closed_gates + unseen_gates;
-    $display("GATE RULES reset rule: %0d gates, %0d not open in reset, %0d never saw their reset, fewest edges in reset %0d",
-             rule_gate.size(), closed_gates, unseen_gates, fewest_reset);
+    errors += wrong_gates + unseen_gates;
+    $display("GATE RULES reset rule: %0d gates, %0d not as their rule asks in reset, %0d never saw their reset, fewest edges in reset %0d",
+             rule_gate.size(), wrong_gates, unseen_gates, fewest_reset);
 
     foreach (rule_gate[index]) begin
       if (rule_kind[index] == RULE_ROOT) begin

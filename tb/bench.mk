@@ -178,11 +178,13 @@ bench-fault-%:
 
 # ---------------------------------------------------------------- four-state runs
 # The bench's command entry case in four states, in which no X may reach an
-# L2 or DFI output. The run takes the command FIFO from a copy whose high
-# words start unknown and stay so until a WRITE's second beat writes them
-# (tests/cases/four_state). The fault case also lets the re-encoder merge
-# the data field of every record, so that a WRITEBACK takes the unknown
-# high half of an entry that no WRITE has written.
+# L2 or DFI output. The command FIFO words have no reset and load only on a
+# push, so every entry starts unknown. The run takes the command FIFO from a
+# copy in which every record's first beat also makes the entry's high half
+# unknown, so that bits 906:454 of each one-beat record are X, not only
+# those of an entry that no WRITE has written (tests/cases/four_state). The
+# fault case also lets the re-encoder merge the data field of every record,
+# so that a WRITEBACK takes that unknown high half.
 BENCH_FOUR_TEST  ?= entries
 BENCH_FOUR_SEEDS ?= 1 2 3
 BENCH_FOUR_DIR   := $(BENCH_OUT)/four_state
@@ -217,11 +219,16 @@ endef
 
 .PHONY: bench-four-state bench-four-state-fault bench-four-state-start
 
+# Each substitution of the start file must change one line of the copy
 bench-four-state-start:
 	$(call own_need,$(BENCH_FOUR_FIFO) $(BENCH_FOUR_START))
 	@mkdir -p $(BENCH_FOUR_DIR)
 	sed -f $(BENCH_FOUR_START) $(BENCH_FOUR_FIFO) > $(BENCH_FOUR_UNSET)
-	@if cmp -s $(BENCH_FOUR_FIFO) $(BENCH_FOUR_UNSET); then echo "$@: $(BENCH_FOUR_START) changed nothing"; exit 1; fi
+	@changed=$$(diff $(BENCH_FOUR_FIFO) $(BENCH_FOUR_UNSET) | grep -c '^>' || true); \
+	wanted=$$(grep -c '^s/' $(BENCH_FOUR_START)); \
+	if [ "$$changed" -ne "$$wanted" ]; then \
+	  echo "$@: $(BENCH_FOUR_START) changed $$changed lines, not $$wanted"; exit 1; \
+	fi
 
 bench-four-state: bench-four-state-start
 	@$(call bench_four,$(BENCH_FOUR_DIR),$(BENCH_FOUR_RTL),$(BENCH_FOUR_SEEDS))

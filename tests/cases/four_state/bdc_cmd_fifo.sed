@@ -1,11 +1,11 @@
 # ============================================================================
 # bdc_cmd_fifo.sed
-# High halves of the command entries left out of the reset load
+# High half of a command entry unknown after every first beat
 # ============================================================================
 
-# Every word of the command FIFO loads the bus while its domain is in reset,
-# so a four-state run would find known bits in the high half of an entry
-# that no WRITE has written. The datasheet leaves those bits unknown, and
-# the four-state run takes them so: the high words then hold X until a
-# WRITE's second beat writes them.
-s/\.enable      ((push & second & (write_ptr\[1:0\] == 2'(i))) | ~wr_rst_n),/.enable      (push \& second \& (write_ptr[1:0] == 2'(i))),/
+# The datasheet leaves bits 906:454 of a one-beat record's entry as an
+# older WRITE left them, or unknown. The copy takes the unknown case every
+# time: a record's first beat also writes X into the entry's high half,
+# and only a WRITE's second beat writes it with data.
+s/\.enable      (push & second & (write_ptr\[1:0\] == 2'(i))),/.enable      (push \& (write_ptr[1:0] == 2'(i))),/
+s/word_high <= push_data\[HIGH_W-1:0\];/word_high <= second ? push_data[HIGH_W-1:0] : {HIGH_W{1'bx}};/

@@ -31,16 +31,17 @@ OWN_RATE_BENCH := tb/own/rate_switch_pkg.sv tb/own/rate_switch_scheduler.sv \
                   tb/own/rate_switch_probe.sv tb/own/rate_switch_tb.sv
 
 .PHONY: own-checks own-faults own-xcheck own-xcheck-fault own-rate-switch own-rate-switch-netlist \
-        own-rate-switch-fault own-cmd-fifo-reset own-cmd-fifo-reset-fault own-slvt own-slvt-fault own-scan own-scan-final own-scan-fault
+        own-rate-switch-fault own-cmd-fifo-reset own-cmd-fifo-reset-fault own-slvt own-slvt-fault \
+        own-scan own-scan-final own-scan-fault
 
-own-checks: own-xcheck own-rate-switch own-rate-switch-netlist own-cmd-fifo-reset own-slvt own-scan own-scan-final \
-            own-scan-top own-top-utilization own-top-utilization-final own-hier-timing \
+own-checks: own-xcheck own-rate-switch own-rate-switch-netlist own-cmd-fifo-reset own-slvt own-scan \
+            own-scan-final own-scan-top own-top-utilization own-top-utilization-final own-hier-timing \
             own-idle-power own-handoff bench-four-state bench-random-start own-gate-rules \
-            formal-split-end formal-split-end-reach
-own-faults: own-xcheck-fault own-rate-switch-fault own-cmd-fifo-reset-fault own-slvt-fault own-scan-fault bench-root-gates-fault \
-            bench-faults bench-four-state-fault bench-random-start-fault \
+            formal-split-end formal-split-end-reach formal-split-end-window
+own-faults: own-xcheck-fault own-rate-switch-fault own-cmd-fifo-reset-fault own-slvt-fault own-scan-fault \
+            bench-root-gates-fault bench-faults bench-four-state-fault bench-random-start-fault \
             own-top-utilization-fault own-hier-timing-fault own-idle-power-fault \
-            own-handoff-fault own-gate-rules-faults formal-split-end-faults
+            own-handoff-fault own-gate-rules-faults formal-split-end-faults formal-split-end-window-fault
 
 # ---------------------------------------------------------------- helpers
 # $(call own_need,FILES) fails when an input is missing

@@ -5,8 +5,9 @@
 # ============================================================================
 
 # Usage: split_end.sh TASK DIR [SED]
-# TASK is a task of split_end.sby (prove, faults or cover). The RTL files of
-# the proof are copied into DIR, with SED applied to the file it names.
+# TASK is a task of split_end.sby (prove, faults, reach or window). The RTL
+# files of the proof are copied into DIR, with SED applied to the file it
+# names.
 # read_slang reads no concurrent assertion, so the copies leave them out,
 # and the harness states the ones the proof needs as immediate assertions.
 # The exit status is the prover's, or 124 after FORMAL_LIMIT seconds.

@@ -868,9 +868,10 @@ module split_end_formal
   // In a reset window no record crosses to the top and no command reaches
   // the partition, so the return FIFO's tokens are no longer counted. The
   // command FIFO's entries are counted up to the write pointer that the
-  // window found until either side has been cleared. The fclk side's reset
-  // opens the entries' clock gates, so they then take whatever the command
-  // bus carries, while the channel side may read them for an edge or two.
+  // window found until either side has been cleared. The entries load only
+  // on a push, so they keep the records pushed before the window, and the
+  // channel side may read them for an edge or two after the fclk side has
+  // been cleared.
   logic       command_counted;
   logic [2:0] cmd_write_ptr_kept;
   logic [2:0] cmd_limit;
@@ -968,9 +969,9 @@ module split_end_formal
   // FIFOs, the drain, SPLIT_DONE, and then the SPLIT of a group queued
   // behind it. A proof on a model that never gets there would be empty.
 `ifdef REACH_WINDOW
-  // Window runs fail here once a SPLIT_END that no push carried stands at
-  // the head while the channel side still acts: no split has run, and the
-  // fclk side's reset has reloaded the entries from the command bus.
+  // Window runs fail here if a SPLIT_END that no push carried stands at the
+  // head while the channel side still acts, as it does when the entries
+  // load the command bus in the fclk side's reset.
   logic split_end_pushed = 1'b0;
 
   always_ff @(posedge formal_clock) begin
@@ -1006,8 +1007,8 @@ module split_end_formal
     if (checking) begin
       // the result: a SPLIT_END at the FIFO head finds the split queue idle
       // (while the channel side is in reset, its units take no command; in
-      // a reset window whose fclk side has been cleared the entries hold
-      // bus data)
+      // a reset window whose fclk side has been cleared the entries are no
+      // longer counted as tokens)
       no_split_end_at_drain: assert (!channel_rst_n || !(fifo_valid && (fifo_data[CMD_KIND_LO +: 2] == CMD_SPLIT_END))
                                      || !split_busy || (window && (fclk_reset_edges_now >= 4'd3)));
 

@@ -152,7 +152,9 @@ row names what is still missing.
        their old contents.
      - medium
      - Clock gates are held open during their domain's reset, and the minimum
-       reset lengths allow for the opening (4.3, 10).
+       reset lengths allow for the opening (4.3, 10). The command FIFO's word
+       gates stay closed instead (row 48); their words are read only after a
+       push has written them.
      - Four-state reset simulation, bench run resets on the netlist from a
        random start
      - closed: the four-state run passes, and the bench's resets run passes
@@ -490,9 +492,10 @@ row names what is still missing.
        ``m_rst_n`` 2 to 6 edges after a write's accept at both rates, and
        the write in the cycle in which ready rises is ACKed and read back
        intact. A copy whose second-beat flag survives the reset, without the
-       partition's assertion (``make bench-fault-second_beat``), completes
-       the half entry with the first FETCH after an ``f_rst_n`` 4 edges
-       after the accept, and the run fails on the WRITE_LINE that follows
+       partition's assertion (``make bench-fault-second_beat``), takes the
+       first FETCH after an ``f_rst_n`` 3 edges after the accept as the
+       second beat of a half entry, so that FETCH's group stays FILLING and
+       the run fails on the write to it that is never served
    * - 39
      - The bus was driven through a 2:1 mux whose select fanned out to 454 bits
        ahead of a 310 um route, a path the port budgets were not derived for.
@@ -552,12 +555,13 @@ row names what is still missing.
      - Four-state simulation with a FETCH and a WRITEBACK into an entry that no
        WRITE has written
      - closed: ``make bench-four-state`` runs the bench's entries case in
-       four states (seeds 1 to 3) and no L2 or DFI output is X. The RTL
-       loads every FIFO word from the bus during reset, so its high halves
-       are never unknown there; the run therefore takes the command FIFO
-       from a copy whose high words skip that load and stay unknown until a
-       WRITE's second beat writes them (tests/cases/four_state). A re-encoder that merges
-       every record's data (``make bench-four-state-fault``) puts X on
+       four states (seeds 1 to 3) and no L2 or DFI output is X. The command
+       FIFO's words load only on a push, so every entry starts unknown; the
+       run takes the command FIFO from a copy in which every record's first
+       beat also makes the entry's high half unknown, so that bits 906:454
+       of every one-beat record are X, also in an entry that an earlier
+       WRITE used (tests/cases/four_state). A re-encoder that merges every
+       record's data (``make bench-four-state-fault``) puts X on
        ``dfi0_wrdata``. The case is not a sign-off run, since the sign-off
        bench runs in two states
    * - 45
@@ -609,13 +613,23 @@ row names what is still missing.
        FETCH_HEADER or a parked line's WRITE_LINE could reach the
        scheduler under ``f_rst_n``.
      - low
-     - None made. A fix closes the entries' gates for the channel side's
-       last edges before its reset (an RTL change after the freeze), or
-       the Interface Datasheet states that such a command may reach the
-       scheduler in those edges; neither is done.
-     - Split Ordering Proof (outside reset windows); no bench run covers
-       the paused-clock case
-     - open: by reading only, not by proof or bench run
+     - The entries' clock gates lose their reset term and open only for a
+       push, so no entry loads the command bus in reset and the channel
+       side reads only records pushed before it (7.2, 10). The clock gate
+       rules hold the 32 word gates closed in the fclk port reset.
+     - Partition reset bench (``make own-cmd-fifo-reset``), clock gate
+       rules, Split Ordering Proof's window search
+     - closed: the partition reset bench runs ``bdc_channel`` alone through
+       64 rate switches a run with ``f_rst_n`` asserted 2.0 to 3.3 ns after
+       the change, records waiting in the command FIFO and random bits on
+       ``cmd_data``. Before the change every seed failed (seed 1: "the
+       scheduler accepted FETCH_HEADER for tag 08e63eb0 line 0, which no
+       pushed record owes", three times); after it seeds 1 to 8 pass, with
+       14 to 22 resets a run that found the channel clock paused, and its
+       bad input, the reset term put back, fails again. The window search
+       (``make formal-split-end-window``) finds no SPLIT_END that no push
+       carried within 60 steps, and one at step 40 with the reset term put
+       back
    * - 49
      - The 75 um strip's die (180.36 um) holds three VSS bump rows, since
        the grid centres its rows on the die at 25 um steps, alternating the

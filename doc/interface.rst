@@ -464,6 +464,8 @@ partition last left reset. The top sends a WRITE's second beat only to a
 partition that took its first. A partition closes its write port with the
 assertion of ``f_rst_n`` or ``m_rst_n`` and so takes no beat in reset; a
 first beat without its second leaves a half entry that is never published.
+In a cycle with ``cmd_push`` low, in reset or not, ``cmd_data`` may carry
+any value, and no entry takes it.
 The top drives ``cmd_data`` straight from its beat register. In a one-beat
 record, bits 906:454 of the entry keep what an earlier WRITE left there, or
 are unknown, and no unit reads them.

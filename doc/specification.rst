@@ -212,8 +212,9 @@ the domain. Assertion therefore also arrives as a timed path on a clock edge,
 and no FIFO can show a stale record for a cycle while its reset comes in. A
 second output falls with the raw reset and only blocks port handshakes. Other
 flops reset synchronously, since the ASAP7 scan flops lack an asynchronous
-reset pin, and clock gates are held open during their domain's reset. The
-resets reach the domains as below.
+reset pin, and clock gates are held open during their domain's reset, except
+the command FIFO's word gates (section 10). The resets reach the domains as
+below.
 
 =============  ==============================  ==================================================================
 Reset          Synchronized into               Clears
@@ -471,6 +472,18 @@ first (the top sends it unless the channel went down in between, and a
 partition reset clears the flag). ``cmd_space`` counts the entry from the
 first beat.
 
+The entries have no reset, and their clock gates open only for a push, which
+the ``fclk`` port reset holds low, so no entry loads ``cmd_data`` while the
+fclk side is in reset. The channel side's reset needs two edges of the
+channel clock to pass its synchronizer, and if the mux pauses in a rate
+switch as the reset is asserted, both edges can come after the fclk side's
+reset has acted. At those edges the channel side still acts on the entry at
+its read pointer, and a unit started at the first can issue a command at the
+second into the DFI queues, which ``f_rst_n`` does not clear. The entry holds
+a record pushed before the reset, so the command is one that such a record
+owes. An entry loaded from the bus in reset would give a command that no
+record carried.
+
 The second beat needs no handshake, because four facts hold: (i) ``ch_ready``
 falls at once with either raw reset; (ii) the top pushes only while its
 registered copy of ``ch_ready`` (``channel_up``) is high; (iii) the
@@ -491,6 +504,13 @@ also holds the four UPDATE records that the credits allow beside four fill
 beats. Every producer reserves an entry before it issues the DFI command or
 starts the write that fills it, so the channel side never has to drop a record,
 although read beats cannot be held back.
+
+The return FIFO's words load ``write_data`` while the channel side is in
+reset, as other gated registers do. None of them is read, because its reader
+is closed at once by the raw reset. ``ret_valid`` is low while the fclk port
+reset is asserted, and a reset of the minimum length clears both pointers
+before that port reset is released, so the read side takes only words that a
+write after the reset has filled.
 
 8. Split
 ========
@@ -531,10 +551,9 @@ and each SPLIT is written while the split queue is idle, so outside a reset
 of the channel a SPLIT_END never reaches the dispatcher while a drain runs.
 An assertion in the split queue checks that in every bench run, and the
 Split Ordering Proof proves it for the top's split path and one partition
-with free clocks and channel resets. In a reset window the command FIFO's
-entries take the command bus while the fclk side is held in reset, and the
-channel side, whose reset arrives up to two of its edges later, can still
-read them.
+with free clocks and channel resets. In a reset window the channel side can
+act at up to two of its edges after the fclk side's reset, on command FIFO
+entries that hold only records pushed before the reset (section 7.2).
 
 9. Register Port
 ================
@@ -592,10 +611,13 @@ tree.
 
 Each gate is forced open while its domain is in reset, so that synchronous
 reset reaches gated registers from any start state, and ``scan_en`` drives its
-test enable. Root gates cost insertion delay and skew, and the tree must
-balance gated and ungated branches within the 80 ps skew target. The idle
-figure is measured in the testbench workload's idle window against its
-full-load window.
+test enable. The command FIFO's word gates are the exception. They open only
+for a push and so stay closed in reset, since the channel side may still read
+the words after the fclk side's reset has acted, and the return FIFO's word
+gates keep the rule (section 7.2). Root gates cost insertion delay and skew,
+and the tree must balance gated and ungated branches within the 80 ps skew
+target. The idle figure is measured in the testbench workload's idle window
+against its full-load window.
 
 11. Scan
 ========

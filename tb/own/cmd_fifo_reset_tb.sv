@@ -236,12 +236,12 @@ module cmd_fifo_reset_tb;
   // A FETCH carries random bits outside its fields
   function automatic record_t fetch_record(logic [TAG_W-1:0] tag);
     record_t record;
-    record.bits                         = {random_beat(), random_beat()};
-    record.bits[CMD_KIND_LO +: 2]       = CMD_FETCH;
+    record.bits                          = {random_beat(), random_beat()};
+    record.bits[CMD_KIND_LO +: 2]        = CMD_FETCH;
     record.bits[CMD_ENTRY_LO +: ENTRY_W] = next_entry;
-    record.bits[CMD_LINE_LO +: LINE_W]  = '0;
-    record.bits[CMD_TAG_LO +: TAG_W]    = tag;
-    record.name                         = $sformatf("FETCH of tag %08h", tag);
+    record.bits[CMD_LINE_LO +: LINE_W]   = '0;
+    record.bits[CMD_TAG_LO +: TAG_W]     = tag;
+    record.name                          = $sformatf("FETCH of tag %08h", tag);
     next_entry++;
     return record;
   endfunction

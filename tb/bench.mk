@@ -178,11 +178,13 @@ bench-fault-%:
 
 # ---------------------------------------------------------------- four-state runs
 # The bench's command entry case in four states, in which no X may reach an
-# L2 or DFI output. The run takes the command FIFO from a copy whose high
-# words start unknown and stay so until a WRITE's second beat writes them
-# (tests/cases/four_state). The fault case also lets the re-encoder merge
-# the data field of every record, so that a WRITEBACK takes the unknown
-# high half of an entry that no WRITE has written.
+# L2 or DFI output. The command FIFO words have no reset and load only on a
+# push, so every entry starts unknown. The run takes the command FIFO from a
+# copy in which every record's first beat also makes the entry's high half
+# unknown, so that bits 906:454 of each one-beat record are X, not only
+# those of an entry that no WRITE has written (tests/cases/four_state). The
+# fault case also lets the re-encoder merge the data field of every record,
+# so that a WRITEBACK takes that unknown high half.
 BENCH_FOUR_TEST  ?= entries
 BENCH_FOUR_SEEDS ?= 1 2 3
 BENCH_FOUR_DIR   := $(BENCH_OUT)/four_state
@@ -217,11 +219,16 @@ endef
 
 .PHONY: bench-four-state bench-four-state-fault bench-four-state-start
 
+# Each substitution of the start file must change one line of the copy
 bench-four-state-start:
 	$(call own_need,$(BENCH_FOUR_FIFO) $(BENCH_FOUR_START))
 	@mkdir -p $(BENCH_FOUR_DIR)
 	sed -f $(BENCH_FOUR_START) $(BENCH_FOUR_FIFO) > $(BENCH_FOUR_UNSET)
-	@if cmp -s $(BENCH_FOUR_FIFO) $(BENCH_FOUR_UNSET); then echo "$@: $(BENCH_FOUR_START) changed nothing"; exit 1; fi
+	@changed=$$(diff $(BENCH_FOUR_FIFO) $(BENCH_FOUR_UNSET) | grep -c '^>' || true); \
+	wanted=$$(grep -c '^s/' $(BENCH_FOUR_START)); \
+	if [ "$$changed" -ne "$$wanted" ]; then \
+	  echo "$@: $(BENCH_FOUR_START) changed $$changed lines, not $$wanted"; exit 1; \
+	fi
 
 bench-four-state: bench-four-state-start
 	@$(call bench_four,$(BENCH_FOUR_DIR),$(BENCH_FOUR_RTL),$(BENCH_FOUR_SEEDS))
@@ -239,8 +246,9 @@ bench-four-state-fault: bench-four-state-start
 # ---------------------------------------------------------------- clock gate rules
 # The bench with the clock gate rules of the Woodstock-BDC Specification,
 # section 10, bound inside both levels (tb/own/gate_rules_tb.sv): every
-# clock gate is open while the reset of its domain is asserted, and every
-# root gate is closed in the workload's idle window. Each run must end in
+# clock gate is open while the reset of its domain is asserted, except the
+# command FIFO word gates, which are closed while the partition's fclk port
+# reset is, and every root gate is closed in the workload's idle window. Each run must end in
 # BENCH PASS and then GATE RULES PASS. The sign-off bench files stay as
 # they are. The model is built without C++ optimization, which takes about
 # 40 s against the bench build's 3 minutes, and each test then runs about
@@ -256,7 +264,7 @@ GATE_RULES_FILES := tb/own/gate_rules_pkg.sv tb/own/gate_rules_checkers.sv tb/ow
 GATE_RULES_RUNS  ?= +test=workload,+seed=1,+require_idle +test=resets,+seed=4 +test=rate,+seed=5
 GATE_RULES_OPT   ?= -O0
 GATE_RULES_JOBS  ?= $(BENCH_JOBS)
-GATE_RULES_CASES := merge_gate_reset split_slot_reset read_busy_idle unnamed_gate
+GATE_RULES_CASES := merge_gate_reset split_slot_reset read_busy_idle unnamed_gate cmd_word_reset
 
 # $(call gate_rules_build,DIR,DESIGN_FILES) builds the wrapped bench in
 # DIR/obj. It is one shell command.

@@ -72,7 +72,8 @@
       "+test=registers +seed=6",
       "+test=victims +seed=7",
       "+test=order +seed=8",
-      "+test=scan +seed=9"
+      "+test=scan +seed=9",
+      "+test=port_resets +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,7 @@ module bdc_tb_cfg_host (
   bit     ack_seen;
   bit     last_ack;
   int     cycles_waited;
+  int     reset_edges;
 
   initial begin
     busy      = 1'b0;
@@ -28,12 +29,17 @@ module bdc_tb_cfg_host (
     cfg_write = 1'b0;
     cfg_addr  = '0;
     cfg_wdata = '0;
+    reset_edges = 0;
   end
 
   // ---------------------------------------------------------------- handshake rules
+  // The port takes no access from the third rising edge after cfg_rst_n
+  // is asserted, where the acknowledge of one taken at the second ends
+  always @(posedge cfg_clk) reset_edges = cfg_rst_n ? 0 : reset_edges + 1;
+
   always @(negedge cfg_clk) begin
     if (powered_on) begin
-      if (!cfg_rst_n && cfg_ack) fail("cfg_ack high while cfg_rst_n is asserted");
+      if (reset_edges >= 3 && cfg_ack) fail("cfg_ack high from the third rising cfg_clk edge of cfg_rst_n");
       if (cfg_ack && !busy)      fail("cfg_ack with no access in progress");
       if (cfg_ack && last_ack)   fail("cfg_ack high for more than one cycle");
     end
@@ -70,6 +76,28 @@ module bdc_tb_cfg_host (
     cfg_addr  = noise[13:2];
     cfg_wdata = rnd32();
     busy      = 1'b0;
+  endtask
+
+  // A request held for a time, acknowledged or not, for accesses that meet
+  // a reset; it is raised and lowered at falling edges
+  task automatic held_request(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                              input real hold_ns, output bit acked);
+    real lower_at;
+    @(negedge cfg_clk);
+    busy      = 1'b1;
+    cfg_req   = 1'b1;
+    cfg_write = write;
+    cfg_addr  = addr;
+    cfg_wdata = wdata;
+    acked     = 1'b0;
+    lower_at  = $realtime + hold_ns;
+    while ($realtime < lower_at && !acked) begin
+      @(negedge cfg_clk);
+      if (cfg_ack) acked = 1'b1;
+    end
+    if (acked) @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    busy    = 1'b0;
   endtask
 
   task automatic write_reg(input bit [11:0] addr, input bit [31:0] value);

@@ -19,9 +19,21 @@ module bdc_tb_scoreboard (
   longint cycle;
   longint tolerate_until;
 
+  // Rising edges since f_rst_n and m_rst_n were asserted; l2_req_ready is
+  // low from the second
+  int unsigned f_edges;
+  int unsigned m_edges;
+
   initial begin
     cycle          = 0;
     tolerate_until = 0;
+    f_edges        = 0;
+    m_edges        = 0;
+  end
+
+  always @(posedge fclk) begin
+    f_edges = f_rst_n ? 0 : f_edges + 1;
+    m_edges = m_rst_n ? 0 : m_edges + 1;
   end
 
   function automatic string status_name(bit [2:0] status);
@@ -151,7 +163,8 @@ module bdc_tb_scoreboard (
     bit expected;
     cycle++;
 
-    if (powered_on && (!f_rst_n || !m_rst_n) && l2_req_ready) fail("l2_req_ready high while a reset is asserted");
+    if (powered_on && (f_edges >= 2 || m_edges >= 2) && l2_req_ready)
+      fail("l2_req_ready high from the second rising fclk edge of a reset");
     if (hit_phase && !l2_req_ready) fail("l2_req_ready low in the sustained hit phase");
 
     if (!f_rst_n) begin

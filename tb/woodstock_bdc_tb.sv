@@ -2123,6 +2123,207 @@ module woodstock_bdc_tb;
     finish_run();
   endtask
 
+  // ---------------------------------------------------------------- port outputs at clock edges
+  // Every L2 output is a register on fclk and every register port output a
+  // register on cfg_clk, so in a zero-delay run each changes only in the
+  // time step of a rising edge of its clock. A reset term that reaches a
+  // port output around the registers shows as a change between edges. Each
+  // output is reported once, and time zero, where initial values settle,
+  // is left out.
+  real fclk_rose_at = -1.0;
+  real cfg_rose_at  = -1.0;
+  bit  off_edge_reported [string];
+
+  always @(posedge fclk)    fclk_rose_at = $realtime;
+  always @(posedge cfg_clk) cfg_rose_at  = $realtime;
+
+  function automatic void off_edge(string name, real rose_at, string clock);
+    if ($realtime > 0.0 && $realtime != rose_at && !off_edge_reported.exists(name)) begin
+      off_edge_reported[name] = 1'b1;
+      fail($sformatf("%s changed at %0.3f ns, between rising edges of %s (last at %0.3f ns)",
+                     name, $realtime, clock, rose_at));
+    end
+  endfunction
+
+  always @(l2_req_ready)  off_edge("l2_req_ready", fclk_rose_at, "fclk");
+  always @(l2_rsp_valid)  off_edge("l2_rsp_valid", fclk_rose_at, "fclk");
+  always @(l2_rsp_status) off_edge("l2_rsp_status", fclk_rose_at, "fclk");
+  always @(l2_rsp_id)     off_edge("l2_rsp_id", fclk_rose_at, "fclk");
+  always @(l2_rsp_data)   off_edge("l2_rsp_data", fclk_rose_at, "fclk");
+  always @(cfg_ack)       off_edge("cfg_ack", cfg_rose_at, "cfg_clk");
+  always @(cfg_rdata)     off_edge("cfg_rdata", cfg_rose_at, "cfg_clk");
+
+  // ---------------------------------------------------------------- ports at reset assertion and release
+  // No port takes a transfer while the logic behind it is in reset, the
+  // first access after a reset is served, and a register port reset never
+  // switches a channel clock (Interface Datasheet, sections 3 and 6).
+  // +case=control runs the register port cases alone, +case=stream the L2
+  // stream alone.
+  task automatic test_port_resets();
+    string port_case;
+    tag_t  tags[$];
+    if (!$value$plusargs("case=%s", port_case)) port_case = "all";
+    for (int c = 0; c < 4; c++) for (int g = 0; g < 2; g++) tags.push_back(add_group(c, 0));
+    print_image();
+    fill_groups(tags);
+    if (port_case != "stream") begin
+      for (int offset = 0; offset <= 2; offset++) control_after_channel_reset(offset);
+      for (int round = 0; round < 3; round++) control_in_register_reset(round);
+      ack_at_register_reset();
+    end
+    if (port_case != "control") begin
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int round = 0; round < 6; round++) reset_under_stream(tags, kind, round);
+      end
+    end
+    finish_run();
+  endtask
+
+  // Waits for a point drawn inside an fclk cycle, clear of every edge
+  task automatic inside_fclk_cycle(real fraction);
+    @(posedge fclk);
+    #(clear_of_edges($realtime + fraction * fclk_ns) - $realtime);
+  endtask
+
+  // Returns every channel to mclk_hi if a case left CONTROL's rate_lo set
+  task automatic rate_back_to_hi();
+    bit [31:0] value;
+    u_cfg.read_reg(REG_CONTROL, value);
+    if (value[0]) begin
+      u_cfg.write_reg(REG_CONTROL, {24'd0, fill_enable, 3'd0, 1'b0});
+      await_rate(1'b0);
+    end
+    quiet = 1'b0;
+  endtask
+
+  // A CONTROL write of rate_lo raised once l2_req_ready is high again after
+  // an m_rst_n of 85 to 95 ns, 0 to 2 cfg_clk cycles after the release,
+  // while the cfg_clk copy of m_rst_n may still be in reset. The write must
+  // take effect whole, and the switch to mclk_lo then ends as section 5
+  // gives it.
+  task automatic control_after_channel_reset(int offset);
+    real       released;
+    bit [31:0] value;
+    string     what;
+    what = $sformatf("CONTROL write %0d cfg_clk cycles after the release of m_rst_n", offset);
+    stop_dfi();
+    inside_fclk_cycle(0.01 * rrange(5, 95));
+    m_rst_n = 1'b0;
+    #(clear_of_edges($realtime + 85.0 + 0.1 * rnd(101)) - $realtime);
+    m_rst_n  = 1'b1;
+    released = $realtime;
+    expect_ready_after_reset(what);
+    while ($realtime < released + offset * CFG_CLK_NS) @(negedge fclk);
+    u_cfg.write_reg(REG_CONTROL, 32'h0000_00F1);
+    u_cfg.read_reg(REG_CONTROL, value);
+    if (value != 32'h0000_00F1) begin
+      fail($sformatf("%s: CONTROL reads %08h after a write of 000000F1 was acknowledged", what, value));
+      rate_back_to_hi();
+    end else begin
+      await_rate(1'b1);
+      rate_switch(1'b0);
+    end
+  endtask
+
+  // A CONTROL write of rate_lo raised 25 to 45 ns into a cfg_rst_n, held
+  // for 40 to 60 ns and lowered 20 to 30 ns before the release, with DFI
+  // traffic stopped. Nothing may be acknowledged, CONTROL keeps its reset
+  // value and every channel stays on mclk_hi.
+  task automatic control_in_register_reset(int round);
+    real       start;
+    real       release_at;
+    bit        acked;
+    bit [31:0] value;
+    bit [31:0] status;
+    string     what;
+    what = $sformatf("CONTROL write inside cfg_rst_n, round %0d", round);
+    stop_dfi();
+    inside_fclk_cycle(0.01 * rrange(5, 95));
+    cfg_rst_n = 1'b0;
+    start     = $realtime;
+    #(25.0 + 0.1 * rnd(201));
+    u_cfg.held_request(1'b1, REG_CONTROL, 32'h0000_00F1, 40.0 + 0.1 * rnd(201), acked);
+    release_at = $realtime + 20.0 + 0.1 * rnd(101);
+    if (release_at < start + cfg_min_ns()) release_at = start + cfg_min_ns();
+    #(clear_of_edges(release_at) - $realtime);
+    cfg_rst_n = 1'b1;
+    if (acked) fail($sformatf("%s: cfg_ack while the register port was in reset", what));
+    expect_cfg_after_reset();
+    u_cfg.read_reg(REG_CONTROL, value);
+    fcycles(300);
+    u_cfg.read_reg(REG_STATUS, status);
+    if (value != 32'h0000_00F0 || status[3:0] != 4'h0)
+      fail($sformatf("%s: CONTROL reads %08h and STATUS %08h after the reset, expected 000000F0 with every channel on mclk_hi",
+                     what, value, status));
+    rate_back_to_hi();
+  endtask
+
+  // A read whose cfg_ack is high when cfg_rst_n is asserted. The port took
+  // it before it closed, so the acknowledge lasts its cycle and the read
+  // completes with its data.
+  task automatic ack_at_register_reset();
+    bit [31:0] value;
+    fork
+      u_cfg.read_reg(REG_ID, value);
+      begin
+        @(posedge cfg_ack);
+        #(clear_of_edges($realtime + 0.5 + 0.1 * rnd(30)) - $realtime);
+        cfg_rst_n = 1'b0;
+        #(clear_of_edges($realtime + cfg_min_ns()) - $realtime);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    if (value != ID_VALUE) fail($sformatf("read acknowledged as cfg_rst_n was asserted returned %08h", value));
+    expect_cfg_after_reset();
+  endtask
+
+  // The L2 offers a read in every cycle while a reset falls at a point
+  // inside the fclk cycle; the six rounds of each reset spread the points
+  // over the whole cycle. The scoreboard holds every accepted request to
+  // one response, in order, six cycles later; f_rst_n drops the responses
+  // still outstanding (section 6).
+  task automatic reset_under_stream(tag_t tags[$], int kind, int round);
+    string what;
+    bit    streaming;
+    real   fraction;
+    what      = $sformatf("%s under a request in every cycle, round %0d", kind == 0 ? "m_rst_n" :
+                          (kind == 1 ? "f_rst_n" : "cfg_rst_n"), round);
+    fraction  = (round + 0.01 * rnd(100)) / 6.0;
+    streaming = 1'b1;
+    issue_gap_pct = 0;
+    fork
+      while (streaming) begin
+        while (op_queue.size() < 8) void'(push_read(line_addr(tags[rnd(tags.size())], rnd(16))));
+        @(negedge fclk);
+      end
+      begin
+        fcycles(rrange(20, 40));
+        inside_fclk_cycle(fraction);
+        case (kind)
+          0: begin
+            m_rst_n = 1'b0;
+            #(clear_of_edges($realtime + m_min_ns()) - $realtime);
+            m_rst_n = 1'b1;
+          end
+          1: begin
+            f_rst_n = 1'b0;
+            #(clear_of_edges($realtime + f_min_ns()) - $realtime);
+            f_rst_n = 1'b1;
+          end
+          default: begin
+            cfg_rst_n = 1'b0;
+            #(clear_of_edges($realtime + cfg_min_ns()) - $realtime);
+            cfg_rst_n = 1'b1;
+          end
+        endcase
+        if (kind != 2) expect_ready_after_reset(what);
+        fcycles(20);
+        streaming = 1'b0;
+      end
+    join
+    settle(what, kind != 0);
+  endtask
+
   // ================================================================ run control
   string       test_name;
   int unsigned seed;
@@ -2181,6 +2382,7 @@ module woodstock_bdc_tb;
       "order":     test_split_order();
       "scan":      test_scan();
       "entries":   test_entries();
+      "port_resets": test_port_resets();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         abort();

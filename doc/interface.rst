@@ -63,7 +63,11 @@ offered right behind a write waits one cycle (alternating writes and reads
 give about 667 requests in 1,000 cycles). Reads alone still go at one a
 cycle. The rule gives the write's command record the internal bus for its
 second beat (section 7.1).
-It falls in the same cycle as an asserted ``f_rst_n`` or ``m_rst_n``.
+After ``f_rst_n`` or ``m_rst_n`` is asserted, ``l2_req_ready`` is low from
+the second rising edge of ``fclk``. A request accepted at the first or
+second edge gets RETRY after ``m_rst_n``, since its channel is already in
+reset (section 4.2, row 1); after ``f_rst_n`` its response is lost with the
+other outstanding responses (section 6).
 
 The status codes follow.
 
@@ -229,8 +233,12 @@ The counters run on ``fclk``, wrap at 2\ :sup:`32`, and are cleared by
 reset returns zero; one taken before the reset returns the count before it. Every
 CONTROL field other than ``rate_lo`` is reset by ``cfg_rst_n``; ``rate_lo``
 is reset only by ``m_rst_n``, so that a register-port reset never switches a
-channel clock. ``fill_enable`` bit *n* low makes a miss on channel *n*
-return BYPASS without a fetch; groups already present are served as usual.
+channel clock. A CONTROL write loads both fields at the edge at which it is
+acknowledged. While the ``cfg_clk`` copy of ``m_rst_n`` is in reset (section
+6), a CONTROL write waits without ``cfg_ack`` and is taken once the copy
+leaves reset; other accesses go on. ``fill_enable`` bit *n* low makes a miss
+on channel *n* return BYPASS without a fetch; groups already present are
+served as usual.
 
 4. Function
 ===========
@@ -408,9 +416,32 @@ Reset           Minimum length      Reason
                 cycles
 ==============  ==================  ================================================================
 
-While the logic behind a port is in reset, the port accepts nothing:
-``l2_req_ready`` is low, ``dfin_cmd_valid`` and ``dfin_wrdata_en`` are low,
-read beats are discarded and ``cfg_ack`` stays low. Each domain leaves reset
+While the logic behind a port is in reset, the port accepts nothing. The
+DFI ports close as ``m_rst_n`` is asserted: ``dfin_cmd_valid`` and
+``dfin_wrdata_en`` are low and read beats are discarded. The L2 and register
+ports close at rising edges of their own clocks, once the reset has passed
+the domain's synchronizer, so that their outputs change only at those edges.
+Each still takes a transfer at the first two rising edges after the
+assertion and none from the third, as listed below. A register access
+acknowledged before the port closes has taken effect. At power-up the same
+edges apply, and ``l2_req_ready`` and ``cfg_ack`` are undefined before them.
+
+=====================  ==============  =====================================================
+Port                   Reset           Closing, counted in rising edges after the assertion
+=====================  ==============  =====================================================
+L2 request             ``f_rst_n``,    ``l2_req_ready`` low from the second ``fclk`` edge
+                       ``m_rst_n``
+Register port          ``cfg_rst_n``   ``cfg_ack`` low from the third ``cfg_clk`` edge, which
+                                       ends the acknowledge of an access taken at the second
+CONTROL write          ``m_rst_n``     Waits from the third ``cfg_clk`` edge until the
+                                       ``cfg_clk`` copy of ``m_rst_n`` leaves reset, four or
+                                       five edges after the release, and is taken at the
+                                       next edge
+=====================  ==============  =====================================================
+
+A CONTROL write taken at the first or second edge after ``cfg_rst_n`` or
+``m_rst_n`` is asserted loads both fields, and the reset then clears the
+fields that it clears (section 3). Each domain leaves reset
 within eight cycles of its slowest clock (``mclk_lo`` for a partition, in
 either rate) after the reset is released, and
 the first access after that is served. After an ``f_rst_n`` a partition

@@ -210,7 +210,11 @@ synchronously by ``bdc_reset_sync``. Two stages with asynchronous clear are
 followed by two without, and the last stage drives every synchronous reset in
 the domain. Assertion therefore also arrives as a timed path on a clock edge,
 and no FIFO can show a stale record for a cycle while its reset comes in. A
-second output falls with the raw reset and only blocks port handshakes. Other
+second output falls with the raw reset. Only the partition uses it, for its
+command FIFO's write port, ``ch_ready``, the return FIFO's read side and the
+DFI ports. The top's L2 and register ports close from the last stage alone,
+so that their outputs change only at clock edges and both sides of a
+handshake see the same edge (Interface Datasheet, section 6). Other
 flops reset synchronously, since the ASAP7 scan flops lack an asynchronous
 reset pin, and clock gates are held open during their domain's reset, except
 the command FIFO's word gates (section 10). The resets reach the domains as
@@ -244,8 +248,12 @@ have reached memory while its UPDATE was lost, and a later hit would return the
 old slot. The other entries go too, because the scheduler is reset with
 ``m_rst_n`` and may drop a write whose UPDATE has already reached the bank. ``rate_lo`` is reset by ``m_rst_n`` through a synchronizer on
 ``cfg_clk``, and ``cfg_rst_n`` by itself cannot change a channel's clock.
-``l2_req_ready`` stays low as long as the top's fclk logic or any partition is
-in reset.
+``l2_req_ready`` is low from the second rising ``fclk`` edge after
+``f_rst_n`` or ``m_rst_n`` is asserted, when the timed resets of the fclk
+synchronizers fall, and stays low as long as the top's fclk logic or any
+partition is in reset. ``channel_up`` has fallen at the first edge, so a
+request accepted at the first two edges gets RETRY after ``m_rst_n``; after
+``f_rst_n`` its response is lost.
 
 A reset must last through the synchronizer stages, the opening of the clock
 gates and one clearing edge in the slowest clock that it reaches. The minimum
@@ -572,7 +580,12 @@ cycles, from the edge after which ``cfg_req`` rises to the edge at which
 logic is in reset returns zero; one taken before the reset returns the count
 before it. STATUS
 bits reach ``cfg_clk`` through synchronizers, and ``rate_lo`` goes to the four
-muxes, each of which synchronizes it.
+muxes, each of which synchronizes it. ``cfg_ack`` leaves a register. A
+CONTROL write is taken only while the register port's timed reset and the
+timed ``cfg_clk`` copy of ``m_rst_n``, which holds ``rate_lo`` in reset, are
+both released. It is acknowledged and loads both fields in one edge, and
+otherwise waits without an acknowledge. Other accesses do not wait for
+``m_rst_n``.
 
 10. Clock Gating
 ================

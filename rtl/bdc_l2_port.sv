@@ -9,9 +9,7 @@ module bdc_l2_port
   input  logic                 clk,
   input  logic                 dp_clk,
   input  logic                 rst_n,
-  input  logic                 port_rst_n,
   input  logic                 mrst_n,
-  input  logic                 port_mrst_n,
   input  logic                 test_enable,
 
   // L2 request
@@ -77,9 +75,12 @@ module bdc_l2_port
     end
   end
 
-  // The reset terms fall asynchronously, so the port closes in the cycle
-  // in which f_rst_n or m_rst_n is asserted.
-  assign l2_req_ready = ready_q & port_rst_n & port_mrst_n;
+  // Only the timed resets close the port, so that ready changes at fclk
+  // edges alone and the L2 and S0 agree on every accept. The port is
+  // closed from the second edge after a raw reset's assertion; a request
+  // taken at the first or second edge is decided RETRY, because
+  // channel_up falls at the first.
+  assign l2_req_ready = ready_q & rst_n & mrst_n;
   assign accept       = l2_req_valid & l2_req_ready;
 
   // ---------------------------------------------------------------- S0 registers

@@ -8,9 +8,7 @@ module bdc_regs
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 port_rst_n,
   input  logic                 mrst_n,
-  input  logic                 port_mrst_n,
 
   // Register port
   input  logic                 cfg_req,
@@ -62,6 +60,7 @@ module bdc_regs
   logic [31:0]  direct_data;
   logic         ack_q;
   logic         control_write;
+  logic         control_take;
 
   assign word         = cfg_addr[11:2];
   assign counter_read = ~cfg_write & (word >= WORD_FIRST) & (word <= WORD_LAST);
@@ -91,6 +90,13 @@ module bdc_regs
     endcase
   end
 
+  // ---------------------------------------------------------------- CONTROL write
+  // rate_lo is held in reset by the cfg_clk copy of m_rst_n, so a CONTROL
+  // write waits while that copy is low. It is then acknowledged and loads
+  // both fields in one edge.
+  assign control_write = (state == PORT_IDLE) & cfg_req & cfg_write & (word == WORD_CONTROL);
+  assign control_take  = control_write & rst_n & mrst_n;
+
   // ---------------------------------------------------------------- access
   // A counter read starts only when the previous handshake has returned,
   // which also covers one left running by a register-port reset.
@@ -105,11 +111,11 @@ module bdc_regs
       ack_q <= 1'b0;
       case (state)
         PORT_IDLE: begin
-          if (cfg_req && !counter_read) begin
+          if (control_take || (cfg_req && !counter_read && !control_write)) begin
             state     <= PORT_DONE;
             ack_q     <= 1'b1;
             cfg_rdata <= cfg_write ? 32'd0 : direct_data;
-          end else if (cfg_req && handshake_idle) begin
+          end else if (cfg_req && counter_read && handshake_idle) begin
             state          <= PORT_WAIT;
             request_toggle <= ~request_toggle;
             request_index  <= 3'(word - WORD_FIRST);
@@ -131,15 +137,13 @@ module bdc_regs
     end
   end
 
-  assign cfg_ack = ack_q & port_rst_n;
+  assign cfg_ack = ack_q;
 
   // ---------------------------------------------------------------- CONTROL
-  assign control_write = (state == PORT_IDLE) & cfg_req & cfg_write & (word == WORD_CONTROL);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_enable <= '1;
-    end else if (control_write) begin
+    end else if (control_take) begin
       fill_enable <= cfg_wdata[7:4];
     end
   end
@@ -147,7 +151,7 @@ module bdc_regs
   always_ff @(posedge clk) begin
     if (!mrst_n) begin
       rate_lo <= 1'b0;
-    end else if (control_write && port_mrst_n) begin
+    end else if (control_take) begin
       rate_lo <= cfg_wdata[0];
     end
   end

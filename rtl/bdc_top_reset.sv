@@ -16,13 +16,9 @@ module bdc_top_reset (
   output logic cfg_root,
 
   output logic fclk_rst_n,
-  output logic fclk_port_rst_n,
   output logic fclk_mrst_n,
-  output logic fclk_port_mrst_n,
   output logic cfg_rst_sync_n,
-  output logic cfg_port_rst_n,
-  output logic cfg_mrst_n,
-  output logic cfg_port_mrst_n
+  output logic cfg_mrst_n
 );
 
   // ---------------------------------------------------------------- clock roots
@@ -40,19 +36,24 @@ module bdc_top_reset (
     .clk_out   (cfg_root)
   );
 
+  // The top takes only the timed outputs. A port closed by a reset term
+  // that falls between clock edges could be seen open on one side of a
+  // handshake and closed on the other.
+  // verilator lint_off PINCONNECTEMPTY
+
   // ---------------------------------------------------------------- fclk domain
   bdc_reset_sync u_fclk_reset (
     .clk        (fclk_root),
     .rst_n_in   (f_rst_n),
-    .port_rst_n (fclk_port_rst_n),
+    .port_rst_n (),
     .rst_n      (fclk_rst_n)
   );
 
-  // Channel reset seen on fclk, so that the L2 port closes at once
+  // Channel reset seen on fclk, which closes the L2 port
   bdc_reset_sync u_fclk_mreset (
     .clk        (fclk_root),
     .rst_n_in   (m_rst_n),
-    .port_rst_n (fclk_port_mrst_n),
+    .port_rst_n (),
     .rst_n      (fclk_mrst_n)
   );
 
@@ -60,7 +61,7 @@ module bdc_top_reset (
   bdc_reset_sync u_cfg_reset (
     .clk        (cfg_root),
     .rst_n_in   (cfg_rst_n),
-    .port_rst_n (cfg_port_rst_n),
+    .port_rst_n (),
     .rst_n      (cfg_rst_sync_n)
   );
 
@@ -69,8 +70,10 @@ module bdc_top_reset (
   bdc_reset_sync u_cfg_mreset (
     .clk        (cfg_root),
     .rst_n_in   (m_rst_n),
-    .port_rst_n (cfg_port_mrst_n),
+    .port_rst_n (),
     .rst_n      (cfg_mrst_n)
   );
+
+  // verilator lint_on PINCONNECTEMPTY
 
 endmodule

@@ -104,13 +104,9 @@ module woodstock_bdc
   logic                              fclk_root;
   logic                              cfg_root;
   logic                              fclk_rst_n;
-  logic                              fclk_port_rst_n;
   logic                              fclk_mrst_n;
-  logic                              fclk_port_mrst_n;
   logic                              cfg_rst_sync_n;
-  logic                              cfg_port_rst_n;
   logic                              cfg_mrst_n;
-  logic                              cfg_port_mrst_n;
   logic                              dp_clk;
   logic                              table_clk;
   logic                              table_enable;
@@ -263,13 +259,9 @@ module woodstock_bdc
     .fclk_root        (fclk_root),
     .cfg_root         (cfg_root),
     .fclk_rst_n       (fclk_rst_n),
-    .fclk_port_rst_n  (fclk_port_rst_n),
     .fclk_mrst_n      (fclk_mrst_n),
-    .fclk_port_mrst_n (fclk_port_mrst_n),
     .cfg_rst_sync_n   (cfg_rst_sync_n),
-    .cfg_port_rst_n   (cfg_port_rst_n),
-    .cfg_mrst_n       (cfg_mrst_n),
-    .cfg_port_mrst_n  (cfg_port_mrst_n)
+    .cfg_mrst_n       (cfg_mrst_n)
   );
 
   // Datapath root gate, S2 to S5
@@ -325,9 +317,7 @@ module woodstock_bdc
     .clk           (fclk_root),
     .dp_clk        (dp_clk),
     .rst_n         (fclk_rst_n),
-    .port_rst_n    (fclk_port_rst_n),
     .mrst_n        (fclk_mrst_n),
-    .port_mrst_n   (fclk_port_mrst_n),
     .test_enable   (scan_en),
     .l2_req_valid  (l2_req_valid),
     .l2_req_ready  (l2_req_ready),
@@ -734,9 +724,7 @@ module woodstock_bdc
   bdc_regs u_regs (
     .clk            (cfg_root),
     .rst_n          (cfg_rst_sync_n),
-    .port_rst_n     (cfg_port_rst_n),
     .mrst_n         (cfg_mrst_n),
-    .port_mrst_n    (cfg_port_mrst_n),
     .cfg_req        (cfg_req),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),

@@ -1099,7 +1099,7 @@ module woodstock_bdc_tb;
     end
 
     // first access right after each reset to a filled group, which either
-    // reset invalidates
+    // reset invalidates; the read is offered once the port has closed
     for (int kind = 0; kind < 2; kind++) begin
       tag_t tag;
       fill_groups(tags);
@@ -1110,7 +1110,7 @@ module woodstock_bdc_tb;
           else           pulse_resets(1'b0, 1'b1, 1'b0, 0.0, m_min_ns(), 0.0);
         end
         begin
-          #(2.0);
+          #(4.0 * fclk_ns);
           serial = push_read(line_addr(tag, rnd(16)));
         end
       join

@@ -13,7 +13,7 @@ THREADS     ?= 8
 all: test
 
 help:
-	@echo "make test       CI suite: lock, design, bench, mutants, placed partition, equivalence, early sign-off, floorplan check"
+	@echo "make test       CI suite: lock, design, bench, mutants, placed partition, equivalence, early sign-off, floorplan checks"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make formal-split-end   split ordering proof; -faults and -reach outside CI"
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
@@ -61,10 +61,12 @@ test-own: own-xcheck own-rate-switch own-scan own-xcheck-fault own-rate-switch-f
           own-slvt-fault own-scan-fault own-top-utilization-fault route-check-fault own-gate-rules-all \
           formal-split-end
 
-# The early sign-off of the top runs on the partition views made from its
-# placed database, since CI takes the partition only through placement.
+# The early sign-off of the top and the top's floorplan with its pin plan
+# check run on the partition views made from its placed database, since CI
+# takes the partition only through placement.
 test: test-python test-function ci-place test-own
 	$(MAKE) early TOP_VIEWS=$(TOP_PART_DIR)
+	$(MAKE) ci-top-pins TOP_VIEWS=$(TOP_PART_DIR)
 	@echo "make test: every CI step passed"
 
 # ---------------------------------------------------------------- sign-off

@@ -13,6 +13,7 @@ from collections import defaultdict
 # DEF orientations allowed for macros: R0, MY, MX, R180
 MACRO_ORIENTS = {"N", "FN", "FS", "S"}
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+EDGES = ("north", "south", "west", "east", "inside")
 
 
 # ---------------------------------------------------------------- LEF
@@ -265,6 +266,51 @@ def check_pins(checker, design, args):
             checker.fail(f"north pins cover {100 * spread:.0f}% of the edge, under {100 * args.north_spread:.0f}%")
 
 
+def check_sides(checker, design, args):
+    die_left, die_bottom, die_right, die_top = design.die
+    middle = (die_left + die_right) / 2
+    plan = [(side[0], side[1:]) for side in args.side]
+    counts = defaultdict(int)
+    matched = defaultdict(int)
+    signal = 0
+    for name, pin in sorted(design.pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        signal += 1
+        base = name.split("[")[0]
+        wanted = set()
+        for edge, patterns in plan:
+            for pattern in patterns:
+                if fnmatch.fnmatch(base, pattern):
+                    wanted.add(edge)
+                    matched[pattern] += 1
+        if not wanted:
+            checker.fail(f"pin {name} has no edge in the pin plan")
+            continue
+        if len(wanted) > 1:
+            checker.fail(f"pin {name} is planned on more than one edge: {sorted(wanted)}")
+            continue
+        if pin["x"] is None:
+            checker.fail(f"pin {name} is not placed")
+            continue
+        edge = edge_of(design, pin)
+        wanted_edge = wanted.pop()
+        counts[edge] += 1
+        if edge == "inside":
+            checker.fail(f"pin {name} stands inside the die, not on the {wanted_edge} edge")
+        elif edge != wanted_edge:
+            checker.fail(f"pin {name} is on the {edge} edge, not the {wanted_edge} edge")
+        elif base in args.centre_pins and abs(pin["x"] - middle) > args.centre_span:
+            checker.fail(f"pin {name} is {pin['x'] - middle:+.2f} um from the middle of the {edge} edge")
+    if signal == 0:
+        checker.fail("the DEF holds no signal pins")
+    for edge, patterns in plan:
+        for pattern in patterns:
+            if matched[pattern] == 0:
+                checker.fail(f"no pin matches '{pattern}' of the {edge} edge")
+    checker.note("pins by edge: " + ", ".join(f"{edge} {counts[edge]}" for edge in EDGES if counts[edge]))
+
+
 def check_centre_cells(checker, design, macros, args):
     die_left, die_bottom, die_right, die_top = design.die
     middle = (die_left + die_right) / 2
@@ -414,20 +460,22 @@ def check_scan(checker, design, args):
 def main():
     parser = argparse.ArgumentParser(description="Hold a layout to its floorplan and scan targets.")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
-    parser.add_argument("--placed", required=True, help="DEF of the placed design")
-    parser.add_argument("--lef", nargs="+", required=True, help="technology and cell LEF files")
-    parser.add_argument("--utilization", type=float, required=True, help="start utilization in percent")
+    parser.add_argument("--placed", help="DEF of the placed design; without it only the pin plan is judged")
+    parser.add_argument("--side", nargs="+", action="append", default=[], metavar=("EDGE", "PATTERN"),
+                        help="an edge and the port patterns that stand on it; every signal pin must match one")
+    parser.add_argument("--lef", nargs="+", help="technology and cell LEF files")
+    parser.add_argument("--utilization", type=float, help="start utilization in percent")
     parser.add_argument("--tolerance", type=float, default=3.0, help="allowed distance from it in points")
     parser.add_argument("--placed-limit", type=float, default=72.0, help="highest placed utilization")
-    parser.add_argument("--core-margin", type=float, required=True, help="die to core distance in um")
+    parser.add_argument("--core-margin", type=float, help="die to core distance in um")
     parser.add_argument("--pin-band", type=float, default=0.0, help="depth of the north pin keep-out in um")
-    parser.add_argument("--layers", nargs="+", required=True, help="routing layers, lowest first")
-    parser.add_argument("--supply-layer", required=True)
-    parser.add_argument("--north-layers", nargs="+", required=True)
+    parser.add_argument("--layers", nargs="+", help="routing layers, lowest first")
+    parser.add_argument("--supply-layer")
+    parser.add_argument("--north-layers", nargs="+")
     parser.add_argument("--north-spread", type=float, default=0.9, help="share of the north edge that its pins span")
     parser.add_argument("--south-west", nargs="*", default=[], help="port patterns for the west half of the south edge")
     parser.add_argument("--south-east", nargs="*", default=[], help="port patterns for the east half of the south edge")
-    parser.add_argument("--centre-pins", nargs="*", default=[], help="ports in the middle of the north edge")
+    parser.add_argument("--centre-pins", nargs="*", default=[], help="ports in the middle of their edge")
     parser.add_argument("--centre-span", type=float, default=5.0, help="half width of the middle stretch in um")
     parser.add_argument("--centre-cells", nargs="*", default=[], help="cells that stand at the middle of the north edge")
     parser.add_argument("--centre-depth", type=float, default=8.0, help="greatest distance of those cells from the north edge")
@@ -440,43 +488,63 @@ def main():
     parser.add_argument("--avoid-last", default="*stage1*")
     args = parser.parse_args()
 
+    if args.placed:
+        needed = ["lef", "utilization", "core_margin", "layers", "supply_layer", "north_layers"]
+        missing = [name for name in needed if getattr(args, name) is None]
+        if missing:
+            parser.error("--placed needs " + ", ".join("--" + name.replace("_", "-") for name in missing))
+    elif not args.side:
+        parser.error("give --placed, --side or both")
+    for side in args.side:
+        if side[0] not in EDGES[:4] or len(side) < 2:
+            parser.error(f"--side {' '.join(side)}: an edge (north, south, west or east) and at least one pattern")
+
     checker = Checker()
     try:
-        macros = read_lef_macros(args.lef)
         start = read_def(args.floorplan)
-        placed = read_def(args.placed)
+        if args.placed:
+            macros = read_lef_macros(args.lef)
+            placed = read_def(args.placed)
     except (OSError, ValueError) as error:
         print(f"check_floorplan: cannot read the inputs: {error}")
         return 2
 
-    # Start and placed utilization
-    check_utilization(checker, start, macros, args.utilization, args.tolerance, "start")
-    left, bottom, right, top = core_box(placed)
-    placed_utilization = 100.0 * cell_area(placed, macros, True) / ((right - left) * (top - bottom))
-    checker.note(f"placed utilization {placed_utilization:.1f}%")
-    if placed_utilization > args.placed_limit:
-        checker.fail(f"placed utilization is {placed_utilization:.1f}%, over {args.placed_limit}%")
-    unplaced = [name for name, component in placed.components.items() if component["status"] is None]
-    if unplaced:
-        checker.fail(f"{len(unplaced)} cells are not placed, such as {unplaced[0]}")
+    # Pin plan of the floorplan
+    if args.side:
+        check_sides(checker, start, args)
+    checked = args.floorplan
 
-    # Floorplan settings on the placed design
-    check_keepouts(checker, placed, macros, args.core_margin, args.pin_band)
-    check_pins(checker, placed, args)
-    check_centre_cells(checker, placed, macros, args)
-    check_layers(checker, placed, args)
-    check_macros(checker, placed, macros)
-    check_threshold_mix(checker, placed, args.slvt_limit)
-    check_scan(checker, placed, args)
+    if args.placed:
+        checked = args.placed
+
+        # Start and placed utilization
+        check_utilization(checker, start, macros, args.utilization, args.tolerance, "start")
+        left, bottom, right, top = core_box(placed)
+        placed_utilization = 100.0 * cell_area(placed, macros, True) / ((right - left) * (top - bottom))
+        checker.note(f"placed utilization {placed_utilization:.1f}%")
+        if placed_utilization > args.placed_limit:
+            checker.fail(f"placed utilization is {placed_utilization:.1f}%, over {args.placed_limit}%")
+        unplaced = [name for name, component in placed.components.items() if component["status"] is None]
+        if unplaced:
+            checker.fail(f"{len(unplaced)} cells are not placed, such as {unplaced[0]}")
+
+        # Floorplan settings on the placed design
+        check_keepouts(checker, placed, macros, args.core_margin, args.pin_band)
+        check_pins(checker, placed, args)
+        check_centre_cells(checker, placed, macros, args)
+        check_layers(checker, placed, args)
+        check_macros(checker, placed, macros)
+        check_threshold_mix(checker, placed, args.slvt_limit)
+        check_scan(checker, placed, args)
 
     for note in checker.notes:
         print(f"check_floorplan: {note}")
     for failure in checker.failures:
         print(f"check_floorplan: FAIL {failure}")
     if checker.failures:
-        print(f"check_floorplan: {len(checker.failures)} failures in {args.placed}")
+        print(f"check_floorplan: {len(checker.failures)} failures in {checked}")
         return 1
-    print(f"check_floorplan: {args.placed} meets the floorplan and scan targets")
+    print(f"check_floorplan: {checked} meets the " + ("floorplan and scan targets" if args.placed else "pin plan"))
     return 0
 
 

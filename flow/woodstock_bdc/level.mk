@@ -267,8 +267,42 @@ $(TOP_IMAGE): $(TOP_DIR)/4_place.odb $(TOP_FLOW)/image.tcl
 	  $(OPENROAD) -exit -no_init -no_splash $(TOP_FLOW)/image.tcl > $(TOP_DIR)/image.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/image.log; exit 1; }
 
+# ---------------------------------------------------------------- pin plan check
+# Every port of the floorplan on the edge that the pin plan gives it, with
+# the clocks and the fabric and channel resets within 2 um of the middle of
+# their edge (fclk and f_rst_n over the clock root, the channel clocks and
+# m_rst_n in the channel between partitions 1 and 2).
+TOP_PIN_PLAN = --side north 'l2_*' fclk f_rst_n \
+  --side south 'dfi*' mclk_hi mclk_lo m_rst_n \
+  --side west 'cfg_*' 'scan_*' \
+  --centre-pins fclk f_rst_n mclk_hi mclk_lo m_rst_n --centre-span 2.0
+
+TOP_PIN_FAULT_CASE := tests/cases/check_floorplan_top
+
+woodstock_bdc-check-pins: $(TOP_DIR)/2_floorplan.odb
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(TOP_DIR)/2_floorplan.def $(TOP_PIN_PLAN)
+
+# The faulty pin plan must fail the check, for the reason it was made with
+# and no other
+check-floorplan-top-fault:
+	@mkdir -p $(BUILD)
+	@set +e; $(PYTHON) scripts/check_floorplan.py --floorplan $(TOP_PIN_FAULT_CASE)/fault.def \
+	  $(TOP_PIN_PLAN) > $(BUILD)/check_floorplan_top_fault.txt; \
+	status=$$?; set -e; cat $(BUILD)/check_floorplan_top_fault.txt; \
+	if [ $$status -ne 1 ]; then echo "$@: the check did not fail (exit $$status)"; exit 1; fi; \
+	grep -v '^#' $(TOP_PIN_FAULT_CASE)/expected.txt | while read -r expected; do \
+	  grep -qF -- "$$expected" $(BUILD)/check_floorplan_top_fault.txt \
+	    || { echo "$@: no line reads '$$expected'"; exit 1; }; \
+	done; \
+	echo "$@: the faulty pin plan fails as expected"
+
+# CI subset: the top's floorplan, on the partition views that CI makes,
+# held to the pin plan
+ci-top-pins: woodstock_bdc-check-pins check-floorplan-top-fault
+
 # ---------------------------------------------------------------- targets
 .PHONY: woodstock_bdc-views woodstock_bdc-synth woodstock_bdc-floorplan woodstock_bdc-pdn \
+        woodstock_bdc-check-pins check-floorplan-top-fault ci-top-pins \
         woodstock_bdc-place woodstock_bdc-timing woodstock_bdc-route-trial woodstock_bdc-image \
         woodstock_bdc-cts woodstock_bdc-grt woodstock_bdc-route woodstock_bdc-eco woodstock_bdc-final \
         woodstock_bdc-final-timing woodstock_bdc-gds woodstock_bdc-route-image woodstock_bdc-layout

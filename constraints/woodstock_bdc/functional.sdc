@@ -43,14 +43,34 @@ set dfi_period [dict get $periods $channel_source]
 source [file join $here interfaces.sdc]
 
 # ---------------------------------------------------------------- scan chain ports
-# With scan_en low the chain ports carry nothing that a register keeps. They
-# have no clock here and keep the bound of an asynchronous port.
-set chain_inputs  [get_ports scan_in*]
-set chain_outputs [get_ports scan_out*]
-set_max_delay 1000 -ignore_clock_latency -from $chain_inputs
-set_false_path -hold -from $chain_inputs
-set_max_delay 1000 -ignore_clock_latency -to $chain_outputs
-set_false_path -hold -to $chain_outputs
+# Functional operation holds scan_in at a constant, which scan_en keeps
+# from every register; 0 is the level that the testbench drives.
+set_case_analysis 0 [get_ports scan_in*]
+
+# Each chain output takes the tester's 5 ns against the clock of its
+# chain's registers: chains 0 to 6 and two of each partition's six on
+# fclk, chain 7 on cfg_clk, the other four of each partition on the
+# channel clock.
+set chain_outputs [dict create]
+for {set bit 0} {$bit < 32} {incr bit} {
+  if {$bit < 7 || ($bit >= 8 && ($bit - 8) % 6 < 2)} {
+    set clock fclk
+  } elseif {$bit == 7} {
+    set clock cfg_clk
+  } else {
+    set clock $channel_source
+  }
+  dict lappend chain_outputs $clock "scan_out\[$bit\]"
+}
+dict for {clock names} $chain_outputs {
+  set tester_side [at_mean_arrival $clock]
+  set_output_delay {*}$tester_side -max 5000 [get_ports $names]
+  set_output_delay {*}$tester_side -min 0    [get_ports $names]
+}
+
+# The tester samples scan_out in shift only, so no chain output is timed
+# in the functional modes.
+set_false_path -to [get_ports scan_out*]
 
 # ---------------------------------------------------------------- asynchronous ports and crossings
 source [file join $here crossings.sdc]

@@ -448,30 +448,14 @@ foreach index {0 1 2 3} {
 
 # ---------------------------------------------------------------- other pins
 # L2 ports on the north edge over 390 um about its centre, fclk and f_rst_n
-# at its centre; register and scan ports on the west edge of the strip, but
-# for the chains of partitions 2 and 3 on the east edge; the channel clocks
-# and their reset in the channel between partitions 1 and 2.
+# at its centre; register and scan ports on the west edge of the strip; the
+# channel clocks and their reset in the channel between partitions 1 and 2.
 # Held over the banks alone (198 um), the L2 ports' wires crowd the ends of
 # the SRAM row, where they turn down to the logic beside it.
 set l2_ports    [get_ports {l2_*}]
 set north_ports [get_ports {fclk f_rst_n}]
+set west_ports  [get_ports {cfg_* scan_*}]
 set south_ports [get_ports {mclk_hi mclk_lo m_rst_n}]
-
-# The chains of partitions 2 and 3 (scan bits 20 to 31) end on the east
-# edge, near them; across the die, their outputs missed the functional
-# modes' 1 ns bound by up to 210 ps.
-set east_ports {}
-for {set bit 20} {$bit < 32} {incr bit} {
-  lappend east_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
-}
-set east_ports [get_ports $east_ports]
-set east_names [lmap port $east_ports {get_full_name $port}]
-set west_ports {}
-foreach port [get_ports {cfg_* scan_*}] {
-  if {[get_full_name $port] ni $east_names} {
-    lappend west_ports $port
-  }
-}
 set l2_span     390.0
 if {[info exists ::env(TOP_L2_SPAN)]} {
   set l2_span $::env(TOP_L2_SPAN)
@@ -487,8 +471,6 @@ set_io_pin_constraint -pin_names $north_ports \
   -region [format "top:%.3f-%.3f" [expr {$centre - 2}] [expr {$centre + 2}]]
 set_io_pin_constraint -pin_names $west_ports \
   -region [format "left:%.3f-%.3f" $partition_top $die_height]
-set_io_pin_constraint -pin_names $east_ports \
-  -region [format "right:%.3f-%.3f" $partition_top $die_height]
 set_io_pin_constraint -pin_names $south_ports \
   -region [format "bottom:%.3f-%.3f" $south_begin $south_end]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1.0

@@ -62,25 +62,25 @@ and the straps' vias stay inside; with rows on the edge, the GDS of
 =======
 
 The ports are specified in the Interface Datasheet, section 2. The table
-below gives the edge, count and layers of the 3,648 pins, counted on the
-layout of release_1_1. Positions are pin centres.
+below gives the edge, count and layers of the 3,648 pins as the top's
+floorplan stage places them from the current sources; no later stage moves
+a pin. Positions are pin centres. No pin stands on the east edge.
 
 =====  ==========================================  =====  ===================  ======================================
 Edge   Ports                                       Pins   Layers (pins)        Span
 =====  ==========================================  =====  ===================  ======================================
-North  ``l2_*`` (1,151), ``fclk``, ``f_rst_n``     1,153  M5 (660), M7 (493)   L2 ports at x = 11.63 to 360.49 um;
-                                                                               ``fclk`` (M7) at 205.20 um,
+North  ``l2_*`` (1,151), ``fclk``, ``f_rst_n``     1,153  M5 (679), M7 (474)   L2 ports at x = 11.63 to 360.78 um;
+                                                                               ``fclk`` (M5) at 205.16 um,
                                                                                ``f_rst_n`` (M7) at 204.56 um
 South  ``dfi0_`` to ``dfi3_`` (586 each),          2,347  M5 (2,346), M7 (1)   ``dfin_`` below partition *n*: x =
        ``mclk_hi``, ``mclk_lo``, ``m_rst_n``                                   10.86 to 90.35, 114.68 to 194.17,
                                                                                218.51 to 298.00, 322.33 to 401.82 um;
                                                                                the clocks and ``m_rst_n`` at x =
                                                                                205.45 to 207.63 um
-West   Register port (79), ``cfg_clk``,            124    M4 (78), M6 (46)     y = 104.24 to 190.39 um
-       ``cfg_rst_n``, ``scan_in`` and
-       ``scan_out`` bits 0 to 19, ``scan_clk``,
+West   Register port (79), ``cfg_clk``,            148    M4 (83), M6 (65)     y = 104.24 to 190.39 um
+       ``cfg_rst_n``, ``scan_in`` (32),
+       ``scan_out`` (32), ``scan_clk``,
        ``scan_mode``, ``scan_en``
-East   ``scan_in`` and ``scan_out`` bits 20 to 31  24     M4 (13), M6 (11)     y = 104.24 to 105.52 um
 =====  ==========================================  =====  ===================  ======================================
 
 The L2 ports may stand anywhere in x = 11.55 to 401.55 um, which the
@@ -248,8 +248,11 @@ Ports                   Mode          Clock         Outside    Reference
 ``dfin_*``, in and out  func_lo       ``mclk_lo``   833 ps     As in func_hi
 ``cfg_*``, in and out   func_hi,      ``cfg_clk``   5,000 ps   Mean ``cfg_clk`` arrival at the register port's
                         func_lo                                registers
-``scan_in``,            func_hi,      none          none       No clock: a bound of 1 ns inside the block, since
-``scan_out``            func_lo                                no register keeps their value with ``scan_en`` low
+``scan_in``             func_hi,      none          none       None: held at a constant (section 7), which
+                        func_lo                                ``scan_en`` keeps from every register
+``scan_out``            func_hi,      the chain's   5,000 ps   Mean arrival of the chain's clock (Interface
+                        func_lo       clock                    Datasheet, section 2.4); no path is timed, since
+                                                               the tester samples ``scan_out`` in shift only
 Every port              scan_shift    ``scan_clk``  5,000 ps   Mean ``scan_clk`` arrival at the top's registers;
                                                                the DFI ports take it as a number
 ======================  ============  ============  =========  ==================================================
@@ -295,10 +298,10 @@ most 2,000 flops, shifted by ``scan_clk`` at up to 100 MHz. Chains 0 to 7
 belong to the top and chains 8 + 6\ *n* to 13 + 6\ *n* to partition *n*, as the
 Interface Datasheet, section 2.4, lists. With ``scan_mode`` high every clock
 root of the block takes ``scan_clk``, and ``scan_en`` high shifts. In
-functional operation ``scan_mode`` and ``scan_en`` are tied low and ``scan_in``
-may be left at any constant. The chain lengths are those of the stitched
-hand-off netlist, and a shift through every chain passed on the routed
-netlists of release_1_1.
+functional operation ``scan_mode`` and ``scan_en`` are tied low, ``scan_in``
+may be left at any constant and ``scan_out`` must not be sampled. The chain
+lengths are those of the stitched hand-off netlist, and a shift through
+every chain passed on the routed netlists of release_1_1.
 
 8. Hand-off Views
 =================

@@ -764,8 +764,7 @@ DFI of channel *n* (586 each)   South edge, below the partition's own pins, on t
                                 and track, each with a buffer in the rows under the partition
 ``mclk_hi``, ``mclk_lo``,       South edge, in the gap between partitions 1 and 2
 ``m_rst_n``
-Register port and scan (148)    West edge of the strip (86 um), on M4 and M6; the scan bits of
-                                partitions 2 and 3 (20 to 31) on the east edge
+Register port and scan (148)    West edge of the strip (86 um), on M4 and M6
 ``cfg_clk``, ``scan_clk``,      West edge of the strip
 ``cfg_rst_n``
 ==============================  =============================================================

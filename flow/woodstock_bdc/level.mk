@@ -54,7 +54,7 @@ $(TOP_PART_DIR)/lef.sum: $(BUILD)/bdc_channel/2_floorplan.odb TOP_FORCE
 $(TOP_PART_DIR)/lib.sum: $(BUILD)/bdc_channel/3_place.odb TOP_FORCE
 	$(call top_stamp,$(BUILD)/bdc_channel/3_place.odb $(wildcard constraints/bdc_channel/*.sdc) $(TOP_FLOW)/partition_abstract.tcl,$(TOOL_VERSIONS))
 
-$(TOP_DIR)/floorplan.sum: $(TOP_DIR)/1_synth.v $(TOP_PART_LEF) $(TOP_PART_LIB) TOP_FORCE
+$(TOP_DIR)/floorplan.sum: $(TOP_DIR)/1_synth.v $(TOP_PART_LEF) $(TOP_PART_LIBS) $(TOP_PART_TIMES) TOP_FORCE
 	$(call top_stamp,$(TOP_DIR)/1_synth.v $(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/pdn.sum: $(TOP_DIR)/2_floorplan.odb TOP_FORCE

@@ -250,9 +250,9 @@ Ports                   Mode          Clock         Outside    Reference
                         func_lo                                registers
 ``scan_in``             func_hi,      none          none       None: held at a constant (section 7), which
                         func_lo                                ``scan_en`` keeps from every register
-``scan_out``            func_hi,      the chain's   5,000 ps   Mean arrival of the chain's clock (Interface
-                        func_lo       clock                    Datasheet, section 2.4); no path is timed, since
-                                                               the tester samples ``scan_out`` in shift only
+``scan_out``            func_hi,      none          none       No clock: a bound of 5 ns inside the block, the
+                        func_lo                                scan ports' budget, since the tester samples
+                                                               ``scan_out`` in shift only
 Every port              scan_shift    ``scan_clk``  5,000 ps   Mean ``scan_clk`` arrival at the top's registers;
                                                                the DFI ports take it as a number
 ======================  ============  ============  =========  ==================================================

@@ -47,30 +47,12 @@ source [file join $here interfaces.sdc]
 # from every register; 0 is the level that the testbench drives.
 set_case_analysis 0 [get_ports scan_in*]
 
-# Each chain output takes the tester's 5 ns against the clock of its
-# chain's registers: chains 0 to 6 and two of each partition's six on
-# fclk, chain 7 on cfg_clk, the other four of each partition on the
-# channel clock.
-set chain_outputs [dict create]
-for {set bit 0} {$bit < 32} {incr bit} {
-  if {$bit < 7 || ($bit >= 8 && ($bit - 8) % 6 < 2)} {
-    set clock fclk
-  } elseif {$bit == 7} {
-    set clock cfg_clk
-  } else {
-    set clock $channel_source
-  }
-  dict lappend chain_outputs $clock "scan_out\[$bit\]"
-}
-dict for {clock names} $chain_outputs {
-  set tester_side [at_mean_arrival $clock]
-  set_output_delay {*}$tester_side -max 5000 [get_ports $names]
-  set_output_delay {*}$tester_side -min 0    [get_ports $names]
-}
-
-# The tester samples scan_out in shift only, so no chain output is timed
-# in the functional modes.
-set_false_path -to [get_ports scan_out*]
+# The chain outputs carry nothing that the functional modes time, and the
+# tester samples them in shift only. They have no clock here and keep the
+# bound of an asynchronous port, the 5 ns of the scan ports' budget.
+set chain_outputs [get_ports scan_out*]
+set_max_delay 5000 -ignore_clock_latency -to $chain_outputs
+set_false_path -hold -to $chain_outputs
 
 # ---------------------------------------------------------------- asynchronous ports and crossings
 source [file join $here crossings.sdc]

@@ -105,7 +105,8 @@
       "+test=registers +seed=6",
       "+test=victims +seed=7",
       "+test=order +seed=8",
-      "+test=scan +seed=9"
+      "+test=scan +seed=9",
+      "+test=lo_restart +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

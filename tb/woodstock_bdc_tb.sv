@@ -1360,6 +1360,135 @@ module woodstock_bdc_tb;
     drain("traffic after mclk_lo restarts");
   endtask
 
+  // ---------------------------------------------------------------- mclk_lo restart after a reset it did not clock
+  // mclk_lo is needed only at the lower rate, and m_rst_n needs only fclk,
+  // mclk_hi and cfg_clk (Integration Notes, sections 4 and 5). The run
+  // keeps mclk_lo stopped through the power-on resets, and later through an
+  // m_rst_n taken after traffic at the lower rate, and each time starts it
+  // in the middle of traffic on mclk_hi. The channels must go on from
+  // mclk_hi undisturbed, so every DFI output changes only at a rising edge
+  // of the source that its channel runs from, and the scheduler finds every
+  // write beat three edges after its request.
+  bit  edge_watch;
+  bit  edge_either;
+  real hi_rise_ns = -1.0;
+  real lo_rise_ns = -1.0;
+
+  always @(posedge mclk_hi) hi_rise_ns = $realtime;
+  always @(posedge mclk_lo) lo_rise_ns = $realtime;
+
+  // Under m_rst_n the outputs close at once, since the scheduler and PHY
+  // are reset with it. During a rate switch either source may drive them.
+  function automatic void check_dfi_edge(int channel);
+    bit    on_hi;
+    bit    on_lo;
+    string source;
+    if (!edge_watch || m_rst_n !== 1'b1) return;
+    on_hi = $realtime == hi_rise_ns;
+    on_lo = $realtime == lo_rise_ns;
+    if (edge_either ? (on_hi || on_lo) : (rate_lo ? on_lo : on_hi)) return;
+    if (edge_either)  source = "either source";
+    else if (rate_lo) source = "mclk_lo";
+    else              source = "mclk_hi";
+    fail($sformatf("channel %0d: DFI output changed at %0.3f ns, not at a rising edge of %s", channel, $realtime, source));
+  endfunction
+
+  for (genvar c = 0; c < 4; c++) begin : g_edge_watch
+    always @(dfi_cmd_valid[c] or dfi_cmd_op[c] or dfi_cmd_addr[c] or dfi_wrdata_en[c] or dfi_wrdata[c]
+             or dfi_wrdata_mask[c]) begin
+      check_dfi_edge(c);
+    end
+  end
+
+  // mclk_lo stopped from power-up. An asynchronous reset acts on its
+  // falling edge in simulation, and m_rst_n is low from time 0 without one.
+  // The flops on the mclk_lo side see no clock edge before mclk_lo starts,
+  // so the run gives m_rst_n a falling edge ahead of every clock edge.
+  initial begin
+    string name;
+    wait (phases_drawn);
+    if ($value$plusargs("test=%s", name) && name == "lo_restart") begin
+      mclk_lo_held = 1'b1;
+      #(0.01);
+      m_rst_n = 1'b1;
+      #(0.01);
+      m_rst_n = 1'b0;
+    end
+  end
+
+  // Reads and full-mask writes that fit the base, so that no group splits
+  // and every write reaches DFI
+  task automatic lo_traffic(tag_t tags[$], int count);
+    for (int n = 0; n < count; n++) begin
+      tag_t tag;
+      tag = tags[rnd(tags.size())];
+      if (chance(50)) void'(push_write(line_addr(tag, rnd(16)), make_data(tag, rnd(2)), '1));
+      else            void'(push_read(line_addr(tag, rnd(16))));
+      while (op_queue.size() > 24) @(negedge fclk);
+    end
+  endtask
+
+  // mclk_lo starts a drawn 200 to 500 ns into reads and writes on all four
+  // channels
+  task automatic start_lo_in_traffic(tag_t tags[$], string what);
+    bit [31:0] status;
+    fork
+      lo_traffic(tags, 600);
+      begin
+        #(200.0 + rnd(301));
+        mclk_lo_held = 1'b0;
+        $display("%s: mclk_lo starts at %0.3f ns", what, $realtime);
+      end
+    join
+    drain(what);
+    u_cfg.read_reg(REG_STATUS, status);
+    if (status[3:0] != 4'h0) fail($sformatf("%s: STATUS reads %08h", what, status));
+  endtask
+
+  task automatic switch_rate(bit to_lo);
+    edge_either = 1'b1;
+    rate_switch(to_lo);
+    edge_either = 1'b0;
+  endtask
+
+  task automatic test_lo_restart();
+    tag_t tags[$];
+
+    for (int c = 0; c < 4; c++) for (int g = 0; g < 2; g++) tags.push_back(add_group(c, 0));
+    print_image();
+    for (int c = 0; c < 4; c++) set_scheduler(c, 100, 1, 4, 100);
+    edge_watch = 1'b1;
+
+    // first start after power-up
+    fill_groups(tags);
+    start_lo_in_traffic(tags, "first start of mclk_lo");
+
+    // m_rst_n after traffic at mclk_lo, which stops low at the assertion
+    switch_rate(1'b1);
+    lo_traffic(tags, 300);
+    drain("traffic at mclk_lo");
+    do begin
+      @(negedge mclk_lo);
+      #(clear_of_edges($realtime + 0.1) - $realtime);
+    end while (mclk_lo);
+    mclk_lo_held = 1'b1;
+    m_rst_n      = 1'b0;
+    #(clear_of_edges($realtime + 90.0 + 0.1 * rnd(100)) - $realtime);
+    m_rst_n = 1'b1;
+    expect_ready_after_reset("m_rst_n with mclk_lo stopped at the assertion");
+    settle("m_rst_n with mclk_lo stopped at the assertion", 1'b0);
+    fill_groups(tags);
+    start_lo_in_traffic(tags, "mclk_lo restart after m_rst_n");
+
+    // the switch procedure to mclk_lo and back, with traffic at each rate
+    switch_rate(1'b1);
+    lo_traffic(tags, 300);
+    drain("traffic at mclk_lo after the restart");
+    switch_rate(1'b0);
+    lo_traffic(tags, 300);
+    finish_run();
+  endtask
+
   function automatic void print_image_of_headers(tag_t tags[$]);
     if (!trace_on) return;
     foreach (tags[g]) $display("IMG %08h H %064h", tags[g], mem_header[tags[g]]);
@@ -2176,6 +2305,7 @@ module woodstock_bdc_tb;
       "splits":    test_splits();
       "resets":    test_resets();
       "rate":      test_rate();
+      "lo_restart": test_lo_restart();
       "registers": test_registers();
       "victims":   test_victims();
       "order":     test_split_order();

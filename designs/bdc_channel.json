@@ -3,6 +3,7 @@
   "files": [
     "rtl/bdc_pkg.sv",
     "rtl/bdc_sync.sv",
+    "rtl/bdc_sync_async_reset.sv",
     "rtl/bdc_reset_sync.sv",
     "rtl/bdc_clock_gate.sv",
     "rtl/bdc_clock_tmux.sv",

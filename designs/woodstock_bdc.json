@@ -33,6 +33,7 @@
     "rtl/bdc_split_queue.sv",
     "rtl/bdc_sram.sv",
     "rtl/bdc_sync.sv",
+    "rtl/bdc_sync_async_reset.sv",
     "rtl/bdc_top_reset.sv",
     "rtl/bdc_write_issue.sv",
     "rtl/woodstock_bdc.sv"

@@ -12,6 +12,12 @@
 // mclk_hi side, which then starts within three mclk_hi edges and keeps
 // running through the reset. The mclk_hi enable has no reset of its own,
 // because it must rise while the reset is still asserted.
+//
+// mclk_lo need not run during the reset, so rst_n also sets both
+// synchronizers on the mclk_lo side directly, the select to 0 and the
+// mclk_hi enable to 1. Their inputs hold the same values by the release,
+// and the mclk_lo side then starts, whenever mclk_lo does, with the
+// mclk_hi side seen on and its own enable's input low.
 
 module bdc_clock_mux (
   input  logic clk_hi,
@@ -54,16 +60,22 @@ module bdc_clock_mux (
   end
 
   // ---------------------------------------------------------------- mclk_lo side
-  bdc_sync u_select_sync_lo (
-    .clk (clk_lo),
-    .d   (select),
-    .q   (select_at_lo)
+  bdc_sync_async_reset #(
+    .RESET_VALUE (1'b0)
+  ) u_select_sync_lo (
+    .clk   (clk_lo),
+    .rst_n (rst_n),
+    .d     (select),
+    .q     (select_at_lo)
   );
 
-  bdc_sync u_hi_enable_sync (
-    .clk (clk_lo),
-    .d   (hi_enable),
-    .q   (hi_enable_at_lo)
+  bdc_sync_async_reset #(
+    .RESET_VALUE (1'b1)
+  ) u_hi_enable_sync (
+    .clk   (clk_lo),
+    .rst_n (rst_n),
+    .d     (hi_enable),
+    .q     (hi_enable_at_lo)
   );
 
   always_ff @(posedge clk_lo or negedge rst_n) begin

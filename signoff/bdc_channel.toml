@@ -84,13 +84,26 @@ load_ff = 5.0
 # ---------------------------------------------------------------- crossings
 # The mux clears its mclk_lo enable straight from the raw channel reset, so
 # that the mux falls back to mclk_hi even while mclk_lo is stopped. The
-# enable's input is held low through the reset and for the select
-# synchronizer's two stages after it, so its release meets no change.
+# enable's input is held low through the reset and after it, since the
+# same reset sets the mclk_lo-side synchronizers below, so its release
+# meets no change whether mclk_lo runs or not.
 [[crossing]]
 scheme = "other"
 from   = ["m_rst_n"]
 to     = ["u_clock_mux.lo_enable"]
-reason = "raw channel reset clears the mux's mclk_lo enable at once; the enable's input stays low through the release"
+reason = "raw channel reset clears the mux's mclk_lo enable at once; the enable's input stays low through the release, whether mclk_lo runs or not"
+
+# The raw channel reset also clears the select synchronizer on the mux's
+# mclk_lo side and sets the mclk_hi enable synchronizer there, because
+# mclk_lo may take no edge during the reset. By the release their inputs
+# hold the same values, since the reset forces the select low and clears
+# rate_lo, and the mclk_hi enable rises within three mclk_hi edges of the
+# assertion.
+[[crossing]]
+scheme = "reset"
+from   = ["m_rst_n"]
+to     = ["u_clock_mux.u_select_sync_lo.stage*", "u_clock_mux.u_hi_enable_sync.stage*"]
+reason = "raw channel reset clears the mux's mclk_lo-side select synchronizer and sets its mclk_lo-side mclk_hi enable synchronizer; their inputs hold those values through the release"
 
 [[crossing]]
 scheme = "reset"
@@ -117,7 +130,7 @@ reason = "return FIFO words, loaded into the fclk head register only under the s
 scheme   = "synchroniser"
 from     = ["rate_lo", "u_clock_mux.hi_enable", "u_clock_mux.lo_enable"]
 gated_by = ["scan_mode", "m_rst_n"]
-reason   = "clock mux select and each side's enable, synchronized into the other source's domain"
+reason   = "clock mux select and each side's enable, synchronized into the other source's domain; the stages on the mclk_lo side take their reset values from the raw channel reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -355,6 +355,13 @@ enables a side only after the other side's enable has fallen, so no output
 pulse is shorter than the high or low phase of its source. ``scan_mode``
 forces the ``mclk_hi`` side and replaces both sources with ``scan_clk``.
 
+``m_rst_n`` returns every mux to ``mclk_hi`` and resets its ``mclk_lo`` side
+at once, whether ``mclk_lo`` runs or not. ``mclk_lo`` may be stopped from
+power-up or through an ``m_rst_n``, and may start again at any time after
+the reset, also under traffic. The channels then keep running from
+``mclk_hi``, and every DFI output still changes only at rising edges of
+``mclk_hi``.
+
 A rate switch is done as follows.
 
 1. The memory controller stops issuing DFI traffic on all four channels and

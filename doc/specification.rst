@@ -177,7 +177,15 @@ rises until the other side's enable is seen low, so the output carries no pulse
 shorter than a phase of either source. The shortest is the 500 ps phase of
 ``mclk_hi``, which equals the target at a 50% duty cycle. ``m_rst_n`` returns
 the mux to ``mclk_hi``, and that side runs during the reset so that the
-channel's reset synchronizer is clocked.
+channel's reset synchronizer is clocked. ``mclk_lo`` need not run during
+the reset, so ``m_rst_n`` acts on the ``mclk_lo`` side asynchronously. It
+clears the ``mclk_lo`` enable and the select synchronizer on that side, and
+sets the synchronizer that carries the ``mclk_hi`` enable into ``mclk_lo``.
+Their inputs hold the same values by the release, because the reset forces
+the select low and clears ``rate_lo``, and the ``mclk_hi`` enable rises
+within three ``mclk_hi`` edges of the assertion. ``mclk_lo`` may therefore
+stay stopped from power-up or through an ``m_rst_n`` and start at any later
+time, and the channel keeps running from ``mclk_hi``.
 
 4.2 Modes
 ---------

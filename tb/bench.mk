@@ -149,7 +149,7 @@ bench-random-start-fault: $(OWN_CELLS)
 # plusargs of the bench run that must catch it, and the lines that the run
 # must print. The bench is built on the edited copy in the build folder,
 # and the target passes only when that run fails with those lines.
-BENCH_FAULT_CASES := split_claim write_credits second_beat split_next_beats split_drain_returns
+BENCH_FAULT_CASES := split_claim write_credits second_beat split_next_beats split_drain_returns lo_restart
 BENCH_FAULT_DIR   := $(BENCH_OUT)/faults
 
 .PHONY: bench-faults

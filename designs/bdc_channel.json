@@ -3,6 +3,7 @@
   "files": [
     "rtl/bdc_pkg.sv",
     "rtl/bdc_sync.sv",
+    "rtl/bdc_sync_async_reset.sv",
     "rtl/bdc_reset_sync.sv",
     "rtl/bdc_clock_gate.sv",
     "rtl/bdc_clock_tmux.sv",
@@ -73,7 +74,8 @@
       "+test=victims +seed=7",
       "+test=order +seed=8",
       "+test=scan +seed=9",
-      "+test=port_resets +seed=10"
+      "+test=port_resets +seed=10",
+      "+test=lo_restart +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

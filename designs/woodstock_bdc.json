@@ -33,6 +33,7 @@
     "rtl/bdc_split_queue.sv",
     "rtl/bdc_sram.sv",
     "rtl/bdc_sync.sv",
+    "rtl/bdc_sync_async_reset.sv",
     "rtl/bdc_top_reset.sv",
     "rtl/bdc_write_issue.sv",
     "rtl/woodstock_bdc.sv"
@@ -106,7 +107,8 @@
       "+test=victims +seed=7",
       "+test=order +seed=8",
       "+test=scan +seed=9",
-      "+test=port_resets +seed=10"
+      "+test=port_resets +seed=10",
+      "+test=lo_restart +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,7 +44,7 @@ input_ns = [0.0, 0.57]
 [[timing.port]]
 name     = ["ret_pop"]
 modes    = ["func_hi", "func_lo"]
-input_ns = [0.0, 0.75]
+input_ns = [0.0, 0.73]
 
 [[timing.port]]
 name      = ["ret_valid", "ret_data*"]

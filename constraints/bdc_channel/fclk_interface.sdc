@@ -12,7 +12,7 @@
 #   Ports                Partition path                       Partition  Top
 #   cmd_push, cmd_data   write pointer increment and free       400 ps   570 ps
 #                        entry count, storage word enables
-#   ret_pop              2:1 choices of the Gray pointer, the   220 ps   750 ps
+#   ret_pop              2:1 choices of the Gray pointer, the   240 ps   730 ps
 #                        valid flop and the output gate enable,
 #                        whose clock is a subtree early
 #   ret_valid, ret_data  output register, the route to the      230 ps   740 ps
@@ -23,15 +23,16 @@
 # ret_pop is decided by the top's bank write arbiter from ret_valid and
 # ret_data in the same cycle, so one path leaves the partition's output
 # register and returns to its read pointer. Both of its ends are partition
-# registers, so it needs no skew allowance. The top has 750 - 230 = 520 ps
+# registers, so it needs no skew allowance. The top has 730 - 230 = 500 ps
 # of it for the route to the arbiter, the arbiter's choice and the route
-# back. The routed partition missed 170 and 150 ps by 38 and 67 ps, so the
-# partition's shares grew by 50 and 80 ps.
+# back, of which its routed layout uses about 420 ps in flat timing. The
+# gates of the return FIFO head take their clock a subtree before the mean
+# arrival and have 50 ps of setup, so ret_pop's path needs about 225 ps.
 
 # ---------------------------------------------------------------- inputs
 set top_side [at_mean_arrival fclk]
 set_input_delay {*}$top_side -max 570 [get_ports {cmd_push cmd_data*}]
-set_input_delay {*}$top_side -max 750 [get_ports ret_pop]
+set_input_delay {*}$top_side -max 730 [get_ports ret_pop]
 set_input_delay {*}$top_side -min 0   [get_ports {cmd_push cmd_data* ret_pop}]
 
 # ---------------------------------------------------------------- outputs

@@ -63,9 +63,9 @@ offered right behind a write waits one cycle (alternating writes and reads
 give about 667 requests in 1,000 cycles). Reads alone still go at one a
 cycle. The rule gives the write's command record the internal bus for its
 second beat (section 7.1).
-After ``f_rst_n`` or ``m_rst_n`` is asserted, ``l2_req_ready`` is low from
-the second rising edge of ``fclk``. A request accepted at the first or
-second edge gets RETRY after ``m_rst_n``, since its channel is already in
+After ``f_rst_n`` or ``m_rst_n`` is asserted, ``l2_req_ready`` falls after
+the second rising edge of ``fclk`` (section 6). A request accepted at the
+first or second edge gets RETRY after ``m_rst_n``, since its channel is already in
 reset (section 4.2, row 1); after ``f_rst_n`` its response is lost with the
 other outstanding responses (section 6).
 
@@ -172,7 +172,8 @@ for at least one cycle before the next access. ``cfg_ack`` is high for
 exactly one cycle per access. A register in another clock domain is read
 through an internal request and acknowledge handshake, so the latency of an
 access is between 2 and 12 ``cfg_clk`` cycles, from the edge after which
-``cfg_req`` rises to the edge at which ``cfg_ack`` is high.
+``cfg_req`` rises to the edge at which ``cfg_ack`` is high; a CONTROL write
+also waits while ``m_rst_n``'s copy on ``cfg_clk`` is in reset (section 6).
 
 2.4 Clocks, resets and scan
 ---------------------------
@@ -429,16 +430,18 @@ DFI ports close as ``m_rst_n`` is asserted: ``dfin_cmd_valid`` and
 ports close at rising edges of their own clocks, once the reset has passed
 the domain's synchronizer, so that their outputs change only at those edges.
 Each still takes a transfer at the first two rising edges after the
-assertion and none from the third, as listed below. A register access
+assertion and none from the third, as listed below; an assertion that
+falls within a register's setup window of the first edge counts from the
+next edge. A register access
 acknowledged before the port closes has taken effect. At power-up the same
 edges apply, and ``l2_req_ready`` and ``cfg_ack`` are undefined before them.
 
 =====================  ==============  =====================================================
 Port                   Reset           Closing, counted in rising edges after the assertion
 =====================  ==============  =====================================================
-L2 request             ``f_rst_n``,    ``l2_req_ready`` low from the second ``fclk`` edge
+L2 request             ``f_rst_n``,    ``l2_req_ready`` falls after the second ``fclk`` edge
                        ``m_rst_n``
-Register port          ``cfg_rst_n``   ``cfg_ack`` low from the third ``cfg_clk`` edge, which
+Register port          ``cfg_rst_n``   ``cfg_ack`` falls after the third ``cfg_clk`` edge, which
                                        ends the acknowledge of an access taken at the second
 CONTROL write          ``m_rst_n``     Waits from the third ``cfg_clk`` edge until the
                                        ``cfg_clk`` copy of ``m_rst_n`` leaves reset, four or

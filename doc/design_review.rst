@@ -640,3 +640,52 @@ row names what is still missing.
        each rail (12.1).
      - Sign-off's IR check on the layouts of both strips
      - closed: IR drop 2.42% on the layout of release 1.1
+   * - 50
+     - The register port acknowledged a CONTROL write on its own reset
+       alone, while ``rate_lo`` loaded only once the ``cfg_clk`` copy of
+       ``m_rst_n`` had left reset, three to four edges after the pin: a
+       write in the first cycles after ``m_rst_n`` was acknowledged, set
+       ``fill_enable`` and lost ``rate_lo``. The CONTROL load had no term
+       of the register port's reset, so a write held during ``cfg_rst_n``
+       switched every channel clock without an acknowledge.
+     - high
+     - One qualifier acknowledges a CONTROL write and loads both fields:
+       the register port's timed reset and the ``cfg_clk`` copy of
+       ``m_rst_n`` both released; until then the write waits (9).
+     - Bench run ``port_resets``
+     - closed: the run failed on the earlier RTL (CONTROL read 0xF0 after
+       an acknowledged write of 0xF1 at offsets 0, 1 and 2 cycles, and
+       0xF1 with every channel on ``mclk_lo`` after a write held in
+       ``cfg_rst_n``) and passes on the mended RTL
+   * - 51
+     - The two synchronizers on the ``mclk_lo`` side of each channel clock
+       mux had no reset and took only ``mclk_lo`` edges. Across an
+       ``m_rst_n`` that ``mclk_lo`` did not clock, or from power-up with
+       ``mclk_lo`` stopped, they could hold "select 1, ``mclk_hi`` side
+       off", so the first ``mclk_lo`` edge enabled the ``mclk_lo`` side
+       while the ``mclk_hi`` side ran: both gates fed the OR for two
+       ``mclk_lo`` cycles, with runt pulses.
+     - high
+     - ``m_rst_n`` clears the select synchronizer and sets the ``mclk_hi``
+       enable synchronizer on the ``mclk_lo`` side asynchronously; their
+       inputs hold the same values by the release (4.1).
+     - Bench run ``lo_restart``; its bad input (``tests/cases/lo_restart``)
+     - closed: every seed of the run failed on the earlier RTL (DFI output
+       changed between ``mclk_hi`` edges, a write beat missing at *k* + 3)
+       and passes on the mended RTL, as do random starts that failed in 7
+       of 10 draws before
+   * - 52
+     - ``l2_req_ready``, ``cfg_ack`` and the ``rate_lo`` load took terms
+       that the raw resets clear at once, while under ``m_rst_n`` alone the
+       L2 slice and the top's fclk logic keep running: the L2's flop and
+       the S0 registers could disagree on an accept, and a clock gate
+       enable could change inside its latch window.
+     - high
+     - The L2 and register ports close from the last stage of their
+       domains' reset synchronizers, so their outputs change only at their
+       clocks' edges (Interface Datasheet, section 6; 4.3).
+     - Bench check that port outputs change only at rising edges of their
+       clocks, in every run; bench run ``port_resets``
+     - closed: the check failed in the resets, rate, registers, order and
+       scan runs on the earlier RTL (``l2_req_ready`` changed between
+       ``fclk`` edges) and passes in every run on the mended RTL

@@ -62,22 +62,22 @@ and the straps' vias stay inside; with rows on the edge, the GDS of
 =======
 
 The ports are specified in the Interface Datasheet, section 2. The table
-below gives the edge, count and layers of the 3,648 pins as the top's
-floorplan stage places them from the current sources; no later stage moves
-a pin. Positions are pin centres. No pin stands on the east edge.
+below gives the edge, count and layers of the 3,648 pins on the layout of
+release 1.2, where the floorplan stage places them and no later stage
+moves them. Positions are pin centres. No pin stands on the east edge.
 
 =====  ==========================================  =====  ===================  ======================================
 Edge   Ports                                       Pins   Layers (pins)        Span
 =====  ==========================================  =====  ===================  ======================================
-North  ``l2_*`` (1,151), ``fclk``, ``f_rst_n``     1,153  M5 (679), M7 (474)   L2 ports at x = 11.63 to 360.78 um;
-                                                                               ``fclk`` (M5) at 205.16 um,
-                                                                               ``f_rst_n`` (M7) at 204.56 um
+North  ``l2_*`` (1,151), ``fclk``, ``f_rst_n``     1,153  M5 (689), M7 (464)   L2 ports at x = 11.63 to 360.46 um;
+                                                                               ``fclk`` (M7) at 204.56 um,
+                                                                               ``f_rst_n`` (M5) at 204.59 um
 South  ``dfi0_`` to ``dfi3_`` (586 each),          2,347  M5 (2,346), M7 (1)   ``dfin_`` below partition *n*: x =
-       ``mclk_hi``, ``mclk_lo``, ``m_rst_n``                                   10.86 to 90.35, 114.68 to 194.17,
-                                                                               218.51 to 298.00, 322.33 to 401.82 um;
+       ``mclk_hi``, ``mclk_lo``, ``m_rst_n``                                   10.57 to 89.77, 114.40 to 193.60,
+                                                                               218.22 to 297.42, 322.04 to 401.24 um;
                                                                                the clocks and ``m_rst_n`` at x =
                                                                                205.45 to 207.63 um
-West   Register port (79), ``cfg_clk``,            148    M4 (83), M6 (65)     y = 104.24 to 190.39 um
+West   Register port (79), ``cfg_clk``,            148    M4 (89), M6 (59)     y = 104.24 to 190.39 um
        ``cfg_rst_n``, ``scan_in`` (32),
        ``scan_out`` (32), ``scan_clk``,
        ``scan_mode``, ``scan_en``
@@ -250,9 +250,8 @@ Ports                   Mode          Clock         Outside    Reference
                         func_lo                                registers
 ``scan_in``             func_hi,      none          none       None: held at a constant (section 7), which
                         func_lo                                ``scan_en`` keeps from every register
-``scan_out``            func_hi,      none          none       No clock: a bound of 5 ns inside the block, the
-                        func_lo                                scan ports' budget, since the tester samples
-                                                               ``scan_out`` in shift only
+``scan_out``            func_hi,      none          none       No clock: a bound of 1 ns inside the block, since
+                        func_lo                                the tester samples ``scan_out`` in shift only
 Every port              scan_shift    ``scan_clk``  5,000 ps   Mean ``scan_clk`` arrival at the top's registers;
                                                                the DFI ports take it as a number
 ======================  ============  ============  =========  ==================================================

@@ -49,9 +49,11 @@ set_case_analysis 0 [get_ports scan_in*]
 
 # The chain outputs carry nothing that the functional modes time, and the
 # tester samples them in shift only. They have no clock here and keep the
-# bound of an asynchronous port, the 5 ns of the scan ports' budget.
+# bound of an asynchronous port, 1 ns, the most that the sign-off's limits
+# allow a maximum delay; the chains of partition 3, the farthest from the
+# west edge, meet it with about 120 ps to spare.
 set chain_outputs [get_ports scan_out*]
-set_max_delay 5000 -ignore_clock_latency -to $chain_outputs
+set_max_delay 1000 -ignore_clock_latency -to $chain_outputs
 set_false_path -hold -to $chain_outputs
 
 # ---------------------------------------------------------------- asynchronous ports and crossings

@@ -10,7 +10,9 @@
 # SAIF. SAIF may be "none" for a run that records nothing. Every file runs
 # at 1ns/1ps, overriding the cell models' own precision, so that FROM_NS
 # is exact in ticks and each run steps alike. Cell timing is off, and
-# SIM_THREADS sets the thread count (2 by default).
+# SIM_THREADS sets the thread count (2 by default). With SIM_RANDOM_MODULE
+# set, every instance of that module runs in two states from a start drawn
+# with SIM_RANDOM_DRAW (1 by default), as in sim_random_start.sh.
 
 set -euo pipefail
 
@@ -28,8 +30,13 @@ if [ "$saif" != "none" ]; then
   activity=(--activity "$saif" --activity-scope "$scope" --activity-from "$from_ps")
 fi
 
+start=()
+if [ -n "${SIM_RANDOM_MODULE:-}" ]; then
+  start=(--two-state="random:${SIM_RANDOM_DRAW:-1}" --two-state-module "$SIM_RANDOM_MODULE")
+fi
+
 mkdir -p "$(dirname "$log")"
 status=0
 poppy sim --top "$top" --seed 1 --timescale-override 1ns/1ps -nospecify \
-  --threads "${SIM_THREADS:-2}" "${activity[@]}" "$@" > "$log" 2>&1 || status=$?
+  --threads "${SIM_THREADS:-2}" "${start[@]}" "${activity[@]}" "$@" > "$log" 2>&1 || status=$?
 exit $status

@@ -25,6 +25,7 @@ IDLE_STANDIN      := $(IDLE_DIR)/standin/woodstock_bdc.v
 IDLE_SDC          := constraints/woodstock_bdc/func_hi.sdc
 IDLE_LIMIT_PCT    := 15
 IDLE_MIN_PINS_PCT := 95
+IDLE_START_DRAW   := 1
 IDLE_SIM          := tools/sim_activity.sh
 IDLE_WRAPPER      := tb/own/idle_power_tb.sv
 IDLE_SIM_SCOPE    := idle_power_tb.bench.dut
@@ -49,7 +50,11 @@ own-idle-power own-idle-power-fault own-idle-power-standin: THREADS := 2
 #
 # The simulator records activity from a given time to the end of a run, so
 # a run of the RTL first gives the windows' times, and each window then
-# runs alone on the netlists, stopped at its end. The verdict fails unless
+# runs alone on the netlists, stopped at its end. The netlists start from
+# a random two-state draw (IDLE_START_DRAW), as silicon does: storage
+# without a reset that the workload never writes, such as command FIFO
+# words and split queue slots, then holds a value instead of an unknown
+# that a four-state run would spread to the logic that reads it. The verdict fails unless
 # each netlist run prints its window exactly as the RTL run did. A failed
 # netlist run or power session still leads to the verdict, which names
 # what is missing.
@@ -62,6 +67,7 @@ define idle_power_run
   failed=0; pids=""; \
   for window in full idle; do \
     read -r start end stop < <(awk -v name=$$window '$$1 == name { print $$2, $$3, $$4 }' $(1)/windows.txt); \
+    SIM_RANDOM_MODULE=woodstock_bdc SIM_RANDOM_DRAW=$(IDLE_START_DRAW) \
     $(IDLE_SIM) $(1)/$$window.log idle_power_tb $(1)/$$window.nets.saif $(IDLE_SIM_SCOPE) $$start \
       $(OWN_RTL_CELLS) $(2) $(4) $(IDLE_BENCH_FILES) $(IDLE_WRAPPER) $(IDLE_PLUSARGS) +stop_ns=$$stop & \
     pids="$$pids $$!"; \

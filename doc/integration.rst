@@ -15,10 +15,10 @@ L2 slice. The block contains four copies of the hardened channel partition
 ``bdc_channel`` along its south edge and eight ``fakeram_256x64`` SRAMs in
 the strip above them.
 
-The figures below belong to release 1.1: the layout built from a clean
+The figures below belong to release 1.2: the layout built from a clean
 checkout of the release commit, unless a row names another run. Runs are
-named as in the Record column of the Run Table, and ``release_1_1`` is
-that build. Earlier builds, such as ``release_1_0``, ``release_signoff``
+named as in the Record column of the Run Table, and ``release_1_2`` is
+that build. Earlier builds, such as ``release_1_1``, ``release_1_0``, ``release_signoff``
 (RTL frozen at commit a9ad731) and ``closure_signoff``, are named where a
 figure compares with them.
 
@@ -30,17 +30,17 @@ The block's outline and the macros inside it are given below.
 =========================  ==============================================  ================
 Item                       Value                                           Run
 =========================  ==============================================  ================
-Die                        413.1 x 191.43 um (79,080 um\ :sup:`2`),         release_1_1
+Die                        413.1 x 191.43 um (79,080 um\ :sup:`2`),         release_1_2
                            origin at the lower left corner
-Core                       x = 0 to 413.1 um, y = 0.54 to 190.35 um        release_1_1
-Aspect ratio               2.16:1 (planned about 3:1)                      release_1_1
-Die area goal              at most 64,120 um\ :sup:`2`, not met            release_1_1
-Partitions ``u_ch0`` to    101.628 x 101.52 um each, R0, lower left        release_1_1
+Core                       x = 0 to 413.1 um, y = 0.54 to 190.35 um        release_1_2
+Aspect ratio               2.16:1 (planned about 3:1)                      release_1_2
+Die area goal              at most 64,120 um\ :sup:`2`, not met            release_1_2
+Partitions ``u_ch0`` to    101.628 x 101.52 um each, R0, lower left        release_1_2
 ``u_ch3``                  corners at x = 0, 103.824, 207.648 and
                            311.472 um, y = 2.70 um
-Channels between           2.196 um, hard placement blockage               release_1_1
+Channels between           2.196 um, hard placement blockage               release_1_2
 partitions
-SRAMs                      16.72 x 42 um each, lower edge at y =           release_1_1
+SRAMs                      16.72 x 42 um each, lower edge at y =           release_1_2
                            148.272 um; bank 0 from x = 107.27 to
                            195.75 um, bank 1 from x = 217.35 to
                            305.83 um
@@ -132,9 +132,9 @@ block's budget.
 =========  =======  ===================  ================
 Level      Share    Measured             Run
 =========  =======  ===================  ================
-Top        2.5%     2.42% (17.0 mV)      release_1_1
-Partition  0.5%     0.22% (1.5 mV)       release_1_1
-Block      3.0%     2.64% at most
+Top        2.5%     2.46% (17.2 mV)      release_1_2
+Partition  0.5%     0.21% (1.5 mV)       release_1_2
+Block      3.0%     2.67% at most
 =========  =======  ===================  ================
 
 4. Clocks
@@ -159,11 +159,11 @@ parasitics of both levels (flat timing).
 =============================================  ==========  ========  ================
 Figure                                         Measured    Limit     Run
 =============================================  ==========  ========  ================
-``fclk`` insertion, pin to flop, both levels   504.9 ps    600 ps    release_1_1
-Channel clock insertion, pin through the mux   451.1 ps    600 ps    release_1_1
-``fclk`` skew within the top                   72.5 ps     80 ps     release_1_1
-``fclk`` skew across top and partitions        58.6 ps     100 ps    release_1_1
-Skew within the partition (sign-off, SS)       28.0 ps     80 ps     release_1_1
+``fclk`` insertion, pin to flop, both levels   547.1 ps    600 ps    release_1_2
+Channel clock insertion, pin through the mux   462.6 ps    600 ps    release_1_2
+``fclk`` skew within the top                   53.5 ps     80 ps     release_1_2
+``fclk`` skew across top and partitions        70.2 ps     100 ps    release_1_2
+Skew within the partition (sign-off, SS)       26.3 ps     80 ps     release_1_2
 =============================================  ==========  ========  ================
 
 Inside each partition the clocks reach the registers after the mean
@@ -174,9 +174,9 @@ the DFI registers. The hand-off's insertion files carry the same figures.
 ===========  =========  =========  =========  ================
 Clock        SS (ps)    TT (ps)    FF (ps)    Run
 ===========  =========  =========  =========  ================
-``fclk``     263.0      194.3      155.2      release_1_1
-``mclk_hi``  268.9      201.3      163.7      release_1_1
-``mclk_lo``  272.4      203.5      165.4      release_1_1
+``fclk``     286.9      210.1      166.4      release_1_2
+``mclk_hi``  276.8      208.2      170.1      release_1_2
+``mclk_lo``  278.8      209.5      171.2      release_1_2
 ===========  =========  =========  =========  ================
 
 Each partition selects its channel clock with a glitch-free mux of two ICG
@@ -186,7 +186,7 @@ domains, and a side's enable rises only after the other side's has been seen
 low, so no output pulse is shorter than a phase of either source. The
 shortest, 500 ps, was measured in a rate switch with beats in the FIFOs, on
 RTL and on the routed netlists, with no beat lost or repeated
-(release_1_1). All four channels switch together, by this procedure
+(release_1_2). All four channels switch together, by this procedure
 (Interface Datasheet, section 5):
 
 1. The memory controller stops DFI traffic on all four channels and waits
@@ -263,9 +263,9 @@ ps on the DFI ports. The constraints drive every input with
 ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF, and the DFI outputs
 with 10 fF, since they cross the beachfront. A stronger driver or a smaller
 load at the chip leaves more margin. With the timing closed on these
-budgets, release_1_1 measured a setup slack of +10.5 ps at SS and a hold
-slack of +13.2 ps at FF at the top (sign-off), +12.2 ps and +7.1 ps in the
-partition (sign-off), and +2.8 ps and +11.2 ps in flat timing across both
+budgets, release_1_2 measured a setup slack of +11.1 ps at SS and a hold
+slack of +7.0 ps at FF at the top (sign-off), +34.2 ps and +9.2 ps in the
+partition (sign-off), and +14.4 ps and +8.0 ps in flat timing across both
 levels.
 
 The L2 slice sees one rule at the request port beyond the handshake: a
@@ -300,7 +300,7 @@ root of the block takes ``scan_clk``, and ``scan_en`` high shifts. In
 functional operation ``scan_mode`` and ``scan_en`` are tied low, ``scan_in``
 may be left at any constant and ``scan_out`` must not be sampled. The chain
 lengths are those of the stitched hand-off netlist, and a shift through
-every chain passed on the routed netlists of release_1_1.
+every chain passed on the routed netlists of release_1_2.
 
 8. Hand-off Views
 =================
@@ -369,31 +369,40 @@ its DEF or GDS, whose die area section 1 gives, and time it flat from the
 netlists, SPEF and SDC of both levels, as the project's flat timing check
 does.
 
-9. Changes from Release 1.0
+9. Changes from Release 1.1
 ===========================
 
-Chip integration may hold views of release 1.0 (commit 96d84d3). Release
-1.1 differs from it in the top's outline alone: the RTL, the partition's
-layout and every port are those of release 1.0. The differences follow;
-release 1.0's own notes (at commit 96d84d3, section 9) list its changes
-from release_signoff.
+Chip integration may hold views of release 1.1 (commit 02353ae). Release
+1.2 differs from it in four mended faults, in the place of the register
+and scan pins, and in the layouts of both levels, which were built anew;
+the outline, the SRAMs' and partitions' places and the bump rows are those
+of release 1.1. Release 1.1's own notes (at commit 02353ae, section 9)
+list its changes from release 1.0.
 
-=============================  ===================================  ==============================
-Item                           release_1_1                          release_1_0
-=============================  ===================================  ==============================
-Die                            413.1 x 191.43 um (79,080            413.1 x 205.47 um (84,880
-                               um\ :sup:`2`), 2.16:1                 um\ :sup:`2`), 2.0:1
-Strip above the partitions     86.13 um                             100.17 um
-SRAMs' lower edge              y = 148.272 um                       y = 162.288 um
-Bump rows                      VDD from y = 8.215 um, VSS from      VDD from y = 15.235 um, VSS
-                               y = 33.215 um, four rows each        from y = 40.235 um, four rows
-                                                                    each
-North pins                     ``fclk`` on M7 at x = 205.20 um;     ``fclk`` on M5 at x = 205.71
-                               L2 ports to x = 360.49 um            um; L2 ports to x = 351.25 um
-West pins                      y = 104.24 to 190.39 um              y = 104.24 to 204.40 um
-Top cells (without fill)       76,501, 22,938 of them hold          74,263, 20,310 of them hold
-                               buffers                              buffers
-=============================  ===================================  ==============================
+==================================  ====================================  =================================
+Item                                release_1_2                           release_1_1
+==================================  ====================================  =================================
+``l2_req_ready`` at a reset         Falls after the second ``fclk`` edge  Fell with the reset's assertion
+                                    after ``f_rst_n`` or ``m_rst_n`` is
+                                    asserted (Interface Datasheet,
+                                    section 6)
+``cfg_ack`` at ``cfg_rst_n``        Falls after the third ``cfg_clk``     Fell with the reset's assertion
+                                    edge
+CONTROL write under ``m_rst_n``     Waits until the ``cfg_clk`` copy of   Acknowledged at once; ``rate_lo``
+                                    ``m_rst_n`` leaves reset, then loads  was lost in the first cycles after
+                                    both fields                           the reset
+``mclk_lo`` after a reset it did    May start at any time                 Could drive the channel clock
+not clock                                                                 together with ``mclk_hi``
+Register and scan pins              All 148 on the west edge              ``scan_in`` and ``scan_out`` bits
+                                                                          20 to 31 on the east edge
+``scan_out`` in func_hi, func_lo    1 ns bound inside the block, met      The same bound
+                                    from the west edge
+North pins                          ``fclk`` on M7 at x = 204.56 um; L2   ``fclk`` on M7 at x = 205.20 um;
+                                    ports to x = 360.46 um                L2 ports to x = 360.49 um
+Partition's ``ret_pop`` budget      730 ps outside, 240 ps inside         750 ps outside, 220 ps inside
+Top cells (without fill)            77,624, 23,269 of them hold buffers   76,501, 22,938 of them hold
+                                                                          buffers
+==================================  ====================================  =================================
 
 10. Open Items
 ==============
@@ -404,7 +413,7 @@ this figure.
 ========================  ==========================================  ===========================================  ========================
 Item                      Figure                                      Cause                                        Run
 ========================  ==========================================  ===========================================  ========================
-Die area                  79,080 um\ :sup:`2` against at most         The 52% outline routes globally with no      release_1_1,
+Die area                  79,080 um\ :sup:`2` against at most         The 52% outline routes globally with no      release_1_2,
                           64,120 um\ :sup:`2`                         edge short of tracks but misses setup by     outline trial record,
                                                                       84.0 ps on partition 0's return paths        strip trial record
                                                                       after its repair passes, and did not route
@@ -413,6 +422,6 @@ Die area                  79,080 um\ :sup:`2` against at most         The 52% ou
                                                                       holds three VSS bump rows, and VSS drops
                                                                       3.15%; the 86 um strip is the smallest
                                                                       tried that closes
-Top utilization at start  31.1% against 52%                           The same strip of 86 um                      release_1_1
-Outline aspect            2.16:1 against about 3:1                    The same strip of 86 um                      release_1_1
+Top utilization at start  31.2% against 52%                           The same strip of 86 um                      release_1_2
+Outline aspect            2.16:1 against about 3:1                    The same strip of 86 um                      release_1_2
 ========================  ==========================================  ===========================================  ========================

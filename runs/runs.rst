@@ -67,6 +67,11 @@ woodstock_bdc_strip_trial (hold)   woodstock_bdc  global route        stopped   
 release_1_1 (plain)                bdc_channel    SIGNOFF PASS        +12.2     0          +7.1      0           0       --
 release_1_1 (--record)             woodstock_bdc  SIGNOFF OPEN        +10.5     0          +13.2     0           0       --
 release_1_1 (plain)                woodstock_bdc  SIGNOFF OPEN        +10.5     0          +13.2     0           0       --
+release_1_2 (ret_pop 750)          bdc_channel    sign-off, partial   -3.0      -8.7       +6.2      0           0       --
+release_1_2 (head gate BUFx4)      bdc_channel    sign-off, partial   +3.2      0          +9.5      0           0       --
+release_1_2 (head gate BUFx6f)     bdc_channel    sign-off, partial   -10.6     -40.5      +9.4      0           0       --
+release_1_2 (--record)             bdc_channel    SIGNOFF PASS        +34.2     0          +9.2      0           0       --
+release_1_2 (--record)             woodstock_bdc  SIGNOFF OPEN        +11.1     0          +7.0      0           0       --
 =================================  =============  ==================  ========  =========  ========  ==========  ======  =========
 
 The woodstock_bdc_strip_trial rows are the top on a strip of 75 um: the
@@ -112,3 +117,10 @@ second top-level placement ran on the partition's views of the
 revised RTL; its route trial row is the one at the 52% outline in the
 route trial record. The first top-level placement's -87.7 ps was the
 return loop through the bank write arbiter, which the RTL then cut.
+
+The release_1_2 rows are the partition of the mended RTL: with ``ret_pop``
+at 750 ps in its sign-off configuration (slack and electrical checks
+only), then two trials with a delay buffer ahead of the return FIFO head
+gates' clock pins, neither adopted, and the release build from a clean
+clone, with ``ret_pop`` at 730 ps, and the top built on it
+(runs/release_1_2.rst, section 2).
